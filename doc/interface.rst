@@ -1,0 +1,544 @@
+Reorder buffer interface
+========================
+
+The reorder buffer tracks in-order delivery for 512 connections of a multipath transport. Records arrive on four ingress lanes, are steered by connection to four banks, and each bank keeps a window bitmap, a context row and four path states for each of its 128 connections. Delivered segments are reported as completions, and path progress as acknowledgments, on two output ports. Software opens, closes and inspects connections through a command mailbox in the APB register block.
+
+This document gives what is seen at the ports of ``rob_top`` and of the bank partition ``rob_bank``, fully enough to verify from. Sizes, floorplan and clocking are in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - used by
+   * - ``core_clk``
+     - PLL ``CLKOUT``; ``ref_clk`` through the PLL bypass in test mode
+     - 1.25 ns (800 MHz) in function, 10 ns in scan shift
+     - ingress, banks, queues, outputs, mailbox core side
+   * - ``apb_clk``
+     - port ``apb_pclk``
+     - 10 ns
+     - APB registers and the mailbox APB side
+   * - ``ref_clk``
+     - port ``ref_clk``
+     - 10 ns
+     - PLL reference only
+
+``core_clk`` and ``apb_clk`` are asynchronous. The PLL multiplies ``ref_clk`` by the value of ``PLL_CONFIG.multiplier`` (reset value 8). Every port of the ingress and output interfaces is synchronous to ``core_clk``. Because no copy of ``core_clk`` leaves the block on a data port, ``core_clk_out`` carries it to the neighbours (see below).
+
+Ports of ``rob_top``
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - ``ing_valid``
+     - in
+     - 4
+     - west
+     - lane n holds a record
+   * - ``ing_ready``
+     - out
+     - 4
+     - west
+     - lane n takes the record in this cycle
+   * - ``ing_data``
+     - in
+     - 512
+     - west
+     - lane n in bits 128n+127 to 128n
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - 1, 1
+     - east
+     - completion handshake
+   * - ``cpl_data``
+     - out
+     - 64
+     - east
+     - completion word
+   * - ``ack_valid``, ``ack_ready``
+     - out, in
+     - 1, 1
+     - east
+     - acknowledgment handshake
+   * - ``ack_data``
+     - out
+     - 64
+     - east
+     - acknowledgment word
+   * - ``apb_pclk``, ``apb_presetn``
+     - in
+     - 1, 1
+     - north
+     - APB clock and asynchronous reset (low)
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - north
+     - APB3 control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - north
+     - APB3 address (byte) and write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - north
+     - APB3 read data, ready and error
+   * - ``ref_clk``
+     - in
+     - 1
+     - south
+     - 100 MHz PLL reference
+   * - ``core_clk_out``
+     - out
+     - 1
+     - south
+     - ``core_clk`` for the neighbours' interface registers
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south
+     - core reset, asynchronous, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - south
+     - test controls, static in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 59, 59
+     - south
+     - scan chains (48 of the banks, 10 of the top's core domain, 1 of its APB domain)
+
+Every valid/ready interface transfers a word on each rising edge of ``core_clk`` at which both valid and ready are high. A sender must hold valid and its word until the transfer. A receiver may lower ready at any time.
+
+Ingress record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - ``segment``
+     - connection segment sequence
+   * - 63:32
+     - ``path_seq``
+     - path sequence
+   * - 72:64
+     - ``connection``
+     - connection number; bits 1:0 select the bank, bits 8:2 the row in that bank
+   * - 74:73
+     - ``path``
+     - path within the connection
+   * - 127:75
+     - reserved
+     - ignored by the reorder buffer; the receive pipelines may use them
+
+All records of one path arrive on one lane, in path-sequence order. Sequence arithmetic is modulo 2^32. The order of records of one connection that arrive on different lanes in one cycle is free: the crossbar takes them in round-robin order.
+
+Completion word
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - ``base``
+     - every segment below ``base`` has been delivered
+   * - 40:32
+     - ``connection``
+     - connection number
+   * - 42:41
+     - ``generation``
+     - the connection's generation when the event was made
+   * - 63:43
+     - zero
+     -
+
+Acknowledgment word
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:0
+     - ``next_seq``
+     - next expected path sequence; every earlier one has arrived
+   * - 40:32
+     - ``connection``
+     - connection number
+   * - 42:41
+     - ``path``
+     - path
+   * - 44:43
+     - ``generation``
+     - the connection's generation when the event was made
+   * - 63:45
+     - zero
+     -
+
+Window and path state
+---------------------
+
+Each connection has a context (``open``, ``base``, ``path_mask``, ``generation``), a window of W = 256 bits, and a next expected sequence ``next_seq[p]`` for each of its four paths. Segment ``s`` is held in window bit ``s mod 256``. The delivered head is ``base mod 256``. Bits from the head up to the first zero are contiguous arrivals.
+
+A record for connection c, path p, segment s and path sequence q is handled in bank order as follows.
+
+1. If c is closed, or bit p of ``path_mask`` is zero, the record is dropped and counted in ``dropped``. Nothing else changes.
+2. If ``s - base`` (modulo 2^32) is 2^31 or more, the segment is below the window: it is counted in ``duplicates`` and the window is unchanged. If it is from 256 to 2^31 - 1, the segment is above the window: it is counted in ``out_of_window``, and neither the window nor the path state changes.
+3. Otherwise bit ``s mod 256`` is set (a bit that was already set is counted in ``duplicates``). Then the run of set bits starting at the head is found, wrapping at bit 255, and its length n (0 to 256) is taken. Those n bits are cleared, and ``base`` becomes ``base + n``. If n is not zero, a completion (c, new ``base``, ``generation``) is made.
+4. Path state is updated for every record that reaches this step, including one below the window. If q equals ``next_seq[p]``, ``next_seq[p]`` becomes q + 1 and an acknowledgment (c, p, q + 1, ``generation``) is made. If ``q - next_seq[p]`` (modulo 2^32) is below 2^31 and not zero, q is a gap: it is counted in ``path_gaps`` and nothing changes. Otherwise q is a path duplicate and is counted in ``path_duplicates``.
+
+A record below the window updates its path, because the same segment may have been delivered earlier by another path; leaving the path unchanged would stall its acknowledgments for good.
+
+Every record sees the result of every record before it in bank order, including the one taken in the previous cycle. The bank forwards its own writes for this, so a connection can retire one record per cycle (Pipeline processing: concepts and practice, section "Data hazards and forwarding").
+
+Events and merging
+------------------
+
+Each bank holds its events in a completion merge buffer of 12 entries keyed by connection and an acknowledgment merge buffer of 24 entries keyed by connection and path. An event whose key already has an entry replaces that entry's word and keeps its place. An event with no entry takes a free entry, as the newest. Entries leave oldest first. A key has at most one entry, so the words of one key leave in the order in which they were made.
+
+When an event finds neither an entry of its key nor a free entry, it is not lost: the bank sets a pending bit for the key (one bit for the completion of each connection, one for the acknowledgment of each path). While any pending bit is set, the bank inserts report operations into its pipeline, in every cycle in which it takes no record and at least once in every 16 cycles, lowering ``req_ready`` for that cycle if needed. A report operation picks the next connection with a pending bit in round-robin order, reads its state like a record and makes a completion (if its completion is pending) and one acknowledgment (for the lowest pending path) from the current state. While a report operation is in flight, a record's event may not take the last free entry of a buffer. Any event that takes or replaces an entry clears the pending bit of its key.
+
+So every completion and acknowledgment that the consumer receives carries the state of its connection at some moment, the words of one key arrive in the order of that state, and the last state of every key is always reported. Intermediate states may be merged away. A consumer must treat ``base`` and ``next_seq`` as cumulative.
+
+Queues and output ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Completion words of banks 0 and 1 share one queue and those of banks 2 and 3 another; the acknowledgment words are queued the same way. Each queue holds 128 words in an SRAM, takes at most one word per cycle from its two banks in round-robin order, and lets a word bypass the SRAM when it is empty. Each output port takes words from its two queues in round-robin order. The top adds the bank number to the connection.
+
+Words of one key leave in the order in which they were made. Words of different keys may leave in any order.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bank retires one record per cycle. When the four lanes hold records for four different banks, the design takes four records per cycle. A lane whose head record maps to a bank that another lane also wants in that cycle is held. One connection alone retires one record per cycle. A record that meets no other traffic produces its completion on ``cpl_data`` at most 15 cycles after it is taken on ``ing_data``.
+
+Commands and the mailbox
+------------------------
+
+Commands travel through the bank pipeline in the same order as records, so a command sees every record taken before it and none taken after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - command
+     - arguments
+     - action
+     - result
+   * - 1
+     - ``open``
+     - connection, ``arg0`` = base, ``arg1[3:0]`` = path mask
+     - if closed: set ``open``, ``base``, ``path_mask``, advance ``generation`` by one, clear the window and every ``next_seq``
+     - 0; 1 if the connection was already open (nothing changes)
+   * - 2
+     - ``set_path``
+     - connection, path, ``arg0`` = next expected sequence
+     - set ``next_seq`` of that path; no event is made
+     - 0
+   * - 3
+     - ``close``
+     - connection
+     - clear ``open``; drop the connection's merge buffer entries and pending bits; finish only after every earlier word of the connection has left the output ports
+     - 0; 1 if it was already closed
+   * - 4
+     - ``read_context``
+     - connection
+     - none
+     - bits 31:0 ``base``, 35:32 ``path_mask``, 37:36 ``generation``, 38 ``open``
+   * - 5
+     - ``read_path``
+     - connection, path
+     - none
+     - ``next_seq`` of that path
+   * - 6
+     - ``read_window``
+     - connection, ``arg0[1:0]`` = word
+     - none
+     - window bits 64k+63 to 64k for word k
+   * - 7
+     - ``read_counter``
+     - connection (bits 1:0 select the bank), ``arg0[2:0]`` = counter
+     - none
+     - the counter, zero-extended
+
+A close finishes only when the completion and acknowledgment words of that connection made before it have left ``cpl_data`` and ``ack_data``. Until then the mailbox stays busy, so the connection cannot be reopened while a word of its previous generation is still inside the block. The 2-bit generation therefore never wraps onto a word that is still queued. A close can wait as long as an output is stalled.
+
+Records for a connection that is closed in bank order are dropped. Records taken before an open see the connection closed, and records after it see the new state.
+
+Counters
+~~~~~~~~
+
+Each bank keeps eight 32-bit counters that wrap and are cleared by the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - counter
+     - counts
+   * - 0
+     - ``records``
+     - records taken by the bank
+   * - 1
+     - ``duplicates``
+     - segments below the window or already set
+   * - 2
+     - ``out_of_window``
+     - segments above the window
+   * - 3
+     - ``dropped``
+     - records for a closed connection or a path outside the mask
+   * - 4
+     - ``path_gaps``
+     - path sequences above the next expected one
+   * - 5
+     - ``path_duplicates``
+     - path sequences below the next expected one
+   * - 6
+     - ``deferred``
+     - events that set a pending bit
+   * - 7
+     - ``commands``
+     - commands executed
+
+APB registers
+-------------
+
+APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addresses are byte addresses of 32-bit registers. A read of an unlisted address returns 0 with ``pslverr``. A write to an unlisted address or a read-only register is ignored with ``pslverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x524F4201
+     - block identification
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0x4
+     - 0 ``pll_lock``, 1 ``core_ready``, 2 ``busy``, 3 ``aborted``
+   * - 0x008
+     - ``PLL_CONTROL``
+     - RW
+     - 0
+     - 0 ``pll_reset``
+   * - 0x00C
+     - ``PLL_CONFIG``
+     - RW
+     - 0x8
+     - 7:0 ``multiplier``
+   * - 0x010
+     - ``MBX_COMMAND``
+     - RW
+     - 0
+     - 2:0 op, 12:4 connection, 17:16 path
+   * - 0x014
+     - ``MBX_ARG0``
+     - RW
+     - 0
+     - first argument
+   * - 0x018
+     - ``MBX_ARG1``
+     - RW
+     - 0
+     - second argument
+   * - 0x01C
+     - ``MBX_RESULT_LO``
+     - RO
+     - 0
+     - result bits 31:0
+   * - 0x020
+     - ``MBX_RESULT_HI``
+     - RO
+     - 0
+     - result bits 63:32
+
+``pll_lock`` and ``core_ready`` are synchronized into ``apb_clk``. ``core_ready`` is high when the core domain is out of reset and every bank has finished clearing its rows.
+
+A write to ``MBX_COMMAND`` with a nonzero op starts a command and sets ``busy``, which stays set until the result is in ``MBX_RESULT_LO`` and ``MBX_RESULT_HI``. A write to any mailbox register while ``busy`` is set, or with op 0, is ignored with ``pslverr``. ``aborted`` is set when a core reset cuts off a command, is cleared by the next command write, and the result registers then read 0.
+
+``PLL_CONTROL`` and ``PLL_CONFIG`` are reset by ``core_rst_n`` alone, synchronized into ``apb_clk``, and not by ``apb_presetn`` or by loss of lock. Software changes ``PLL_CONFIG`` only while ``pll_reset`` is set. Setting ``pll_reset`` holds the PLL in reset, so lock falls and the core domain is reset. The registers keep their values, and clearing ``pll_reset`` restarts the PLL with the new multiplier. A write to these registers while the core reset is asserted is ignored with ``pslverr``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it resets
+     - what the other domain sees
+   * - ``core_rst_n`` low
+     - 40 ns (four ``apb_clk`` cycles) with ``apb_clk`` and ``ref_clk`` running
+     - every core register: all connections closed, merge buffers, queues and counters empty, ``PLL_CONTROL`` and ``PLL_CONFIG`` to their reset values, a mailbox command cut off
+     - APB keeps answering; ``core_ready`` low, ``busy`` set until the core is idle, then ``aborted`` set
+   * - ``apb_presetn`` low
+     - 40 ns (four ``apb_clk`` cycles)
+     - APB registers but ``PLL_CONTROL`` and ``PLL_CONFIG``; a mailbox command's result is discarded
+     - nothing: records, connections, outputs and the PLL run on
+   * - PLL lock low (``pll_reset`` or loss of lock)
+     - as long as lock is low
+     - as ``core_rst_n``, but ``PLL_CONTROL`` and ``PLL_CONFIG`` keep their values
+     - as for ``core_rst_n``
+
+Both resets are asserted asynchronously and released synchronously in their own domains, two cycles after the input rises. No port takes a transfer while the logic behind it is in reset:
+
+- ``ing_ready``, ``cpl_valid`` and ``ack_valid`` fall as soon as the core reset is asserted, even with ``core_clk`` stopped, and stay low until the core is out of reset. ``ing_ready`` then stays low for about 130 cycles while every bank writes its 128 rows closed.
+- ``apb_pready`` is low while the APB domain is in reset and for two ``apb_clk`` cycles after ``apb_presetn`` rises. An access started in the first cycle after the reset ends completes once ``apb_pready`` rises.
+
+After an APB reset alone, the mailbox reads ``busy`` until the core side reports idle, so a command cut off in any cycle of its transfer neither returns a stale result nor takes the acknowledgment of the next command. After a core reset alone, a cut-off command is abandoned and reported through ``aborted``. A command is never executed twice.
+
+The core domain also enters reset while the PLL is unlocked. Because ``core_clk`` may not run then, the port outputs above and the core-to-APB handshake and status are forced inactive by the asynchronously asserted reset itself.
+
+Test mode
+---------
+
+With ``test_mode`` high, the PLL is bypassed so that ``core_clk`` is ``ref_clk``, the PLL's reset and configuration pins are held at fixed values, every clock gate is enabled, and the reset synchronizers pass ``core_rst_n`` and ``apb_presetn`` straight through. ``scan_en`` selects shift. Every flop is on a chain of at most 400 flops that holds one clock domain. Chains are stitched by location in the layout; ``scan_out`` is low in the RTL. ``test_mode`` and ``scan_en`` must be low in function.
+
+Clock output
+------------
+
+``core_clk_out`` is taken from the root of the ``core_clk`` tree at the PLL. The neighbours' interface registers must be clocked from it, through a chip-level tree whose insertion delay from this port equals this block's insertion delay from the same root to its port registers, within 30 ps. The integration notes give that delay from the final layout. The port budgets then hold as stated, counted from the mean clock arrival at this block's port registers.
+
+Bank partition ports
+--------------------
+
+``rob_bank`` registers every input and output next to its pin, except ``core_clk``, ``test_mode``, ``scan_en`` and the scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - bank clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset control
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - request handshake
+   * - ``req_data``
+     - in
+     - 76
+     - request word
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - 1, 1
+     - completion handshake
+   * - ``cpl_data``
+     - out
+     - 41
+     - bits 31:0 ``base``, 33:32 ``generation``, 40:34 row
+   * - ``ack_valid``, ``ack_ready``
+     - out, in
+     - 1, 1
+     - acknowledgment handshake
+   * - ``ack_data``
+     - out
+     - 43
+     - bits 31:0 ``next_seq``, 33:32 ``generation``, 35:34 path, 42:36 row
+   * - ``rsp_valid``
+     - out
+     - 1
+     - one-cycle pulse with a command's result
+   * - ``rsp_data``
+     - out
+     - 64
+     - command result
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12, 12
+     - scan chains
+
+Across the partition boundary both valid and ready are register outputs on their own side, and a word moves on each edge at which both are high. A receiver computes its ready one cycle ahead, so that it can take every word that may still arrive. A sender uses the ready pin only as the load enable of its output register.
+
+The request word carries records and commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - ``segment`` of a record, or ``arg0`` of a command
+   * - 63:32
+     - ``path_seq`` of a record, or ``arg1`` of a command
+   * - 65:64
+     - path
+   * - 72:66
+     - row (connection bits 8:2)
+   * - 75:73
+     - op: 0 for a record, else the command's op
+
+``req_ready`` is registered. The bank holds it low during its row clear after reset and for report operations. A bank holds at most one command at a time, because the mailbox issues one at a time, and returns its result on ``rsp_valid`` and ``rsp_data``. The result of a close is returned only once neither bank output register holds a word that was made before the close.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - records of one connection on two lanes in one cycle
+     - both are handled; their order is free (round-robin at the crossbar)
+   * - a command and a record for one bank in one cycle
+     - the command goes first
+   * - a command and records for one connection in flight
+     - the command sees the records taken before it, and records after it see its effect
+   * - close with records of that connection in flight
+     - records before the close in bank order are handled, records after it are dropped and counted
+   * - a read and a write of one SRAM row in one cycle
+     - the read is not used; the bank forwards the newer row from its own registers
+   * - two events for one key before the first leaves
+     - the newer replaces the older in its entry
+   * - an event with every merge buffer entry taken
+     - a pending bit is set and the event is reported later from the current state
+   * - words of two banks for one queue in one cycle
+     - round-robin
+   * - words of two queues for one output port in one cycle
+     - round-robin
+   * - a mailbox write while ``busy``
+     - ignored with ``pslverr``
