@@ -217,9 +217,9 @@ Every record sees the result of every record before it in bank order, including 
 Events and merging
 ------------------
 
-Each bank holds its events in a completion merge buffer of 12 entries keyed by connection and an acknowledgment merge buffer of 24 entries keyed by connection and path. An event whose key already has an entry replaces that entry's word and keeps its place. An event with no entry takes a free entry, as the newest. Entries leave oldest first. A key has at most one entry, so the words of one key leave in the order in which they were made.
+Each bank holds its events in a completion merge buffer of 12 entries keyed by connection and an acknowledgment merge buffer of 24 entries keyed by connection and path. An event whose key already has an entry replaces that entry's word and keeps its place. An event with no entry takes a free entry, as the newest. Entries leave oldest first. A key has at most one entry, so the words of one key leave in the order in which they were made. A word replaced in the cycle in which its entry leaves goes out with the newer state, and an entry that leaves in a cycle does not count as free in that cycle.
 
-When an event finds neither an entry of its key nor a free entry, it is not lost: the bank sets a pending bit for the key (one bit for the completion of each connection, one for the acknowledgment of each path). While any pending bit is set, the bank inserts report operations into its pipeline, in every cycle in which it takes no record and at least once in every 16 cycles, lowering ``req_ready`` for that cycle if needed. A report operation picks the next connection with a pending bit in round-robin order, reads its state like a record and makes a completion (if its completion is pending) and one acknowledgment (for the lowest pending path) from the current state. While a report operation is in flight, a record's event may not take the last free entry of a buffer. Any event that takes or replaces an entry clears the pending bit of its key.
+When an event finds neither an entry of its key nor a free entry, it is not lost: the bank sets a pending bit for the key (one bit for the completion of each connection, one for the acknowledgment of each path). While any pending bit is set, the bank inserts report operations into its pipeline, in every cycle in which it takes no record and at least once in every 16 cycles, lowering ``req_ready`` for that cycle if needed. A report operation picks the next connection with a pending bit in round-robin order, reads its state like a record and makes a completion (if its completion is pending) and one acknowledgment (for the lowest pending path) from the current state. At most one report operation is in flight, and one enters no more than 15 cycles after the previous one while a bit is set. The round-robin search starts at the row after the last report. While a report operation is in R0, R1 or X, a record's event may not take the last free entry of a buffer. Any event that takes or replaces an entry clears the pending bit of its key. A report for a closed connection makes no word. Because a report decides what to make from pending bits read a few cycles earlier, it may repeat a word that is already queued, with the current state.
 
 So every completion and acknowledgment that the consumer receives carries the state of its connection at some moment, the words of one key arrive in the order of that state, and the last state of every key is always reported. Intermediate states may be merged away. A consumer must treat ``base`` and ``next_seq`` as cumulative.
 
@@ -256,13 +256,13 @@ Commands travel through the bank pipeline in the same order as records, so a com
    * - 2
      - ``set_path``
      - connection, path, ``arg0`` = next expected sequence
-     - set ``next_seq`` of that path; no event is made
+     - set ``next_seq`` of that path, also on a closed connection; no event is made
      - 0
    * - 3
      - ``close``
      - connection
      - clear ``open``; drop the connection's merge buffer entries and pending bits; finish only after every earlier word of the connection has left the output ports
-     - 0; 1 if it was already closed
+     - 0; 1 if it was already closed (the purge and the wait still happen)
    * - 4
      - ``read_context``
      - connection
@@ -291,7 +291,7 @@ Records for a connection that is closed in bank order are dropped. Records taken
 Counters
 ~~~~~~~~
 
-Each bank keeps eight 32-bit counters that wrap and are cleared by the core reset.
+Each bank keeps eight 32-bit counters that wrap and are cleared by the core reset. A ``read_counter`` returns the count of every request before it, not counting itself, and ``deferred`` counts report events too.
 
 .. list-table::
    :header-rows: 1
@@ -414,12 +414,12 @@ Resets
 
 Both resets are asserted asynchronously and released synchronously in their own domains, two cycles after the input rises. No port takes a transfer while the logic behind it is in reset:
 
-- ``ing_ready``, ``cpl_valid`` and ``ack_valid`` fall as soon as the core reset is asserted, even with ``core_clk`` stopped, and stay low until the core is out of reset. ``ing_ready`` then stays low for about 130 cycles while every bank writes its 128 rows closed.
+- ``ing_ready``, ``cpl_valid`` and ``ack_valid`` fall as soon as the core reset is asserted, even with ``core_clk`` stopped, and stay low until the core is out of reset. ``ing_ready`` then stays low for about 130 cycles while every bank writes its 128 rows to zero (closed), so a read of a connection that was never opened returns 0.
 - ``apb_pready`` is low while the APB domain is in reset and for two ``apb_clk`` cycles after ``apb_presetn`` rises. An access started in the first cycle after the reset ends completes once ``apb_pready`` rises.
 
 After an APB reset alone, the mailbox reads ``busy`` until the core side reports idle, so a command cut off in any cycle of its transfer neither returns a stale result nor takes the acknowledgment of the next command. After a core reset alone, a cut-off command is abandoned and reported through ``aborted``. A command is never executed twice.
 
-The core domain also enters reset while the PLL is unlocked. Because ``core_clk`` may not run then, the port outputs above and the core-to-APB handshake and status are forced inactive by the asynchronously asserted reset itself.
+The core domain also enters reset while the PLL is unlocked. The PLL runs ``CLKOUT`` through its lock time of 32 reference cycles before ``LOCK`` rises, so the synchronous resets of the core domain act for at least 256 core cycles after the PLL starts. Because ``core_clk`` may not run then, the port outputs above and the core-to-APB handshake and status are forced inactive by the asynchronously asserted reset itself.
 
 Test mode
 ---------
@@ -492,7 +492,7 @@ Bank partition ports
      - 12, 12
      - scan chains
 
-Across the partition boundary both valid and ready are register outputs on their own side, and a word moves on each edge at which both are high. A receiver computes its ready one cycle ahead, so that it can take every word that may still arrive. A sender uses the ready pin only as the load enable of its output register.
+Across the partition boundary both valid and ready are register outputs on their own side, and a word moves on each edge at which both are high. A receiver computes its ready one cycle ahead, so that it can take every word that may still arrive. A sender uses the ready pin only to advance its output stage (the output register and the pop of the buffer behind it), and that path is budgeted like any other input.
 
 The request word carries records and commands:
 
@@ -512,7 +512,7 @@ The request word carries records and commands:
    * - 75:73
      - op: 0 for a record, else the command's op
 
-``req_ready`` is registered. The bank holds it low during its row clear after reset and for report operations. A bank holds at most one command at a time, because the mailbox issues one at a time, and returns its result on ``rsp_valid`` and ``rsp_data``. The result of a close is returned only once neither bank output register holds a word that was made before the close.
+``req_ready`` is registered. The bank holds it low during its row clear after reset and for report operations. A bank holds at most one command at a time, because the mailbox issues one at a time, and returns its result on ``rsp_valid`` and ``rsp_data``. The result of a close is returned only once each bank output register has passed on the word that it held when the close took effect, so no word of the closed connection is left in the bank.
 
 Requests that meet
 ------------------

@@ -1,0 +1,180 @@
+Reorder buffer implementation plan
+==================================
+
+The reorder buffer tracks in-order delivery for the 512 connections of an 800G multipath transport. It is built in ASAP7 at 800 MHz as four instances of one bank partition, ``rob_bank``, under a top level, ``rob_top``. Each bank keeps the window, context and path state of 128 connections in seven 128 x 64 two-port SRAMs and retires one record per cycle. The top steers records from four ingress lanes to the banks, queues completions and acknowledgments in four more SRAMs, merges them onto two output ports, and holds the APB registers, the reset control and the PLL. What is seen at the ports is specified in the interface document (doc/interface.rst).
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+     - planned cells
+   * - ``rob_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - seven SRAMs (four window, one context, two path), R0 to W pipeline, first-zero unit, merge buffers and pending bits, command execution, counters
+     - 22,000
+   * - ``rob_top``
+     - one
+     - lane skid buffers, crossbar, four queue SRAMs, output merge, APB registers and mailbox, reset control, PLL ``u_pll`` (cell ``rob_pll``)
+     - 14,000
+
+The design holds about 102,000 cells and 33 macros as placed. The window depth W is 256. The specification allows 128 to 512, and the first synthesis decides it against the planned bank size (see the run records).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - PLL ``CLKOUT``
+     - 1.25 ns
+     - 10 ns, ``ref_clk`` through the PLL bypass
+   * - ``ref_clk``
+     - port ``ref_clk``
+     - 10 ns
+     - 10 ns
+   * - ``apb_clk``
+     - port ``apb_pclk``
+     - 10 ns
+     - 10 ns
+
+Every clock has 40 ps of setup uncertainty, which includes the PLL's 20 ps period jitter, and 10 ps of hold uncertainty. ``core_clk`` and ``apb_clk`` are asynchronous, and every path between them is bounded by a maximum delay of one core period instead of being cut. Timing is signed off at SS 0.63 V 100 C and FF, with 5% on-chip variation and 10% on the SRAM and PLL, whose views are typical-only estimates.
+
+The PLL is known only by its data sheet: a 30 x 30 um footprint with every pin on its north edge, a 5 um keep-out free of cells and foreign wires on every layer, a quiet supply pair (``VDD_PLL``, ``VSS_PLL``) from its own bump drawing 3 mW, a 100 MHz reference, an asynchronous lock output, a reference bypass for test, 20 ps period jitter and at most 15 fF on its output. The project writes its LEF, its Liberty for each corner and its behavioral model. ``BYPASS`` is driven by ``test_mode``, and ``test_mode`` also holds the reset and configuration pins at fixed values, because the configuration registers are on a scan chain and change during shift.
+
+One root buffer next to ``CLKOUT`` drives a trunk north along the spine to its middle, where it branches to the four bank clock pins and the top's registers. The SRAM clock pins hang on the register tree rather than on a separate macro tree, so the SRAMs are clocked with the flops that feed them. ``core_clk_out`` leaves from the root for the neighbours' interface registers.
+
+Bank pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - R0
+     - the request is registered at the bank pin; its row drives the read address of all seven SRAMs
+   * - R1
+     - read data arrives 0.23 ns after the clock and is merged, newest first, with the two writes that the read could not see: the row two ahead (in the write register) and the row three ahead (whose write met the read on the same edge)
+   * - X
+     - the row is taken from the write register when the previous request had the same row, else from R1; the bit is set, the run of ones from the head is found and cleared, ``base`` advances and the path state is updated
+   * - W
+     - the write register feeds the forward selects; a copy of it placed by the SRAMs drives their write pins; events enter the merge buffers
+
+The read-modify-write of a row is a flow dependence between consecutive records of one connection. It is resolved by forwarding rather than by an interlock, because one connection alone must still retire one record per cycle (Pipeline processing: concepts and practice, section "Data hazards and forwarding"; SIMP (Single Instruction stream/Multiple instruction Pipelining), section 4.1 "Dependences between instructions"). The R1 merge replaces older rows with newer ones and never ORs them, because delivered bits are cleared. Both path SRAMs are read and written for every request, so the four path states of a connection travel together and the forward select by row alone is correct. The row compares for the selects are made a stage early and registered, so each select is a single registered bit.
+
+The X loop is the critical path: a 2:1 row select, the bit set gated by the window test (computed for both candidate bases and selected late), a parallel-prefix search for the first zero from the head with wrap, the clear and the base update. Its budget is derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1250
+   * - setup uncertainty
+     - -40
+   * - scan flop clock-to-output at SS
+     - -106
+   * - scan flop setup at SS
+     - -41
+   * - 5% derate on the remaining path
+     - -50
+   * - write register load and wire to the SRAM copy
+     - -60
+   * - left for logic and wire
+     - about 950
+
+The X logic, the R1 register and the W register are therefore placed as one compact block between the window SRAMs, which face each other in pairs so that the 256 window bits come from a span of about 67 um. SLVT cells may be used on this loop.
+
+Events and merging
+------------------
+
+A completion is made when ``base`` advances and an acknowledgment when a path's next expected sequence advances. Each bank merges them by key in a completion buffer of 12 entries and an acknowledgment buffer of 24. The throughput workload (four connections and 16 path keys a bank) fits those keys, so it never defers an event. With more keys than entries, an event that finds no entry sets a pending bit for its key, and report operations read the connection's current state later. This keeps the bank retiring a record per cycle when the output ports, which carry one word per cycle each, are the bottleneck, and it loses no final state. The cost is one pipeline slot per report when the bank input is busy, at most one in 16 cycles.
+
+Top
+---
+
+Each ingress lane has a two-entry skid buffer with registered ready at the spine. For each bank a round-robin arbiter takes one lane whose head record maps to that bank, and the mailbox is a fifth requester with priority. A lane whose head collides is held, so lanes with independently random banks reach about 2.6 records per cycle (a 4 x 4 crossbar with head-of-line blocking saturates near 0.655 per output), above the 1.49 records per cycle of 800G at 64-byte frames.
+
+Completion queues of banks 0 and 1 and of banks 2 and 3, and the two acknowledgment queues, each fill one SRAM of 128 words. A queue takes one word per cycle from its two banks in round-robin order and bypasses its SRAM when empty. Each output alternates between its two queue heads.
+
+The mailbox crosses to ``core_clk`` by a four-phase request and acknowledge through two-flop synchronizers. The core copies the command when it takes the request, holds the result stable while the acknowledge is up, and reports an idle flag to the APB side, so a reset of either domain can neither return a stale result nor swallow the next command.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - lane skid buffer
+     - 1
+   * - crossbar request register
+     - 1
+   * - R0, R1, X, W
+     - 4
+   * - merge buffer
+     - 1
+   * - bank output register
+     - 1
+   * - queue bypass
+     - 1
+   * - output register
+     - 1
+   * - total
+     - 10, against the limit of 15
+
+Test
+----
+
+Every flop is on a scan chain of at most 400 flops that holds one clock domain. A bank has about 4,000 flops and gets 12 chains. The top has about 3,000 core flops on 10 chains and about 200 APB flops on one chain. ``scan_en``, ``test_mode`` and the scan ports are not registered at the bank pins. In test mode the PLL is bypassed, the clock gates are enabled and the reset synchronizers pass their inputs through. No chain ends on a synchronizer's first stage.
+
+Power
+-----
+
+The kit's SRAM Liberty charges 1.345 pJ on each clock edge of each port, about 4.4 mW at 800 MHz with both ports busy, against the 2 mW that the requirements assume. The grids are sized for the Liberty's figure, which is what sign-off measures, and the SRAM wrapper gates each port's clock while the port is idle. The static IR-drop limit of 2% is shared as 0.5% inside a bank and 1.5% on the top grid, because the drops add. Banks use M1 to M6 for signals and supplies. The top uses M1 to M7 for signals and M8 and M9 for power, fed from bumps on M9. The core straps stop at the PLL keep-out, and the PLL rail has its own straps from its own bump. SLVT cells are at most 35% of each level.
+
+Floorplan
+---------
+
+The top is about 234 x 252 um. The four banks, about 80 x 108 um each, sit two on each side of a 50 um vertical spine: ``u_bank0`` north-west (R0), ``u_bank1`` south-west (MX), ``u_bank2`` north-east (MY) and ``u_bank3`` south-east (R180), so that every bank's port edge faces the spine. Channels between banks and to the die edge are 12 um. The crossbar sits in the middle of the spine, the queues and the output merge east of it with the outputs leaving through the east middle channel, the APB block at the north end and the PLL at the south end, offset east so that the lane from the south channel passes beside its keep-out.
+
+Ingress pins sit on the west edge at the mouths of the north, middle and south channels (one, two and one lane). Each lane's 130 pins spread over about 30 um of the west edge, and a west edge channel carries them into the mouth, because two lanes in one 12 um mouth would take 59% of its M4 and M6 tracks.
+
+Inside a bank (north-west orientation), the SRAMs stand upright with their pin edges facing the logic, because all their pins are on M4 along one long edge. Window SRAMs 0 and 1 and the context SRAM stand along the far edge. Window SRAMs 2 and 3 face them across the window datapath. The two path SRAMs stand back to back with window SRAMs 2 and 3 and face the port-side logic. The bank height follows three stacked SRAMs (100.8 um). Width and height are set from the first synthesis at 56% utilization (cells and macros over the core) and fixed at RTL freeze.
+
+The bank pins on the spine edge are on M4 only. M4 tracks lie at 0.012 + 0.048k um and M6 tracks at 0.016 + 0.064k um, so no placement aligns both, and the mirrored banks are placed where y + H = 0.024 modulo 0.048 um.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planned
+   * - cells
+     - bank 22,000; top 14,000; about 102,000 in all with 33 macros
+   * - window W
+     - 256 (128 to 512 allowed)
+   * - scan flops
+     - about 4,000 a bank (12 chains), 3,000 at the top (10 core chains and 1 APB chain)
+   * - X loop
+     - about 950 ps of logic and wire
+   * - random-traffic rate
+     - at least 1.5 records per cycle
+   * - SRAM power
+     - 4.4 mW each at 800 MHz by the kit's Liberty
+   * - latency
+     - at most 15 cycles, 10 planned
