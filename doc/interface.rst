@@ -118,9 +118,9 @@ Ports of ``rob_top``
      - test controls, static in function
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 59, 59
+     - 75, 75
      - south
-     - scan chains (48 of the banks, 10 of the top's core domain, 1 of its APB domain)
+     - scan chains (64 of the banks, 10 of the top's core domain, 1 of its APB domain)
 
 Every valid/ready interface transfers a word on each rising edge of ``core_clk`` at which both valid and ready are high. A sender must hold valid and its word until the transfer. A receiver may lower ready at any time.
 
@@ -489,7 +489,7 @@ Bank partition ports
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12, 12
+     - 16, 16
      - scan chains
 
 Across the partition boundary both valid and ready are register outputs on their own side, and a word moves on each edge at which both are high. A receiver computes its ready one cycle ahead, so that it can take every word that may still arrive. A sender uses the ready pin only to advance its output stage (the output register and the pop of the buffer behind it), and that path is budgeted like any other input.

@@ -138,7 +138,7 @@ Latency
 Test
 ----
 
-Every flop is on a scan chain of at most 400 flops that holds one clock domain. A bank has about 4,000 flops and gets 12 chains. The top has about 3,000 core flops on 10 chains and about 200 APB flops on one chain. ``scan_en``, ``test_mode`` and the scan ports are not registered at the bank pins. In test mode the PLL is bypassed, the clock gates are enabled and the reset synchronizers pass their inputs through. No chain ends on a synchronizer's first stage.
+Every flop is on a scan chain of at most 400 flops that holds one clock domain. A bank has about 5,300 flops and gets 16 chains, which leaves room for about 1,100 more flops before freeze. The top has about 1,800 core flops on 10 chains and about 200 APB flops on one chain. ``scan_en``, ``test_mode`` and the scan ports are not registered at the bank pins. In test mode the PLL is bypassed, the clock gates are enabled and the reset synchronizers pass their inputs through. No chain ends on a synchronizer's first stage.
 
 Power
 -----
@@ -169,7 +169,7 @@ Budgets
    * - window W
      - 256 (128 to 512 allowed)
    * - scan flops
-     - about 4,000 a bank (12 chains), 3,000 at the top (10 core chains and 1 APB chain)
+     - about 5,300 a bank (16 chains), 2,000 at the top (10 core chains and 1 APB chain)
    * - X loop
      - about 950 ps of logic and wire
    * - random-traffic rate

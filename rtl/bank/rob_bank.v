@@ -19,8 +19,8 @@ module rob_bank (
 
     input  wire        test_mode,
     input  wire        scan_en,
-    input  wire [11:0] scan_in,
-    output wire [11:0] scan_out
+    input  wire [15:0] scan_in,
+    output wire [15:0] scan_out
 );
 
     wire         reset;
@@ -385,6 +385,6 @@ module rob_bank (
     );
 
     // chains are stitched in the layout
-    assign scan_out = 12'd0;
+    assign scan_out = 16'd0;
 
 endmodule

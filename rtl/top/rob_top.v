@@ -23,8 +23,8 @@ module rob_top (
     input  wire         core_rst_n,
     input  wire         test_mode,
     input  wire         scan_en,
-    input  wire [58:0]  scan_in,
-    output wire [58:0]  scan_out
+    input  wire [74:0]  scan_in,
+    output wire [74:0]  scan_out
 );
 
     wire         core_clk;
@@ -211,8 +211,8 @@ module rob_top (
         .rsp_data  (rsp_data[63:0]),
         .test_mode (test_mode),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[11:0]),
-        .scan_out  (scan_out[11:0])
+        .scan_in   (scan_in[15:0]),
+        .scan_out  (scan_out[15:0])
     );
 
     rob_bank u_bank1 (
@@ -231,8 +231,8 @@ module rob_top (
         .rsp_data  (rsp_data[127:64]),
         .test_mode (test_mode),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[23:12]),
-        .scan_out  (scan_out[23:12])
+        .scan_in   (scan_in[31:16]),
+        .scan_out  (scan_out[31:16])
     );
 
     rob_bank u_bank2 (
@@ -251,8 +251,8 @@ module rob_top (
         .rsp_data  (rsp_data[191:128]),
         .test_mode (test_mode),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[35:24]),
-        .scan_out  (scan_out[35:24])
+        .scan_in   (scan_in[47:32]),
+        .scan_out  (scan_out[47:32])
     );
 
     rob_bank u_bank3 (
@@ -271,8 +271,8 @@ module rob_top (
         .rsp_data  (rsp_data[255:192]),
         .test_mode (test_mode),
         .scan_en   (scan_en),
-        .scan_in   (scan_in[47:36]),
-        .scan_out  (scan_out[47:36])
+        .scan_in   (scan_in[63:48]),
+        .scan_out  (scan_out[63:48])
     );
 
     // completion queues and port
@@ -471,6 +471,6 @@ module rob_top (
     assign ack_data = {19'd0, ack_word[33:32], ack_word[35:34], ack_word[42:36], ack_word[44:43], ack_word[31:0]};
     assign apb_pready = apb_active;
     assign core_clk_out = core_clk;
-    assign scan_out[58:48] = 11'd0;
+    assign scan_out[74:64] = 11'd0;
 
 endmodule

@@ -1,0 +1,154 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE all synth-bank floorplan-bank place-bank cts-bank route-bank final-bank \
+	equiv-bank equiv-bank-fails check-floorplan-bank check-floorplan-fails image-bank early-bank ci-bank \
+	model bench signoff clean-bank shell-bank
+
+all: final-bank
+
+# kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VT_LIST),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export SS_LIBS := $(strip $(call corner_libs,SS))
+export TT_LIBS := $(strip $(call corner_libs,TT))
+export FF_LIBS := $(strip $(call corner_libs,FF))
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
+
+include tools/tools.mk
+
+# content stamps
+# A stamp is rewritten only when the content of its inputs or settings changes, so a fresh
+# checkout with new dates rebuilds nothing that is up to date.
+# $(call stamp,STAMP,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# bank
+BANK := build/rob_bank
+BANK_RTL := $(sort $(wildcard rtl/bank/*.v)) $(sort $(wildcard rtl/lib/*.v))
+BANK_SETUP := flow/rob_bank/settings.tcl flow/rob_bank/setup.tcl sdc/rob_bank.sdc
+
+$(BANK)/stamps/synth: FORCE
+	$(call stamp,$@,$(BANK_RTL) tools/synth.tcl sdc/rob_bank.sdc,$(SS_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
+
+$(BANK)/synth/rob_bank.v: $(BANK)/stamps/synth
+	rm -rf $(BANK)/synth && mkdir -p $(BANK)/synth
+	$(call synthesize,rob_bank,$(BANK)/synth)
+	cat $(BANK)/synth/results.rpt
+
+$(BANK)/synth/rob_bank.v: export RTL_FILES = $(BANK_RTL)
+$(BANK)/synth/rob_bank.v: export SDC_FILE = sdc/rob_bank.sdc
+synth-bank: $(BANK)/synth/rob_bank.v
+
+$(BANK)/stamps/floorplan: $(BANK)/synth/rob_bank.v FORCE
+	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/floorplan.tcl flow/rob_bank/pdn.tcl flow/common/scan.tcl)
+
+$(BANK)/2_floorplan.odb: $(BANK)/stamps/floorplan
+	@mkdir -p $(BANK)/logs
+	$(call layout,flow/rob_bank/floorplan.tcl,$(BANK)/logs/2_floorplan.log)
+
+$(BANK)/stamps/place: $(BANK)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/place.tcl flow/common/scan.tcl)
+
+$(BANK)/3_place.odb: $(BANK)/stamps/place
+	$(call layout,flow/rob_bank/place.tcl,$(BANK)/logs/3_place.log)
+
+$(BANK)/stamps/cts: $(BANK)/3_place.odb FORCE
+	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/cts.tcl)
+
+$(BANK)/4_cts.odb: $(BANK)/stamps/cts
+	$(call layout,flow/rob_bank/cts.tcl,$(BANK)/logs/4_cts.log)
+
+$(BANK)/stamps/route: $(BANK)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/route.tcl)
+
+$(BANK)/5_route.odb: $(BANK)/stamps/route
+	$(call layout,flow/rob_bank/route.tcl,$(BANK)/logs/5_route.log)
+
+$(BANK)/stamps/final: $(BANK)/5_route.odb FORCE
+	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/final.tcl)
+
+$(BANK)/6_final.odb: $(BANK)/stamps/final
+	$(call layout,flow/rob_bank/final.tcl,$(BANK)/logs/6_final.log)
+
+$(BANK)/stamps/views: $(BANK)/6_final.odb FORCE
+	$(call stamp,$@,$< flow/rob_bank/final.tcl flow/common/gds.py)
+
+$(BANK)/6_final.gds: $(BANK)/stamps/views
+	klayout -zz -rd def_file=$(BANK)/6_final.def -rd gds_file=$@ -r flow/common/gds.py \
+		> $(BANK)/logs/6_final_gds.log 2>&1 || { tail -5 $(BANK)/logs/6_final_gds.log; false; }
+	grep "empty cells" $(BANK)/logs/6_final_gds.log
+
+$(BANK)/rob_bank_%.lib: $(BANK)/stamps/views
+	VIEW_CORNER=$* $(call layout,flow/rob_bank/final.tcl,$(BANK)/logs/6_final_view_$*.log)
+
+floorplan-bank: $(BANK)/2_floorplan.odb
+place-bank: $(BANK)/3_place.odb
+cts-bank: $(BANK)/4_cts.odb
+route-bank: $(BANK)/5_route.odb
+final-bank: $(BANK)/6_final.gds $(foreach corner,ss tt ff,$(BANK)/rob_bank_$(corner).lib)
+
+# checks of the bank
+equiv-bank: export RTL_FILES = $(BANK_RTL)
+equiv-bank: $(BANK)/3_place.odb
+	$(call equivalence,rob_bank,$(BANK)/3_place.v,$(BANK)/synth,$(BANK)/equivalence)
+
+equiv-bank-fails: export RTL_FILES = $(BANK_RTL)
+equiv-bank-fails: $(BANK)/synth/rob_bank.v
+	$(call equivalence_fails,rob_bank,$(BANK)/synth/rob_bank.v,$(BANK)/synth,$(BANK)/equivalence_fails)
+
+check-floorplan-bank: $(BANK)/3_place.odb
+	CHECK_DESIGN=rob_bank CHECK_DEF=$(BANK)/3_place.def CHECK_SETTINGS=flow/rob_bank/settings.tcl \
+		openroad -no_splash -exit -log $(BANK)/logs/floorplan_check.log checks/floorplan_check.tcl > /dev/null \
+		|| { grep -E "^(FAIL|FLOORPLAN)" $(BANK)/logs/floorplan_check.log; false; }
+	tail -1 $(BANK)/logs/floorplan_check.log
+
+# each case holds a layout or settings that break a target, and the finding it must give
+check-floorplan-fails:
+	@mkdir -p $(BANK)/logs
+	@for case in tests/cases/floorplan_*; do \
+		log=$(BANK)/logs/$$(basename $$case).log; \
+		if CHECK_DESIGN=rob_bank CHECK_DEF=$$case/layout.def CHECK_SETTINGS=$$case/settings.tcl \
+			openroad -no_splash -exit -log $$log checks/floorplan_check.tcl > /dev/null 2>&1; then \
+			echo "$$case: the floorplan check passed a bad input"; exit 1; \
+		fi; \
+		grep -qF "$$(cat $$case/expect)" $$log || { echo "$$case: no finding '$$(cat $$case/expect)'"; exit 1; }; \
+		echo "$$case: failed as expected"; \
+	done
+
+image-bank: $(BANK)/3_place.odb
+	klayout -zz -rd def_file=$(BANK)/3_place.def -rd png_file=$(BANK)/reports/3_place.png \
+		-r flow/common/image.py > $(BANK)/logs/image.log 2>&1
+
+early-bank: $(BANK)/3_place.odb
+	signoff run signoff/rob_bank.toml --early $(BANK)/3_place.def
+
+ci-bank: check-floorplan-fails equiv-bank-fails equiv-bank check-floorplan-bank
+
+clean-bank:
+	rm -rf $(BANK)
+
+# hooks
+model:
+bench:
+signoff:
+
+-include flow/rob_top/rob_top.mk
+
+# a layout session by hand on a saved stage: make shell-bank SCRIPT=file.tcl
+shell-bank:
+	$(call layout,$(SCRIPT),$(BANK)/logs/shell.log)

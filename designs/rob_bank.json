@@ -1,0 +1,87 @@
+{
+  "top": "rob_bank",
+  "files": [
+    "rtl/lib/rob_clock_gate.v",
+    "rtl/lib/rob_reset_sync.v",
+    "rtl/lib/rob_sram_128x64.v",
+    "rtl/lib/rob_sync.v",
+    "rtl/bank/rob_bank.v",
+    "rtl/bank/rob_bank_counters.v",
+    "rtl/bank/rob_bank_execute.v",
+    "rtl/bank/rob_bank_first_zero.v",
+    "rtl/bank/rob_bank_input.v",
+    "rtl/bank/rob_bank_merge_buffer.v",
+    "rtl/bank/rob_bank_path_update.v",
+    "rtl/bank/rob_bank_pending.v",
+    "rtl/bank/rob_bank_read.v",
+    "rtl/bank/rob_bank_response.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rob_tb",
+    "files": [
+      "rtl/top/rob_apb_regs.v",
+      "rtl/top/rob_close_drain.v",
+      "rtl/top/rob_crossbar.v",
+      "rtl/top/rob_crossbar_port.v",
+      "rtl/top/rob_lane_buffer.v",
+      "rtl/top/rob_mailbox.v",
+      "rtl/top/rob_output_merge.v",
+      "rtl/top/rob_pll_control.v",
+      "rtl/top/rob_queue.v",
+      "rtl/top/rob_reset_control.v",
+      "rtl/top/rob_top.v",
+      "model/rob_ref.sv",
+      "tb/rob_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=single",
+      "+test=random",
+      "+test=edges",
+      "+test=stalls",
+      "+test=reopen",
+      "+test=mailbox",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=pll"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rob_ref.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "sdc/rob_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

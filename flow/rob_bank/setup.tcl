@@ -1,0 +1,33 @@
+source flow/rob_bank/settings.tcl
+set design rob_bank
+set build build/rob_bank
+file mkdir $build/reports
+
+# libraries
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [list {*}$::env([string toupper $corner]_LIBS) {*}$::env(MACRO_LIBS)] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# design
+if {$start eq "netlist"} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [list {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    read_verilog $build/synth/$design.v
+    link_design $design
+} else {
+    read_db $build/$start.odb
+}
+
+# constraints and wires
+read_sdc sdc/$design.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
+if {$start ne "netlist"} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
