@@ -144,6 +144,7 @@ clean-bank:
 
 # hooks
 model:
+	model/murphi/run.sh
 bench:
 signoff:
 

@@ -149,7 +149,7 @@ Ingress record
      - reserved
      - ignored by the reorder buffer; the receive pipelines may use them
 
-All records of one path arrive on one lane, in path-sequence order. Sequence arithmetic is modulo 2^32. The order of records of one connection that arrive on different lanes in one cycle is free: the crossbar takes them in round-robin order.
+All records of one path arrive on one lane, in path-sequence order. Sequence arithmetic is modulo 2^32. Records carry no generation, so the receive pipelines must send records for a connection only between its open and its close. A path whose sequence is lost expects it until it arrives or until ``set_path`` moves it on, because later sequences count as gaps. The order of records of one connection that arrive on different lanes in one cycle is free: the crossbar takes them in round-robin order.
 
 Completion word
 ~~~~~~~~~~~~~~~
@@ -284,7 +284,7 @@ Commands travel through the bank pipeline in the same order as records, so a com
      - none
      - the counter, zero-extended
 
-A close finishes only when the completion and acknowledgment words of that connection made before it have left ``cpl_data`` and ``ack_data``. Until then the mailbox stays busy, so the connection cannot be reopened while a word of its previous generation is still inside the block. The 2-bit generation therefore never wraps onto a word that is still queued. A close can wait as long as an output is stalled.
+A close finishes only when the completion and acknowledgment words of that connection made before it have left ``cpl_data`` and ``ack_data``. Until then the mailbox stays busy, so the connection cannot be reopened while a word of its previous generation is still inside the block. The 2-bit generation therefore never wraps onto a word that is still queued. A close can wait as long as an output is stalled. A close discards state that was pending and not yet reported, so software that needs a connection's final state reads its context before closing it.
 
 Records for a connection that is closed in bank order are dropped. Records taken before an open see the connection closed, and records after it see the new state.
 
@@ -385,7 +385,7 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
 
 ``pll_lock`` and ``core_ready`` are synchronized into ``apb_clk``. ``core_ready`` is high when the core domain is out of reset and every bank has finished clearing its rows.
 
-A write to ``MBX_COMMAND`` with a nonzero op starts a command and sets ``busy``, which stays set until the result is in ``MBX_RESULT_LO`` and ``MBX_RESULT_HI``. A write to any mailbox register while ``busy`` is set, or with op 0, is ignored with ``pslverr``. ``aborted`` is set when a core reset cuts off a command, is cleared by the next command write, and the result registers then read 0.
+A write to ``MBX_COMMAND`` with a nonzero op starts a command and sets ``busy``. ``busy`` stays set until the result is in ``MBX_RESULT_LO`` and ``MBX_RESULT_HI`` and the core's acknowledge has returned low, so that a stale acknowledge can never answer the next command. After a reset of either domain, ``busy`` falls only once the core side is out of reset and idle with its acknowledge low. A write to any mailbox register while ``busy`` is set, or with op 0, is ignored with ``pslverr``. ``aborted`` is set when a core reset cuts off a command, is cleared by the next command write, and the result registers then read 0.
 
 ``PLL_CONTROL`` and ``PLL_CONFIG`` are reset by ``core_rst_n`` alone, synchronized into ``apb_clk``, and not by ``apb_presetn`` or by loss of lock. Software changes ``PLL_CONFIG`` only while ``pll_reset`` is set. Setting ``pll_reset`` holds the PLL in reset, so lock falls and the core domain is reset. The registers keep their values, and clearing ``pll_reset`` restarts the PLL with the new multiplier. A write to these registers while the core reset is asserted is ignored with ``pslverr``.
 
