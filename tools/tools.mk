@@ -4,6 +4,9 @@ EQUIV_WALL_S ?= 1800
 
 export THREADS SYNTH_EFFORT
 
+# router settings that the layout scripts source
+export LAYOUT_SETTINGS := tools/layout_settings.tcl
+
 # synthesis: $(call synthesize,TOP,OUT_DIR)
 synthesize = gatesyn tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; false; }
@@ -54,10 +57,15 @@ define equivalence
 	tail -1 $(4)/equivalence.log
 endef
 
-# a netlist with one gate changed must be found different, with exit code 1
+# A netlist with one gate changed must be found different, with exit code 1. The inverter that drives
+# rsp_valid becomes a buffer. A gate changed deep in the datapath can end as no answer (exit 2),
+# because the checker then finds no trace to the difference from power-up.
 define equivalence_fails
 	$(call equivalence_job,$(1),$(2),$(3),$(4))
-	sed -i '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(4)/in/net.v
+	sed -z 's/INVx[0-9]*_ASAP7_75t_\(L\|R\|SL\)\( [^ ]* (\n *\.Y(rsp_valid),\)/BUFx2_ASAP7_75t_\1\2/' \
+		$(4)/in/net.v > $(4)/in/changed.v
+	! cmp -s $(4)/in/net.v $(4)/in/changed.v
+	mv $(4)/in/changed.v $(4)/in/net.v
 	$(call equivalence_run,$(4)); status=$$?; tail -1 $(4)/equivalence.log; test $$status -eq 1
 endef
 
