@@ -27,8 +27,15 @@ set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival apb_clk]
 
 # core ports, half the shift period
-set core_inputs [get_ports {ing_valid* ing_data* cpl_ready ack_ready scan_in*}]
-set core_outputs [get_ports {ing_ready* cpl_valid cpl_data* ack_valid ack_data* scan_out*}]
+# Chains 0 to 73 are clocked by core_clk and chain 74 by apb_clk, so each scan port is timed on its own chain's clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 74} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs [get_ports [list ing_valid* ing_data* cpl_ready ack_ready {*}$core_scan_in]]
+set core_outputs [get_ports [list ing_ready* cpl_valid cpl_data* ack_valid ack_data* {*}$core_scan_out]]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 5000 $core_outputs
@@ -43,3 +50,9 @@ set_input_delay {*}$apb -max 4500 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# APB scan chain, half the APB period
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[74]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[74]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[74]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[74]}]

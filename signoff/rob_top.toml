@@ -35,3 +35,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, the clock gates' test enables are moved to test_mode there, and chains are stitched by location after global placement"
+[power]
+sources.VDD = [["M9", 19.29, 25.0], ["M9", 8.08, 25.0], ["M9", 68.08, 25.0], ["M9", 56.29, 25.0], ["M9", 164.08, 25.0], ["M9", 212.08, 25.0], ["M9", 19.29, 75.0], ["M9", 8.08, 75.0], ["M9", 68.08, 75.0], ["M9", 56.29, 75.0], ["M9", 116.08, 75.0], ["M9", 105.29, 75.0], ["M9", 164.08, 75.0], ["M9", 212.08, 75.0], ["M9", 19.29, 125.0], ["M9", 8.08, 125.0], ["M9", 68.08, 125.0], ["M9", 56.29, 125.0], ["M9", 116.08, 125.0], ["M9", 105.29, 125.0], ["M9", 164.08, 125.0], ["M9", 212.08, 125.0], ["M9", 19.29, 175.0], ["M9", 8.08, 175.0], ["M9", 68.08, 175.0], ["M9", 56.29, 175.0], ["M9", 116.08, 175.0], ["M9", 105.29, 175.0], ["M9", 164.08, 175.0], ["M9", 212.08, 175.0], ["M9", 19.29, 225.0], ["M9", 8.08, 225.0], ["M9", 68.08, 225.0], ["M9", 56.29, 225.0], ["M9", 116.08, 225.0], ["M9", 105.29, 225.0], ["M9", 164.08, 225.0], ["M9", 212.08, 225.0]]
+sources.VSS = [["M9", 38.08, 25.0], ["M9", 86.08, 25.0], ["M9", 193.79, 25.0], ["M9", 182.08, 25.0], ["M9", 242.08, 25.0], ["M9", 230.79, 25.0], ["M9", 38.08, 75.0], ["M9", 86.08, 75.0], ["M9", 144.79, 75.0], ["M9", 134.08, 75.0], ["M9", 193.79, 75.0], ["M9", 182.08, 75.0], ["M9", 242.08, 75.0], ["M9", 230.79, 75.0], ["M9", 38.08, 125.0], ["M9", 86.08, 125.0], ["M9", 144.79, 125.0], ["M9", 134.08, 125.0], ["M9", 193.79, 125.0], ["M9", 182.08, 125.0], ["M9", 242.08, 125.0], ["M9", 230.79, 125.0], ["M9", 38.08, 175.0], ["M9", 86.08, 175.0], ["M9", 144.79, 175.0], ["M9", 134.08, 175.0], ["M9", 193.79, 175.0], ["M9", 182.08, 175.0], ["M9", 242.08, 175.0], ["M9", 230.79, 175.0], ["M9", 38.08, 225.0], ["M9", 86.08, 225.0], ["M9", 144.79, 225.0], ["M9", 134.08, 225.0], ["M9", 193.79, 225.0], ["M9", 182.08, 225.0], ["M9", 242.08, 225.0], ["M9", 230.79, 225.0]]
+sources.VDD_PLL = [["M9", 133.448, 11.992]]
+sources.VSS_PLL = [["M9", 130.448, 19.992]]

@@ -34,7 +34,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # scan flops
 set swapped [scan_swap scan_en]
-puts "scan: $swapped flops swapped"
+set opened [scan_clock_gates test_mode]
+puts "scan: $swapped flops swapped, $opened clock gates opened by test_mode"
 
 # PLL
 # The PLL sits at the south end of the spine, offset east so that the south lane passes west of its
@@ -201,8 +202,9 @@ set apb [list apb_pclk apb_presetn apb_psel apb_penable apb_pwrite {*}[bus apb_p
 pin_row $apb M5 north [expr {($spine_x0 + $spine_x1 - [llength $apb] * $north_pitch) / 2}] $north_pitch
 
 # clock, resets, test and scan, south edge
-# The reference and the static inputs use the spine beside the PLL keep-out. Scan pins sit under the
-# banks that own them, the top's own chains nearest the spine.
+# The reference and the static inputs use the spine beside the PLL keep-out. Every scan pin sits west
+# of the spine, the top's own chains nearest it, because the gap between the keep-out and the south
+# east bank is about 1.4 um wide and cannot carry the east banks' chains up to their pins.
 pin_row {ref_clk core_clk_out core_rst_n test_mode scan_en} M5 south [expr {$spine_x0 + 1.0}] 0.96
 proc chain_pins {from count} {
     set pins {}
@@ -211,8 +213,8 @@ proc chain_pins {from count} {
     }
     return $pins
 }
-pin_row [concat [chain_pins 48 11] [chain_pins 12 12] [chain_pins 0 12]] M5 south [expr {$spine_x0 - 1.0}] -$south_pitch
-pin_row [concat [chain_pins 36 12] [chain_pins 24 12]] M5 south [expr {$keepout_x1 + 1.0}] $south_pitch
+pin_row [concat [chain_pins 64 11] [chain_pins 16 16] [chain_pins 48 16] [chain_pins 0 16] [chain_pins 32 16]] \
+    M5 south [expr {$spine_x0 - 1.0}] -$south_pitch
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

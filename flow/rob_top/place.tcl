@@ -3,14 +3,43 @@ set corners ss
 source flow/rob_top/setup.tcl
 source flow/common/scan.tcl
 
-# first placement
+# first placement, for the order of the chains
 global_placement -density $place_density
+
+# scan chains
+# Until the port buffers go in, the PLL output net also carries core_clk_out, so the core domain is
+# known by that port's name.
+set apb_first_port [expr {$scan_first_port + $core_scan_chains}]
+set plan [dict create core_clk_out [scan_ports $scan_first_port $core_scan_chains] \
+                      apb_pclk [scan_ports $apb_first_port $apb_scan_chains]]
+set chains [scan_stitch $plan $scan_chain_limit $sync_first_stage]
+set report [open $build/reports/scan_chains.txt w]
+foreach chain $chains {
+    puts $report [join $chain "\t"]
+}
+close $report
 
 # port buffers and the trees of the static test inputs
 # buffer_ports leaves out inputs under case analysis, so test_mode and scan_en get trees of their own.
 buffer_ports -inputs -outputs
 puts "scan_en tree: [buffer_tree scan_en $test_tree_fanout $test_tree_buffer] levels"
 puts "test_mode tree: [buffer_tree test_mode $test_tree_fanout $test_tree_buffer] levels"
+
+# The top of each tree spans the die, which a port's own driver cannot carry, so one strong buffer
+# stands at each port and drives it.
+set block [ord::get_db_block]
+foreach port {scan_en test_mode} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [$block dbuToMicrons [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {[$block dbuToMicrons [$box yMax]] + 2.0}]
+    insert_buffer -buffer_cell $test_root_buffer -net $port -location [list $x $y] \
+        -buffer_name ${port}_tree_root -net_name ${port}_tree_root
+}
+
+# Case analysis holds both inputs constant, so the timer sees no slew on their trees, and the
+# repairs would shrink or rebuffer them freely. The trees keep their cells and nets as built.
+set_dont_touch [get_cells {scan_en_tree* test_mode_tree*}]
+set_dont_touch [get_nets {scan_en scan_en_tree* test_mode test_mode_tree*}]
 
 # timing-driven placement
 global_placement -incremental -timing_driven -density $place_density

@@ -50,14 +50,39 @@ set top_supply_layer M9
 set place_density 0.55
 set place_setup_margin 0
 set test_tree_fanout 24
-set test_tree_buffer BUFx4_ASAP7_75t_L
+set test_tree_buffer BUFx6f_ASAP7_75t_L
+set test_root_buffer BUFx12f_ASAP7_75t_L
+
+# scan
+# The banks own scan_in and scan_out 0 to 63, so the top's chains start at 64.
+set scan_first_port 64
+set core_scan_chains 10
+set apb_scan_chains 1
+set scan_chain_limit 400
+set sync_first_stage *sync.stage1*
 
 # clock tree
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_pad_limit 12
+set clock_balance_window 10
 set cts_setup_margin 10
 set cts_hold_margin 10
+
+# routing
+set route_layer_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 15
+set eco_setup_margin 0
+set eco_hold_margin 5
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 
 # power grid
 set core_strap_pitch 5.4

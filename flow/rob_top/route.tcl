@@ -1,0 +1,37 @@
+set start 4_cts
+set corners {ss ff}
+set modes {func shift}
+set clock_tree_built 1
+source flow/rob_top/setup.tcl
+
+# global route
+# Without -allow_congestion the step stops on overflow, so detailed routing starts only on routes that fit.
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+global_route -verbose -congestion_report_file $build/reports/5_route_congestion.rpt
+
+# repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+
+# fill before detailed routing, so the router sees the decaps
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# detailed route
+detailed_route -output_drc $build/reports/5_route_drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer $top_layer -verbose 1
+
+# reports
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $build/5_route.odb
+write_def $build/5_route.def
