@@ -38,7 +38,8 @@ define stamp
 endef
 
 # bank
-BANK := build/rob_bank
+BANK ?= build/rob_bank
+export BANK
 BANK_RTL := $(sort $(wildcard rtl/bank/*.v)) $(sort $(wildcard rtl/lib/*.v))
 BANK_SETUP := flow/rob_bank/settings.tcl flow/rob_bank/setup.tcl sdc/rob_bank.sdc
 
@@ -68,7 +69,7 @@ $(BANK)/3_place.odb: $(BANK)/stamps/place
 	$(call layout,flow/rob_bank/place.tcl,$(BANK)/logs/3_place.log)
 
 $(BANK)/stamps/cts: $(BANK)/3_place.odb FORCE
-	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/cts.tcl)
+	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/cts.tcl flow/common/scan.tcl)
 
 $(BANK)/4_cts.odb: $(BANK)/stamps/cts
 	$(call layout,flow/rob_bank/cts.tcl,$(BANK)/logs/4_cts.log)
@@ -86,21 +87,22 @@ $(BANK)/6_final.odb: $(BANK)/stamps/final
 	$(call layout,flow/rob_bank/final.tcl,$(BANK)/logs/6_final.log)
 
 $(BANK)/stamps/views: $(BANK)/6_final.odb FORCE
-	$(call stamp,$@,$< flow/rob_bank/final.tcl flow/common/gds.py)
+	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/final.tcl flow/common/gds.py sdc/rob_bank.view.sdc)
 
 $(BANK)/6_final.gds: $(BANK)/stamps/views
 	klayout -zz -rd def_file=$(BANK)/6_final.def -rd gds_file=$@ -r flow/common/gds.py \
 		> $(BANK)/logs/6_final_gds.log 2>&1 || { tail -5 $(BANK)/logs/6_final_gds.log; false; }
 	grep "empty cells" $(BANK)/logs/6_final_gds.log
 
-$(BANK)/rob_bank_%.lib: $(BANK)/stamps/views
+$(BANK)/final/rob_bank_%.lib: $(BANK)/stamps/views
+	@mkdir -p $(BANK)/final
 	VIEW_CORNER=$* $(call layout,flow/rob_bank/final.tcl,$(BANK)/logs/6_final_view_$*.log)
 
 floorplan-bank: $(BANK)/2_floorplan.odb
 place-bank: $(BANK)/3_place.odb
 cts-bank: $(BANK)/4_cts.odb
 route-bank: $(BANK)/5_route.odb
-final-bank: $(BANK)/6_final.gds $(foreach corner,ss tt ff,$(BANK)/rob_bank_$(corner).lib)
+final-bank: $(BANK)/6_final.gds $(foreach corner,ss tt ff,$(BANK)/final/rob_bank_$(corner).lib)
 
 # checks of the bank
 equiv-bank: export RTL_FILES = $(BANK_RTL)
@@ -130,9 +132,11 @@ check-floorplan-fails:
 		echo "$$case: failed as expected"; \
 	done
 
-image-bank: $(BANK)/3_place.odb
+image-bank: $(BANK)/3_place.odb $(BANK)/6_final.odb
 	klayout -zz -rd def_file=$(BANK)/3_place.def -rd png_file=$(BANK)/reports/3_place.png \
 		-r flow/common/image.py > $(BANK)/logs/image.log 2>&1
+	DEF_FILE=$(BANK)/6_final.def PNG_FILE=$(BANK)/reports/6_final.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit -log $(BANK)/logs/routed_image.log flow/common/routed_image.tcl > /dev/null
 
 early-bank: $(BANK)/3_place.odb
 	signoff run signoff/rob_bank.toml --early $(BANK)/3_place.def

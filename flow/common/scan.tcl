@@ -119,69 +119,103 @@ proc serpentine {flops band} {
     return $order
 }
 
-# one clock domain a chain, at most limit flops, and no chain ending on the first stage of a synchronizer
-proc scan_stitch {scan_in scan_out limit {sync_first {}}} {
+# chains by clock domain
+# plan maps each clock source, as clock_source names it (a port, or INSTANCE/PIN where a cell starts
+# the clock), to its list of {scan_in scan_out} port pairs in the order of the chains. A domain's flops
+# are taken in serpentine order and cut into that many chains, whose lengths differ by one at most.
+proc scan_stitch {plan limit {sync_first {}}} {
     set block [ord::get_db_block]
-    set band [expr {[$block micronsToDbu 10.0]}]
+    set band [expr {int([$block micronsToDbu 10.0])}]
 
     set domains [dict create]
     foreach inst [scan_flops] {
         dict lappend domains [clock_source [$inst findITerm CLK]] $inst
     }
-
-    set plan {}
     dict for {source flops} $domains {
-        set count [expr {([llength $flops] + $limit - 1) / $limit}]
-        set order [serpentine $flops [expr {int($band)}]]
-        set size [expr {([llength $order] + $count - 1) / $count}]
-        for {set start 0} {$start < [llength $order]} {incr start $size} {
-            lappend plan [list $source [lrange $order $start [expr {$start + $size - 1}]]]
+        if {![dict exists $plan $source]} {
+            error "no scan ports for the [llength $flops] flops clocked from $source"
         }
-    }
-    if {[llength $plan] > [llength $scan_in]} {
-        error "scan needs [llength $plan] chains, the design has [llength $scan_in] scan inputs"
     }
 
     set chains {}
-    foreach entry $plan in_port $scan_in out_port $scan_out {
-        if {$entry eq ""} {
-            error "scan port $in_port has no chain"
+    dict for {source ports} $plan {
+        if {![dict exists $domains $source]} {
+            error "scan ports are given for $source, which clocks no scan flop"
         }
-        lassign $entry source chain
-        if {$sync_first ne ""} {
-            set last [expr {[llength $chain] - 1}]
-            while {$last >= 0 && [string match $sync_first [[lindex $chain $last] getName]]} {
-                incr last -1
-            }
-            if {$last < 0} {
-                error "chain from $in_port holds synchronizer stages only"
-            }
-            set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+        set order [serpentine [dict get $domains $source] $band]
+        set total [llength $order]
+        set count [llength $ports]
+        if {$count == 0 || $total < $count} {
+            error "$total flops clocked from $source cannot fill $count chains"
         }
-
-        set previous [[$block findBTerm $in_port] getNet]
-        foreach inst $chain {
-            [$inst findITerm SI] connect $previous
-            set previous [[$inst findITerm QN] getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-                [$inst findITerm QN] connect $previous
-            }
+        set longest [expr {($total + $count - 1) / $count}]
+        if {$longest > $limit} {
+            error "$total flops clocked from $source need chains of $longest, over $limit"
         }
-
-        # the RTL ties scan_out low, and the tie goes once the port moves to the last flop
-        set out_term [$block findBTerm $out_port]
-        set tie_net [$out_term getNet]
-        $out_term connect $previous
-        if {[llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
-            odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+        set start 0
+        for {set index 0} {$index < $count} {incr index} {
+            set length [expr {$total / $count + ($index < $total % $count)}]
+            set chain [lrange $order $start [expr {$start + $length - 1}]]
+            incr start $length
+            lassign [lindex $ports $index] in_port out_port
+            scan_connect $chain $in_port $out_port $sync_first
+            lappend chains [list $in_port $out_port $source $length]
         }
-        if {[llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 0} {
-            odb::dbNet_destroy $tie_net
-        }
-        lappend chains [list $in_port $out_port $source [llength $chain]]
     }
     return $chains
+}
+
+# one chain from in_port through the flops to out_port, never ending on a synchronizer's first stage
+proc scan_connect {chain in_port out_port sync_first} {
+    set block [ord::get_db_block]
+    set in_term [$block findBTerm $in_port]
+    set out_term [$block findBTerm $out_port]
+    if {$in_term eq "NULL" || $out_term eq "NULL"} {
+        error "no scan port $in_port or $out_port"
+    }
+
+    if {$sync_first ne ""} {
+        set last [expr {[llength $chain] - 1}]
+        while {$last >= 0 && [string match $sync_first [[lindex $chain $last] getName]]} {
+            incr last -1
+        }
+        if {$last < 0} {
+            error "chain from $in_port holds synchronizer stages only"
+        }
+        set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+    }
+
+    set previous [$in_term getNet]
+    foreach inst $chain {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    # the RTL ties scan_out low, and the tie goes once the port moves to the last flop
+    set tie_net [$out_term getNet]
+    $out_term connect $previous
+    if {$tie_net eq "NULL"} {
+        return
+    }
+    if {[llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    }
+    if {[llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 0} {
+        odb::dbNet_destroy $tie_net
+    }
+}
+
+# port pairs for a plan: {scan_in[first] scan_out[first]} and on, count of them
+proc scan_ports {first count} {
+    set pairs {}
+    for {set index $first} {$index < $first + $count} {incr index} {
+        lappend pairs [list "scan_in\[$index\]" "scan_out\[$index\]"]
+    }
+    return $pairs
 }
 
 # loads of a net shared out to buffers in clusters by location, level by level up to the driver

@@ -3,18 +3,26 @@ set clock_tree_built 1
 if {[info exists ::env(VIEW_CORNER)]} {
     # timing view
     # Each corner's view is written in a session of its own, because with several corners loaded
-    # every view takes the clock-to-output of the slow one. The driving cell of the ports comes
-    # off first, or the view counts it into every arc.
+    # every view takes the clock-to-output of the slow one.
     set start 6_final
     set corners [list $::env(VIEW_CORNER)]
+    set sdc_file sdc/rob_bank.view.sdc
     source flow/rob_bank/setup.tcl
     read_spef $build/6_final.spef
-    set_drive 0 [all_inputs]
-    write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $build/${design}_$::env(VIEW_CORNER).lib
+    write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $build/final/${design}_$::env(VIEW_CORNER).lib
 } else {
     set start 5_route
     set corners {ss ff}
     source flow/rob_bank/setup.tcl
+
+    # hand-off views
+    # They are written ahead of extraction, which drops the router's patches from the database.
+    write_db $build/6_final.odb
+    write_def $build/6_final.def
+    write_verilog $build/6_final.v
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.logic.v
+    file mkdir $build/final
+    write_abstract_lef -bloat_occupied_layers $build/final/$design.lef
 
     # parasitics
     set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -38,12 +46,5 @@ if {[info exists ::env(VIEW_CORNER)]} {
     check_placement
     check_power_grid -net VDD
     check_power_grid -net VSS
-
-    # hand-off views
-    write_db $build/6_final.odb
-    write_def $build/6_final.def
-    write_verilog $build/6_final.v
-    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.logic.v
-    write_abstract_lef -bloat_occupied_layers $build/$design.lef
     write_sdc $build/6_final.sdc
 }

@@ -84,7 +84,7 @@ set pin_order [list core_clk rst_n req_valid {*}[bus req_data 76] req_ready \
                    cpl_ready cpl_valid {*}[bus cpl_data 41] \
                    ack_ready ack_valid {*}[bus ack_data 43] \
                    test_mode scan_en]
-foreach in_port [bus scan_in 12] out_port [bus scan_out 12] {
+foreach in_port [bus scan_in $scan_chain_count] out_port [bus scan_out $scan_chain_count] {
     lappend pin_order $in_port $out_port
 }
 set ports [lsort [lmap bterm [$block getBTerms] { $bterm getName }]]

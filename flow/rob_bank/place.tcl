@@ -32,8 +32,7 @@ repair_tie_fanout -separation $tie_separation
 global_placement -density $place_density
 
 # scan chains
-set chains [scan_stitch [bus scan_in $scan_chain_count] [bus scan_out $scan_chain_count] \
-                $scan_chain_limit $sync_first_stage]
+set chains [scan_stitch [dict create core_clk [scan_ports 0 $scan_chain_count]] $scan_chain_limit $sync_first_stage]
 set report [open $build/reports/scan_chains.txt w]
 foreach chain $chains {
     puts $report [join $chain "\t"]

@@ -17,6 +17,7 @@ global_route -end_incremental
 
 # fill before detailed routing, so the router sees the decaps
 filler_placement $fill_cells
+global_connect
 check_placement
 
 # detailed route

@@ -1,6 +1,6 @@
 source flow/rob_bank/settings.tcl
 set design rob_bank
-set build build/rob_bank
+set build $::env(BANK)
 file mkdir $build/reports
 
 # libraries
@@ -24,7 +24,10 @@ if {$start eq "netlist"} {
 }
 
 # constraints and wires
-read_sdc sdc/$design.sdc
+if {![info exists sdc_file]} {
+    set sdc_file sdc/$design.sdc
+}
+read_sdc $sdc_file
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)

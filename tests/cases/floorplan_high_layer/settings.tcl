@@ -1,10 +1,8 @@
-# outline
-# The core holds the cell area of the first synthesis and the seven SRAMs at 56% and stays fixed
-# while the RTL changes.
+# outline from synthesis cells (SRAMs excluded) and SRAMs at 56%
 set core_utilization 0.56
-set first_synthesis_cell_area 2890.3
+set first_synthesis_cell_area 3103.1
 set row_count 378
-set site_count 1574
+set site_count 1642
 set core_margin {1.08 1.08 1.08 1.08}
 
 # macros
@@ -36,6 +34,7 @@ set test_tree_buffer BUFx4_ASAP7_75t_L
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 set sram_clock_gate ICGx4_ASAP7_75t_L
+set sram_clock_lead 30
 set cts_setup_margin 10
 set cts_hold_margin 15
 
@@ -51,8 +50,8 @@ foreach vt {L R SL} {
 }
 
 # scan
-set scan_chain_count 12
-set scan_chain_limit 500
+set scan_chain_count 16
+set scan_chain_limit 400
 set sync_first_stage *sync*stage1
 
 # power grid
