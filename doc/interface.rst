@@ -387,7 +387,7 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
 
 A write to ``MBX_COMMAND`` with a nonzero op starts a command and sets ``busy``. ``busy`` stays set until the result is in ``MBX_RESULT_LO`` and ``MBX_RESULT_HI`` and the core's acknowledge has returned low, so that a stale acknowledge can never answer the next command. After a reset of either domain, ``busy`` falls only once the core side is out of reset and idle with its acknowledge low. A write to any mailbox register while ``busy`` is set, or with op 0, is ignored with ``pslverr``. ``aborted`` is set when a core reset cuts off a command, is cleared by the next command write, and the result registers then read 0.
 
-``PLL_CONTROL`` and ``PLL_CONFIG`` are reset by ``core_rst_n`` alone, synchronized into ``apb_clk``, and not by ``apb_presetn`` or by loss of lock. Software changes ``PLL_CONFIG`` only while ``pll_reset`` is set. Setting ``pll_reset`` holds the PLL in reset, so lock falls and the core domain is reset. The registers keep their values, and clearing ``pll_reset`` restarts the PLL with the new multiplier. A write to these registers while the core reset is asserted is ignored with ``pslverr``.
+``PLL_CONTROL`` and ``PLL_CONFIG`` are reset by ``core_rst_n`` alone, synchronized into ``apb_clk``, and not by ``apb_presetn`` or by loss of lock. Software changes ``PLL_CONFIG`` only while ``pll_reset`` is set. Setting ``pll_reset`` holds the PLL in reset, so lock falls and the core domain is reset. The registers keep their values, and clearing ``pll_reset`` restarts the PLL with the new multiplier. A write to these registers while the core reset is seen in the APB domain is ignored with ``pslverr``. The APB domain sees the core reset from the first ``apb_clk`` edge after ``core_rst_n`` falls until two edges after it rises. A write that completes at that first edge meets the reset: it may be taken, and is then cleared by the reset one edge later.
 
 Resets
 ------
@@ -415,7 +415,7 @@ Resets
 Both resets are asserted asynchronously and released synchronously in their own domains, two cycles after the input rises. No port takes a transfer while the logic behind it is in reset:
 
 - ``ing_ready``, ``cpl_valid`` and ``ack_valid`` fall as soon as the core reset is asserted, even with ``core_clk`` stopped, and stay low until the core is out of reset. ``ing_ready`` then stays low for about 130 cycles while every bank writes its 128 rows to zero (closed), so a read of a connection that was never opened returns 0.
-- ``apb_pready`` is low while the APB domain is in reset and for two ``apb_clk`` cycles after ``apb_presetn`` rises. An access started in the first cycle after the reset ends completes once ``apb_pready`` rises.
+- ``apb_pready`` is low while the APB domain is in reset and for two ``apb_clk`` cycles after ``apb_presetn`` rises. An access started in the first cycle after the reset ends completes once ``apb_pready`` rises. An access cut off by the assertion of ``apb_presetn`` never completes, and a mailbox command written in that cycle is never started, because the request reaches the core one ``apb_clk`` cycle after the write.
 
 After an APB reset alone, the mailbox reads ``busy`` until the core side reports idle, so a command cut off in any cycle of its transfer neither returns a stale result nor takes the acknowledgment of the next command. After a core reset alone, a cut-off command is abandoned and reported through ``aborted``. A command is never executed twice.
 

@@ -36,6 +36,7 @@ module rob_apb_regs (
     localparam [31:0] IDENTIFICATION = 32'h524F4201;
 
     reg        request_flag;
+    reg        request_sent;
     reg        core_seen_busy;
     reg        wait_idle;
     reg        aborted;
@@ -131,6 +132,7 @@ module rob_apb_regs (
     always @(posedge clock) begin
         if (!reset_n) begin
             request_flag <= 1'b0;
+            request_sent <= 1'b0;
             core_seen_busy <= 1'b0;
             wait_idle <= 1'b1;
             aborted <= 1'b0;
@@ -141,6 +143,9 @@ module rob_apb_regs (
             argument1 <= 32'd0;
             result <= 64'd0;
         end else begin
+            // the request leaves a cycle after the write, so a write that meets the entry of an
+            // apb reset is cleared with it before the core can see it
+            request_sent <= request_flag;
             if (write_command) begin
                 request_flag <= 1'b1;
                 core_seen_busy <= 1'b0;
@@ -187,7 +192,7 @@ module rob_apb_regs (
 
     assign prdata = read_word;
     assign pslverr = error;
-    assign request = request_flag;
+    assign request = request_sent;
     assign request_op = command_op;
     assign request_connection = command_connection;
     assign request_path = command_path;

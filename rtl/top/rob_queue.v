@@ -39,8 +39,12 @@ module rob_queue #(
     wire room = (words < 8'd127) | ((words == 8'd127) & ~incoming);
 
     // round-robin when both banks hold a word, else stay with the last one
+    // the turn passes only when a word was taken, so a full queue cannot alias it
     wire both = first_valid & second_valid;
-    wire second_next = both ? ~second_turn : (second_valid | (second_turn & ~first_valid));
+    wire served_first = first_turn_ready & first_valid;
+    wire served_second = second_turn_ready & second_valid;
+    wire both_next = served_second ? 1'b0 : (served_first | second_turn);
+    wire second_next = both ? both_next : (second_valid | (second_turn & ~first_valid));
 
     // sram bypass and prefetch
     wire stored_empty = (write_pointer == read_pointer);
