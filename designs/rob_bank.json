@@ -43,6 +43,7 @@
       "rtl/top/rob_queue.v",
       "rtl/top/rob_reset_control.v",
       "rtl/top/rob_top.v",
+      "views/pll/rob_pll_model.v",
       "model/rob_ref.sv",
       "tb/rob_tb.sv"
     ],

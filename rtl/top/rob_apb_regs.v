@@ -51,6 +51,7 @@ module rob_apb_regs (
     reg [31:0] read_word;
     reg        error;
     reg [4:0]  write_select;
+    reg        pll_write;
 
     wire busy = request_flag | acknowledge | ~core_idle | wait_idle;
     wire [31:0] status = {28'd0, aborted, busy, core_ready, pll_lock};
@@ -116,6 +117,7 @@ module rob_apb_regs (
         read_word <= (psel & ~pwrite) ? read_mux : 32'd0;
         error <= psel & (pwrite ? write_error : ~listed);
         write_select <= {5{write_allowed}} & {hit_arg1, hit_arg0, hit_command, hit_pll_config, hit_pll_control};
+        pll_write <= psel & pwrite & hit_pll;
     end
 
     wire complete = psel & penable & reset_n;
@@ -191,7 +193,8 @@ module rob_apb_regs (
     end
 
     assign prdata = read_word;
-    assign pslverr = error;
+    // a core reset seen between the decode and the completing edge refuses the pll write too
+    assign pslverr = error | (pll_write & ~pll_reset_n);
     assign request = request_sent;
     assign request_op = command_op;
     assign request_connection = command_connection;
