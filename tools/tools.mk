@@ -20,6 +20,17 @@ layout = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 
 # a testbench run: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# a run of one of the project's check benches: $(call simulate_check,FILE_LIST,TOP,DEFINES,ARGUMENTS,LOG)
+# Netlists run at zero delay on the kit's cell models, so the cells' timing blocks are switched off.
+SIM_THREADS ?= 4
+simulate_check = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify \
+	$(foreach name,$(3),+define+$(name)) -f $(1) --top $(2) --seed 1 $(4) > $(5) 2>&1
+
+# a session of one of the project's check scripts: $(call check_session,SCRIPT,LOG)
+# Like a layout step, it fails on a constraint that matches nothing.
+check_session = laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+	&& ! grep -E "^\[WARNING STA-[0-9]+\] .*(not found\.|does nothing)" $(2)
+
 # equivalence of a netlist with the RTL: $(call equivalence,TOP,NETLIST,SYNTH_DIR,WORK_DIR)
 # The checker refuses inputs in its working folder and paths through links, so it runs in the
 # real folder with its inputs one level below. The scan outputs exist in the RTL only as ties,
