@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-bank floorplan-bank place-bank cts-bank route-bank final-bank \
 	equiv-bank equiv-bank-fails check-floorplan-bank check-floorplan-fails image-bank early-bank ci-bank \
-	model bench signoff clean-bank shell-bank
+	model signoff clean-bank function-bank function-top early-top-ci ci shell-bank
 
 all: final-bank
 
@@ -146,13 +146,61 @@ ci-bank: check-floorplan-fails equiv-bank-fails equiv-bank check-floorplan-bank
 clean-bank:
 	rm -rf $(BANK)
 
-# hooks
+# views of the placed bank, for the top's synthesis before the bank is routed
+$(BANK)/placed/rob_bank_ss.lib: $(BANK)/3_place.odb flow/rob_bank/placed_view.tcl sdc/rob_bank.view.sdc
+	$(call layout,flow/rob_bank/placed_view.tcl,$(BANK)/logs/3_place_view.log)
+
+# models
 model:
 	model/murphi/run.sh
-bench:
-signoff:
+
+# function checks of sign-off: testbench, mutants
+CI := build/ci
+function-bank:
+	signoff run signoff/rob_bank.toml --only lock,design,bench,mutants --out $(CI)/rob_bank_function
+
+function-top:
+	signoff run signoff/rob_top.toml --only lock,design,bench,mutants --out $(CI)/rob_top_function
+
+# the top's constraints on its netlist, synthesized against the placed bank
+early-top-ci: $(BANK)/placed/rob_bank_ss.lib
+	$(MAKE) --no-print-directory synth-top ROB_BANK_LEF=$(BANK)/placed/rob_bank.lef \
+		ROB_BANK_LIB_SS=$(BANK)/placed/rob_bank_ss.lib
+	signoff run signoff/rob_top.toml --early $(TOP)/synth/rob_top.v
+
+# the test command: every step runs, and the last line counts them
+CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$step failed"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 -include flow/rob_top/rob_top.mk
+
+# the project's own checks
+include checks/checks.mk
+
+# sign-off of both levels from the sources
+# Both levels are rebuilt to GDS, the bank first because the top reads its views. The sign-off runs go
+# one at a time, because a run of the top takes up to 36 GB. Every step after the builds runs, and a
+# failure of any one fails the target.
+signoff:
+	$(MAKE) --no-print-directory clean-bank clean-top
+	$(MAKE) --no-print-directory final-bank
+	$(MAKE) --no-print-directory gds-top
+	@status=0; \
+	signoff run signoff/rob_bank.toml || status=1; \
+	signoff run signoff/rob_top.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	test $$status -eq 0
 
 # a layout session by hand on a saved stage: make shell-bank SCRIPT=file.tcl
 shell-bank:

@@ -1,0 +1,266 @@
+CHECK_NAMES := scan-shift-bank scan-shift-top reset-outputs slvt scan-chains utilization clock keepout \
+	pll-ir pll-pins flat-timing
+CHECK_CASES := scan_shift_longer_chain reset_outputs_unforced slvt_over_limit scan_chain_two_domains \
+	utilization_low_start clock_late_bank pll_reset_cut pll_ir_over_limit
+
+.PHONY: checks checks-fails $(addprefix check-,$(CHECK_NAMES)) $(addprefix case-,$(CHECK_CASES))
+
+# The checks read the layouts and sign-off results that are in the build and rebuild nothing, so that
+# they can follow a sign-off run or stand alone. Another build is named on the command line.
+CHECKS := build/checks
+CHECK_BANK ?= $(BANK)
+CHECK_TOP ?= $(TOP)
+SIGNOFF_TOP ?= build/signoff/rob_top
+CHECK_MAKE = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# one line for each check, and a failure if any check fails or cannot run
+checks:
+	@mkdir -p $(CHECKS)/logs
+	@failed=0; \
+	for name in $(CHECK_NAMES); do \
+		log=$(CHECKS)/logs/check-$$name.log; \
+		$(CHECK_MAKE) check-$$name > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && grep -q '^CHECK PASSED' $$log && ! grep -q '^CHECK FAILED' $$log; then \
+			echo "PASS $$name: $$(sed -n 's/^CHECK PASSED: //p' $$log | paste -sd '|' - | sed 's/|/; /g')"; \
+		else \
+			failed=$$((failed + 1)); \
+			reason=$$(sed -n 's/^CHECK FAILED: //p' $$log | paste -sd '|' - | sed 's/|/; /g'); \
+			echo "FAIL $$name: $${reason:-$$(tail -1 $$log)} (see $$log)"; \
+		fi; \
+	done; \
+	echo "$$failed of $(words $(CHECK_NAMES)) checks failed"; \
+	test $$failed -eq 0
+
+# recipe parts
+# $(call need,FILES) fails with a line for each missing file.
+need = missing=0; for file in $(1); do test -f $$file || { echo "CHECK FAILED: $$file is missing"; missing=1; }; done; \
+	test $$missing -eq 0
+
+# $(call checked,COMMAND,LOG) runs a command that writes LOG, shows the result lines of LOG, and fails
+# where the command fails or LOG holds no result.
+checked = { $(1); status=$$?; grep -E '^(FAIL|CHECK)' $(2) 2> /dev/null; \
+	grep -q '^CHECK' $(2) 2> /dev/null || echo "CHECK FAILED: no result in $(2) (exit $$status)"; \
+	test $$status -eq 0; }
+
+# cell models
+# The kit's Verilog models come for RVT alone, and each file repeats the shared primitives. A run-time
+# copy keeps every primitive once, and the LVT and SLVT copies rename the cells.
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(foreach vt,R L SL,$(CHECKS)/cells/kit_$(vt).v)
+SRAM_MODEL := views/sram/fakeregfile_128x64.v
+PLL_MODEL := views/pll/rob_pll_model.v
+
+$(CHECKS)/cells/kit_R.v: $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v)
+	@test -n "$^" || { echo "CHECK FAILED: no cell models in $(KIT_MODELS)"; false; }
+	@mkdir -p $(dir $@)
+	@awk '/^primitive / { name = $$2; sub(/\(.*/, "", name); skip = (name in seen); seen[name] = 1 } \
+		!skip { print } /^endprimitive/ { skip = 0 }' $^ > $@
+
+$(CHECKS)/cells/kit_%.v: $(CHECKS)/cells/kit_R.v
+	@awk '/^primitive / { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $< \
+		| sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# chain lists
+# The bank's list is the one that its flow wrote. u_bankN takes the top's scan ports 16N to 16N + 15,
+# so the top's list holds the bank's chains at those ports and then the top's own chains.
+define chain_lists
+	@mkdir -p $(CHECKS)/chains
+	@$(call need,$(CHECK_BANK)/reports/scan_chains.txt $(CHECK_TOP)/reports/scan_chains.txt)
+	@cp $(CHECK_BANK)/reports/scan_chains.txt $(CHECKS)/chains/rob_bank.list
+	@for bank in 0 1 2 3; do \
+		awk -v offset=$$((16 * bank)) 'BEGIN { FS = OFS = "\t" } \
+			{ split($$1, in_port, /[][]/); split($$2, out_port, /[][]/); \
+			  print "scan_in[" in_port[2] + offset "]", "scan_out[" out_port[2] + offset "]", $$3, $$4 }' \
+			$(CHECKS)/chains/rob_bank.list; \
+	done > $(CHECKS)/chains/rob_top.list
+	@cat $(CHECK_TOP)/reports/scan_chains.txt >> $(CHECKS)/chains/rob_top.list
+endef
+
+# scan shift
+# $(call scan_shift,NAME,CHAIN_LIST,NETLISTS,DEFINES)
+define scan_shift
+	@mkdir -p $(CHECKS)/scan_$(1)
+	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(PLL_MODEL) $(3) checks/scan_shift_tb.sv > $(CHECKS)/scan_$(1)/files.f
+	@$(call checked,$(call simulate_check,$(CHECKS)/scan_$(1)/files.f,scan_shift_tb,$(4),+chains=$(2),$(CHECKS)/scan_$(1)/run.log),$(CHECKS)/scan_$(1)/run.log)
+endef
+
+check-scan-shift-bank: $(CELL_MODELS)
+	$(chain_lists)
+	@$(call need,$(CHECK_BANK)/6_final.logic.v)
+	$(call scan_shift,bank,$(CHECKS)/chains/rob_bank.list,$(CHECK_BANK)/6_final.logic.v,)
+
+check-scan-shift-top: $(CELL_MODELS)
+	$(chain_lists)
+	@$(call need,$(CHECK_BANK)/6_final.logic.v $(CHECK_TOP)/6_final.logic.v)
+	$(call scan_shift,top,$(CHECKS)/chains/rob_top.list,$(CHECK_BANK)/6_final.logic.v $(CHECK_TOP)/6_final.logic.v,ROB_TOP)
+
+# control outputs after reset
+# $(call reset_outputs,LEVEL,DESIGN_FILES) runs the bench in every scenario.
+RESET_SCENARIOS := locked held no_reference
+reset_outputs = { $(call need,$(2)) && mkdir -p $(CHECKS)/reset_$(1) && \
+	printf '%s\n' $(2) checks/reset_outputs_tb.sv > $(CHECKS)/reset_$(1)/files.f && \
+	result=0 && for scenario in $(RESET_SCENARIOS); do \
+		$(call checked,$(call simulate_check,$(CHECKS)/reset_$(1)/files.f,reset_outputs_tb,,+level=$(1) +scenario=$$scenario,$(CHECKS)/reset_$(1)/$$scenario.log),$(CHECKS)/reset_$(1)/$$scenario.log) || result=1; \
+	done && test $$result -eq 0; }
+
+RESET_RTL = $(BANK_RTL) $(TOP_RTL) $(PLL_MODEL) $(SRAM_MODEL) $(CHECKS)/cells/kit_R.v
+
+check-reset-outputs: $(CELL_MODELS)
+	@status=0; \
+	$(call reset_outputs,rtl,$(RESET_RTL)) || status=1; \
+	$(call reset_outputs,synthesized,$(CELL_MODELS) $(SRAM_MODEL) $(PLL_MODEL) $(CHECK_BANK)/synth/rob_bank.v $(CHECK_TOP)/synth/rob_top.v) || status=1; \
+	$(call reset_outputs,final,$(CELL_MODELS) $(SRAM_MODEL) $(PLL_MODEL) $(CHECK_BANK)/6_final.logic.v $(CHECK_TOP)/6_final.logic.v) || status=1; \
+	test $$status -eq 0
+
+# layout targets
+# $(call layout_target,LEVEL,PART,TAG) checks one part on a level's final layout, with its log and
+# traced chains under the tag.
+LEVEL_DEF_rob_bank = $(CHECK_BANK)/6_final.def
+LEVEL_DEF_rob_top = $(CHECK_TOP)/6_final.def
+LEVEL_LEFS_rob_top = views/pll/rob_pll.lef $(CHECK_BANK)/final/rob_bank.lef
+CHAIN_LIST_rob_bank = $(CHECKS)/chains/rob_bank.list
+CHAIN_LIST_rob_top = $(CHECKS)/chains/rob_top.list
+BANK_CHAINS_rob_top = $(CHECKS)/chains/chains_rob_bank.traced
+BANK_SYNTH = $(CHECK_BANK)/synth/rob_bank.v
+
+layout_target = ( mkdir -p $(CHECKS)/logs $(CHECKS)/chains && $(call need,$(LEVEL_DEF_$(1)) $(LEVEL_LEFS_$(1))) && \
+	export CHECK_LEVEL=$(1) CHECK_PART=$(2) CHECK_DEF=$(LEVEL_DEF_$(1)) CHECK_LEFS="$(LEVEL_LEFS_$(1))" \
+		CHECK_SYNTH=$(BANK_SYNTH) CHECK_CHAINS=$(CHAIN_LIST_$(1)) \
+		CHECK_BANK_CHAINS=$(BANK_CHAINS_$(1)) CHECK_OUT=$(CHECKS)/chains/$(3).traced && \
+	$(call checked,$(call check_session,checks/layout_targets.tcl,$(CHECKS)/logs/$(3).log),$(CHECKS)/logs/$(3).log) )
+
+check-slvt:
+	@status=0; \
+	$(call layout_target,rob_bank,slvt,slvt_rob_bank) || status=1; \
+	$(call layout_target,rob_top,slvt,slvt_rob_top) || status=1; \
+	test $$status -eq 0
+
+check-scan-chains:
+	$(chain_lists)
+	@$(call layout_target,rob_bank,chains,chains_rob_bank)
+	@$(call layout_target,rob_top,chains,chains_rob_top)
+
+check-utilization:
+	@$(call need,$(BANK_SYNTH))
+	@$(call layout_target,rob_bank,utilization,utilization_rob_bank)
+
+# flat timing checks
+# $(call flat_check,SCRIPT,MODE,CORNER,TAG) reads both levels flat in one mode at one corner.
+CHECK_EXTRA_SDC ?=
+
+flat_check = ( mkdir -p $(CHECKS)/logs $(CHECKS)/reports && \
+	$(call need,$(CHECK_BANK)/6_final.logic.v $(CHECK_BANK)/6_final.spef $(CHECK_TOP)/6_final.logic.v $(CHECK_TOP)/6_final.spef) && \
+	export CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_BANK=$(CHECK_BANK) CHECK_TOP=$(CHECK_TOP) \
+		CHECK_EXTRA_SDC=$(CHECK_EXTRA_SDC) CHECK_REPORT=$(CHECKS)/reports/$(4).rpt && \
+	$(call checked,$(call check_session,$(1),$(CHECKS)/logs/$(4).log),$(CHECKS)/logs/$(4).log) )
+
+check-clock:
+	@status=0; \
+	$(call flat_check,checks/clock_balance.tcl,func,ss,clock_ss) || status=1; \
+	$(call flat_check,checks/clock_balance.tcl,func,ff,clock_ff) || status=1; \
+	test $$status -eq 0
+
+check-pll-pins:
+	@status=0; \
+	$(call flat_check,checks/pll_pins.tcl,func,ss,pll_pins_func) || status=1; \
+	$(call flat_check,checks/pll_pins.tcl,shift,ss,pll_pins_shift) || status=1; \
+	test $$status -eq 0
+
+# the top's own checks and the sign-off run's results
+# The layout is taken as it stands, so the top's targets run with its final database marked old.
+check-keepout:
+	@mkdir -p $(CHECKS)/logs
+	@$(CHECK_MAKE) -o $(CHECK_TOP)/6_final.odb check-keepout-top TOP=$(CHECK_TOP) \
+		> $(CHECKS)/logs/keepout.out 2>&1; status=$$?; \
+	grep '^keep-out' $(CHECKS)/logs/keepout.out | head -20 | sed 's/^/FAIL: /'; \
+	summary=$$(grep '^keep-out (' $(CHECKS)/logs/keepout.out | tail -1); \
+	if [ $$status -eq 0 ] && [ -n "$$summary" ]; then \
+		echo "CHECK PASSED: $$summary"; \
+	elif grep -q '^keep-out: ' $(CHECKS)/logs/keepout.out; then \
+		echo "CHECK FAILED: $$(grep -c '^keep-out: ' $(CHECKS)/logs/keepout.out) findings in the PLL keep-out"; \
+		false; \
+	else \
+		echo "CHECK FAILED: the keep-out check did not run (exit $$status), see $(CHECKS)/logs/keepout.out"; \
+		false; \
+	fi
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)/logs
+	@$(CHECK_MAKE) -o $(CHECK_TOP)/6_final.odb flat-timing-top TOP=$(CHECK_TOP) \
+		FLAT_BANK_BUILD=$(CHECK_BANK) > $(CHECKS)/logs/flat_timing.out 2>&1; status=$$?; \
+	figures=$$(grep '^flat_' $(CHECKS)/logs/flat_timing.out | paste -sd '|' - | sed 's/|/; /g'); \
+	if [ $$status -eq 0 ] && [ $$(grep -c '^flat_' $(CHECKS)/logs/flat_timing.out) -eq 4 ]; then \
+		echo "CHECK PASSED: $$figures (ps)"; \
+	else \
+		grep -E 'misses timing|Error' $(CHECKS)/logs/flat_timing.out | sed 's/^/FAIL: /'; \
+		echo "CHECK FAILED: $${figures:-no flat timing} (exit $$status)"; \
+		false; \
+	fi
+
+check-pll-ir:
+	@mkdir -p $(CHECKS)/logs
+	@$(call checked,tclsh checks/pll_ir.tcl $(SIGNOFF_TOP) $(CHECK_TOP)/6_final.def signoff/rob_top.limits.toml \
+		> $(CHECKS)/logs/pll_ir.log 2>&1,$(CHECKS)/logs/pll_ir.log)
+
+# failing cases
+# Each case holds a bad input for one check and a finding that the check must give on it. The keep-out
+# check has cases of its own, made from the final layout.
+checks-fails: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/cases
+	@failed=0; \
+	for case in $(CHECK_CASES); do \
+		log=$(CHECKS)/cases/$$case.log; \
+		expect="$$(cat tests/cases/$$case/expect)"; \
+		if $(CHECK_MAKE) case-$$case > $$log 2>&1; then \
+			echo "$$case: the check passed a bad input"; failed=$$((failed + 1)); \
+		elif grep -qF "$$expect" $$log; then \
+			echo "$$case: failed as expected"; \
+		else \
+			echo "$$case: no finding '$$expect' (see $$log)"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	$(CHECK_MAKE) -o $(CHECK_TOP)/6_final.odb check-keepout-top-fails TOP=$(CHECK_TOP) \
+		|| failed=$$((failed + 1)); \
+	test $$failed -eq 0
+
+case-scan_shift_longer_chain: $(CELL_MODELS)
+	$(chain_lists)
+	@mkdir -p $(CHECKS)/cases
+	@awk -f tests/cases/scan_shift_longer_chain/chains.awk $(CHECKS)/chains/rob_bank.list \
+		> $(CHECKS)/cases/scan_shift_longer_chain.list
+	$(call scan_shift,case,$(CHECKS)/cases/scan_shift_longer_chain.list,$(CHECK_BANK)/6_final.logic.v,)
+
+case-reset_outputs_unforced: $(CELL_MODELS)
+	@rm -rf $(CHECKS)/cases/reset_outputs_unforced
+	@mkdir -p $(CHECKS)/cases/reset_outputs_unforced
+	@cp -r rtl $(CHECKS)/cases/reset_outputs_unforced/
+	@patch -s -p1 -d $(CHECKS)/cases/reset_outputs_unforced < tests/cases/reset_outputs_unforced/change.patch
+	@$(call reset_outputs,unforced,$(addprefix $(CHECKS)/cases/reset_outputs_unforced/,$(BANK_RTL) $(TOP_RTL)) \
+		$(PLL_MODEL) $(SRAM_MODEL) $(CHECKS)/cells/kit_R.v)
+
+case-slvt_over_limit: LEVEL_DEF_rob_bank = tests/cases/slvt_over_limit/layout.def
+case-slvt_over_limit:
+	@$(call layout_target,rob_bank,slvt,case_slvt_over_limit)
+
+case-scan_chain_two_domains: LEVEL_DEF_rob_bank = tests/cases/scan_chain_two_domains/layout.def
+case-scan_chain_two_domains: CHAIN_LIST_rob_bank = tests/cases/scan_chain_two_domains/chains.txt
+case-scan_chain_two_domains:
+	@$(call layout_target,rob_bank,chains,case_scan_chain_two_domains)
+
+case-utilization_low_start: LEVEL_DEF_rob_bank = tests/cases/utilization_low_start/layout.def
+case-utilization_low_start: BANK_SYNTH = tests/cases/utilization_low_start/synth.v
+case-utilization_low_start:
+	@$(call layout_target,rob_bank,utilization,case_utilization_low_start)
+
+case-clock_late_bank: CHECK_EXTRA_SDC = tests/cases/clock_late_bank/extra.sdc
+case-clock_late_bank:
+	@$(call flat_check,checks/clock_balance.tcl,func,ss,case_clock_late_bank)
+
+case-pll_reset_cut: CHECK_EXTRA_SDC = tests/cases/pll_reset_cut/extra.sdc
+case-pll_reset_cut:
+	@$(call flat_check,checks/pll_pins.tcl,func,ss,case_pll_reset_cut)
+
+case-pll_ir_over_limit:
+	@mkdir -p $(CHECKS)/logs
+	@$(call checked,tclsh checks/pll_ir.tcl tests/cases/pll_ir_over_limit tests/cases/pll_ir_over_limit/layout.def \
+		signoff/rob_top.limits.toml > $(CHECKS)/logs/case_pll_ir_over_limit.log 2>&1,$(CHECKS)/logs/case_pll_ir_over_limit.log)
