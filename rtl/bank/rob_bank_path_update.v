@@ -17,6 +17,7 @@ module rob_bank_path_update (
     wire        behind;
     wire        equal;
     wire [31:0] value;
+    integer     slot;
 
     assign expected = paths[32 * path +: 32];
     assign equal = path_sequence == expected;
@@ -30,10 +31,13 @@ module rob_bank_path_update (
 
     assign value = load ? load_value : sequence_next;
 
+    // each path has its own select, so the write needs no shifter
     always @(*) begin
         new_paths = paths;
-        if (advanced || load) begin
-            new_paths[32 * path +: 32] = value;
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            if ((advanced || load) && path == slot) begin
+                new_paths[32 * slot +: 32] = value;
+            end
         end
         if (clear) begin
             new_paths = 128'd0;
