@@ -429,7 +429,7 @@ With ``test_mode`` high, the PLL is bypassed so that ``core_clk`` is ``ref_clk``
 Clock output
 ------------
 
-``core_clk_out`` is taken from the root of the ``core_clk`` tree at the PLL. The neighbours' interface registers must be clocked from it, through a chip-level tree whose insertion delay from this port equals this block's insertion delay from the same root to its port registers, within 30 ps. The integration notes give that delay from the final layout. The port budgets then hold as stated, counted from the mean clock arrival at this block's port registers.
+``core_clk_out`` is taken from the root of the ``core_clk`` tree at the PLL. The neighbours' interface registers must be clocked from it, through a chip-level tree that adds the difference between this block's insertion delay to its port registers and the delay to ``core_clk_out``, within 30 ps. The integration notes give both delays from the final layout. The port budgets then hold as stated, counted from the mean clock arrival at this block's port registers.
 
 Bank partition ports
 --------------------

@@ -77,4 +77,6 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 view.zoom_fit()
-view.save_image(png_file, 1600, 1220)
+# a smaller picture for the front page by -rd image_width=N
+image_width = int(globals().get("image_width", 1600))
+view.save_image(png_file, image_width, image_width * 1220 // 1600)

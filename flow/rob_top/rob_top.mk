@@ -1,4 +1,4 @@
-.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top gds-top image-top check-keepout-top check-keepout-top-fails flat-timing-top early-top clean-top shell-top
+.PHONY: picture-top synth-top floorplan-top place-top cts-top route-top eco-top final-top gds-top image-top check-keepout-top check-keepout-top-fails flat-timing-top early-top clean-top shell-top
 
 # top
 TOP := build/rob_top
@@ -132,3 +132,8 @@ clean-top:
 # a layout session by hand on a saved stage: make shell-top SCRIPT=file.tcl
 shell-top:
 	$(call layout,$(SCRIPT),$(TOP)/logs/shell.log)
+
+# the small picture of the routed top for the front page, committed with its run
+picture-top: $(TOP)/6_final.odb flow/rob_top/image.py
+	klayout -zz -rd def_file=$(TOP)/6_final.def -rd png_file=runs/layout.png -rd image_width=480 \
+		-r flow/rob_top/image.py > $(TOP)/logs/picture.log 2>&1 || { tail -5 $(TOP)/logs/picture.log; false; }

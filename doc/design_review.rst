@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One connection on four lanes, paths 1 and 2 back to back: with a select by connection and one path SRAM read per record, path 2 takes path 1's SRAM word and wipes paths 2 and 3.
+     - serious
+     - Both path SRAMs are read and written for every request, so a connection's 128 path bits travel together.
+     - ``single`` (four paths on four lanes, set-path commands between records); pipeline model
+   * - 2
+     - Completion output held off, queue and merge buffer full, five new connections back to back: records already in the pipeline reach W with no free entry and their completions are lost.
+     - serious
+     - An event with no entry sets a pending bit for its key and is reported later by a report operation, so no event is lost and ``req_ready`` no longer waits on free entries.
+     - ``stalls`` (long output stalls, 512 connections); messages model
+   * - 3
+     - Random bank per record on each lane: a 4 x 4 crossbar with head-of-line blocking saturates near 2.6 records per cycle, not 4.
+     - serious
+     - None to the structure, because the requirements define the crossbar as stalling colliding lanes. Four per cycle is stated for lanes holding four different banks, and random traffic is held to the 800G line rate (1.49 records per cycle).
+     - ``workload`` (at least 3.9), ``random`` (at least 1.5)
+   * - 4
+     - A command waits behind a stalled bank, an APB reset clears the request, and a second command issued right after is answered with the first one's result.
+     - serious
+     - The core copies command and arguments when it takes the request, reports an idle flag to the APB side, and after an APB reset the mailbox reads busy until the core is idle.
+     - ``resets`` (each reset in every cycle of a mailbox transfer); messages model
+   * - 5
+     - PLL reset and configuration registers cleared by ``apb_presetn``: an APB reset alone drops lock, resets the core and closes every connection.
+     - serious
+     - The PLL control registers take the core reset synchronized into ``apb_clk`` and reset to a running 800 MHz configuration.
+     - ``resets`` (APB reset alone in mid-traffic loses no record)
+   * - 6
+     - At power-up the PLL clock is stopped, so synchronous resets cannot act and port outputs are unknown.
+     - serious
+     - ``ing_ready``, ``cpl_valid``, ``ack_valid`` and the core-to-APB handshake are forced inactive by the asynchronously asserted core reset.
+     - four-state simulation with the PLL held unlocked; ``pll`` (lock dropped in mid-traffic)
+   * - 7
+     - With uncertainty, scan flop timing and derate, the X loop has about 0.95 ns, not 1.1 ns.
+     - serious
+     - Loop budget of 0.95 ns; a separate register copy drives the SRAM write pins; X logic, R1 and W placed as one block between window SRAMs facing in pairs; SLVT allowed.
+     - placed timing of ``rob_bank`` at SS (run records)
+   * - 8
+     - The kit's SRAM Liberty gives 4.4 mW per SRAM at 800 MHz, so a grid sized for 2 mW reads about 0.85% in a bank.
+     - moderate
+     - Grids sized for the Liberty's power; the SRAM wrapper gates each port's clock while idle.
+     - sign-off IR drop at each level; the PLL-rail check
+   * - 9
+     - Registered ``scan_en`` and ``test_mode`` and scanned PLL controls toggle during shift.
+     - moderate
+     - ``scan_en``, ``test_mode`` and the scan ports are not registered at the bank pins; ``test_mode`` holds the PLL's reset and configuration pins.
+     - scan shift simulation through every chain
+   * - 10
+     - A completion of connection 37 waits in a stalled queue while 37 is closed and reopened; it is taken as the new connection's.
+     - moderate
+     - A 2-bit generation, advanced by open, is carried in every completion and acknowledgment.
+     - ``reopen``
+   * - 11
+     - The row three ahead sets bit 101, the row two ahead sets bit 100 and clears both; an OR merge keeps bit 101 and later delivers a segment that never arrived. The kit's SRAM model has wrong ports and ORs writes.
+     - minor
+     - Newest row replaces older ones; the project's own SRAM model on the Liberty's pins corrupts a read that meets a write to the same row.
+     - ``edges`` (directed case); pipeline model
+   * - 12
+     - Mirrored banks' spine pins land half a pitch off the top's M4 tracks, and no placement aligns M4 and M6 together.
+     - minor
+     - Spine-edge pins on M4 only; mirrored banks placed where y + H = 0.024 modulo 0.048 um.
+     - floorplan check; top routing
+   * - 13
+     - About 200 APB flops need a chain of their own, so the top needs 10 core chains and 1 APB chain.
+     - minor
+     - Chains counted per domain from the netlist.
+     - floorplan check (chain lengths and domains)
+   * - 14
+     - Two lanes put 260 pins into one 12 um channel mouth.
+     - minor
+     - Each lane's pins spread over about 30 um of the west edge, fed into the mouth by a west edge channel.
+     - top global routing overflow; floorplan check
+   * - 15
+     - The neighbours get no clock in phase with the 800 MHz ports, so a sender clocked 400 ps late leaves too little of the 625 ps budget.
+     - serious
+     - ``core_clk_out`` leaves from the root of the core tree, and the interface document states how the neighbours' tree must be balanced to it.
+     - the top's clock-latency report (integration notes)
+   * - 16
+     - A segment delivered by another path first is later dropped below the window on its own path, which then expects that sequence for good.
+     - serious
+     - A record below the window still updates its path state.
+     - ``edges`` (duplicate on a second path)
+   * - 17
+     - All 512 connections active: merge buffers rarely merge, fill, and hold ingress near one record per cycle.
+     - serious
+     - Pending bits and report operations replace the ``req_ready`` watermark, so records keep retiring and the last state of every key is still reported.
+     - ``stalls``
+   * - 18
+     - Software holds the PLL in reset to change its configuration, lock falls, and the core reset clears the configuration it just wrote.
+     - moderate
+     - ``PLL_CONTROL`` and ``PLL_CONFIG`` are reset by ``core_rst_n`` alone, without the lock term, and ``PLL_CONTROL.pll_reset`` holds the PLL in reset.
+     - ``pll``
+   * - 19
+     - Four close and reopen rounds while one completion waits at a stalled output wrap the 2-bit generation onto the old word.
+     - moderate
+     - A close finishes only after every earlier word of the connection has left the output ports, so the connection cannot be reopened before.
+     - ``reopen`` (four rounds with the output stalled)
