@@ -122,3 +122,268 @@ scheme = "static"
 from = ["u_apb_regs.pll_reset_bit", "u_apb_regs.multiplier"]
 to = ["u_pll.RESET", "u_pll.CFG"]
 reason = "Software changes PLL_CONFIG only while PLL_CONTROL.pll_reset holds the PLL in reset, and pll_reset itself changes only by an APB write, so both are static while the PLL runs. The SDC bounds both to one core period against REFCLK."
+
+# reserved bits of the ingress record and the output words
+[[allow]]
+what = "unread_input"
+names = [
+    "ing_data[75]",
+    "ing_data[76]",
+    "ing_data[77]",
+    "ing_data[78]",
+    "ing_data[79]",
+    "ing_data[80]",
+    "ing_data[81]",
+    "ing_data[82]",
+    "ing_data[83]",
+    "ing_data[84]",
+    "ing_data[85]",
+    "ing_data[86]",
+    "ing_data[87]",
+    "ing_data[88]",
+    "ing_data[89]",
+    "ing_data[90]",
+    "ing_data[91]",
+    "ing_data[92]",
+    "ing_data[93]",
+    "ing_data[94]",
+    "ing_data[95]",
+    "ing_data[96]",
+    "ing_data[97]",
+    "ing_data[98]",
+    "ing_data[99]",
+    "ing_data[100]",
+    "ing_data[101]",
+    "ing_data[102]",
+    "ing_data[103]",
+    "ing_data[104]",
+    "ing_data[105]",
+    "ing_data[106]",
+    "ing_data[107]",
+    "ing_data[108]",
+    "ing_data[109]",
+    "ing_data[110]",
+    "ing_data[111]",
+    "ing_data[112]",
+    "ing_data[113]",
+    "ing_data[114]",
+    "ing_data[115]",
+    "ing_data[116]",
+    "ing_data[117]",
+    "ing_data[118]",
+    "ing_data[119]",
+    "ing_data[120]",
+    "ing_data[121]",
+    "ing_data[122]",
+    "ing_data[123]",
+    "ing_data[124]",
+    "ing_data[125]",
+    "ing_data[126]",
+    "ing_data[127]",
+    "ing_data[203]",
+    "ing_data[204]",
+    "ing_data[205]",
+    "ing_data[206]",
+    "ing_data[207]",
+    "ing_data[208]",
+    "ing_data[209]",
+    "ing_data[210]",
+    "ing_data[211]",
+    "ing_data[212]",
+    "ing_data[213]",
+    "ing_data[214]",
+    "ing_data[215]",
+    "ing_data[216]",
+    "ing_data[217]",
+    "ing_data[218]",
+    "ing_data[219]",
+    "ing_data[220]",
+    "ing_data[221]",
+    "ing_data[222]",
+    "ing_data[223]",
+    "ing_data[224]",
+    "ing_data[225]",
+    "ing_data[226]",
+    "ing_data[227]",
+    "ing_data[228]",
+    "ing_data[229]",
+    "ing_data[230]",
+    "ing_data[231]",
+    "ing_data[232]",
+    "ing_data[233]",
+    "ing_data[234]",
+    "ing_data[235]",
+    "ing_data[236]",
+    "ing_data[237]",
+    "ing_data[238]",
+    "ing_data[239]",
+    "ing_data[240]",
+    "ing_data[241]",
+    "ing_data[242]",
+    "ing_data[243]",
+    "ing_data[244]",
+    "ing_data[245]",
+    "ing_data[246]",
+    "ing_data[247]",
+    "ing_data[248]",
+    "ing_data[249]",
+    "ing_data[250]",
+    "ing_data[251]",
+    "ing_data[252]",
+    "ing_data[253]",
+    "ing_data[254]",
+    "ing_data[255]",
+    "ing_data[331]",
+    "ing_data[332]",
+    "ing_data[333]",
+    "ing_data[334]",
+    "ing_data[335]",
+    "ing_data[336]",
+    "ing_data[337]",
+    "ing_data[338]",
+    "ing_data[339]",
+    "ing_data[340]",
+    "ing_data[341]",
+    "ing_data[342]",
+    "ing_data[343]",
+    "ing_data[344]",
+    "ing_data[345]",
+    "ing_data[346]",
+    "ing_data[347]",
+    "ing_data[348]",
+    "ing_data[349]",
+    "ing_data[350]",
+    "ing_data[351]",
+    "ing_data[352]",
+    "ing_data[353]",
+    "ing_data[354]",
+    "ing_data[355]",
+    "ing_data[356]",
+    "ing_data[357]",
+    "ing_data[358]",
+    "ing_data[359]",
+    "ing_data[360]",
+    "ing_data[361]",
+    "ing_data[362]",
+    "ing_data[363]",
+    "ing_data[364]",
+    "ing_data[365]",
+    "ing_data[366]",
+    "ing_data[367]",
+    "ing_data[368]",
+    "ing_data[369]",
+    "ing_data[370]",
+    "ing_data[371]",
+    "ing_data[372]",
+    "ing_data[373]",
+    "ing_data[374]",
+    "ing_data[375]",
+    "ing_data[376]",
+    "ing_data[377]",
+    "ing_data[378]",
+    "ing_data[379]",
+    "ing_data[380]",
+    "ing_data[381]",
+    "ing_data[382]",
+    "ing_data[383]",
+    "ing_data[459]",
+    "ing_data[460]",
+    "ing_data[461]",
+    "ing_data[462]",
+    "ing_data[463]",
+    "ing_data[464]",
+    "ing_data[465]",
+    "ing_data[466]",
+    "ing_data[467]",
+    "ing_data[468]",
+    "ing_data[469]",
+    "ing_data[470]",
+    "ing_data[471]",
+    "ing_data[472]",
+    "ing_data[473]",
+    "ing_data[474]",
+    "ing_data[475]",
+    "ing_data[476]",
+    "ing_data[477]",
+    "ing_data[478]",
+    "ing_data[479]",
+    "ing_data[480]",
+    "ing_data[481]",
+    "ing_data[482]",
+    "ing_data[483]",
+    "ing_data[484]",
+    "ing_data[485]",
+    "ing_data[486]",
+    "ing_data[487]",
+    "ing_data[488]",
+    "ing_data[489]",
+    "ing_data[490]",
+    "ing_data[491]",
+    "ing_data[492]",
+    "ing_data[493]",
+    "ing_data[494]",
+    "ing_data[495]",
+    "ing_data[496]",
+    "ing_data[497]",
+    "ing_data[498]",
+    "ing_data[499]",
+    "ing_data[500]",
+    "ing_data[501]",
+    "ing_data[502]",
+    "ing_data[503]",
+    "ing_data[504]",
+    "ing_data[505]",
+    "ing_data[506]",
+    "ing_data[507]",
+    "ing_data[508]",
+    "ing_data[509]",
+    "ing_data[510]",
+    "ing_data[511]",
+]
+reason = "bits 127 to 75 of each lane's record are reserved for the receive pipelines, and the interface document says the reorder buffer ignores them"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "cpl_data[43]",
+    "cpl_data[44]",
+    "cpl_data[45]",
+    "cpl_data[46]",
+    "cpl_data[47]",
+    "cpl_data[48]",
+    "cpl_data[49]",
+    "cpl_data[50]",
+    "cpl_data[51]",
+    "cpl_data[52]",
+    "cpl_data[53]",
+    "cpl_data[54]",
+    "cpl_data[55]",
+    "cpl_data[56]",
+    "cpl_data[57]",
+    "cpl_data[58]",
+    "cpl_data[59]",
+    "cpl_data[60]",
+    "cpl_data[61]",
+    "cpl_data[62]",
+    "cpl_data[63]",
+    "ack_data[45]",
+    "ack_data[46]",
+    "ack_data[47]",
+    "ack_data[48]",
+    "ack_data[49]",
+    "ack_data[50]",
+    "ack_data[51]",
+    "ack_data[52]",
+    "ack_data[53]",
+    "ack_data[54]",
+    "ack_data[55]",
+    "ack_data[56]",
+    "ack_data[57]",
+    "ack_data[58]",
+    "ack_data[59]",
+    "ack_data[60]",
+    "ack_data[61]",
+    "ack_data[62]",
+    "ack_data[63]",
+]
+reason = "the upper bits of the completion and acknowledgment words are zero by the interface document"
