@@ -18,6 +18,14 @@ detailed_placement
 global_route -end_incremental
 
 # fill before detailed routing, so the router sees the decaps
+# The SRAM pin strips lose their blockages first. The fill step leaves every site under a placement
+# blockage empty, even a partial one, and the empty strips cut the wells of the queue channel rows
+# off from the taps at the row ends.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 filler_placement $fill_cells
 global_connect
 check_placement
