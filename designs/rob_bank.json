@@ -58,6 +58,7 @@
       "+test=edges",
       "+test=stalls",
       "+test=reopen",
+      "+test=buffers",
       "+test=mailbox",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
