@@ -154,13 +154,13 @@ $(BANK)/placed/rob_bank_ss.lib: $(BANK)/3_place.odb flow/rob_bank/placed_view.tc
 model:
 	model/murphi/run.sh
 
-# function checks of sign-off: testbench, mutants
+# function checks of sign-off: testbench, coverage, mutants
 CI := build/ci
 function-bank:
-	signoff run signoff/rob_bank.toml --only lock,design,bench,mutants --out $(CI)/rob_bank_function
+	signoff run signoff/rob_bank.toml --only lock,design,bench,coverage,mutants --out $(CI)/rob_bank_function
 
 function-top:
-	signoff run signoff/rob_top.toml --only lock,design,bench,mutants --out $(CI)/rob_top_function
+	signoff run signoff/rob_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/rob_top_function
 
 # the top's constraints on its netlist, synthesized against the placed bank
 early-top-ci: $(BANK)/placed/rob_bank_ss.lib

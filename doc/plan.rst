@@ -22,7 +22,7 @@ Levels
      - lane skid buffers, crossbar, four queue SRAMs, output merge, APB registers and mailbox, reset control, PLL ``u_pll`` (cell ``rob_pll``)
      - 14,000
 
-The design holds about 102,000 cells and 33 macros as placed. The window depth W is 256. The specification allows 128 to 512, and the first synthesis decides it against the planned bank size (see the run records).
+The design was planned at about 102,000 cells and 33 macros, and holds 87,657 cells and 33 macros as signed off. The window depth W is 256. The specification allows 128 to 512, and the first synthesis decides it against the planned bank size (see the run records).
 
 Clocks and modes
 ----------------
@@ -148,11 +148,11 @@ The kit's SRAM Liberty charges 1.345 pJ on each clock edge of each port, about 4
 Floorplan
 ---------
 
-The top is about 234 x 252 um. The four banks, about 80 x 108 um each, sit two on each side of a 50 um vertical spine: ``u_bank0`` north-west (R0), ``u_bank1`` south-west (MX), ``u_bank2`` north-east (MY) and ``u_bank3`` south-east (R180), so that every bank's port edge faces the spine. Channels between banks and to the die edge are 12 um. The crossbar sits in the middle of the spine, the queues and the output merge east of it with the outputs leaving through the east middle channel, the APB block at the north end and the PLL at the south end, offset east so that the lane from the south channel passes beside its keep-out.
+The top is 255.7 x 244.4 um (aspect ratio 1.05). The four banks, 90.8 x 104.2 um each, sit two on each side of a 50 um vertical spine: ``u_bank0`` north-west (R0), ``u_bank1`` south-west (MX), ``u_bank2`` north-east (MY) and ``u_bank3`` south-east (R180), so that every bank's port edge faces the spine. Channels between banks and to the die edge are 12 um. The crossbar sits in the middle of the spine, the queues and the output merge east of it with the outputs leaving through the east middle channel, the APB block at the north end and the PLL at the south end, offset east so that the lane from the south channel passes beside its keep-out.
 
-Ingress pins sit on the west edge at the mouths of the north, middle and south channels (one, two and one lane). Each lane's 130 pins spread over about 30 um of the west edge, and a west edge channel carries them into the mouth, because two lanes in one 12 um mouth would take 59% of its M4 and M6 tracks.
+The scan pins of all four banks sit on the south edge west of the PLL keep-out, because the 1.4 um gap east of it cannot carry them. Ingress pins sit on the west edge at the mouths of the north, middle and south channels (one, two and one lane). Each lane's 130 pins spread over about 30 um of the west edge, and a west edge channel carries them into the mouth, because two lanes in one 12 um mouth would take 59% of its M4 and M6 tracks.
 
-Inside a bank (north-west orientation), the SRAMs stand upright with their pin edges facing the logic, because all their pins are on M4 along one long edge. Window SRAMs 0 and 1 and the context SRAM stand along the far edge. Window SRAMs 2 and 3 face them across the window datapath. The two path SRAMs stand back to back with window SRAMs 2 and 3 and face the port-side logic. The bank height follows three stacked SRAMs (100.8 um). Width and height are set from the first synthesis at 56% utilization (cells and macros over the core) and fixed at RTL freeze.
+Inside a bank (north-west orientation), the SRAMs stand upright with their pin edges facing the logic, because all their pins are on M4 along one long edge. Window SRAMs 0 and 1 and the context SRAM stand along the far edge. Window SRAMs 2 and 3 face them across the window datapath. The two path SRAMs stand back to back with window SRAMs 2 and 3 and face the port-side logic. The bank height follows three stacked SRAMs (378 rows, 102.06 um of core). The width comes from the synthesis at 56% utilization, cells and macros over the core: (3,103 + 1,966 um2) / 0.56 = 9,052 um2, so 88.67 um of core and a 90.8 x 104.2 um die. It was fixed at RTL freeze.
 
 The bank pins on the spine edge are on M4 only. M4 tracks lie at 0.012 + 0.048k um and M6 tracks at 0.016 + 0.064k um, so no placement aligns both, and the mirrored banks are placed where y + H = 0.024 modulo 0.048 um.
 

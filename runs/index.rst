@@ -1,0 +1,109 @@
+Runs
+====
+
+Each row is a run that decided something; its record gives the paths, the cause and the fix. Slacks are at SS for setup and at FF for hold, in ps. Overflow is global routing overflow, and DRC counts router and deck violations. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis
+     - 0f5c261
+     - bank
+     - synthesis
+     - -43.7 (estimate)
+     - -724.5
+     -
+     -
+     -
+     - 3,103 of cells
+     - bank_synthesis.rst
+   * - first placement
+     - 0f5c261
+     - bank
+     - placement
+     - +76.3
+     - 0
+     -
+     - 0
+     -
+     - 9,084 (87.2 x 104.2)
+     - bank_layout.rst
+   * - layout at the 56% outline
+     - 92dbbc9
+     - bank
+     - GDS
+     - +37.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 9,466 (90.8 x 104.2)
+     - bank_layout.rst
+   * - placement on a bank placeholder
+     - ff2d09b
+     - top
+     - placement
+     - +188.0
+     - 0
+     -
+     - 0
+     -
+     - 60,697 (248.3 x 244.4)
+     - top_layout.rst
+   * - route with crosstalk cures
+     - 133c511
+     - top
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 523
+     - 62,493
+     - top_layout.rst
+   * - layout on the bank's final views
+     - 133c511
+     - top
+     - GDS
+     - +111.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 62,493 (255.7 x 244.4)
+     - top_layout.rst
+   * - first whole sign-off
+     - a2f28ef
+     - both
+     - sign-off, FAIL
+     - +29.7 bank, +90.7 top
+     - 0
+     - +12.8 bank, +12.7 top
+     - 0
+     - 0 (lvs wells 124 at the top)
+     - 9,466 and 62,493
+     - signoff.rst
+   * - sign-off
+     - 7923d47, bench 7c72c61
+     - both
+     - SIGNOFF PASS
+     - +29.7 bank, +90.7 top
+     - 0
+     - +12.8 bank, +12.7 top
+     - 0
+     - 0
+     - 9,466 and 62,493
+     - signoff.rst
+
+runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

@@ -1,0 +1,40 @@
+name,figure,value
+rob_bank,bench_cycles,17239
+rob_bank,bench_max_idle_latency_cycles,11
+rob_bank,bench_random_records_per_cycle,2.613
+rob_bank,bench_records_per_cycle,4
+rob_bank,bench_single_records_per_cycle,0.998
+rob_bank,bench_steady_end_ns,9183
+rob_bank,bench_steady_start_ns,4183
+rob_bank,cell_area_um2,3778.03
+rob_bank,core_area_um2,7925.16
+rob_bank,die_area_um2,9466.09
+rob_bank,excepted_endpoints,0
+rob_bank,exceptions,4
+rob_bank,hold_slack_ns,0.01284
+rob_bank,period_ns,1.25
+rob_bank,power_mw,13.6987
+rob_bank,setup_slack_ns,0.029705
+rob_bank,synth_cells,20148
+rob_bank,timed_endpoints,23460
+rob_bank,wire_length_um,174526
+rob_top,bench_cycles,17239
+rob_top,bench_max_idle_latency_cycles,11
+rob_top,bench_random_records_per_cycle,2.613
+rob_top,bench_records_per_cycle,4
+rob_top,bench_single_records_per_cycle,0.998
+rob_top,bench_steady_end_ns,9183
+rob_top,bench_steady_start_ns,4183
+rob_top,cell_area_um2,1615.36
+rob_top,core_area_um2,61389.4
+rob_top,die_area_um2,62492.6
+rob_top,excepted_endpoints,667
+rob_top,exceptions,14
+rob_top,hold_slack_ns,0.012732
+rob_top,max_delays_ns,1.25
+rob_top,period_ns,10
+rob_top,power_mw,63.3599
+rob_top,setup_slack_ns,0.090719
+rob_top,synth_cells,7190
+rob_top,timed_endpoints,9932
+rob_top,wire_length_um,206958
