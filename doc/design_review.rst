@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Completion output held off, queue and merge buffer full, five new connections back to back: records already in the pipeline reach W with no free entry and their completions are lost.
      - serious
      - An event with no entry sets a pending bit for its key and is reported later by a report operation, so no event is lost and ``req_ready`` no longer waits on free entries.
-     - ``stalls`` (long output stalls, 512 connections); messages model
+     - ``stalls`` (long output stalls, 512 connections), ``buffers``; messages model
    * - 3
      - Random bank per record on each lane: a 4 x 4 crossbar with head-of-line blocking saturates near 2.6 records per cycle, not 4.
      - serious
@@ -86,7 +86,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The neighbours get no clock in phase with the 800 MHz ports, so a sender clocked 400 ps late leaves too little of the 625 ps budget.
      - serious
      - ``core_clk_out`` leaves from the root of the core tree, and the interface document states how the neighbours' tree must be balanced to it.
-     - the top's clock-latency report (integration notes)
+     - the clock check of ``make checks`` (integration notes); the arrival at ``core_clk_out`` was measured at SS only
    * - 16
      - A segment delivered by another path first is later dropped below the window on its own path, which then expects that sequence for good.
      - serious
@@ -96,7 +96,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - All 512 connections active: merge buffers rarely merge, fill, and hold ingress near one record per cycle.
      - serious
      - Pending bits and report operations replace the ``req_ready`` watermark, so records keep retiring and the last state of every key is still reported.
-     - ``stalls``
+     - ``stalls``, ``buffers``
    * - 18
      - Software holds the PLL in reset to change its configuration, lock falls, and the core reset clears the configuration it just wrote.
      - moderate

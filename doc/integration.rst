@@ -87,4 +87,4 @@ Power
 Budgets of the bank
 -------------------
 
-Every bank port is registered next to its pin. Inputs and outputs are budgeted at half the core period on each side of the bank boundary, counted from the mean clock arrival at the bank's port registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. The bank's registers at its pins are clocked within 30 ps of the top's registers that face them.
+Every bank port is registered next to its pin. Inputs and outputs are budgeted at half the core period on each side of the bank boundary, counted from the mean clock arrival at the bank's port registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. The bank's registers at its pins are clocked +27.9 to +30.4 ps after the top's registers that face them at SS; the 30.4 ps of ``u_bank0`` is 0.4 ps over the 30 ps that the top's clock balance aims at.
