@@ -162,8 +162,9 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_buffer -buf_list $clo
 
 # bank branches against the register tree
 # A bank's registers are clocked its insertion delay after its clock pin. The target for the
-# top's registers at SS is the bank pins' arrival plus the middle of the bank's min and max clock
-# tree paths from its Liberty. Buffers go ahead of the register tap while the registers are early,
+# top's registers at SS is the bank pins' arrival plus the bank's max clock tree path from its
+# Liberty, because the bank's port registers, which face the top's, sit at that end: aimed at the
+# middle of the min and max paths, they came 28 to 30 ps after the top's. Buffers go ahead of the register tap while the registers are early,
 # or ahead of every bank branch while they are late, each moving its side by about one step.
 set clock_tree_built 1
 read_constraints
@@ -171,7 +172,7 @@ estimate_parasitics -placement
 set bank_slew [get_property [get_pins [pin_names [lrange $bank_clock_pins 0 0]]] slew_max_rise]
 set insertion_min [liberty_tree_path $::env(ROB_BANK_LIB_SS) core_clk min $bank_slew]
 set insertion_max [liberty_tree_path $::env(ROB_BANK_LIB_SS) core_clk max $bank_slew]
-set insertion [expr {($insertion_min + $insertion_max) / 2}]
+set insertion $insertion_max
 set pads {}
 for {set step 0} {1} {incr step} {
     set registers [register_arrival]
