@@ -77,7 +77,7 @@ The exact coordinates are in the DEF's PINS section, which the floorplan script 
 Clock
 -----
 
-The core clock is made by the PLL from ``ref_clk`` and leaves on ``core_clk_out`` from the root buffer at ``CLKOUT``. At SS, ``core_clk_out`` arrives 61 ps after ``CLKOUT`` and the port registers 268 ps after it, so a neighbour's tree from ``core_clk_out`` to its interface registers must add 207 ps at SS, within 30 ps. At FF the port registers are clocked 163 ps after ``CLKOUT``; the arrival of ``core_clk_out`` at FF was not measured.
+The core clock is made by the PLL from ``ref_clk`` and leaves on ``core_clk_out`` from the root buffer at ``CLKOUT``. At SS, ``core_clk_out`` arrives 61 ps after ``CLKOUT`` and the port registers 293 ps after it, so a neighbour's tree from ``core_clk_out`` to its interface registers must add 232 ps at SS, within 30 ps. At FF the port registers are clocked 178 ps after ``CLKOUT``; the arrival of ``core_clk_out`` at FF was not measured. The 61 ps was measured on the layout before the last clock change, which did not touch the root.
 
 Power
 -----
@@ -87,4 +87,4 @@ Power
 Budgets of the bank
 -------------------
 
-Every bank port is registered next to its pin. Inputs and outputs are budgeted at half the core period on each side of the bank boundary, counted from the mean clock arrival at the bank's port registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. The bank's registers at its pins are clocked +27.9 to +30.4 ps after the top's registers that face them at SS; the 30.4 ps of ``u_bank0`` is 0.4 ps over the 30 ps that the top's clock balance aims at.
+Every bank port is registered next to its pin. Inputs and outputs are budgeted at half the core period on each side of the bank boundary, counted from the mean clock arrival at the bank's port registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. The bank's registers at its pins are clocked 0.8 to 3.0 ps before the top's registers that face them at SS and 0.1 to 2.2 ps after them at FF.

@@ -105,5 +105,16 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 9,466 and 62,493
      - signoff.rst
+   * - top balanced to the bank's port registers
+     - affe8f2
+     - top
+     - SIGNOFF PASS
+     - +90.8
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 62,493
+     - signoff.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

@@ -25,16 +25,16 @@ rob_top,bench_records_per_cycle,4
 rob_top,bench_single_records_per_cycle,0.998
 rob_top,bench_steady_end_ns,9183
 rob_top,bench_steady_start_ns,4183
-rob_top,cell_area_um2,1615.36
+rob_top,cell_area_um2,1612.75
 rob_top,core_area_um2,61389.4
 rob_top,die_area_um2,62492.6
 rob_top,excepted_endpoints,667
 rob_top,exceptions,14
-rob_top,hold_slack_ns,0.012732
+rob_top,hold_slack_ns,0.01273
 rob_top,max_delays_ns,1.25
 rob_top,period_ns,10
-rob_top,power_mw,63.3599
-rob_top,setup_slack_ns,0.090719
+rob_top,power_mw,63.3671
+rob_top,setup_slack_ns,0.090809
 rob_top,synth_cells,7190
 rob_top,timed_endpoints,9932
-rob_top,wire_length_um,206958
+rob_top,wire_length_um,208005

@@ -49,7 +49,7 @@ Notes the runs print, and what they leave out
 The project's own checks
 ------------------------
 
-``make checks`` on the same layouts passed 9 of 11 checks. The two misses are listed in signoff/pending.
+``make checks`` on these layouts passed 9 of 11 checks. The clock balance at the bank boundary then missed its 30 ps window by 0.4 ps at ``u_bank0`` (+30.4, +30.0, +27.9, +28.8 ps at SS), because the top balanced its registers to the middle of the bank's min and max clock paths while the bank's port registers sit at the max path. Commit affe8f2 aims at the max path; one pad buffer ahead of the register tap brought the four banks to -0.8, -0.8, -3.0 and -2.3 ps at SS. The top was signed off again on that layout (SIGNOFF PASS, 29 checks, 13 min 58 s, setup +90.8 ps, hold +12.7 ps), and ``make checks`` then passed 10 of 11. The remaining miss is listed in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ The project's own checks
    * - bank utilization
      - start 56.2%, placed 64.1%
    * - clock balance at the bank boundary
-     - miss: +30.4 ps at ``u_bank0`` against 30 ps; insertion 264.4 ps to the top's port registers at SS
+     - -0.8 to -3.0 ps at SS, +0.1 to +2.2 ps at FF (30 ps window); insertion 293.2 ps to the top's port registers at SS (after the fix)
    * - PLL keep-out
      - no foreign shape or cell
    * - PLL rail IR drop
@@ -75,4 +75,4 @@ The project's own checks
    * - PLL pins in both modes
      - miss: BYPASS untimed in both modes, RESET and CFG held constant in shift
    * - flat timing, both levels
-     - func SS setup +33.0 ps, hold +39.4 ps; func FF hold +13.0 ps; shift SS setup +644.3 ps; no negative slack
+     - func SS setup +33.0 ps, hold +39.4 ps; func FF hold +13.0 ps; shift FF hold +11.1 ps; no negative slack (after the fix)
