@@ -184,6 +184,7 @@ ci:
 	test $$failed -eq 0
 
 -include flow/rob_top/rob_top.mk
+-include flow/handoff/handoff.mk
 
 # the project's own checks
 include checks/checks.mk

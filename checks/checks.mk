@@ -1,7 +1,7 @@
 CHECK_NAMES := scan-shift-bank scan-shift-top reset-outputs slvt scan-chains utilization clock keepout \
-	pll-ir pll-pins flat-timing
+	pll-ir pll-pins flat-timing liberty-true
 CHECK_CASES := scan_shift_longer_chain reset_outputs_unforced slvt_over_limit scan_chain_two_domains \
-	utilization_low_start clock_late_bank pll_reset_cut pll_ir_over_limit
+	utilization_low_start clock_late_bank pll_reset_cut pll_ir_over_limit liberty_shifted_arc
 
 .PHONY: checks checks-fails $(addprefix check-,$(CHECK_NAMES)) $(addprefix case-,$(CHECK_CASES))
 
@@ -197,6 +197,32 @@ check-flat-timing:
 		false; \
 	fi
 
+# the top's Liberty against flat timing
+# The hand-off recipe writes the top's Liberty from the layouts in the build into the checks' own
+# folder. $(call liberty_true,CORNER,LIBERTY,TAG) then times both levels flat and the Liberty as one
+# cell, each in a session of its own, and compares the slack of every port.
+CHECK_HANDOFF = $(CHECKS)/handoff
+
+liberty_views = $(CHECK_MAKE) $(foreach corner,$(1),$(CHECK_HANDOFF)/rob_top/rob_top_$(corner).lib) \
+	HANDOFF=$(CHECK_HANDOFF) HANDOFF_TOP=$(CHECK_TOP) HANDOFF_BANK=$(CHECK_BANK) > $(CHECKS)/logs/liberty_views.out 2>&1 \
+	|| { tail -5 $(CHECKS)/logs/liberty_views.out; echo "CHECK FAILED: the top's Liberty was not written"; false; }
+
+liberty_true = ( mkdir -p $(CHECKS)/logs $(CHECKS)/reports && \
+	$(call need,$(CHECK_BANK)/6_final.logic.v $(CHECK_BANK)/6_final.spef $(CHECK_TOP)/6_final.logic.v $(CHECK_TOP)/6_final.spef $(2)) && \
+	export CHECK_CORNER=$(1) CHECK_LIBERTY=$(2) CHECK_BANK=$(CHECK_BANK) CHECK_TOP=$(CHECK_TOP) \
+		CHECK_TABLE=$(CHECKS)/reports/$(3)_flat.txt CHECK_WRAPPER=$(CHECKS)/reports/$(3)_view.v && \
+	export CHECK_SIDE=flat && { $(call check_session,checks/liberty_true.tcl,$(CHECKS)/logs/$(3)_flat.log) \
+		|| { echo "CHECK FAILED: flat timing at $(1) did not run, see $(CHECKS)/logs/$(3)_flat.log"; false; }; } && \
+	export CHECK_SIDE=view && $(call checked,$(call check_session,checks/liberty_true.tcl,$(CHECKS)/logs/$(3).log),$(CHECKS)/logs/$(3).log) )
+
+check-liberty-true:
+	@mkdir -p $(CHECKS)/logs
+	@$(call liberty_views,ss ff)
+	@status=0; \
+	$(call liberty_true,ss,$(CHECK_HANDOFF)/rob_top/rob_top_ss.lib,liberty_true_ss) || status=1; \
+	$(call liberty_true,ff,$(CHECK_HANDOFF)/rob_top/rob_top_ff.lib,liberty_true_ff) || status=1; \
+	test $$status -eq 0
+
 check-pll-ir:
 	@mkdir -p $(CHECKS)/logs
 	@$(call checked,tclsh checks/pll_ir.tcl $(SIGNOFF_TOP) $(CHECK_TOP)/6_final.def signoff/rob_top.limits.toml \
@@ -264,3 +290,10 @@ case-pll_ir_over_limit:
 	@mkdir -p $(CHECKS)/logs
 	@$(call checked,tclsh checks/pll_ir.tcl tests/cases/pll_ir_over_limit tests/cases/pll_ir_over_limit/layout.def \
 		signoff/rob_top.limits.toml > $(CHECKS)/logs/case_pll_ir_over_limit.log 2>&1,$(CHECKS)/logs/case_pll_ir_over_limit.log)
+
+case-liberty_shifted_arc:
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/cases
+	@$(call liberty_views,ss)
+	@python3 tests/cases/liberty_shifted_arc/shift.py $(CHECK_HANDOFF)/rob_top/rob_top_ss.lib \
+		$(CHECKS)/cases/liberty_shifted_arc.lib
+	@$(call liberty_true,ss,$(CHECKS)/cases/liberty_shifted_arc.lib,case_liberty_shifted_arc)

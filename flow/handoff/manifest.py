@@ -1,0 +1,74 @@
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+# path pattern, kind, corner or mode, note
+FILES = [
+    (r"rob_pll/rob_pll\.lef", "abstract LEF", "", "data-sheet estimate"),
+    (r"rob_pll/rob_pll_(ss|tt|ff)\.lib", "Liberty", r"\1", "data-sheet estimate"),
+    (r"rob_pll/rob_pll_model\.v", "behavioral model", "", "data-sheet estimate"),
+    (r"rob_top/rob_top\.gds", "GDS", "", "with the banks' and the kit's cells, and empty SRAM and PLL cells"),
+    (r"rob_bank/rob_bank\.gds", "GDS", "", "with the kit's cells, and empty SRAM cells"),
+    (r"rob_top/rob_top\.lef", "abstract LEF", "", "supply pins and PLL keep-out added by flow/handoff/abstract_lef.py"),
+    (r"rob_bank/rob_bank\.lef", "abstract LEF", "", "as the bank's flow wrote it"),
+    (r"rob_top/rob_top_(ss|tt|ff)\.lib", "Liberty", r"\1",
+     "func mode, arcs of core_clk relate to core_clk_out (flow/handoff/liberty.py)"),
+    (r"rob_bank/rob_bank_(ss|tt|ff)\.lib", "Liberty", r"\1", "func mode, as the bank's flow wrote it"),
+    (r"rob_\w+/rob_\w+\.logic\.v", "netlist without fill, tap and decap cells", "", ""),
+    (r"rob_\w+/rob_\w+\.v", "netlist", "", ""),
+    (r"rob_\w+/rob_\w+\.spef", "SPEF", "ss tt ff",
+     "one extraction serves every corner, because the kit's rules hold one model"),
+    (r"rob_top/rob_top\.(func|shift)\.sdc", "SDC", r"\1", "as signed off, with rob_top.common.sdc and the sign-off command's sdc.tcl"),
+    (r"rob_top/rob_top\.common\.sdc", "SDC", "func shift", "sourced by rob_top.func.sdc and rob_top.shift.sdc"),
+    (r"rob_top/rob_top\.view\.sdc", "SDC", "view", "func without driving cells, as the Liberty was written"),
+    (r"rob_bank/rob_bank\.sdc", "SDC", "func", "copy of sdc/rob_bank.sdc, with the port budgets, needs the sign-off command's sdc.tcl"),
+    (r"pins/rob_\w+_(west|east|north|south)\.rst", "pin order", r"\1 edge", ""),
+]
+
+
+def describe(path):
+    for pattern, kind, corner, note in FILES:
+        match = re.fullmatch(pattern, path)
+        if match:
+            return kind, match.expand(corner), note
+    raise SystemExit(f"no manifest entry for {path}")
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def main():
+    root = sys.argv[1]
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
+    if status.strip():
+        commit += " dirty"
+
+    rows = []
+    for folder, names, files in os.walk(root):
+        names[:] = sorted(name for name in names if folder != root or name not in ("work", "logs", "stamps"))
+        for name in sorted(files):
+            path = os.path.relpath(os.path.join(folder, name), root)
+            if path == "MANIFEST":
+                continue
+            level = path.split("/")[0]
+            if level == "pins":
+                level = re.match(r"pins/(rob_[a-z]+)_", path).group(1)
+            kind, corner, note = describe(path)
+            rows.append((path, level, kind, corner, digest(os.path.join(root, path)), commit, note))
+    if not rows:
+        raise SystemExit(f"{root}: nothing to list")
+
+    print("\t".join(("file", "level", "kind", "corner or mode", "sha256", "commit", "note")))
+    for row in sorted(rows):
+        print("\t".join(row))
+
+
+main()
