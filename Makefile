@@ -188,6 +188,7 @@ ci:
 
 # the project's own checks
 include checks/checks.mk
+include tb/tb.mk
 
 # sign-off of both levels from the sources
 # Both levels are rebuilt to GDS, the bank first because the top reads its views. The sign-off runs go

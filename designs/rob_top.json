@@ -73,7 +73,8 @@
       "+test=mailbox",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=pll"
+      "+test=pll",
+      "+test=purge"
     ],
     "timescale": "1ns/1ps"
   },
