@@ -11,7 +11,7 @@ foreach lef [list $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)] {
 }
 
 # DFFHQx4 has no scan twin, and the scan flops are swapped in after the floorplan
-set_dont_use [list {*}$::env(DONT_USE) DFFHQx4* SDF* DFFL* DFFASRHQN* DHL* DLL* \
+set_dont_use [list {*}$::env(DONT_USE) DFFHQx4* SDF* DFFL* DHL* DLL* \
                   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*]
 
 set_register_policy keep
