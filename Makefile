@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-bank floorplan-bank place-bank cts-bank route-bank final-bank \
 	equiv-bank equiv-bank-fails check-floorplan-bank check-floorplan-fails image-bank early-bank ci-bank \
-	model signoff clean-bank function-bank function-top early-top-ci ci shell-bank
+	model views-pll signoff clean-bank function-bank function-top early-top-ci ci shell-bank
 
 all: final-bank
 
@@ -150,6 +150,11 @@ clean-bank:
 $(BANK)/placed/rob_bank_ss.lib: $(BANK)/3_place.odb flow/rob_bank/placed_view.tcl sdc/rob_bank.view.sdc
 	$(call layout,flow/rob_bank/placed_view.tcl,$(BANK)/logs/3_place_view.log)
 
+# PLL views, written again for sign-off to compare with the committed ones
+views-pll:
+	rm -rf build/views/pll
+	tclsh views/pll/rob_pll_views.tcl build/views/pll
+
 # models
 model:
 	model/murphi/run.sh
@@ -196,9 +201,10 @@ signoff:
 	$(MAKE) --no-print-directory clean-bank clean-top
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory views-pll
 	@status=0; \
-	signoff run signoff/rob_bank.toml || status=1; \
-	signoff run signoff/rob_top.toml || status=1; \
+	signoff run signoff/rob_bank.toml --record || status=1; \
+	signoff run signoff/rob_top.toml --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	test $$status -eq 0
 

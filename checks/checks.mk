@@ -162,8 +162,10 @@ check-clock:
 
 check-pll-pins:
 	@status=0; \
-	$(call flat_check,checks/pll_pins.tcl,func,ss,pll_pins_func) || status=1; \
-	$(call flat_check,checks/pll_pins.tcl,shift,ss,pll_pins_shift) || status=1; \
+	$(call flat_check,checks/pll_pins.tcl,func,ss,pll_pins_func_ss) || status=1; \
+	$(call flat_check,checks/pll_pins.tcl,func,ff,pll_pins_func_ff) || status=1; \
+	$(call flat_check,checks/pll_pins.tcl,shift,ss,pll_pins_shift_ss) || status=1; \
+	$(call flat_check,checks/pll_pins.tcl,shift,ff,pll_pins_shift_ff) || status=1; \
 	test $$status -eq 0
 
 # the top's own checks and the sign-off run's results

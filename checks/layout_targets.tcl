@@ -157,7 +157,7 @@ proc chain_loads {net} {
             }
         } elseif {[[$iterm getMTerm] getName] eq "SI"} {
             lappend loads [list flop $iterm]
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} {
                 lappend loads {*}[chain_loads $out]
@@ -257,14 +257,28 @@ if {$part eq "chains"} {
     close $traced
 
     # every flop on a chain
+    # The PLL control registers on ref_clk are the one exception: they stay off the chains, so that
+    # shift never toggles a PLL pin.
     set flops 0
     set unchained 0
+    set kept_off {}
     foreach inst [$block getInsts] {
         if {![is_flop [$inst getMaster]]} continue
         incr flops
-        if {![dict exists $on_chain [$inst getName]] && [incr unchained] <= 5} {
-            finding "flop [$inst getName] ([[$inst getMaster] getName]) is on no scan chain"
+        set name [$inst getName]
+        if {[string match u_pll_control.* $name]} {
+            if {[dict exists $on_chain $name]} {
+                finding "PLL control register $name is on a scan chain"
+            }
+            lappend kept_off $name
+            continue
         }
+        if {![dict exists $on_chain $name] && [incr unchained] <= 5} {
+            finding "flop $name ([[$inst getMaster] getName]) is on no scan chain"
+        }
+    }
+    foreach name [lsort $kept_off] {
+        puts "kept off the chains (PLL control register on ref_clk): $name"
     }
     if {$unchained > 5} {
         finding "[expr {$unchained - 5}] more flops are on no chain"
@@ -296,9 +310,9 @@ if {$part eq "chains"} {
         finding "no scan chains in $def_file"
         result "$level has no chains"
     }
-    result [format "%s: %d chains of %d to %d flops (at most %d), clocks %s, %d flops on no chain" \
+    result [format "%s: %d chains of %d to %d flops (at most %d), clocks %s, %d flops on no chain, %d PLL control registers kept off" \
                 $level [llength $chains] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
-                $chain_limit [join $clocks ", "] $unchained]
+                $chain_limit [join $clocks ", "] $unchained [llength $kept_off]]
 }
 
 error "unknown part $part"

@@ -1,10 +1,12 @@
 {
   "top": "rob_top",
   "files": [
+    "rtl/lib/rob_async_reset_sync.v",
     "rtl/lib/rob_clock_gate.v",
     "rtl/lib/rob_reset_sync.v",
     "rtl/lib/rob_sram_128x64.v",
     "rtl/lib/rob_sync.v",
+    "rtl/lib/rob_sync_clear.v",
     "rtl/bank/rob_bank.v",
     "rtl/bank/rob_bank_counters.v",
     "rtl/bank/rob_bank_execute.v",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,53 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - A close finishes only after every earlier word of the connection has left the output ports, so the connection cannot be reopened before.
      - ``reopen`` (four rounds with the output stalled)
+   * - 20
+     - The PLL runs at multiplier 4 and ``core_rst_n`` falls: an asynchronous clear of the control registers sets ``CFG`` to 8 at an arbitrary instant while ``RESET`` stays low. At power-up the PLL is never reset, and its ``LOCK`` starts unknown.
+     - serious
+     - ``core_rst_n`` sets ``RESET`` at once together with ``CFG`` 8, and ``RESET`` follows ``pll_reset`` again from the third ``ref_clk`` edge after the release, so the PLL relocks after every ``core_rst_n``.
+     - ``pll`` (core reset with ``ref_clk`` stopped); ``reset-outputs`` check
+   * - 21
+     - Test mode ends with ``PLL_CONTROL`` and ``PLL_CONFIG`` holding shifted data: the PLL restarts at a random multiplier, possibly above 800 MHz.
+     - serious
+     - ``RESET`` stays high after test mode until the next ``core_rst_n``, and the specification leaves test mode through a core reset.
+     - ``pll`` (test mode entry and exit)
+   * - 22
+     - ``PLL_CONFIG`` written in the transfer after ``pll_reset`` is cleared: ``CFG`` takes a mixed value on the edge where ``RESET`` falls, and the PLL runs on it.
+     - serious
+     - A ``PLL_CONFIG`` write is refused with ``pslverr`` unless ``pll_reset`` is set, so the multiplier is stable from the clear to the next set, and ``CFG`` is loaded only while ``RESET`` is high.
+     - ``pll``
+   * - 23
+     - A multiplier above 8 runs ``core_clk`` above the signed-off 800 MHz.
+     - moderate
+     - A write of a multiplier outside 1 to 8 is refused with ``pslverr``.
+     - ``pll``
+   * - 24
+     - Entering test mode changes ``CFG`` on the edge where ``RESET`` rises, and leaving it changes ``CFG`` on the edge where ``RESET`` falls.
+     - moderate
+     - ``CFG`` is loaded only while ``RESET`` is already high, so the pins follow ``test_mode`` in the order ``BYPASS``, ``RESET``, ``CFG``, and ``RESET`` is held after test mode (row 21).
+     - ``pll``
+   * - 25
+     - A test pattern pulses ``core_rst_n`` in capture: the control registers clear ``BYPASS`` and ``core_clk`` leaves ``ref_clk`` mid-pattern.
+     - moderate
+     - The specification holds ``core_rst_n`` high while ``test_mode`` is high, and the shift constraints hold it so.
+     - shift mode of sign-off
+   * - 26
+     - Software sets and clears ``pll_reset`` in two transfers: the PLL sees a reset of one or two reference cycles, and a ``pll_lock`` read right after the clear can still show the old lock.
+     - moderate
+     - The software sequence waits until ``STATUS.pll_lock`` reads 0 before it writes ``PLL_CONFIG`` and clears ``pll_reset``. No new status bit was added, because the lock bit already shows that the reset has reached the PLL.
+     - ``pll``
+   * - 27
+     - The control registers are off the scan chains, and nothing counts them.
+     - minor
+     - The scan-chains check lists every register kept off the chains with its reason.
+     - ``scan-chains`` check
+   * - 28
+     - Hold at the PLL's control pins depends on a ``ref_clk`` tree that the plan does not describe.
+     - minor
+     - ``ref_clk`` gets a tree of its own, with ``REFCLK`` and the control registers as its sinks, and the PLL's view gives each control pin setup and hold against ``REFCLK``.
+     - ``pll-pins`` check; sign-off timing in both modes
+   * - 29
+     - A ``LOCK`` that chatters during acquisition releases and resets the core again.
+     - note
+     - None to the design. The specification takes ``LOCK`` to rise once and stay high while locked.
+     - not covered: the PLL model's lock does not chatter

@@ -26,7 +26,7 @@ Clocks and resets
    * - ``ref_clk``
      - port ``ref_clk``
      - 10 ns
-     - PLL reference only
+     - PLL reference and the PLL control registers
 
 ``core_clk`` and ``apb_clk`` are asynchronous. The PLL multiplies ``ref_clk`` by the value of ``PLL_CONFIG.multiplier`` (reset value 8). Every port of the ingress and output interfaces is synchronous to ``core_clk``. Because no copy of ``core_clk`` leaves the block on a data port, ``core_clk_out`` carries it to the neighbours (see below).
 
@@ -356,7 +356,7 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
      - ``PLL_CONFIG``
      - RW
      - 0x8
-     - 7:0 ``multiplier``
+     - 7:0 ``multiplier``, 1 to 8
    * - 0x010
      - ``MBX_COMMAND``
      - RW
@@ -387,7 +387,43 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
 
 A write to ``MBX_COMMAND`` with a nonzero op starts a command and sets ``busy``. ``busy`` stays set until the result is in ``MBX_RESULT_LO`` and ``MBX_RESULT_HI`` and the core's acknowledge has returned low, so that a stale acknowledge can never answer the next command. After a reset of either domain, ``busy`` falls only once the core side is out of reset and idle with its acknowledge low. A write to any mailbox register while ``busy`` is set, or with op 0, is ignored with ``pslverr``. ``aborted`` is set when a core reset cuts off a command, is cleared by the next command write, and the result registers then read 0.
 
-``PLL_CONTROL`` and ``PLL_CONFIG`` are reset by ``core_rst_n`` alone, synchronized into ``apb_clk``, and not by ``apb_presetn`` or by loss of lock. Software changes ``PLL_CONFIG`` only while ``pll_reset`` is set. Setting ``pll_reset`` holds the PLL in reset, so lock falls and the core domain is reset. The registers keep their values, and clearing ``pll_reset`` restarts the PLL with the new multiplier. A write to these registers while the core reset is seen in the APB domain is ignored with ``pslverr``. The APB domain sees the core reset from the first ``apb_clk`` edge after ``core_rst_n`` falls until two edges after it rises. A write that completes at that first edge meets the reset: it may be taken, and is then cleared by the reset one edge later.
+``PLL_CONTROL`` and ``PLL_CONFIG`` are reset by ``core_rst_n`` alone, synchronized into ``apb_clk``, and not by ``apb_presetn`` or by loss of lock. ``PLL_CONFIG`` takes a write only while ``pll_reset`` is set (see PLL control pins). Setting ``pll_reset`` holds the PLL in reset, so lock falls and the core domain is reset. The registers keep their values, and clearing ``pll_reset`` restarts the PLL with the new multiplier. A write to these registers while the core reset is seen in the APB domain is ignored with ``pslverr``. The APB domain sees the core reset from the first ``apb_clk`` edge after ``core_rst_n`` falls until two edges after it rises. A write that completes at that first edge meets the reset: it may be taken, and is then cleared by the reset one edge later.
+
+PLL control pins
+----------------
+
+The PLL's ``BYPASS``, ``RESET`` and ``CFG`` pins are each driven by a register on ``ref_clk``, so each pin is timed against ``REFCLK`` in function and in test. ``test_mode`` and ``pll_reset`` reach these registers through two-flop synchronizers on ``ref_clk``. ``RESET`` is high while the synchronized ``pll_reset`` or the synchronized ``test_mode`` is high, and after test mode until the next ``core_rst_n``. ``CFG`` is loaded only while ``RESET`` is already high, with ``PLL_CONFIG.multiplier`` in function and with 8 in test mode, so the configuration never changes while the PLL runs.
+
+``core_rst_n`` alone resets these registers. It sets ``RESET`` and ``CFG`` 8 and clears ``BYPASS`` at once, even with ``ref_clk`` stopped, so the PLL is held in reset and relocks after every ``core_rst_n``. The registers leave reset on the second ``ref_clk`` edge after ``core_rst_n`` rises, and ``RESET`` then follows ``pll_reset``. Neither a loss of lock nor ``apb_presetn`` changes them. They are not on the scan chains, so shift never toggles a PLL control pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - pin
+     - ``ref_clk`` edges until the pin follows
+   * - ``core_rst_n`` falls
+     - ``RESET`` high, ``CFG`` 8, ``BYPASS`` low
+     - 0 (asynchronous)
+   * - ``core_rst_n`` rises
+     - ``RESET`` as ``pll_reset``
+     - 3
+   * - ``pll_reset`` written 1 or 0
+     - ``RESET``
+     - 3, counted from the first edge after the APB write completes
+   * - ``PLL_CONFIG`` written
+     - ``CFG``
+     - 1 after ``RESET`` is high
+   * - ``test_mode`` rises
+     - ``BYPASS`` high, then ``RESET`` high, then ``CFG`` 8
+     - 2, 3, 4
+   * - ``test_mode`` falls
+     - ``BYPASS`` low, then ``CFG`` from ``PLL_CONFIG``; ``RESET`` stays high until ``core_rst_n``
+     - 2, 3
+
+Each count holds where the input changes at least a setup time before an edge, and may be one more otherwise.
+
+To change the multiplier, software sets ``pll_reset``, waits until ``STATUS.pll_lock`` reads 0, writes ``PLL_CONFIG`` and clears ``pll_reset``. A ``PLL_CONFIG`` write while ``pll_reset`` is clear, or of a multiplier outside 1 to 8, is ignored with ``pslverr``, so the multiplier stays stable from the clear until the next set, and ``core_clk`` never runs above 800 MHz from a 100 MHz reference. Waiting for the lock to fall holds the PLL in reset for at least the synchronizer latency of ``pll_lock`` into ``apb_clk``. The PLL's ``LOCK`` is taken to rise once and stay high while the PLL is locked.
 
 Resets
 ------
@@ -401,7 +437,7 @@ Resets
      - what the other domain sees
    * - ``core_rst_n`` low
      - 40 ns (four ``apb_clk`` cycles) with ``apb_clk`` and ``ref_clk`` running
-     - every core register: all connections closed, merge buffers, queues and counters empty, ``PLL_CONTROL`` and ``PLL_CONFIG`` to their reset values, a mailbox command cut off
+     - every core register: all connections closed, merge buffers, queues and counters empty, ``PLL_CONTROL`` and ``PLL_CONFIG`` to their reset values, a mailbox command cut off; the PLL is held in reset and relocks (see PLL control pins)
      - APB keeps answering; ``core_ready`` low, ``busy`` set until the core is idle, then ``aborted`` set
    * - ``apb_presetn`` low
      - 40 ns (four ``apb_clk`` cycles)
@@ -424,7 +460,7 @@ The core domain also enters reset while the PLL is unlocked. The PLL runs ``CLKO
 Test mode
 ---------
 
-With ``test_mode`` high, the PLL is bypassed so that ``core_clk`` is ``ref_clk``, the PLL's reset and configuration pins are held at fixed values, every clock gate is enabled, and the reset synchronizers pass ``core_rst_n`` and ``apb_presetn`` straight through. ``scan_en`` selects shift. Every flop is on a chain of at most 400 flops that holds one clock domain. Chains are stitched by location in the layout; ``scan_out`` is low in the RTL. ``test_mode`` and ``scan_en`` must be low in function.
+With ``test_mode`` high, the PLL is bypassed so that ``core_clk`` is ``ref_clk``, the PLL's reset and configuration pins are held at fixed values, every clock gate is enabled, and the reset synchronizers of ``core_clk`` and ``apb_clk`` pass ``core_rst_n`` and ``apb_presetn`` straight through. The bypass follows ``test_mode`` through the PLL control registers (see PLL control pins). ``core_rst_n`` must stay high while ``test_mode`` is high, in shift and in capture, and ``ref_clk`` must run for at least eight cycles after ``test_mode`` rises before the first shift. Any glitch at the PLL's switch to the bypass only disturbs registers that the first shift then loads. Test mode is left through a core reset: ``core_rst_n`` falls, then ``test_mode``, then ``core_rst_n`` rises, which returns ``PLL_CONTROL`` and ``PLL_CONFIG`` from shifted data to their reset values. Until then the PLL stays in reset. ``scan_en`` selects shift. Every flop but the 16 PLL control registers on ``ref_clk`` is on a chain of at most 400 flops that holds one clock domain. Chains are stitched by location in the layout; ``scan_out`` is low in the RTL. ``test_mode`` and ``scan_en`` must be low in function.
 
 Clock output
 ------------

@@ -49,7 +49,7 @@ Clocks and modes
 
 Every clock has 40 ps of setup uncertainty, which includes the PLL's 20 ps period jitter, and 10 ps of hold uncertainty. ``core_clk`` and ``apb_clk`` are asynchronous, and every path between them is bounded by a maximum delay of one core period instead of being cut. Timing is signed off at SS 0.63 V 100 C and FF, with 5% on-chip variation and 10% on the SRAM and PLL, whose views are typical-only estimates.
 
-The PLL is known only by its data sheet: a 30 x 30 um footprint with every pin on its north edge, a 5 um keep-out free of cells and foreign wires on every layer, a quiet supply pair (``VDD_PLL``, ``VSS_PLL``) from its own bump drawing 3 mW, a 100 MHz reference, an asynchronous lock output, a reference bypass for test, 20 ps period jitter and at most 15 fF on its output. The project writes its LEF, its Liberty for each corner and its behavioral model. ``BYPASS`` is driven by ``test_mode``, and ``test_mode`` also holds the reset and configuration pins at fixed values, because the configuration registers are on a scan chain and change during shift.
+The PLL is known only by its data sheet: a 30 x 30 um footprint with every pin on its north edge, a 5 um keep-out free of cells and foreign wires on every layer, a quiet supply pair (``VDD_PLL``, ``VSS_PLL``) from its own bump drawing 3 mW, a 100 MHz reference, an asynchronous lock output, a reference bypass for test, 20 ps period jitter and at most 15 fF on its output. The project writes its LEF, its Liberty for each corner and its behavioral model. ``BYPASS``, ``RESET`` and ``CFG`` are each driven by a register on ``ref_clk``, and the PLL's view gives each of them setup and hold against ``REFCLK``, so every control pin is timed in function and in shift. ``BYPASS`` follows ``test_mode`` through a two-flop synchronizer. ``RESET`` and ``CFG`` take the APB control values in function and fixed values under ``test_mode``. These 16 registers stay off the scan chains, so shift never toggles a PLL control pin, and only ``core_rst_n`` resets them, through a reset synchronizer on ``ref_clk``. Because they are not scanned, they use the kit's flop with asynchronous set and clear, which holds the PLL in reset from the moment ``core_rst_n`` falls, also with the reference stopped.
 
 One root buffer next to ``CLKOUT`` drives a trunk north along the spine to its middle, where it branches to the four bank clock pins and the top's registers. The SRAM clock pins hang on the register tree rather than on a separate macro tree, so the SRAMs are clocked with the flops that feed them. ``core_clk_out`` leaves from the root for the neighbours' interface registers.
 
@@ -138,7 +138,7 @@ Latency
 Test
 ----
 
-Every flop is on a scan chain of at most 400 flops that holds one clock domain. A bank has about 5,300 flops and gets 16 chains, which leaves room for about 1,100 more flops before freeze. The top has about 1,800 core flops on 10 chains and about 200 APB flops on one chain. ``scan_en``, ``test_mode`` and the scan ports are not registered at the bank pins. In test mode the PLL is bypassed, the clock gates are enabled and the reset synchronizers pass their inputs through. No chain ends on a synchronizer's first stage.
+Every flop but the PLL control registers is on a scan chain of at most 400 flops that holds one clock domain. A bank has about 5,300 flops and gets 16 chains, which leaves room for about 1,100 more flops before freeze. The top has about 1,800 core flops on 10 chains and about 200 APB flops on one chain. ``scan_en``, ``test_mode`` and the scan ports are not registered at the bank pins. In test mode the PLL is bypassed, the clock gates are enabled and the reset synchronizers pass their inputs through. No chain ends on a synchronizer's first stage.
 
 Power
 -----

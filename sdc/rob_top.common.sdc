@@ -28,10 +28,11 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
-# PLL reset and configuration
-# RESET and CFG come from APB registers, which have no phase relation to the reference. Software changes CFG
-# only while RESET holds the PLL, so the nine bits are bounded to one core period of skew against REFCLK
-# rather than timed against an arbitrary edge pair, and have no hold check.
+# apb_clk to the PLL control registers
+# PLL_CONTROL.pll_reset enters a two-flop synchronizer on ref_clk, and the multiplier is loaded into the
+# CFG register only while RESET already holds the PLL, after software has written it. Both are bounded to
+# one core period instead of timed against an arbitrary edge pair, and have no hold check. The registers
+# that drive BYPASS, RESET and CFG are timed against REFCLK by the PLL's own checks.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks ref_clk]
 
@@ -42,7 +43,8 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks ref_clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_pins u_pll/LOCK]
 
 # core reset
-# core_rst_n is asserted asynchronously and released through the reset synchronizers. Like LOCK, it also
+# core_rst_n is asserted asynchronously and released through the reset synchronizers, that of the PLL
+# control registers on ref_clk included. Like LOCK, it also
 # forces the port valids and readies low while the clock may be stopped, so it carries the same bound.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

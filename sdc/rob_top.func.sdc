@@ -9,7 +9,8 @@ create_clock -name ref_clk -period 10000 [get_ports ref_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 
 # test controls
-# test_mode and scan_en are low in function. This also removes the PLL's bypass arc, so ref_clk stops at REFCLK.
+# test_mode and scan_en are low in function. BYPASS comes from a register, so the PLL's bypass arc stays,
+# but ref_clk ends at CLKOUT, where core_clk is defined.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -10,8 +10,9 @@ create_generated_clock -name core_clk_out -source [get_pins u_pll/CLKOUT] -divid
 create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 
 # test controls
-# Shift holds test_mode and scan_en high. test_mode selects the PLL bypass, holds the PLL's reset and
-# configuration pins and opens the clock gates, and scan_en selects the scan inputs of every flop.
+# Shift holds test_mode and scan_en high. Through the PLL control registers on ref_clk, test_mode selects
+# the PLL bypass and holds the PLL's reset and configuration. It also opens the clock gates, and scan_en
+# selects the scan inputs of every flop.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

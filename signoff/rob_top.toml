@@ -30,6 +30,15 @@ lef = "build/rob_bank/final/rob_bank.lef"
 gds = "build/rob_bank/6_final.gds"
 lib = { slow = "build/rob_bank/final/rob_bank_ss.lib", typical = "build/rob_bank/final/rob_bank_tt.lib", fast = "build/rob_bank/final/rob_bank_ff.lib" }
 
+# the PLL views that views/pll/rob_pll_views.tcl writes, against the committed ones
+[[rebuilt]]
+committed = "views/pll/rob_pll_*.lib"
+built = "build/views/pll/rob_pll_*.lib"
+
+[[rebuilt]]
+committed = "views/pll/rob_pll.lef"
+built = "build/views/pll/rob_pll.lef"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -118,10 +127,23 @@ reason = "The asynchronous PLL lock enters a two-flop synchronizer of apb_clk fo
 
 # pll controls
 [[crossing]]
-scheme = "static"
-from = ["u_apb_regs.pll_reset_bit", "u_apb_regs.multiplier"]
-to = ["u_pll.RESET", "u_pll.CFG"]
-reason = "Software changes PLL_CONFIG only while PLL_CONTROL.pll_reset holds the PLL in reset, and pll_reset itself changes only by an APB write, so both are static while the PLL runs. The SDC bounds both to one core period against REFCLK."
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_pll_control.u_reset_sync.stage1", "u_pll_control.u_reset_sync.stage2"]
+modes = ["func"]
+reason = "core_rst_n alone resets the PLL control registers on ref_clk: asserted at once, released through their own two-flop reset synchronizer of ref_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.pll_reset_bit"]
+to = ["u_pll_control.u_reset_request_sync.stage1"]
+reason = "PLL_CONTROL.pll_reset is a level into a two-flop synchronizer of ref_clk ahead of the RESET register."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.multiplier"]
+to = ["u_pll_control.configuration_pin"]
+reason = "PLL_CONFIG takes a write only while pll_reset is set, so the multiplier is stable from the clear of pll_reset, which reaches RESET through the two-flop synchronizer, until the next set. The CFG register loads it only while RESET holds the PLL. The SDC bounds it to one core period."
 
 # reserved bits of the ingress record and the output words
 [[allow]]

@@ -40,6 +40,9 @@ proc scan_swap {enable_port} {
             }
             [$twin findITerm SE] connect $enable_net
             incr swapped
+        } elseif {[string match DFFASRHQN* $master] && [string match u_pll_control.* [$inst getName]]} {
+            # the PLL control registers stay off the chains, so that shift never toggles a PLL pin
+            continue
         } elseif {[regexp {^(DFF|DHL|DLL|ASYNC|SDFL)} $master]} {
             error "no scan twin for [$inst getName] ($master)"
         }

@@ -151,10 +151,12 @@ foreach inst $trunk {
 }
 
 # nets that get a tree
-# The register tap and apb_clk. Every clock gate is a sink of its tree, which balances the gated
+# The register tap, apb_clk and ref_clk. Every clock gate is a sink of its tree, which balances the gated
 # branches against the rest, and drives its few registers or its SRAM clock pin directly. Trees
 # built behind the gates as well would be timed apart, about 55 ps later than the ungated registers.
-set tree_nets [list [[[$tap findITerm Y] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName]]
+# ref_clk clocks the PLL control registers beside REFCLK.
+set tree_nets [list [[[$tap findITerm Y] getNet] getName] [[[$block findBTerm apb_pclk] getNet] getName] \
+                   [[[$block findBTerm ref_clk] getNet] getName]]
 
 # tree
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_buffer -buf_list $clock_buffer \

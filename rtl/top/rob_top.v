@@ -107,12 +107,14 @@ module rob_top (
     );
 
     rob_pll_control u_pll_control (
-        .test_mode     (test_mode),
-        .pll_reset     (pll_reset_bit),
-        .multiplier    (pll_multiplier),
-        .bypass        (pll_bypass),
-        .reset         (pll_reset),
-        .configuration (pll_configuration)
+        .reference_clock (ref_clk),
+        .core_rst_n      (core_rst_n),
+        .test_mode       (test_mode),
+        .pll_reset       (pll_reset_bit),
+        .multiplier      (pll_multiplier),
+        .bypass          (pll_bypass),
+        .reset           (pll_reset),
+        .configuration   (pll_configuration)
     );
 
     rob_reset_control u_reset_control (

@@ -1,6 +1,11 @@
 #!/usr/bin/env tclsh
 
+# written beside this script, or into the folder given
 set here [file dirname [file normalize [info script]]]
+if {[llength $argv] > 0} {
+    set here [lindex $argv 0]
+    file mkdir $here
+}
 
 # data sheet figures
 set width 30.0
@@ -16,7 +21,7 @@ set corners {
 }
 
 # estimated pin timing in ps: bypass delay at light and full load, output slew at light and full load,
-# setup and hold of RESET and CFG against REFCLK
+# setup and hold of BYPASS, RESET and CFG against REFCLK
 set estimates {
     ss {90 120 20 60 60 20}
     tt {65 85  15 45 45 15}
@@ -177,7 +182,7 @@ foreach {corner condition} $corners {
     pin_power $lib
     puts $lib "    }"
 
-    # the bypass arc exists only while BYPASS is high, so case analysis on test_mode removes it in function
+    # the bypass arc exists only while BYPASS is high
     puts $lib "    pin (CLKOUT) {"
     puts $lib "      direction : output;"
     puts $lib "      max_capacitance : $clkout_max_ff;"
@@ -212,6 +217,8 @@ foreach {corner condition} $corners {
     puts $lib "      direction : input;"
     puts $lib "      capacitance : 0.6;"
     pin_power $lib
+    constraint $lib setup_rising $setup
+    constraint $lib hold_rising $hold
     puts $lib "    }"
 
     puts $lib "    pin (RESET) {"
