@@ -31,3 +31,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, the clock gates' test enables are moved to test_mode there, and chains are stitched by location after global placement"
+
+# The requirements take 2 mW for each SRAM in the drop. On the workload, with idle ports gated, the kit's
+# Liberty gives an SRAM 0.7 to 1.2 mW, so each is charged 2 mW on top of that.
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
