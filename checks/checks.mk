@@ -157,6 +157,7 @@ flat_check = ( mkdir -p $(CHECKS)/logs $(CHECKS)/reports && \
 check-clock:
 	@status=0; \
 	$(call flat_check,checks/clock_balance.tcl,func,ss,clock_ss) || status=1; \
+	$(call flat_check,checks/clock_balance.tcl,func,tt,clock_tt) || status=1; \
 	$(call flat_check,checks/clock_balance.tcl,func,ff,clock_ff) || status=1; \
 	test $$status -eq 0
 
