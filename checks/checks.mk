@@ -1,7 +1,7 @@
 CHECK_NAMES := scan-shift-bank scan-shift-top reset-outputs slvt scan-chains utilization clock keepout \
 	pll-ir pll-pins flat-timing
 CHECK_CASES := scan_shift_longer_chain reset_outputs_unforced slvt_over_limit scan_chain_two_domains \
-	utilization_low_start clock_late_bank pll_reset_cut pll_ir_over_limit
+	utilization_low_start clock_late_bank pll_reset_cut pll_ir_over_limit reset_outputs_pll_unreset
 
 .PHONY: checks checks-fails $(addprefix check-,$(CHECK_NAMES)) $(addprefix case-,$(CHECK_CASES))
 
@@ -96,7 +96,7 @@ check-scan-shift-top: $(CELL_MODELS)
 
 # control outputs after reset
 # $(call reset_outputs,LEVEL,DESIGN_FILES) runs the bench in every scenario.
-RESET_SCENARIOS := locked held no_reference
+RESET_SCENARIOS := locked held no_reference late_reference
 reset_outputs = { $(call need,$(2)) && mkdir -p $(CHECKS)/reset_$(1) && \
 	printf '%s\n' $(2) checks/reset_outputs_tb.sv > $(CHECKS)/reset_$(1)/files.f && \
 	result=0 && for scenario in $(RESET_SCENARIOS); do \
@@ -239,6 +239,14 @@ case-reset_outputs_unforced: $(CELL_MODELS)
 	@cp -r rtl $(CHECKS)/cases/reset_outputs_unforced/
 	@patch -s -p1 -d $(CHECKS)/cases/reset_outputs_unforced < tests/cases/reset_outputs_unforced/change.patch
 	@$(call reset_outputs,unforced,$(addprefix $(CHECKS)/cases/reset_outputs_unforced/,$(BANK_RTL) $(TOP_RTL)) \
+		$(PLL_MODEL) $(SRAM_MODEL) $(CHECKS)/cells/kit_R.v)
+
+case-reset_outputs_pll_unreset: $(CELL_MODELS)
+	@rm -rf $(CHECKS)/cases/reset_outputs_pll_unreset
+	@mkdir -p $(CHECKS)/cases/reset_outputs_pll_unreset
+	@cp -r rtl $(CHECKS)/cases/reset_outputs_pll_unreset/
+	@patch -s -p1 -d $(CHECKS)/cases/reset_outputs_pll_unreset < tests/cases/reset_outputs_pll_unreset/change.patch
+	@$(call reset_outputs,pll_unreset,$(addprefix $(CHECKS)/cases/reset_outputs_pll_unreset/,$(BANK_RTL) $(TOP_RTL)) \
 		$(PLL_MODEL) $(SRAM_MODEL) $(CHECKS)/cells/kit_R.v)
 
 case-slvt_over_limit: LEVEL_DEF_rob_bank = tests/cases/slvt_over_limit/layout.def
