@@ -125,7 +125,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 23
      - A multiplier above 8 runs ``core_clk`` above the signed-off 800 MHz.
      - moderate
-     - A write of a multiplier outside 1 to 8 is refused with ``pslverr``.
+     - A write of a multiplier outside 4 to 8 is refused with ``pslverr``. The lower bound keeps ``core_clk`` at least four times as fast as ``apb_clk`` for the mailbox (see the interface document, section PLL control pins).
      - ``pll``
    * - 24
      - Entering test mode changes ``CFG`` on the edge where ``RESET`` rises, and leaving it changes ``CFG`` on the edge where ``RESET`` falls.

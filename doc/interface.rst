@@ -356,7 +356,7 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
      - ``PLL_CONFIG``
      - RW
      - 0x8
-     - 7:0 ``multiplier``, 1 to 8
+     - 7:0 ``multiplier``, 4 to 8
    * - 0x010
      - ``MBX_COMMAND``
      - RW
@@ -423,7 +423,7 @@ The PLL's ``BYPASS``, ``RESET`` and ``CFG`` pins are each driven by a register o
 
 Each count holds where the input changes at least a setup time before an edge, and may be one more otherwise.
 
-To change the multiplier, software sets ``pll_reset``, waits until ``STATUS.pll_lock`` reads 0, writes ``PLL_CONFIG`` and clears ``pll_reset``. A ``PLL_CONFIG`` write while ``pll_reset`` is clear, or of a multiplier outside 1 to 8, is ignored with ``pslverr``, so the multiplier stays stable from the clear until the next set, and ``core_clk`` never runs above 800 MHz from a 100 MHz reference. Waiting for the lock to fall holds the PLL in reset for at least the synchronizer latency of ``pll_lock`` into ``apb_clk``. The PLL's ``LOCK`` is taken to rise once and stay high while the PLL is locked.
+To change the multiplier, software sets ``pll_reset``, waits until ``STATUS.pll_lock`` reads 0, writes ``PLL_CONFIG`` and clears ``pll_reset``. A ``PLL_CONFIG`` write while ``pll_reset`` is clear, or of a multiplier outside 4 to 8, is ignored with ``pslverr``, so the multiplier stays stable from the clear until the next set, and ``core_clk`` runs between 400 and 800 MHz from a 100 MHz reference. The upper bound is the signed-off clock. The lower one keeps ``core_clk`` at least four times as fast as ``apb_clk``, because the core copies a mailbox command two ``core_clk`` cycles after the synchronized request, and an APB reset must not clear the command first. Waiting for the lock to fall holds the PLL in reset for at least the synchronizer latency of ``pll_lock`` into ``apb_clk``. The PLL's ``LOCK`` is taken to rise once and stay high while the PLL is locked.
 
 Resets
 ------

@@ -74,7 +74,7 @@ module rob_apb_regs (
 
     // write refusals
     wire refuse_pll = hit_pll & ~pll_reset_n;
-    wire multiplier_range = (pwdata[7:0] != 8'd0) & (pwdata[7:0] <= 8'd8);
+    wire multiplier_range = (pwdata[7:0] >= 8'd4) & (pwdata[7:0] <= 8'd8);
     wire refuse_config = hit_pll_config & ~(pll_reset_bit & multiplier_range);
     wire refuse_mailbox = hit_mailbox & (busy | (hit_command & (pwdata[2:0] == 3'd0)));
     wire write_error = ~listed | hit_read_only | refuse_pll | refuse_config | refuse_mailbox;
