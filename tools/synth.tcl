@@ -10,9 +10,14 @@ foreach lef [list $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)] {
     read_lef $lef
 }
 
-# DFFHQx4 has no scan twin, and the scan flops are swapped in after the floorplan
-set_dont_use [list {*}$::env(DONT_USE) DFFHQx4* SDF* DFFL* DHL* DLL* \
-                  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*]
+# DFFHQx4 has no scan twin, and the scan flops are swapped in after the floorplan. The flop with
+# asynchronous set and clear is offered only where the make include asks for it, because offering it
+# changes the mapping of a design that has no use for it.
+set dont_use [list {*}$::env(DONT_USE) DFFHQx4* SDF* DFFL* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*]
+if {![info exists ::env(SYNTH_ASYNC_FLOPS)] || !$::env(SYNTH_ASYNC_FLOPS)} {
+    lappend dont_use DFFASRHQN*
+}
+set_dont_use $dont_use
 
 set_register_policy keep
 set_keep_registers
