@@ -21,6 +21,7 @@ $(TOP)/stamps/synth: FORCE
 
 $(TOP)/synth/rob_top.v: export RTL_FILES = $(TOP_RTL)
 $(TOP)/synth/rob_top.v: export SDC_FILE = sdc/rob_top.func.sdc
+$(TOP)/synth/rob_top.v: export SYNTH_ASYNC_FLOPS = 1
 $(TOP)/synth/rob_top.v: export MACRO_LIBS := $(MACRO_LIBS) views/pll/rob_pll_ss.lib $(ROB_BANK_LIB_SS)
 $(TOP)/synth/rob_top.v: export MACRO_LEFS := $(MACRO_LEFS) $(PLL_LEF) $(ROB_BANK_LEF)
 $(TOP)/synth/rob_top.v: $(TOP)/stamps/synth

@@ -49,7 +49,7 @@ set top_supply_layer M9
 # placement
 set place_density 0.55
 set place_setup_margin 0
-set test_tree_fanout 24
+set test_tree_fanout 16
 set test_tree_buffer BUFx6f_ASAP7_75t_L
 set test_root_buffer BUFx12f_ASAP7_75t_L
 
