@@ -29,8 +29,12 @@ module scan_shift_tb;
     wire        apb_pslverr;
     wire        core_clk_out;
 
-    // the functional inputs rest, and core_rst_n stays high because the reset synchronizers
-    // pass it straight through in test mode
+    // The functional inputs rest. Test mode is entered as the specification says: a core reset with
+    // test_mode low, then test_mode, then eight ref_clk cycles for the PLL bypass, and core_rst_n stays
+    // high from then on, because the reset synchronizers pass it straight through in test mode.
+    reg core_reset_n;
+    reg test_mode;
+
     rob_top dut (
         .ing_valid    (4'd0),
         .ing_ready    (ing_ready),
@@ -53,8 +57,8 @@ module scan_shift_tb;
         .apb_pslverr  (apb_pslverr),
         .ref_clk      (core_clock),
         .core_clk_out (core_clk_out),
-        .core_rst_n   (1'b1),
-        .test_mode    (1'b1),
+        .core_rst_n   (core_reset_n),
+        .test_mode    (test_mode),
         .scan_en      (1'b1),
         .scan_in      (scan_in),
         .scan_out     (scan_out)
@@ -224,6 +228,20 @@ module scan_shift_tb;
         end
 
         #(HALF_PERIOD);
+`ifdef ROB_TOP
+        core_reset_n = 1'b0;
+        test_mode = 1'b0;
+        repeat (2) begin
+            #(HALF_PERIOD) core_clock = 1'b1;
+            #(HALF_PERIOD) core_clock = 1'b0;
+        end
+        core_reset_n = 1'b1;
+        test_mode = 1'b1;
+        repeat (8) begin
+            #(HALF_PERIOD) core_clock = 1'b1;
+            #(HALF_PERIOD) core_clock = 1'b0;
+        end
+`endif
         shift_domain(CORE);
         shift_domain(APB);
 
