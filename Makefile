@@ -196,7 +196,8 @@ include checks/checks.mk
 include tb/tb.mk
 
 # sign-off of both levels from the sources
-# Both levels are rebuilt to GDS, the bank first because the top reads its views. The sign-off runs go
+# Both levels are rebuilt to GDS, the bank first because the top reads its views, and the PLL and hand-off
+# views follow, which sign-off compares with the committed ones. The sign-off runs go
 # one at a time, because a run of the top takes up to 36 GB. Every step after the builds runs, and a
 # failure of any one fails the target.
 signoff:
@@ -204,6 +205,7 @@ signoff:
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory views-pll
+	$(MAKE) --no-print-directory handoff-views
 	@status=0; \
 	signoff run signoff/rob_bank.toml --record || status=1; \
 	signoff run signoff/rob_top.toml --record || status=1; \

@@ -39,6 +39,11 @@ built = "build/views/pll/rob_pll_*.lib"
 committed = "views/pll/rob_pll.lef"
 built = "build/views/pll/rob_pll.lef"
 
+# the pin tables of the integration notes, against the ones that make handoff writes
+[[rebuilt]]
+committed = "doc/pins/*.rst"
+built = "build/handoff/pins/*.rst"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
