@@ -1,90 +1,272 @@
 Integration notes
 =================
 
-The reorder buffer is handed to chip integration as one hard block, ``rob_top``, which holds four copies of the hard partition ``rob_bank`` and the PLL ``u_pll``. Every figure below comes from the layout of commit and run named in runs/index.rst, and is rebuilt by ``make signoff``.
+The reorder buffer is handed to chip integration as one hard block, ``rob_top``, which holds four copies of the hard partition ``rob_bank``, four queue SRAMs and the PLL ``u_pll``. Every figure below comes from the clean ``make signoff`` of commit 1ca4785 (run record runs/closure.rst), its sign-off runs ``build/signoff/rob_bank`` and ``build/signoff/rob_top``, its ``make checks``, and the ``make handoff`` that followed it on the same build.
 
 Views
 -----
+
+``make handoff`` builds the layouts where they are out of date and writes every hand-off view into ``build/handoff``, with a ``MANIFEST`` that lists each file with its level, kind, corner or mode, SHA-256 and the commit it was built from.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - made by
-     - file in the build
-   * - GDS of the top, with the banks and the kit's cells merged
-     - ``make gds-top``
-     - ``build/rob_top/6_final.gds``
-   * - GDS, abstract LEF and Liberty (SS, TT, FF) of the bank
-     - ``make final-bank``
-     - ``build/rob_bank/6_final.gds``, ``build/rob_bank/final/``
-   * - final netlists and SPEF of both levels
-     - ``make final-bank gds-top``
-     - ``build/rob_bank/6_final.{v,spef}``, ``build/rob_top/6_final.{v,spef}``
-   * - constraints by mode
-     - committed
-     - ``sdc/rob_top.func.sdc``, ``sdc/rob_top.shift.sdc``, ``sdc/rob_bank.sdc``
-   * - PLL abstract, timing views and model
-     - ``views/pll/rob_pll_views.tcl``
-     - ``views/pll/``
+     - ``rob_top``
+     - ``rob_bank``
+     - ``rob_pll``
+   * - GDS
+     - ``rob_top/rob_top.gds``, banks and kit cells merged
+     - ``rob_bank/rob_bank.gds``
+     - none
+   * - abstract LEF
+     - ``rob_top/rob_top.lef``
+     - ``rob_bank/rob_bank.lef``
+     - ``rob_pll/rob_pll.lef``
+   * - Liberty
+     - ``rob_top/rob_top_{ss,tt,ff}.lib``
+     - ``rob_bank/rob_bank_{ss,tt,ff}.lib``
+     - ``rob_pll/rob_pll_{ss,tt,ff}.lib``
+   * - netlist
+     - ``rob_top/rob_top.v``, and ``rob_top.logic.v`` without fill, tap and decap cells
+     - ``rob_bank/rob_bank.v``, ``rob_bank.logic.v``
+     - ``rob_pll/rob_pll_model.v`` (behavioral)
+   * - parasitics
+     - ``rob_top/rob_top.spef``
+     - ``rob_bank/rob_bank.spef``
+     -
+   * - constraints
+     - ``rob_top.func.sdc``, ``rob_top.shift.sdc`` and ``rob_top.common.sdc`` as signed off, ``rob_top.view.sdc`` for the views
+     - ``rob_bank.sdc``, the port budgets that the top was timed against
+     -
+   * - pin order
+     - ``pins/rob_top_{west,east,north,south}.rst``
+     - ``pins/rob_bank_east.rst``
+     -
 
-The PLL has no GDS. Its LEF, Liberty and model were written from its data sheet and are estimates: the analog team's views replace them. Its cell must be placed at the origin given below, north up, with its pins on the north edge toward the clock root.
+Each Liberty file is written in a layout session of its own, from constraints without driving cells. The kit's extraction rules hold one model, so one SPEF serves every corner. The PLL has no GDS, and its LEF, Liberty and model were written by ``views/pll/rob_pll_views.tcl`` from its data sheet figures. They are estimates, which the PLL's own views replace.
+
+The top's Liberty is timed against ``core_clk_out``. Its arcs were measured from the PLL output with the output slew that the PLL gives it and moved to ``core_clk_out`` by its arrival there, so ``core_clk`` must be created on the instance's ``core_clk_out`` pin, at a load near the 4 fF of the budgets. The view must be timed with the design-wide derates of 0.95 and 1.05, as the top times the bank's views, because its delay arcs are written without them. It leaves out the minimum period and pulse width of ``core_clk``, the clock tree latency and any arc from ``core_rst_n`` to the reset synchronizers. The own check ``liberty-true`` compared each port group's setup and hold slack at SS and FF with flat timing of both final netlists and found them within 3.9 ps (the scan ports) and within 0.8 ps elsewhere.
 
 Outline and placement
 ---------------------
 
+Coordinates are the lower left corner of each instance in um, in the top's DEF.
+
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
+   * - instance
+     - origin
+     - orientation
    * - top die
      - 255.656 x 244.440 um, aspect ratio 1.05
-   * - bank die
-     - 90.828 x 104.220 um, core at 56% starting utilization
+     -
    * - ``u_bank0`` (north-west)
-     - (12.000, 128.208), R0
+     - (12.000, 128.208)
+     - N
    * - ``u_bank1`` (south-west)
-     - (12.000, 12.012), MX
+     - (12.000, 12.012)
+     - FS
    * - ``u_bank2`` (north-east)
-     - (152.832, 128.208), MY
+     - (152.832, 128.208)
+     - FN
    * - ``u_bank3`` (south-east)
-     - (152.832, 12.012), R180
+     - (152.832, 12.012)
+     - S
+   * - ``u_cpl_queue0.u_sram.u_macro``
+     - (120.432, 130.608)
+     - FN
+   * - ``u_cpl_queue1.u_sram.u_macro``
+     - (138.800, 130.608)
+     - N
+   * - ``u_ack_queue0.u_sram.u_macro``
+     - (120.432, 80.208)
+     - FN
+   * - ``u_ack_queue1.u_sram.u_macro``
+     - (138.800, 80.208)
+     - N
    * - ``u_pll``
-     - (116.448, 4.992), R0, with a 5 um keep-out on every layer
-   * - routing layers
-     - banks M1 to M6; top M1 to M7 for signals, M8 and M9 for power
+     - (116.448, 4.992)
+     - N
+
+The bank die is 90.828 x 104.220 um, its core started at 56% utilization from the frozen netlist, and its seven SRAMs stand inside it as follows, in the bank's own coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - origin
+     - orientation
+   * - ``u_context.u_macro``
+     - (1.184, 1.104)
+     - FN
+   * - ``g_window[0].u_window.u_macro``, ``g_window[1].u_window.u_macro``
+     - (1.184, 34.704), (1.184, 68.304)
+     - FN
+   * - ``g_window[2].u_window.u_macro``, ``g_window[3].u_window.u_macro``
+     - (39.472, 34.704), (39.472, 68.304)
+     - N
+   * - ``g_path[0].u_path.u_macro``, ``g_path[1].u_path.u_macro``
+     - (47.984, 34.704), (47.984, 68.304)
+     - FN
+
+Banks route on M1 to M6. The top routes signals on M1 to M7 and carries power on M8 and M9.
+
+The PLL stands at the south end of the spine, north up, with its pins on its north edge toward the clock root. Its keep-out reaches 5 um beyond its outline on every layer, from (111.448, 0) to (151.448, 39.992). The own check ``keepout`` found no foreign shape or cell inside it, only the 44 shapes and vias of the PLL's own nets. The top's LEF carries the keep-out as obstructions on M1 to M8.
 
 Pin order
 ---------
+
+The tables in doc/pins are generated by ``flow/handoff/pins.py`` from the final DEFs, and sign-off proves them equal to the ones that ``make handoff`` writes. They give each pin's layer, position along its edge and order.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports, in order (west and east from south to north, north and south from west to east)
-   * - west
-     - lane 0 at the north channel mouth, lanes 1 and 2 at the middle mouth, lane 3 at the south mouth; each lane's ``ing_valid``, ``ing_ready`` and 128 data bits spread over about 30 um
-   * - east
-     - ``ack_data[63:0]``, ``ack_ready``, ``ack_valid``, ``cpl_valid``, ``cpl_ready``, ``cpl_data[63:0]``, at the east middle channel
-   * - north
-     - ``apb_pclk``, ``apb_presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
-   * - south
-     - ``scan_out`` and ``scan_in`` in pairs west of the PLL keep-out, then ``ref_clk``, ``core_clk_out``, ``core_rst_n``, ``test_mode`` and ``scan_en``
+     - pins
+     - layer
+     - content, in order (west and east from south to north, north and south from west to east)
+   * - ``rob_top`` west
+     - 520
+     - M4
+     - the four ingress lanes, lane 3 at the south channel mouth, lanes 1 and 2 at the middle mouth and lane 0 at the north mouth, each with ``ing_valid``, ``ing_ready`` and 128 data bits over about 30 um
+   * - ``rob_top`` east
+     - 132
+     - M4
+     - completions and acknowledgments at the east middle channel
+   * - ``rob_top`` north
+     - 83
+     - M5
+     - APB
+   * - ``rob_top`` south
+     - 155
+     - M5
+     - the scan ports in pairs west of the PLL keep-out, then ``ref_clk``, ``core_clk_out``, ``core_rst_n``, ``test_mode`` and ``scan_en``
+   * - ``rob_bank`` spine edge
+     - 267
+     - M4
+     - every bank port, on the edge that faces the spine (east in the bank's own orientation)
 
-The exact coordinates are in the DEF's PINS section, which the floorplan script places by query from the settings in ``flow/rob_top/settings.tcl``.
+Clocking
+--------
 
-Clock
------
+``core_clk`` is made by the PLL from ``ref_clk`` (100 MHz) and leaves on ``core_clk_out`` from the root buffer at ``CLKOUT``. The neighbours' interface registers must be clocked from ``core_clk_out`` through a chip-level tree that adds the difference between the two delays below, within 30 ps, so that the port budgets hold as stated from the mean clock arrival at this block's port registers. The delays come from the own check ``clock``, flat with both final netlists and parasitics in ``func``.
 
-The core clock is made by the PLL from ``ref_clk`` and leaves on ``core_clk_out`` from the root buffer at ``CLKOUT``. At SS, ``core_clk_out`` arrives 61 ps after ``CLKOUT`` and the port registers 293 ps after it, so a neighbour's tree from ``core_clk_out`` to its interface registers must add 232 ps at SS, within 30 ps. At FF the port registers are clocked 178 ps after ``CLKOUT``; the arrival of ``core_clk_out`` at FF was not measured. The 61 ps was measured on the layout before the last clock change, which did not touch the root.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - corner
+     - ``CLKOUT`` to the top's 707 port registers, mean (range)
+     - ``CLKOUT`` to ``core_clk_out``
+     - to be added by the neighbours' tree
+   * - SS
+     - 294.8 ps (284.8 to 303.1)
+     - 60.4 ps
+     - 234.4 ps
+   * - TT
+     - 220.6 ps (211.7 to 227.3)
+     - 45.7 ps
+     - 174.9 ps
+   * - FF
+     - 178.6 ps (170.5 to 185.8)
+     - 37.3 ps
+     - 141.3 ps
 
-``VDD`` and ``VSS`` are fed from bumps on M9 at a 50 um pitch (38 feed points each, listed in ``signoff/rob_top.toml``). ``VDD_PLL`` and ``VSS_PLL`` come from one bump each above the PLL. The top's share of the static IR-drop limit is 1.5% and each bank's 0.5%. Power by the kit's Liberty is 4.4 mW for an SRAM at 800 MHz with both ports busy, and the PLL draws 3 mW.
+Inside the block the registers of each bank at its boundary are clocked within 5.4 ps of the top's registers that face them at SS (-1.5 to -5.4 ps), and within 2.7 ps at TT and 1.8 ps at FF. Sign-off gives the top a skew of 18.7 ps and a skew of 10.4 ps at the port registers, and the bank 14.5 ps and 7.2 ps. ``apb_clk`` and ``ref_clk`` have trees of their own, and ``ref_clk`` clocks only the PLL's reference and its 16 control registers.
 
-Budgets of the bank
--------------------
+Supplies
+--------
 
-Every bank port is registered next to its pin. Inputs and outputs are budgeted at half the core period on each side of the bank boundary, counted from the mean clock arrival at the bank's port registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. The bank's registers at its pins are clocked 0.8 to 3.0 ps before the top's registers that face them at SS and 0.1 to 2.2 ps after them at FF.
+``VDD`` and ``VSS`` are fed from bumps on M9 at a 50 um pitch, 38 feed points each, whose positions are listed under ``[power]`` in ``signoff/rob_top.toml``. The top's grid has straps of 2.0 um on M8 at an 8 um pitch and of 4.0 um on M9 at a 12 um pitch, and stops at the PLL keep-out. ``VDD_PLL`` and ``VSS_PLL`` come from one bump each above the PLL, at (133.448, 11.992) and (130.448, 19.992), on 2.0 um M9 straps of their own. The banks carry their grid up to M6, which the top joins from M7.
+
+The static IR-drop limit of 2% is shared as 0.5% inside a bank and 1.5% on the top grid. The drops were computed with each SRAM charged 2 mW more than its Liberty gives on the workload, so that every SRAM carries at least the 2 mW that the requirements assume, and with the PLL at its 3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - power
+     - drop
+     - share
+   * - bank ``VDD`` and ``VSS`` (one bank)
+     - 27.6 mW, of which 21.9 mW in its seven SRAMs (2.7 and 3.2 mW each)
+     - 0.18% and 0.24%
+     - 0.5%
+   * - top ``VDD`` and ``VSS``
+     - 127.0 mW, four banks included; the top's SRAMs 2.1 to 2.7 mW each
+     - 1.08% and 1.02%
+     - 1.5%
+   * - bank and top, summed
+     -
+     - 1.32%
+     - 2%
+   * - ``VDD_PLL`` and ``VSS_PLL``
+     - 3.0 mW
+     - 0.165% and 0.043%
+     - 1.5%
+
+Port budgets
+------------
+
+Every input and output is budgeted from the mean clock arrival at the port registers of its clock, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block, input and output
+   * - ``ing_*``
+     - ``core_clk``
+     - 625 ps
+   * - ``cpl_*``
+     - ``core_clk``
+     - 500 ps
+   * - ``ack_*``
+     - ``core_clk``
+     - 560 ps
+   * - ``apb_*``
+     - ``apb_clk``
+     - 4.5 ns
+   * - ``scan_in``, ``scan_out`` 0 to 73
+     - ``core_clk`` (``ref_clk`` through the bypass in shift)
+     - half the period
+   * - ``scan_in``, ``scan_out`` 74
+     - ``apb_clk``
+     - half the period
+
+Every bank port is registered next to its pin, except ``core_clk``, ``test_mode``, ``scan_en`` and the scan ports, and is budgeted at half the core period on each side of the bank boundary (``rob_bank/rob_bank.sdc``).
+
+Test
+----
+
+Each of the 75 chains holds one clock domain: 64 bank chains of 332 or 333 flops on ``scan_in`` and ``scan_out`` 0 to 63 (16 for each bank), 10 top core chains of 175 or 176 flops on 64 to 73, and one APB chain of 207 flops on 74. The scan flops drive their successors from QN, so a chain of n flops inverts n times. Every flop but the 16 PLL control registers on ``ref_clk`` is on a chain, and those stay off so that shift never toggles a PLL pin.
+
+Test mode is entered after a core reset: ``core_rst_n`` high, then ``test_mode`` high, then at least eight ``ref_clk`` cycles, after which ``BYPASS`` has passed ``ref_clk`` to ``core_clk``. ``scan_en`` then selects shift, at 100 MHz. ``core_rst_n`` must stay high while ``test_mode`` is high, in shift and in capture. ``test_mode`` also opens every clock gate and lets ``core_rst_n`` and ``apb_presetn`` pass the reset synchronizers of ``core_clk`` and ``apb_clk``. Test mode is left through a core reset (``core_rst_n`` falls, then ``test_mode``, then ``core_rst_n`` rises), which returns ``PLL_CONTROL`` and ``PLL_CONFIG`` from shifted data to their reset values. Until then the PLL is held in reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 40 ns, with ``apb_clk`` and ``ref_clk`` running
+     - the core domain, ``PLL_CONTROL`` and ``PLL_CONFIG``; the PLL is held in reset at once, also with ``ref_clk`` stopped, and relocks in 32 ``ref_clk`` cycles after the release
+   * - ``apb_presetn``
+     - 40 ns
+     - the APB registers but ``PLL_CONTROL`` and ``PLL_CONFIG``
+   * - loss of lock
+     - as long as lock is low
+     - the core domain
+
+The interface document, section Resets, gives what each domain sees.
+
+Estimates
+---------
+
+Timing through the SRAMs rests on the kit's typical-only SRAM views, which the constraints derate by twice the cells' derate at every corner. The PLL's timing, power and pins rest on the project's views from its data sheet figures. Sign-off's power comes from the kit's SRAM Liberty on the workload, and the IR drops above add 2 mW to each SRAM.

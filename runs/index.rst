@@ -116,5 +116,27 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 62,493
      - signoff.rst
+   * - PLL control registers, first clean rebuild
+     - a9ab348
+     - both
+     - sign-off, FAIL
+     - +32.8 bank, +57.7 top
+     - 0
+     - +10.9 bank, +13.6 top
+     - 0
+     - 0 (slew over at 15 bank pins, 1 top pin)
+     - 9,466 and 62,493
+     - closure.rst
+   * - clean make signoff
+     - 1ca4785
+     - both
+     - SIGNOFF PASS, 12 of 12 own checks
+     - +29.7 bank, +67.3 top
+     - 0
+     - +12.8 bank, +13.5 top
+     - 0
+     - 0
+     - 9,466 and 62,493
+     - closure.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

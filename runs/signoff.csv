@@ -4,8 +4,8 @@ rob_bank,bench_max_idle_latency_cycles,11
 rob_bank,bench_random_records_per_cycle,2.613
 rob_bank,bench_records_per_cycle,4
 rob_bank,bench_single_records_per_cycle,0.998
-rob_bank,bench_steady_end_ns,9183
-rob_bank,bench_steady_start_ns,4183
+rob_bank,bench_steady_end_ns,9303
+rob_bank,bench_steady_start_ns,4303
 rob_bank,cell_area_um2,3778.03
 rob_bank,core_area_um2,7925.16
 rob_bank,die_area_um2,9466.09
@@ -13,7 +13,7 @@ rob_bank,excepted_endpoints,0
 rob_bank,exceptions,4
 rob_bank,hold_slack_ns,0.01284
 rob_bank,period_ns,1.25
-rob_bank,power_mw,13.6987
+rob_bank,power_mw,27.6281
 rob_bank,setup_slack_ns,0.029705
 rob_bank,synth_cells,20148
 rob_bank,timed_endpoints,23460
@@ -23,18 +23,18 @@ rob_top,bench_max_idle_latency_cycles,11
 rob_top,bench_random_records_per_cycle,2.613
 rob_top,bench_records_per_cycle,4
 rob_top,bench_single_records_per_cycle,0.998
-rob_top,bench_steady_end_ns,9183
-rob_top,bench_steady_start_ns,4183
-rob_top,cell_area_um2,1612.75
+rob_top,bench_steady_end_ns,9303
+rob_top,bench_steady_start_ns,4303
+rob_top,cell_area_um2,1645.97
 rob_top,core_area_um2,61389.4
 rob_top,die_area_um2,62492.6
-rob_top,excepted_endpoints,667
+rob_top,excepted_endpoints,689
 rob_top,exceptions,14
-rob_top,hold_slack_ns,0.01273
+rob_top,hold_slack_ns,0.013471
 rob_top,max_delays_ns,1.25
 rob_top,period_ns,10
-rob_top,power_mw,63.3671
-rob_top,setup_slack_ns,0.090809
-rob_top,synth_cells,7190
-rob_top,timed_endpoints,9932
-rob_top,wire_length_um,208005
+rob_top,power_mw,127.035
+rob_top,setup_slack_ns,0.067345
+rob_top,synth_cells,7293
+rob_top,timed_endpoints,10001
+rob_top,wire_length_um,208802
