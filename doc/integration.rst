@@ -194,7 +194,7 @@ The static IR-drop limit of 2% is shared as 0.5% inside a bank and 1.5% on the t
      - 0.18% and 0.24%
      - 0.5%
    * - top ``VDD`` and ``VSS``
-     - 127.0 mW, four banks included; the top's SRAMs 2.1 to 2.7 mW each
+     - 127.0 mW with the four banks, the top's SRAMs at 2.1 to 2.7 mW each
      - 1.08% and 1.02%
      - 1.5%
    * - bank and top, summed
@@ -256,7 +256,7 @@ Resets
      - effect
    * - ``core_rst_n``
      - 40 ns, with ``apb_clk`` and ``ref_clk`` running
-     - the core domain, ``PLL_CONTROL`` and ``PLL_CONFIG``; the PLL is held in reset at once, also with ``ref_clk`` stopped, and relocks in 32 ``ref_clk`` cycles after the release
+     - the core domain, ``PLL_CONTROL`` and ``PLL_CONFIG``, and the PLL, which is held in reset at once, also with ``ref_clk`` stopped, and relocks in 32 ``ref_clk`` cycles after the release
    * - ``apb_presetn``
      - 40 ns
      - the APB registers but ``PLL_CONTROL`` and ``PLL_CONFIG``

@@ -418,7 +418,7 @@ The PLL's ``BYPASS``, ``RESET`` and ``CFG`` pins are each driven by a register o
      - ``BYPASS`` high, then ``RESET`` high, then ``CFG`` 8
      - 2, 3, 4
    * - ``test_mode`` falls
-     - ``BYPASS`` low, then ``CFG`` from ``PLL_CONFIG``; ``RESET`` stays high until ``core_rst_n``
+     - ``BYPASS`` low, then ``CFG`` from ``PLL_CONFIG``, while ``RESET`` stays high until ``core_rst_n``
      - 2, 3
 
 Each count holds where the input changes at least a setup time before an edge, and may be one more otherwise.
@@ -437,7 +437,7 @@ Resets
      - what the other domain sees
    * - ``core_rst_n`` low
      - 40 ns (four ``apb_clk`` cycles) with ``apb_clk`` and ``ref_clk`` running
-     - every core register: all connections closed, merge buffers, queues and counters empty, ``PLL_CONTROL`` and ``PLL_CONFIG`` to their reset values, a mailbox command cut off; the PLL is held in reset and relocks (see PLL control pins)
+     - every core register: all connections closed, merge buffers, queues and counters empty, ``PLL_CONTROL`` and ``PLL_CONFIG`` to their reset values, a mailbox command cut off, and the PLL, which is held in reset and relocks (see PLL control pins)
      - APB keeps answering; ``core_ready`` low, ``busy`` set until the core is idle, then ``aborted`` set
    * - ``apb_presetn`` low
      - 40 ns (four ``apb_clk`` cycles)
