@@ -138,5 +138,16 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 9,466 and 62,493
      - closure.rst
+   * - release 1.0
+     - 767acc2
+     - both
+     - SIGNOFF PASS with --release
+     - +29.7 bank, +67.3 top
+     - 0
+     - +12.8 bank, +13.5 top
+     - 0
+     - 0
+     - 9,466 and 62,493
+     - release.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.
