@@ -22,7 +22,11 @@ set_dont_use $dont_use
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# An ECO patch is synthesized without clock gating, because its registers hang on the clock leaves of
+# the frozen layout, next to the registers they extend.
+if {![info exists ::env(SYNTH_CLOCK_GATING)] || $::env(SYNTH_CLOCK_GATING)} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R
+}
 
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
