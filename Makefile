@@ -174,7 +174,8 @@ early-top-ci: $(BANK)/placed/rob_bank_ss.lib
 	signoff run signoff/rob_top.toml --early $(TOP)/synth/rob_top.v
 
 # the test command: every step runs, and the last line counts them
-CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci
+CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-bank-eco function-top-eco \
+	counters-proof counters-proof-fails counters-deposit-rtl counters-deposit-fails counters-deposit-mutants
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -190,26 +191,37 @@ ci:
 
 -include flow/rob_top/rob_top.mk
 -include flow/handoff/handoff.mk
+include eco/eco.mk
 
 # the project's own checks
 include checks/checks.mk
 include tb/tb.mk
 
 # sign-off of both levels from the sources
-# Both levels are rebuilt to GDS, the bank first because the top reads its views, and the PLL and hand-off
-# views follow, which sign-off compares with the committed ones. The sign-off runs go
-# one at a time, because a run of the top takes up to 36 GB. Every step after the builds runs, and a
+# Both levels of release 1.0 are rebuilt to GDS, the bank first because the top reads its views, and
+# the ECOs of release 1.1 follow on the routed 1.0 databases. The PLL and hand-off views follow, which
+# sign-off compares with the committed ones. The sign-off runs go one at a time, because a run of the
+# top takes up to 36 GB, and each level's ECO run follows its 1.0 run. The proof, the deposit
+# testbench and the own checks then run on the 1.1 layouts. Every step after the builds runs, and a
 # failure of any one fails the target.
 signoff:
-	$(MAKE) --no-print-directory clean-bank clean-top
+	$(MAKE) --no-print-directory clean-bank clean-top clean-eco
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory views-pll
-	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory eco-bank
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory handoff-views-release
 	@status=0; \
 	signoff run signoff/rob_bank.toml --record || status=1; \
 	signoff run signoff/rob_top.toml --record || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run signoff/rob_bank_counters48.toml --record || status=1; \
+	signoff run signoff/rob_top_counters48.toml --record || status=1; \
+	$(MAKE) --no-print-directory counters-proof counters-proof-fails || status=1; \
+	$(MAKE) --no-print-directory counters-deposit counters-deposit-fails counters-deposit-mutants \
+		COUNTERS_BANK_NETLIST=$(ECO_BANK)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_BANK=$(ECO_BANK) CHECK_TOP=$(ECO_TOP) SIGNOFF_TOP=build/signoff/rob_top_counters48 \
+		|| status=1; \
 	test $$status -eq 0
 
 # a layout session by hand on a saved stage: make shell-bank SCRIPT=file.tcl
