@@ -33,7 +33,8 @@ bank_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 layout.read(bank_gds, bank_options)
 bank = layout.cell("rob_bank")
 if bank is None or bank.is_empty():
-    sys.exit("the bank has no layout in " + bank_gds)
+    print("the bank has no layout in " + bank_gds)
+    sys.exit(1)
 for inst in list(top.each_inst()):
     if inst.cell_index == abstract.cell_index():
         inst.cell_index = bank.cell_index()
@@ -43,8 +44,10 @@ empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and c
 print("empty cells:", " ".join(empty))
 black_boxes = {"fakeregfile_128x64", "rob_pll"}
 if set(empty) - black_boxes:
-    sys.exit("cells without layout: " + " ".join(sorted(set(empty) - black_boxes)))
+    print("cells without layout: " + " ".join(sorted(set(empty) - black_boxes)))
+    sys.exit(1)
 renamed = sorted(cell.name for cell in layout.each_cell() if "$" in cell.name)
 if renamed:
-    sys.exit("cells renamed in the merge: " + " ".join(renamed))
+    print("cells renamed in the merge: " + " ".join(renamed))
+    sys.exit(1)
 layout.write(gds_file)

@@ -27,7 +27,8 @@ with open(def_file) as text:
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", design).group(1))
 region = re.search(r"-\s+pll_keepout\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", design)
 if region is None:
-    sys.exit(f"{def_file} has no region pll_keepout")
+    print(f"{def_file} has no region pll_keepout")
+    sys.exit(1)
 keepout = pya.DBox(*[int(value) / units for value in region.groups()])
 inside = keepout.to_itype(layout.dbu).enlarged(-1, -1)
 
@@ -39,8 +40,8 @@ for statement in nets_section.split(";\n"):
     if match and re.search(r"\(\s*u_pll\s+\S+\s*\)", statement):
         pll_nets.add(match.group(1).replace("\\", ""))
 if not pll_nets:
-    sys.exit("no net reaches u_pll")
-
+    print("no net reaches u_pll")
+    sys.exit(1)
 allowed = {"M5": pll_nets, "M9": {"VDD_PLL", "VSS_PLL"}}
 findings = []
 kept = 0
