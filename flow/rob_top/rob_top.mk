@@ -134,7 +134,12 @@ clean-top:
 shell-top:
 	$(call layout,$(SCRIPT),$(TOP)/logs/shell.log)
 
-# the small picture of the routed top for the front page, committed with its run
-picture-top: $(TOP)/6_final.odb flow/rob_top/image.py
-	klayout -zz -rd def_file=$(TOP)/6_final.def -rd png_file=runs/layout.png -rd image_width=480 \
-		-r flow/rob_top/image.py > $(TOP)/logs/picture.log 2>&1 || { tail -5 $(TOP)/logs/picture.log; false; }
+# the small picture of the routed top for the front page, committed with its run; the banks are
+# drawn from the bank DEF named here, and a trial can write elsewhere with PICTURE=FILE
+ROB_BANK_DEF ?= $(BANK)/6_final.def
+PICTURE ?= runs/layout.png
+
+picture-top: $(TOP)/6_final.odb $(ROB_BANK_DEF) flow/rob_top/picture.py
+	@mkdir -p $(dir $(PICTURE))
+	klayout -zz -rd def_file=$(TOP)/6_final.def -rd bank_def=$(ROB_BANK_DEF) -rd png_file=$(PICTURE) \
+		-rd image_width=480 -r flow/rob_top/picture.py
