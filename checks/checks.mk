@@ -1,8 +1,8 @@
 CHECK_NAMES := scan-shift-bank scan-shift-top reset-outputs slvt scan-chains utilization clock keepout \
-	pll-ir pll-pins flat-timing liberty-true
+	pll-ir pll-pins flat-timing liberty-true handoff-sdc
 CHECK_CASES := scan_shift_longer_chain reset_outputs_unforced slvt_over_limit scan_chain_two_domains \
 	utilization_low_start clock_late_bank pll_reset_cut pll_ir_over_limit liberty_shifted_arc \
-	reset_outputs_pll_unreset
+	reset_outputs_pll_unreset handoff_sdc_port_delay
 
 .PHONY: checks checks-fails $(addprefix check-,$(CHECK_NAMES)) $(addprefix case-,$(CHECK_CASES))
 
@@ -12,6 +12,7 @@ CHECKS := build/checks
 CHECK_BANK ?= $(BANK)
 CHECK_TOP ?= $(TOP)
 SIGNOFF_TOP ?= build/signoff/rob_top
+SIGNOFF_BANK ?= build/signoff/rob_bank
 CHECK_MAKE = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # one line for each check, and a failure if any check fails or cannot run
@@ -227,6 +228,33 @@ check-liberty-true:
 	$(call liberty_true,ff,$(CHECK_HANDOFF)/rob_top/rob_top_ff.lib,liberty_true_ff) || status=1; \
 	test $$status -eq 0
 
+# standalone constraints of the hand-off
+# Each level's netlist, parasitics and standalone constraints in the hand-off folder HANDOFF are timed in
+# a session for each mode and corner, and the worst setup and hold slack are compared with those of the
+# sign-off runs SIGNOFF_BANK and SIGNOFF_TOP. The kit's libraries are read as they are, as chip integration
+# reads them.
+# $(call handoff_sdc,LEVEL,MODE,CORNER,CONSTRAINTS,LOG)
+HANDOFF ?= build/handoff
+HANDOFF_SDC_CORNERS := ss tt ff
+handoff_sdc_libs = $($(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(2))))_LIBS) $(MACRO_LIBS) \
+	$(if $(filter rob_top,$(1)),$(HANDOFF)/rob_pll/rob_pll_$(2).lib $(HANDOFF)/rob_bank/rob_bank_$(2).lib)
+handoff_sdc = rm -f $(5); { $(call need,$(HANDOFF)/$(1)/$(1).logic.v $(HANDOFF)/$(1)/$(1).spef $(4) \
+		$(filter $(HANDOFF)/%,$(call handoff_sdc_libs,$(1),$(3)))) \
+	&& CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_HANDOFF=$(HANDOFF) CHECK_CONSTRAINTS=$(4) \
+		CHECK_LIBS="$(strip $(call handoff_sdc_libs,$(1),$(3)))" $(call check_session,checks/handoff_sdc.tcl,$(5)); } \
+	|| echo "session failed" >> $(5)
+handoff_sdc_log = $(CHECKS)/logs/handoff_sdc_$(1)_$(2)_$(3).log
+HANDOFF_SDC_LOGS := $(foreach level,rob_bank rob_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	$(call handoff_sdc_log,$(level),$(mode),$(corner)))))
+handoff_sdc_sessions = $(foreach level,rob_bank rob_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+	$(call handoff_sdc,$(level),$(mode),$(corner),$(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc,\
+		$(call handoff_sdc_log,$(level),$(mode),$(corner)));)))
+
+check-handoff-sdc:
+	@mkdir -p $(CHECKS)/logs
+	@$(handoff_sdc_sessions)
+	@python3 checks/handoff_sdc.py $(SIGNOFF_BANK) $(SIGNOFF_TOP) $(HANDOFF_SDC_LOGS)
+
 check-pll-ir:
 	@mkdir -p $(CHECKS)/logs
 	@$(call checked,tclsh checks/pll_ir.tcl $(SIGNOFF_TOP) $(CHECK_TOP)/6_final.def signoff/rob_top.limits.toml \
@@ -309,3 +337,13 @@ case-liberty_shifted_arc:
 	@python3 tests/cases/liberty_shifted_arc/shift.py $(CHECK_HANDOFF)/rob_top/rob_top_ss.lib \
 		$(CHECKS)/cases/liberty_shifted_arc.lib
 	@$(call liberty_true,ss,$(CHECKS)/cases/liberty_shifted_arc.lib,case_liberty_shifted_arc)
+
+case-handoff_sdc_port_delay:
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/cases
+	@$(call need,$(HANDOFF)/rob_top/rob_top.func.ss.sdc)
+	@sed -f tests/cases/handoff_sdc_port_delay/change.sed $(HANDOFF)/rob_top/rob_top.func.ss.sdc \
+		> $(CHECKS)/cases/handoff_sdc_port_delay.sdc
+	@! cmp -s $(HANDOFF)/rob_top/rob_top.func.ss.sdc $(CHECKS)/cases/handoff_sdc_port_delay.sdc \
+		|| { echo "CHECK FAILED: the case changed nothing in $(HANDOFF)/rob_top/rob_top.func.ss.sdc"; false; }
+	@$(call handoff_sdc,rob_top,func,ss,$(CHECKS)/cases/handoff_sdc_port_delay.sdc,$(CHECKS)/logs/case_handoff_sdc_port_delay.log)
+	@python3 checks/handoff_sdc.py $(SIGNOFF_BANK) $(SIGNOFF_TOP) $(CHECKS)/logs/case_handoff_sdc_port_delay.log

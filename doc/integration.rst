@@ -36,8 +36,8 @@ Views
      - ``rob_bank/rob_bank.spef``
      -
    * - constraints
-     - ``rob_top.func.sdc``, ``rob_top.shift.sdc`` and ``rob_top.common.sdc`` as signed off, ``rob_top.view.sdc`` for the views
-     - ``rob_bank.sdc``, the port budgets that the top was timed against
+     - ``rob_top/rob_top.{func,shift}.{ss,tt,ff}.sdc``, standalone
+     - ``rob_bank/rob_bank.{func,shift}.{ss,tt,ff}.sdc``, standalone
      -
    * - pin order
      - ``pins/rob_top_{west,east,north,south}.rst``
@@ -236,12 +236,179 @@ Every input and output is budgeted from the mean clock arrival at the port regis
      - ``apb_clk``
      - half the period
 
-Every bank port is registered next to its pin, except ``core_clk``, ``test_mode``, ``scan_en`` and the scan ports, and is budgeted at half the core period on each side of the bank boundary (``rob_bank/rob_bank.sdc``).
+Every bank port is registered next to its pin, except ``core_clk``, ``test_mode``, ``scan_en`` and the scan ports, and is budgeted at half the core period on each side of the bank boundary (``rob_bank/rob_bank.func.*.sdc``).
+
+Constraints
+-----------
+
+The constraints in the hand-off stand alone. Each file holds one level in one mode at one corner, with the clocks, case analysis, derates, port environment and exceptions of the project's constraints for that mode, and with every port delay as a number. No script is sourced. Times are in ps and loads in fF, the units of the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - level and mode
+   * - ``rob_top/rob_top.func.{ss,tt,ff}.sdc``
+     - ``rob_top`` in function
+   * - ``rob_top/rob_top.shift.{ss,tt,ff}.sdc``
+     - ``rob_top`` in scan shift, with ``core_clk`` taken from ``ref_clk`` through the PLL bypass
+   * - ``rob_bank/rob_bank.func.{ss,tt,ff}.sdc``
+     - ``rob_bank`` in function, with the budgets that the top was timed against
+   * - ``rob_bank/rob_bank.shift.{ss,tt,ff}.sdc``
+     - ``rob_bank`` in scan shift
+
+Every budget counts from the mean clock arrival at the registers of its clock. Sign-off takes the mean as the clock arrival at the register nearest to it, and times the maximum delay of a budget against that register's late arrival and the minimum against its early arrival. The files therefore give each input delay as its budget plus that arrival and each output delay as its budget minus it. A 625 ps budget of the top's ``core_clk`` at SS becomes input delays of 916.50 and 250.07 ps and output delays of 333.50 and -250.07 ps. The arrival is counted from the clock's source (``u_pll/CLKOUT`` for ``core_clk`` at the top), because a timer adds the latency of a generated clock up to its source by itself. ``core_clk`` therefore has the same arrival in both modes, although it comes through the PLL bypass in shift.
+
+Each number holds at its own corner only, with the 5% derates of the files and the hand-off's parasitics, so every corner has files of its own. The registers and arrivals that ``make handoff-views`` found on the layouts of release 1.1 are the following, the same in both modes. At the top they are those of release 1.0, and in the bank the ECO's registers moved the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and clock
+     - corner
+     - register nearest the mean arrival
+     - late arrival
+     - early arrival
+   * - ``rob_bank``, ``core_clk``
+     - SS
+     - ``u_read.x_segment_bit[122]$_DFF_P_``
+     - 206.17 ps
+     - 176.28 ps
+   * -
+     - TT
+     - ``u_pending.completion_pending[67]$_SDFFE_PP0P_``
+     - 150.10 ps
+     - 128.36 ps
+   * -
+     - FF
+     - ``u_completion_buffer.entry_data[0][10]$_DFFE_PP_``
+     - 119.77 ps
+     - 101.12 ps
+   * - ``rob_top``, ``core_clk``
+     - SS
+     - ``u_cpl_merge.out_word[25]$_DFFE_PP_``
+     - 291.50 ps
+     - 250.07 ps
+   * -
+     - TT
+     - ``u_ack_queue0.spare_word[2]$_DFFE_PP_``
+     - 219.85 ps
+     - 185.74 ps
+   * -
+     - FF
+     - ``u_ack_merge.spare_word[16]$_DFFE_PP_``
+     - 178.04 ps
+     - 150.81 ps
+   * - ``rob_top``, ``apb_clk``
+     - SS
+     - ``u_apb_regs.result[50]$_SDFFE_PP0P_``
+     - 119.19 ps
+     - 102.79 ps
+   * -
+     - TT
+     - ``u_apb_regs.command_connection[0]$_SDFFE_PP0P_``
+     - 85.42 ps
+     - 73.83 ps
+   * -
+     - FF
+     - ``u_apb_regs.result[56]$_SDFFE_PP0P_``
+     - 66.68 ps
+     - 57.96 ps
+
+The bounds of one core period from ``core_rst_n`` and from ``u_pll/LOCK`` ignore clock latency, and with it sign-off drops the register's arrival from the output delays on those paths. The function files of the top therefore bound the paths from these two to the ``core_clk`` outputs again, to the period less the late arrival (958.50 ps at SS, 1030.15 ps at TT and 1071.96 ps at FF).
+
+``make handoff-views`` writes the files. It extracts each level's parasitics from its final DEF with OpenROAD's extractor, the kit's rules and the kit's via resistances, as sign-off extracts them, and hands that SPEF off. The router's own extraction, which the layouts carry, gave the median net 14% more capacitance in the bank and 12% more at the top. A session of OpenROAD's timer for each level, mode and corner then reads the final DEF, the corner's Liberty, that SPEF and the project's constraints with sign-off's helper, as sign-off reads them, and records the register that the helper chose and its arrival. It reads the kit's sequential libraries as sign-off does, without the ``when`` condition on the clock gates' first CLK to GCLK fall arc. With that condition the timer passes no edge through a gate whose test enable is held by case analysis, as shift holds ``test_mode`` high, so the registers behind the gates had no clock arrival and the helper chose other registers in shift. ``flow/handoff/constraints.py`` then writes the mode's constraints with the sourced file in line, the clocks propagated and the numbers in place of the helper.
+
+The own check ``handoff-sdc`` times each level's hand-off netlist, SPEF and standalone files in the router's timer with the kit's own libraries, one corner to a session, and compares the worst setup and hold slack of each mode and corner with those of the sign-off runs. It fails on any figure more than 1 ps apart. On the layouts and sign-off runs of release 1.1, ``make handoff-views`` and ``make checks-eco`` gave the following, with every figure within 0.74 ps of sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - corner
+     - setup, files
+     - setup, sign-off
+     - hold, files
+     - hold, sign-off
+   * - ``rob_bank`` func
+     - SS
+     - 28.763 ps
+     - 28.844 ps
+     - 29.838 ps
+     - 29.788 ps
+   * - ``rob_bank`` func
+     - TT
+     - 209.942 ps
+     - 210.056 ps
+     - 18.254 ps
+     - 18.296 ps
+   * - ``rob_bank`` func
+     - FF
+     - 302.190 ps
+     - 302.207 ps
+     - 9.085 ps
+     - 9.075 ps
+   * - ``rob_bank`` shift
+     - SS
+     - 4403.763 ps
+     - 4403.844 ps
+     - 29.838 ps
+     - 29.788 ps
+   * - ``rob_bank`` shift
+     - TT
+     - 4584.942 ps
+     - 4585.056 ps
+     - 18.254 ps
+     - 18.296 ps
+   * - ``rob_bank`` shift
+     - FF
+     - 4677.190 ps
+     - 4677.206 ps
+     - 9.085 ps
+     - 9.075 ps
+   * - ``rob_top`` func
+     - SS
+     - 66.859 ps
+     - 67.366 ps
+     - 51.378 ps
+     - 51.325 ps
+   * - ``rob_top`` func
+     - TT
+     - 233.892 ps
+     - 234.172 ps
+     - 28.952 ps
+     - 28.922 ps
+   * - ``rob_top`` func
+     - FF
+     - 321.018 ps
+     - 321.264 ps
+     - 13.434 ps
+     - 13.471 ps
+   * - ``rob_top`` shift
+     - SS
+     - 695.279 ps
+     - 695.553 ps
+     - 51.378 ps
+     - 51.325 ps
+   * - ``rob_top`` shift
+     - TT
+     - 785.513 ps
+     - 785.710 ps
+     - 28.952 ps
+     - 28.922 ps
+   * - ``rob_top`` shift
+     - FF
+     - 834.818 ps
+     - 835.554 ps
+     - 13.434 ps
+     - 13.471 ps
+
+The differences are the router's timer's own. On release 1.0, OpenROAD's timer, which sign-off runs, gave sign-off's figures within 0.005 ps from the same files, and the worst slack from every input port and to every output port within 0.005 ps of the project's constraints with the helper. Only these worst slacks were compared, not every path.
 
 Test
 ----
 
-Each of the 75 chains holds one clock domain: 64 bank chains of 332 or 333 flops on ``scan_in`` and ``scan_out`` 0 to 63 (16 for each bank), 10 top core chains of 175 or 176 flops on 64 to 73, and one APB chain of 207 flops on 74. The scan flops drive their successors from QN, so a chain of n flops inverts n times. Every flop but the 16 PLL control registers on ``ref_clk`` is on a chain, and those stay off so that shift never toggles a PLL pin.
+Each of the 75 chains holds one clock domain: 64 bank chains of 332 to 365 flops on ``scan_in`` and ``scan_out`` 0 to 63 (16 for each bank, six of which took the 128 registers that the ECO of release 1.1 added), 10 top core chains of 175 or 176 flops on 64 to 73, and one APB chain of 207 flops on 74. The scan flops drive their successors from QN, so a chain of n flops inverts n times. Every flop but the 16 PLL control registers on ``ref_clk`` is on a chain, and those stay off so that shift never toggles a PLL pin.
 
 Test mode is entered after a core reset: ``core_rst_n`` high, then ``test_mode`` high, then at least eight ``ref_clk`` cycles, after which ``BYPASS`` has passed ``ref_clk`` to ``core_clk``. ``scan_en`` then selects shift, at 100 MHz. ``core_rst_n`` must stay high while ``test_mode`` is high, in shift and in capture. ``test_mode`` also opens every clock gate and lets ``core_rst_n`` and ``apb_presetn`` pass the reset synchronizers of ``core_clk`` and ``apb_clk``. Test mode is left through a core reset (``core_rst_n`` falls, then ``test_mode``, then ``core_rst_n`` rises), which returns ``PLL_CONTROL`` and ``PLL_CONFIG`` from shifted data to their reset values. Until then the PLL is held in reset.
 

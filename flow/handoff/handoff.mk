@@ -1,11 +1,13 @@
-.PHONY: handoff handoff-views handoff-liberty-top
+.PHONY: handoff handoff-1.0 handoff-views handoff-views-release handoff-liberty-top handoff-constraints
 
 # hand-off views of both levels
-# make handoff builds the layouts first where they are out of date. make handoff-views takes the
-# layouts in the build as they stand, and another build is named with HANDOFF_TOP and HANDOFF_BANK.
+# make handoff builds release 1.1 (the 1.0 layouts and their ECOs) where it is out of date and ships it,
+# and make handoff-1.0 ships the frozen release 1.0 into a folder of its own. make handoff-views takes
+# the layouts in the build as they stand, and another build is named with HANDOFF_TOP and HANDOFF_BANK.
 HANDOFF ?= build/handoff
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_BANK ?= $(BANK)
+HANDOFF_RELEASE ?= 1.0
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
 
@@ -13,7 +15,17 @@ HANDOFF_CORNERS := ss tt ff
 handoff:
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory gds-top
-	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory eco-bank
+	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory handoff-views-release
+
+handoff-views-release:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_TOP=$(ECO_TOP) HANDOFF_BANK=$(ECO_BANK) HANDOFF_RELEASE=1.1
+
+handoff-1.0:
+	$(MAKE) --no-print-directory final-bank
+	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff_1.0 HANDOFF_RELEASE=1.0
 
 # views that the top's layout sessions write
 # The stamp follows the contents of the final layout, the bank's and PLL's views and the scripts, and
@@ -22,7 +34,7 @@ $(HANDOFF)/stamps/top: FORCE
 	$(call stamp,$@,$(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/6_final.spef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/final/rob_bank_$(corner).lib views/pll/rob_pll_$(corner).lib) \
 		sdc/rob_top.view.sdc sdc/rob_top.func.sdc sdc/rob_top.common.sdc \
-		$(wildcard flow/handoff/*.tcl flow/handoff/*.py),$(SS_LIBS) $(TT_LIBS) $(FF_LIBS))
+		$(addprefix flow/handoff/,top_abstract.tcl top_view.tcl abstract_lef.py liberty.py),$(SS_LIBS) $(TT_LIBS) $(FF_LIBS))
 
 $(HANDOFF)/rob_top/rob_top.lef: $(HANDOFF)/stamps/top
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF)/logs $(dir $@)
@@ -39,26 +51,104 @@ $(HANDOFF)/rob_top/rob_top_%.lib: $(HANDOFF)/stamps/top
 
 handoff-liberty-top: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rob_top/rob_top_$(corner).lib)
 
-# copies, pin order and manifest
+# standalone constraints
+# Each level's parasitics are extracted from its final DEF as sign-off extracts them. A timing session
+# for each mode and corner then reads the project's constraints with sign-off's helper, and
+# flow/handoff/constraints.py writes them out with every port delay as a number for that corner.
+# These sessions run in the open timer and extractor that sign-off runs, because the router's own
+# chose other reference registers and gave the median net 12 to 14% more capacitance.
+HANDOFF_LEVELS := rob_bank rob_top
+HANDOFF_MODES := func shift
+HANDOFF_SESSIONS ?= 4
+HANDOFF_LIBRARY = $(HANDOFF_WORK)/liberty
+HANDOFF_BUILD_rob_bank = $(HANDOFF_BANK)
+HANDOFF_BUILD_rob_top = $(HANDOFF_TOP)
+HANDOFF_LEFS_rob_top = views/pll/rob_pll.lef $(HANDOFF_BANK)/final/rob_bank.lef
+HANDOFF_VIEWS_rob_top = views/pll/rob_pll_$(1).lib $(HANDOFF_BANK)/final/rob_bank_$(1).lib
+HANDOFF_SDC_rob_bank_func = sdc/rob_bank.sdc
+HANDOFF_SDC_rob_bank_shift = sdc/rob_bank.shift.sdc
+HANDOFF_SDC_rob_top_func = sdc/rob_top.func.sdc
+HANDOFF_SDC_rob_top_shift = sdc/rob_top.shift.sdc
+HANDOFF_STANDALONE := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
+
+# Sign-off reads the kit's sequential libraries without the when condition on the clock gates' first
+# CLK to GCLK fall arc, and so do the sessions here. With the kit's own, shift, where SE is held by
+# case analysis, came out with other registers nearest the mean arrival.
+# $(call handoff_libs,CORNER,LEVEL)
+handoff_libs = $(foreach lib,$($(call handoff_upper,$(1))_LIBS),\
+	$(if $(findstring _SEQ_,$(lib)),$(HANDOFF_LIBRARY)/$(notdir $(lib)),$(lib))) $(MACRO_LIBS) $(call HANDOFF_VIEWS_$(2),$(1))
+handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+$(HANDOFF_LIBRARY)/%.lib: $(LIB_DIR)/%.lib flow/handoff/clock_gate_liberty.py
+	@mkdir -p $(dir $@)
+	python3 flow/handoff/clock_gate_liberty.py $< $@
+
+# An open-tool session fails, as a layout step does, on a constraint that matches nothing.
+# $(call handoff_session,ENVIRONMENT,SCRIPT,LOG)
+handoff_session = { $(1) openroad -threads 1 -no_splash -exit $(2) > $(3) 2>&1 || { tail -20 $(3); false; }; } \
+	&& ! grep -E "^\[WARNING STA-[0-9]+\] .*(not found\.|does nothing)" $(3)
+
+$(HANDOFF)/stamps/parasitics_%: FORCE
+	$(call stamp,$@,$(HANDOFF_BUILD_$*)/6_final.def $(HANDOFF_LEFS_$*) flow/handoff/parasitics.tcl,\
+		$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(firstword $(SS_LIBS)))
+
+$(HANDOFF)/stamps/constraints_%: FORCE
+	$(call stamp,$@,$(HANDOFF_SDC_$*_func) $(HANDOFF_SDC_$*_shift) $(wildcard sdc/rob_top.common.sdc) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_VIEWS_$*,$(corner))) flow/handoff/port_delays.tcl,\
+		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner),)))
+
+# $(call handoff_level,LEVEL)
+define handoff_level
+$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/stamps/parasitics_$(1)
+	@mkdir -p $(HANDOFF)/logs $$(dir $$@)
+	@$$(call handoff_session,HANDOFF_DEF=$(HANDOFF_BUILD_$(1))/6_final.def HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" \
+		HANDOFF_OUT=$$@.new,flow/handoff/parasitics.tcl,$(HANDOFF)/logs/$(1)_parasitics.log)
+	@mv $$@.new $$@
+endef
+
+# $(call handoff_mode,LEVEL,MODE,CORNER)
+define handoff_mode
+$(HANDOFF_WORK)/$(1).$(2).$(3).resolved: $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/stamps/constraints_$(1) \
+		$(filter $(HANDOFF_LIBRARY)/%,$(call handoff_libs,$(3),$(1)))
+	@mkdir -p $(HANDOFF)/logs $(HANDOFF_WORK)
+	@$$(call handoff_session,HANDOFF_DEF=$(HANDOFF_BUILD_$(1))/6_final.def HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" \
+		HANDOFF_LIBS="$(strip $(call handoff_libs,$(3),$(1)))" HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+		HANDOFF_SDC=$(HANDOFF_SDC_$(1)_$(2)) HANDOFF_OUT=$$@.new,flow/handoff/port_delays.tcl,$(HANDOFF)/logs/$(1)_$(2)_$(3).log)
+	@mv $$@.new $$@
+	@grep -E "^\w+: \w+ at " $(HANDOFF)/logs/$(1)_$(2)_$(3).log | sed 's/^/$(1) $(2) $(3) /'
+
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1).$(2).$(3).resolved flow/handoff/constraints.py \
+		signoff/$(1).toml signoff/$(1).limits.toml
+	python3 flow/handoff/constraints.py $(HANDOFF_SDC_$(1)_$(2)) $$< signoff/$(1).toml $(1) $(2) $(3) $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_mode,$(level),$(mode),$(corner))))))
+
+handoff-constraints: $(HANDOFF_STANDALONE)
+
+# pin order, manifest and the other views
+# The constraint sessions take one thread each, so several run side by side.
 handoff-views: $(HANDOFF)/rob_top/rob_top.lef handoff-liberty-top
+	$(MAKE) --no-print-directory -j $(HANDOFF_SESSIONS) handoff-constraints
 	mkdir -p $(HANDOFF)/rob_bank $(HANDOFF)/rob_pll $(HANDOFF)/pins
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/rob_top/rob_top.gds
 	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/rob_top/rob_top.v
 	cp $(HANDOFF_TOP)/6_final.logic.v $(HANDOFF)/rob_top/rob_top.logic.v
-	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/rob_top/rob_top.spef
-	cp sdc/rob_top.func.sdc sdc/rob_top.shift.sdc sdc/rob_top.common.sdc sdc/rob_top.view.sdc $(HANDOFF)/rob_top/
+	rm -f $(HANDOFF)/rob_top/rob_top.func.sdc $(HANDOFF)/rob_top/rob_top.shift.sdc $(HANDOFF)/rob_top/rob_top.common.sdc \
+		$(HANDOFF)/rob_top/rob_top.view.sdc $(HANDOFF)/rob_bank/rob_bank.sdc
 	cp $(HANDOFF_BANK)/6_final.gds $(HANDOFF)/rob_bank/rob_bank.gds
 	cp $(HANDOFF_BANK)/final/rob_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/final/rob_bank_$(corner).lib) \
 		$(HANDOFF)/rob_bank/
 	cp $(HANDOFF_BANK)/6_final.v $(HANDOFF)/rob_bank/rob_bank.v
 	cp $(HANDOFF_BANK)/6_final.logic.v $(HANDOFF)/rob_bank/rob_bank.logic.v
-	cp $(HANDOFF_BANK)/6_final.spef $(HANDOFF)/rob_bank/rob_bank.spef
-	cp sdc/rob_bank.sdc $(HANDOFF)/rob_bank/
 	cp views/pll/rob_pll.lef $(foreach corner,$(HANDOFF_CORNERS),views/pll/rob_pll_$(corner).lib) views/pll/rob_pll_model.v \
 		$(HANDOFF)/rob_pll/
 	rm -f $(HANDOFF)/pins/*.rst
 	python3 flow/handoff/pins.py $(HANDOFF_TOP)/6_final.def rob_top $(HANDOFF)/pins
 	python3 flow/handoff/pins.py $(HANDOFF_BANK)/6_final.def rob_bank $(HANDOFF)/pins
-	python3 flow/handoff/manifest.py $(HANDOFF) > $(HANDOFF_WORK)/MANIFEST
+	HANDOFF_RELEASE=$(HANDOFF_RELEASE) python3 flow/handoff/manifest.py $(HANDOFF) > $(HANDOFF_WORK)/MANIFEST
 	mv $(HANDOFF_WORK)/MANIFEST $(HANDOFF)/MANIFEST
 	cut -f 1,2,3,4 $(HANDOFF)/MANIFEST | column -t -s "$$(printf '\t')"

@@ -19,11 +19,9 @@ FILES = [
     (r"rob_\w+/rob_\w+\.logic\.v", "netlist without fill, tap and decap cells", "", ""),
     (r"rob_\w+/rob_\w+\.v", "netlist", "", ""),
     (r"rob_\w+/rob_\w+\.spef", "SPEF", "ss tt ff",
-     "one extraction serves every corner, because the kit's rules hold one model"),
-    (r"rob_top/rob_top\.(func|shift)\.sdc", "SDC", r"\1", "as signed off, with rob_top.common.sdc and the sign-off command's sdc.tcl"),
-    (r"rob_top/rob_top\.common\.sdc", "SDC", "func shift", "sourced by rob_top.func.sdc and rob_top.shift.sdc"),
-    (r"rob_top/rob_top\.view\.sdc", "SDC", "view", "func without driving cells, as the Liberty was written"),
-    (r"rob_bank/rob_bank\.sdc", "SDC", "func", "copy of sdc/rob_bank.sdc, with the port budgets, needs the sign-off command's sdc.tcl"),
+     "extracted from the final DEF as sign-off extracts it (flow/handoff/parasitics.tcl); the kit's rules hold one model"),
+    (r"rob_\w+/rob_\w+\.(func|shift)\.(ss|tt|ff)\.sdc", "SDC", r"\1 \2",
+     "standalone, port delays as numbers for this corner (flow/handoff/constraints.py)"),
     (r"pins/rob_\w+_(west|east|north|south)\.rst", "pin order", r"\1 edge", ""),
 ]
 
@@ -46,6 +44,9 @@ def digest(path):
 
 def main():
     root = sys.argv[1]
+    release = os.environ.get("HANDOFF_RELEASE")
+    if not release:
+        raise SystemExit("HANDOFF_RELEASE names no release")
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
     status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
     if status.strip():
@@ -62,11 +63,11 @@ def main():
             if level == "pins":
                 level = re.match(r"pins/(rob_[a-z]+)_", path).group(1)
             kind, corner, note = describe(path)
-            rows.append((path, level, kind, corner, digest(os.path.join(root, path)), commit, note))
+            rows.append((path, level, kind, corner, digest(os.path.join(root, path)), release, commit, note))
     if not rows:
         raise SystemExit(f"{root}: nothing to list")
 
-    print("\t".join(("file", "level", "kind", "corner or mode", "sha256", "commit", "note")))
+    print("\t".join(("file", "level", "kind", "corner or mode", "sha256", "release", "commit", "note")))
     for row in sorted(rows):
         print("\t".join(row))
 
