@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - note
      - None to the design. The specification takes ``LOCK`` to rise once and stay high while locked.
      - not covered: the PLL model's lock does not chatter
+   * - 30
+     - A read-and-clear of ``records`` at 1000 returns 1000 and restarts the counter, and ``apb_presetn`` falls before ``MBX_RESULT_LO`` is read. The APB reset clears the result without setting ``aborted``, so the 1000 events are lost and software cannot tell the loss from a command that never ran.
+     - serious (proposal dropped)
+     - No clear in hardware. Counters run free and a read has no side effect, so neither reset loses a count, and 1.1 widens them instead (row 33).
+     - none needed: the proposal was not built
+   * - 31
+     - A report operation after a read-and-clear carries the previous command's op and ``arg0`` down the pipeline, because those registers load only on a taken request, so a clear decoded from them without the command flag clears ``deferred`` again every few cycles.
+     - moderate (proposal dropped)
+     - None with the proposal dropped. A new decode of a command field in W is qualified by the command flag, as every 1.0 decode is.
+     - ``equiv`` of the 1.1 bank against the patched RTL; ``stalls`` and ``buffers`` (report operations)
+   * - 32
+     - 1.0 ignores ``arg0[31:3]`` of ``read_counter`` and ``MBX_ARG0`` keeps its value between commands, so a 1.0 driver that leaves bit 3 set would clear counters on 1.1 without ``ID`` telling it.
+     - moderate (proposal dropped)
+     - The 48-bit change keeps every 1.0 result bit as it was, and ``ID`` reads 0x524F4202 in 1.1.
+     - ``mailbox`` (reads ``ID``); every 1.0 run passing unchanged on the 1.1 RTL; deposit testbench (reads ``ID``)
+   * - 33
+     - ``deferred`` at 0xFFFF_FFFF with one event on its way must read 0x1_0000_0000, but an ECO that carries into the upper half on an all-ones detect of the low half returns 0, and a step of 2 from 0xFFFF_FFFE never passes all ones, so that wrap is lost.
+     - moderate
+     - The update and the read of ``deferred`` are full 48-bit sums. The ECO takes both carries from the low half plus the late term, which is the step and the read term at once.
+     - proof of the counters unit; deposit testbench (steps of 2 and reads with the term on its way, across 2^32 and 2^48)
+   * - 34
+     - A bank needs 2^32 events to set bit 32, a bench run lasts about 320,000 cycles, and the reference model kept 32-bit counters, so the unchanged bench passes on the 1.0 RTL and on upper bits stuck at 0.
+     - serious
+     - A proof of the counters unit against a 48-bit reference, on a solver that handles wide sums, and a testbench that deposits values just below 2^32 and 2^48 into every counter of every bank and reads across each wrap on the RTL and on the netlists. The reference model's counters are 48 bits.
+     - ``counters-proof`` (and its failing case); ``counters-deposit`` (RTL, synthesized and ECO netlists), which fails on the 1.0 RTL
+   * - 35
+     - With only flat timing and the top's sign-off run again, the top's ``levels`` check finds no bank run on the new GDS, and the bank's own routing, DRC, slew, equivalence and scan checks never see the ECO cells.
+     - serious
+     - An ECO sign-off configuration for each level with the same limits and a ``[frozen]`` table. The bank's run goes first and its views are written from the ECO database, then the top's run, flat timing and the own checks follow on the 1.1 layouts.
+     - sign-off of ``rob_bank_counters48`` and ``rob_top_counters48``; own checks on the 1.1 layouts

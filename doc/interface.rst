@@ -282,7 +282,7 @@ Commands travel through the bank pipeline in the same order as records, so a com
      - ``read_counter``
      - connection (bits 1:0 select the bank), ``arg0[2:0]`` = counter
      - none
-     - the counter, zero-extended
+     - the counter in bits 47:0, bits 63:48 zero
 
 A close finishes only when the completion and acknowledgment words of that connection made before it have left ``cpl_data`` and ``ack_data``. Until then the mailbox stays busy, so the connection cannot be reopened while a word of its previous generation is still inside the block. The 2-bit generation therefore never wraps onto a word that is still queued. A close can wait as long as an output is stalled. A close discards state that was pending and not yet reported, so software that needs a connection's final state reads its context before closing it.
 
@@ -291,7 +291,11 @@ Records for a connection that is closed in bank order are dropped. Records taken
 Counters
 ~~~~~~~~
 
-Each bank keeps eight 32-bit counters that wrap and are cleared by the core reset. A ``read_counter`` returns the count of every request before it, not counting itself, and ``deferred`` counts report events too.
+Each bank keeps eight 48-bit counters that wrap and are cleared by the core reset. A ``read_counter`` returns the count of every request before it, not counting itself, and ``deferred`` counts report events too. A read has no side effect.
+
+At one event per cycle a counter wraps after about four days, and ``deferred``, which can step by two, after about two. ``deferred`` steps by 0, 1 or 2 a cycle, one cycle after its events, and a read returns its register plus the events still on their way. Both the step and the read are full 48-bit sums, so a step of 2 from 0xFFFF_FFFE and a read of 0xFFFF_FFFF with one event on its way both carry into bit 32.
+
+Release 1.0 kept 32-bit counters, returned bits 63:32 as zero and read ``ID`` as 0x524F4201. The low 32 bits of every result are the same in both releases, so software that reads only ``MBX_RESULT_LO`` sees no change, and ``ID`` tells it whether the upper bits are counted.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +344,8 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
    * - 0x000
      - ``ID``
      - RO
-     - 0x524F4201
-     - block identification
+     - 0x524F4202
+     - block identification (0x524F4201 in release 1.0)
    * - 0x004
      - ``STATUS``
      - RO
