@@ -220,8 +220,7 @@ signoff:
 	$(MAKE) --no-print-directory counters-proof counters-proof-fails || status=1; \
 	$(MAKE) --no-print-directory counters-deposit counters-deposit-fails counters-deposit-mutants \
 		COUNTERS_BANK_NETLIST=$(ECO_BANK)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_BANK=$(ECO_BANK) CHECK_TOP=$(ECO_TOP) SIGNOFF_TOP=build/signoff/rob_top_counters48 \
-		|| status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	test $$status -eq 0
 
 # a layout session by hand on a saved stage: make shell-bank SCRIPT=file.tcl

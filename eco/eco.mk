@@ -1,4 +1,4 @@
-.PHONY: eco-source synth-bank-eco synth-top-eco eco-bank eco-top clean-eco function-bank-eco function-top-eco
+.PHONY: eco-source synth-bank-eco synth-top-eco eco-bank eco-top clean-eco function-bank-eco function-top-eco checks-eco
 
 # release 1.1: the 1.0 sources with the patches applied, in a copy that the 1.1 builds read
 ECO := build/eco
@@ -19,6 +19,10 @@ $(ECO_SRC)/applied: $(ECO)/stamps/source
 	cp $(ECO)/stamps/source $@
 
 eco-source: $(ECO_SRC)/applied
+
+# The layout rules of the ECO are left out of a make call whose TOP or BANK names an ECO build, as
+# the checks' calls on the 1.1 layouts do, because the level's own rules then stand for the same files.
+ifeq ($(filter $(ECO)/%,$(TOP) $(BANK)),)
 
 # synthesis of the patched RTL, which sign-off of each 1.1 layout proves equal to it
 ECO_BANK := $(ECO)/rob_bank
@@ -137,6 +141,8 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/stamps/gds
 
 eco-top: $(ECO_TOP)/synth/rob_top.v $(ECO_TOP)/6_final.gds
 
+endif
+
 clean-eco:
 	rm -rf $(ECO)
 
@@ -146,6 +152,12 @@ function-bank-eco: $(ECO_SRC)/applied
 
 function-top-eco: $(ECO_SRC)/applied
 	signoff run signoff/rob_top_counters48.toml --only lock,design,bench --out $(CI)/rob_top_counters48_function
+
+# the project's own checks on the 1.1 layouts
+# The bank's starting utilization belongs to the 1.0 floorplan and synthesis, which the ECO keeps.
+checks-eco:
+	$(MAKE) --no-print-directory checks CHECK_BANK=$(ECO_BANK) CHECK_TOP=$(ECO_TOP) BANK_SYNTH=$(BANK)/synth/rob_bank.v \
+		SIGNOFF_BANK=build/signoff/rob_bank_counters48 SIGNOFF_TOP=build/signoff/rob_top_counters48
 
 include eco/formal/formal.mk
 include eco/bench.mk

@@ -149,5 +149,38 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 9,466 and 62,493
      - release.rst
+   * - first bank ECO, carry from bit 31's next value
+     - (not committed)
+     - bank
+     - ECO placement
+     - -557.8 (estimate)
+     -
+     - -5.2
+     - 0
+     -
+     - 9,466
+     - eco_1.1.rst
+   * - bank ECO, trial sign-off runs
+     - a80213b
+     - bank
+     - sign-off, FAIL (frozen, equiv, parasitics)
+     - +23.6 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - 0
+     - 9,466
+     - eco_1.1.rst
+   * - ECO of release 1.1
+     - a80213b
+     - both
+     - SIGNOFF PASS
+     - +28.8 bank, +67.4 top
+     - 0
+     - +9.1 bank, +13.5 top
+     - 0
+     - 0
+     - 9,466 and 62,493
+     - eco_1.1.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

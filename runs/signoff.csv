@@ -18,6 +18,25 @@ rob_bank,setup_slack_ns,0.029705
 rob_bank,synth_cells,20148
 rob_bank,timed_endpoints,23460
 rob_bank,wire_length_um,174526
+rob_bank_counters48,bench_cycles,17239
+rob_bank_counters48,bench_max_idle_latency_cycles,11
+rob_bank_counters48,bench_random_records_per_cycle,2.613
+rob_bank_counters48,bench_records_per_cycle,4
+rob_bank_counters48,bench_single_records_per_cycle,0.998
+rob_bank_counters48,bench_steady_end_ns,9303
+rob_bank_counters48,bench_steady_start_ns,4303
+rob_bank_counters48,cell_area_um2,3880.66
+rob_bank_counters48,core_area_um2,7925.16
+rob_bank_counters48,die_area_um2,9466.09
+rob_bank_counters48,excepted_endpoints,0
+rob_bank_counters48,exceptions,4
+rob_bank_counters48,hold_slack_ns,0.009075
+rob_bank_counters48,period_ns,1.25
+rob_bank_counters48,power_mw,27.7465
+rob_bank_counters48,setup_slack_ns,0.028844
+rob_bank_counters48,synth_cells,20698
+rob_bank_counters48,timed_endpoints,23972
+rob_bank_counters48,wire_length_um,182052
 rob_top,bench_cycles,17239
 rob_top,bench_max_idle_latency_cycles,11
 rob_top,bench_random_records_per_cycle,2.613
@@ -38,3 +57,23 @@ rob_top,setup_slack_ns,0.067345
 rob_top,synth_cells,7293
 rob_top,timed_endpoints,10001
 rob_top,wire_length_um,208802
+rob_top_counters48,bench_cycles,17239
+rob_top_counters48,bench_max_idle_latency_cycles,11
+rob_top_counters48,bench_random_records_per_cycle,2.613
+rob_top_counters48,bench_records_per_cycle,4
+rob_top_counters48,bench_single_records_per_cycle,0.998
+rob_top_counters48,bench_steady_end_ns,9303
+rob_top_counters48,bench_steady_start_ns,4303
+rob_top_counters48,cell_area_um2,1646.65
+rob_top_counters48,core_area_um2,61389.4
+rob_top_counters48,die_area_um2,62492.6
+rob_top_counters48,excepted_endpoints,689
+rob_top_counters48,exceptions,14
+rob_top_counters48,hold_slack_ns,0.013471
+rob_top_counters48,max_delays_ns,1.25
+rob_top_counters48,period_ns,10
+rob_top_counters48,power_mw,127.508
+rob_top_counters48,setup_slack_ns,0.067366
+rob_top_counters48,synth_cells,7311
+rob_top_counters48,timed_endpoints,10001
+rob_top_counters48,wire_length_um,208985
