@@ -27,9 +27,10 @@ counters-proof: $(ECO_SRC)/applied
 	@rm -rf $(FORMAL)/counters && mkdir -p $(FORMAL)/counters
 	@$(call counters_proof,$(ECO_SRC)/rtl/bank/rob_bank_counters.v,$(FORMAL)/counters)
 
-# each case cuts a copy of the patched unit, and the proof must fail with the case's line
+# each case (a folder with change.patch) cuts a copy of the patched unit, and the proof must fail with the case's line
 counters-proof-fails: $(ECO_SRC)/applied
-	@for case in tests/cases/counters_*; do \
+	@test -n "$(wildcard tests/cases/counters_*/change.patch)" || { echo "no case for the proof in tests/cases"; false; }
+	@for case in $(patsubst %/,%,$(dir $(wildcard tests/cases/counters_*/change.patch))); do \
 		folder=$(FORMAL)/$$(basename $$case); \
 		rm -rf $$folder && mkdir -p $$folder/rtl/bank; \
 		cp $(ECO_SRC)/rtl/bank/rob_bank_counters.v $$folder/rtl/bank/; \
