@@ -1,4 +1,4 @@
-.PHONY: eco-source synth-bank-eco synth-top-eco eco-bank eco-top clean-eco function-bank-eco function-top-eco checks-eco
+.PHONY: eco-source synth-bank-eco synth-top-eco eco-bank eco-top clean-eco function-bank-eco function-top-eco checks-eco picture-eco
 
 # release 1.1: the 1.0 sources with the patches applied, in a copy that the 1.1 builds read
 ECO := build/eco
@@ -158,6 +158,10 @@ function-top-eco: $(ECO_SRC)/applied
 checks-eco:
 	$(MAKE) --no-print-directory checks CHECK_BANK=$(ECO_BANK) CHECK_TOP=$(ECO_TOP) BANK_SYNTH=$(BANK)/synth/rob_bank.v \
 		SIGNOFF_BANK=build/signoff/rob_bank_counters48 SIGNOFF_TOP=build/signoff/rob_top_counters48
+
+# the front-page picture of the 1.1 layouts
+picture-eco:
+	$(MAKE) --no-print-directory -o $(ECO_TOP)/6_final.odb picture-top TOP=$(ECO_TOP) ROB_BANK_DEF=$(ECO_BANK)/6_final.def
 
 include eco/formal/formal.mk
 include eco/bench.mk
