@@ -1,4 +1,4 @@
-.PHONY: eco-source synth-bank-eco synth-top-eco eco-bank eco-top clean-eco function-bank-eco function-top-eco checks-eco picture-eco
+.PHONY: eco-source synth-bank-eco synth-top-eco eco-bank eco-top clean-eco function-bank-eco function-top-eco checks-eco picture-eco picture-eco-bank
 
 # release 1.1: the 1.0 sources with the patches applied, in a copy that the 1.1 builds read
 ECO := build/eco
@@ -165,3 +165,8 @@ picture-eco:
 
 include eco/formal/formal.mk
 include eco/bench.mk
+
+# picture of the 1.1 bank with the ECO's cells, for its record
+picture-eco-bank: $(ECO_BANK)/6_final.def eco/picture.py
+	klayout -zz -rd def_file=$(ECO_BANK)/6_final.def -rd png_file=$(or $(PICTURE),runs/eco_bank.png) -rd image_width=480 \
+		-r eco/picture.py
