@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The reorder buffer is handed to chip integration as one hard block, ``rob_top``, which holds four copies of the hard partition ``rob_bank``, four queue SRAMs and the PLL ``u_pll``. Every figure below comes from the clean ``make signoff`` of commit 1ca4785 (run record runs/closure.rst), its sign-off runs ``build/signoff/rob_bank`` and ``build/signoff/rob_top``, its ``make checks``, and the ``make handoff`` that followed it on the same build.
+The reorder buffer is handed to chip integration as one hard block, ``rob_top``, which holds four copies of the hard partition ``rob_bank``, four queue SRAMs and the PLL ``u_pll``. These notes describe release 1.1, whose banks count to 48 bits (see the interface document, Counters). Every figure below comes from the ``make signoff`` of its commit 7c3a54b (run records runs/eco_1.1.rst and runs/release_1.1.rst), its sign-off runs ``build/signoff/rob_bank_counters48`` and ``build/signoff/rob_top_counters48``, its ``make checks-eco``, and the ``make handoff`` that followed it on the same build. Release 1.1 keeps every port, pin, outline and placement of release 1.0, so views of 1.0 and 1.1 can be swapped without changes around the block.
 
 Views
 -----
 
-``make handoff`` builds the layouts where they are out of date and writes every hand-off view into ``build/handoff``, with a ``MANIFEST`` that lists each file with its level, kind, corner or mode, SHA-256 and the commit it was built from.
+``make handoff`` builds the layouts of release 1.1 where they are out of date and writes every hand-off view into ``build/handoff``, with a ``MANIFEST`` that lists each file with its level, kind, corner or mode, SHA-256, release and the commit it was built from. ``make handoff-1.0`` writes those of release 1.0 into ``build/handoff_1.0``.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,7 @@ Clocking
      - 37.3 ps
      - 141.3 ps
 
-Inside the block the registers of each bank at its boundary are clocked within 5.4 ps of the top's registers that face them at SS (-1.5 to -5.4 ps), and within 2.7 ps at TT and 1.8 ps at FF. Sign-off gives the top a skew of 18.7 ps and a skew of 10.4 ps at the port registers, and the bank 14.5 ps and 7.2 ps. ``apb_clk`` and ``ref_clk`` have trees of their own, and ``ref_clk`` clocks only the PLL's reference and its 16 control registers.
+Inside the block the registers of each bank at its boundary are clocked within 5.1 ps of the top's registers that face them at SS (-0.9 to -5.1 ps), and within 2.5 ps at TT and 2.0 ps at FF. Sign-off gives the top a skew of 18.7 ps and a skew of 10.4 ps at the port registers, and the bank 29.1 ps and 8.1 ps (14.5 ps and 7.2 ps in release 1.0, before the ECO's registers joined the counters' clock gates). ``apb_clk`` and ``ref_clk`` have trees of their own, and ``ref_clk`` clocks only the PLL's reference and its 16 control registers.
 
 Supplies
 --------
@@ -190,12 +190,12 @@ The static IR-drop limit of 2% is shared as 0.5% inside a bank and 1.5% on the t
      - drop
      - share
    * - bank ``VDD`` and ``VSS`` (one bank)
-     - 27.6 mW, of which 21.9 mW in its seven SRAMs (2.7 and 3.2 mW each)
-     - 0.18% and 0.24%
+     - 27.7 mW, of which 21.9 mW in its seven SRAMs (2.7 and 3.2 mW each)
+     - 0.19% and 0.24%
      - 0.5%
    * - top ``VDD`` and ``VSS``
-     - 127.0 mW with the four banks, the top's SRAMs at 2.1 to 2.7 mW each
-     - 1.08% and 1.02%
+     - 127.5 mW with the four banks, the top's SRAMs at 2.1 to 2.7 mW each
+     - 1.09% and 1.02%
      - 1.5%
    * - bank and top, summed
      -
