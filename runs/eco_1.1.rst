@@ -10,6 +10,11 @@ Synthesis of the whole patched RTL gives 20,705 cells against 20,155 for 1.0, 55
 
 The counters stand in the south middle of the bank, between 35 and 47 um across and 6 and 25 um up. Each new register started at its counter's centre and every other patch cell between the pins that it joins. The legalizer, with every 1.0 cell locked, moved 244 of them over 12 rows, at most 12.0 um, into the free sites there. The new registers hang on their counters' clock leaves: 8 or 9 registers now share each clone of the gated counters' clock gates (5 or 6 before), and the ungated counters add 3 or 4 to leaves of 51 to 62. They joined six scan chains in groups of eight, which now hold 333 to 365 flops.
 
+.. image:: eco_bank.png
+   :width: 480
+
+The picture, drawn by ``make picture-eco-bank`` from the DEF of the release build of 7c3a54b, shows the bank of release 1.1 with the ECO's cells in red among the low halves of the counters in green, the other cells in grey and the SRAMs in blue.
+
 Repair added hold buffers on the new paths only, with every 1.0 cell out of its reach, and the ECO touched 1,067 nets, which were routed again incrementally. The router ended with no violation.
 
 What failed on the way
@@ -33,7 +38,7 @@ The patch of the two ``ID`` bits that change has 8 cells: a decode of address 0 
 Sign-off
 --------
 
-These are the runs of the layouts that ``make eco-bank eco-top`` built from commit a80213b on the 1.0 rebuild.
+These are the runs of the layouts that ``make eco-bank eco-top`` built from commit a80213b on the 1.0 rebuild. The ``make signoff`` of release 1.1 (commit 7c3a54b, runs/release_1.1.rst) rebuilt the same layouts byte for byte and gave the same figures.
 
 ::
 

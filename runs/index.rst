@@ -182,5 +182,16 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 9,466 and 62,493
      - eco_1.1.rst
+   * - release 1.1
+     - 7c3a54b
+     - both, 1.0 and 1.1
+     - SIGNOFF PASS with --release at all four configurations
+     - +28.8 bank, +67.4 top
+     - 0
+     - +9.1 bank, +13.5 top
+     - 0
+     - 0
+     - 9,466 and 62,493
+     - release_1.1.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.
