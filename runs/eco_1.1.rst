@@ -15,7 +15,7 @@ The counters stand in the south middle of the bank, between 35 and 47 um across 
 
 The picture, drawn by ``make picture-eco-bank`` from the DEF of the release build of 7c3a54b, shows the bank of release 1.1 with the ECO's cells in red among the low halves of the counters in green, the other cells in grey and the SRAMs in blue.
 
-Repair added hold buffers on the new paths only, with every 1.0 cell out of its reach, and the ECO touched 1,067 nets, which were routed again incrementally. The router ended with no violation.
+Repair added five hold buffers and one buffer for slew on the new nets, with every 1.0 cell out of its reach, so the ECO added 706 cells: 699 of the patch, the tap buffer below and those six. Fill and decap cells came out of the whole bank for the legalizer and were placed again in the sites left free. Against 1.0, 855 fill and decap cells are gone and 261 are new, so the bank lost the decap of the sites that the patch took. The ECO touched 1,067 nets, which were routed again incrementally, and the router ended with no violation.
 
 What failed on the way
 ----------------------
