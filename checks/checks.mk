@@ -229,25 +229,26 @@ check-liberty-true:
 	test $$status -eq 0
 
 # standalone constraints of the hand-off
-# Each level's netlist, parasitics and standalone constraints in the hand-off folder HANDOFF are timed in
+# Each level's netlist, parasitics and standalone constraints in the hand-off folder HANDOFF_CHECKED are timed in
 # a session for each mode and corner, and the worst setup and hold slack are compared with those of the
 # sign-off runs SIGNOFF_BANK and SIGNOFF_TOP. The kit's libraries are read as they are, as chip integration
 # reads them.
 # $(call handoff_sdc,LEVEL,MODE,CORNER,CONSTRAINTS,LOG)
-HANDOFF ?= build/handoff
+# The 1.0 layouts that the checks take by default were handed off by make handoff-1.0.
+HANDOFF_CHECKED ?= build/handoff_1.0
 HANDOFF_SDC_CORNERS := ss tt ff
 handoff_sdc_libs = $($(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(2))))_LIBS) $(MACRO_LIBS) \
-	$(if $(filter rob_top,$(1)),$(HANDOFF)/rob_pll/rob_pll_$(2).lib $(HANDOFF)/rob_bank/rob_bank_$(2).lib)
-handoff_sdc = rm -f $(5); { $(call need,$(HANDOFF)/$(1)/$(1).logic.v $(HANDOFF)/$(1)/$(1).spef $(4) \
-		$(filter $(HANDOFF)/%,$(call handoff_sdc_libs,$(1),$(3)))) \
-	&& CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_HANDOFF=$(HANDOFF) CHECK_CONSTRAINTS=$(4) \
+	$(if $(filter rob_top,$(1)),$(HANDOFF_CHECKED)/rob_pll/rob_pll_$(2).lib $(HANDOFF_CHECKED)/rob_bank/rob_bank_$(2).lib)
+handoff_sdc = rm -f $(5); { $(call need,$(HANDOFF_CHECKED)/$(1)/$(1).logic.v $(HANDOFF_CHECKED)/$(1)/$(1).spef $(4) \
+		$(filter $(HANDOFF_CHECKED)/%,$(call handoff_sdc_libs,$(1),$(3)))) \
+	&& CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_HANDOFF=$(HANDOFF_CHECKED) CHECK_CONSTRAINTS=$(4) \
 		CHECK_LIBS="$(strip $(call handoff_sdc_libs,$(1),$(3)))" $(call check_session,checks/handoff_sdc.tcl,$(5)); } \
 	|| echo "session failed" >> $(5)
 handoff_sdc_log = $(CHECKS)/logs/handoff_sdc_$(1)_$(2)_$(3).log
 HANDOFF_SDC_LOGS := $(foreach level,rob_bank rob_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
 	$(call handoff_sdc_log,$(level),$(mode),$(corner)))))
 handoff_sdc_sessions = $(foreach level,rob_bank rob_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
-	$(call handoff_sdc,$(level),$(mode),$(corner),$(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc,\
+	$(call handoff_sdc,$(level),$(mode),$(corner),$(HANDOFF_CHECKED)/$(level)/$(level).$(mode).$(corner).sdc,\
 		$(call handoff_sdc_log,$(level),$(mode),$(corner)));)))
 
 check-handoff-sdc:
@@ -340,10 +341,10 @@ case-liberty_shifted_arc:
 
 case-handoff_sdc_port_delay:
 	@mkdir -p $(CHECKS)/logs $(CHECKS)/cases
-	@$(call need,$(HANDOFF)/rob_top/rob_top.func.ss.sdc)
-	@sed -f tests/cases/handoff_sdc_port_delay/change.sed $(HANDOFF)/rob_top/rob_top.func.ss.sdc \
+	@$(call need,$(HANDOFF_CHECKED)/rob_top/rob_top.func.ss.sdc)
+	@sed -f tests/cases/handoff_sdc_port_delay/change.sed $(HANDOFF_CHECKED)/rob_top/rob_top.func.ss.sdc \
 		> $(CHECKS)/cases/handoff_sdc_port_delay.sdc
-	@! cmp -s $(HANDOFF)/rob_top/rob_top.func.ss.sdc $(CHECKS)/cases/handoff_sdc_port_delay.sdc \
-		|| { echo "CHECK FAILED: the case changed nothing in $(HANDOFF)/rob_top/rob_top.func.ss.sdc"; false; }
+	@! cmp -s $(HANDOFF_CHECKED)/rob_top/rob_top.func.ss.sdc $(CHECKS)/cases/handoff_sdc_port_delay.sdc \
+		|| { echo "CHECK FAILED: the case changed nothing in $(HANDOFF_CHECKED)/rob_top/rob_top.func.ss.sdc"; false; }
 	@$(call handoff_sdc,rob_top,func,ss,$(CHECKS)/cases/handoff_sdc_port_delay.sdc,$(CHECKS)/logs/case_handoff_sdc_port_delay.log)
 	@python3 checks/handoff_sdc.py $(SIGNOFF_BANK) $(SIGNOFF_TOP) $(CHECKS)/logs/case_handoff_sdc_port_delay.log

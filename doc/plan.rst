@@ -184,7 +184,7 @@ Release 1.1
 
 Release 1.0 (commit 767acc2) is frozen, and release 1.1 widens every bank counter to 48 bits (see the interface document, Counters). A 32-bit counter that counts one record per cycle wraps every 5.4 s at 800 MHz, and software that polls less often loses whole wraps without knowing it. The result path already carries 64 bits from the bank to ``MBX_RESULT_HI``, so no port or pin changes. ``ID`` reads 0x524F4202.
 
-The change is made as an ECO on the routed 1.0 databases. The 1.0 RTL, testbench and scripts stay as they are, so that make rebuilds the 1.0 layouts exactly, and the RTL and testbench changes are patches in eco/ that make applies to a copy of the sources. The copy is synthesized as a whole for sign-off's equivalence check.
+The change is made as an ECO on the routed 1.0 databases. The 1.0 RTL, testbench and scripts stay as they are, so that make rebuilds the 1.0 layouts exactly, and the RTL and testbench changes are patches in eco/ that make applies to a copy of the sources. The copy is synthesized as a whole for sign-off's equivalence check. The reference model's counters follow the change, and the Murphi models, which hold no counters, do not change.
 
 In the bank, the ECO adds 16 register bits to each counter with their carry logic, and the upper half of the counter read. This patch logic is written against the nets of the 1.0 layout and synthesized alone without clock gates. The carry into bit 32 comes from the low half's registers and the registered step (for ``deferred``, its late term, which is also its read term), not from the low half's next value, which arrives late in the cycle. The upper read is ORed into the next value of result bits 47:32, which 1.0 leaves zero for ``read_counter``. The patch cells go into free sites by the counters, which stand in the south middle of the bank, with no 1.0 cell moved, resized or removed. Fill and decap cells come out where the patch goes and are put back after it. The 128 new registers hang on the leaves of their counter's clock tree, behind clones of the same clock gate, spread so that no leaf takes many more registers than before. A leaf that clocks a register on a port path is left alone, and a register of a port path that the patch reads is tapped through a buffer, because the top budgets those paths tighter than the bank does. The registers join the scan chains in groups of eight, each ahead of the nearest flop of a chain that has taken fewer than four groups, so the longest chain holds 365 flops against the limit of 400. The nets that the ECO touches are routed again incrementally, and the 1.0 final stage then writes the bank's views from the ECO database.
 

@@ -157,7 +157,7 @@ function-top-eco: $(ECO_SRC)/applied
 # The bank's starting utilization belongs to the 1.0 floorplan and synthesis, which the ECO keeps.
 checks-eco:
 	$(MAKE) --no-print-directory checks CHECK_BANK=$(ECO_BANK) CHECK_TOP=$(ECO_TOP) BANK_SYNTH=$(BANK)/synth/rob_bank.v \
-		SIGNOFF_BANK=build/signoff/rob_bank_counters48 SIGNOFF_TOP=build/signoff/rob_top_counters48
+		SIGNOFF_BANK=build/signoff/rob_bank_counters48 SIGNOFF_TOP=build/signoff/rob_top_counters48 HANDOFF_CHECKED=$(HANDOFF)
 
 # the front-page picture of the 1.1 layouts
 picture-eco:

@@ -43,8 +43,8 @@ reason = "scan flops are swapped in after the floorplan, the clock gates' test e
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 
-# The patch logic synthesizes alone to 704 cells, 128 of them registers, and synthesis of the whole
-# patched RTL gives 550 cells more than 1.0. The ECO may add hold buffers on the new paths beside them.
+# The patch logic synthesizes alone to 699 cells, 128 of them registers, and synthesis of the whole
+# patched RTL gives 550 cells more than 1.0. The ECO may add buffers on the new nets beside them.
 [[goal]]
 figure = "cells_added"
 max = 720
