@@ -210,3 +210,12 @@ proc unwire_changed {standing} {
     }
     puts "eco: $added cells added, $resized resized, [dict size $nets] nets to route again"
 }
+
+# Fill goes back before detailed routing, so that the router sees the decaps, and the router wires
+# the nets that the ECO touched on the global routes of this session.
+proc fill_and_route {fill_cells drc_report top_layer} {
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+}

@@ -396,14 +396,8 @@ report_design_area
 
 write_db $out/5_eco.odb
 
-# fill back before detailed routing, so the router sees the decaps
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# detailed route of the nets that the ECO touched, on the global routes of this session
-detailed_route -output_drc $out/reports/5_route_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer $top_layer -verbose 1
+# fill and detailed route
+fill_and_route $fill_cells $out/reports/5_route_drc.rpt $top_layer
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -70,14 +70,12 @@ global_route -end_incremental -verbose
 write_db $out/5_eco.odb
 
 # fill and detailed route
-filler_placement $fill_cells
-global_connect
-check_placement
-detailed_route -output_drc $out/reports/5_route_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer $top_layer -verbose 1
+fill_and_route $fill_cells $out/reports/5_route_drc.rpt $top_layer
 write_db $out/5_route.odb
 
 # parasitics and reports
+# The top's final stage writes into the 1.0 build alone, so its extraction and reports are given
+# here again for the ECO build.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/6_final.spef
 read_spef $out/6_final.spef
