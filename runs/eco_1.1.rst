@@ -33,7 +33,7 @@ Each of these was found by a run and fixed at its cause before the runs below.
 The top's patch
 ---------------
 
-The patch of the two ``ID`` bits that change has 8 cells: a decode of address 0 on a read, an AND on bit 0 and an OR on bit 1 of the read word's next value, placed beside ``u_apb_regs.read_word``. Repair added nothing, and 24 nets were routed again.
+The patch of the two ``ID`` bits that change has 8 cells: a decode of address 0 on a read, an AND on bit 0 and an OR on bit 1 of the read word's next value, placed beside ``u_apb_regs.read_word``. Repair added nothing, and the 24 nets that the patch touched were routed again. Sign-off counts 24 nets rerouted at the top, so no other wire changed. In the bank it counts 1,197, because the router also moved 130 neighbours of the 1,067 touched nets.
 
 Sign-off
 --------

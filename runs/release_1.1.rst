@@ -81,5 +81,5 @@ Not run
 
 - ``faults`` has nothing to judge, because no ``[[fault]]`` is listed. The project's own failing cases run as ``make checks-fails``, ``make counters-proof-fails``, ``make counters-deposit-fails`` and ``make counters-deposit-mutants``. ``make checks-fails`` passed on this build's 1.1 layouts after the release runs (the 11 cases and the two keep-out cases each failed as expected). ``make purge-faults`` and ``make mutant-tests`` run on the 1.0 RTL and were not repeated.
 - ``antenna`` is not applicable, because the kit has no antenna rules.
-- ``make ci`` was run on commit b926750, the parent of 7c3a54b with the same CI steps, in a clean clone with an empty home folder (12 passed, 0 failed, 7 min 38 s).
+- ``make ci`` was run on commit b926750, the parent of 7c3a54b with the same CI steps, in a clean clone with an empty home folder (12 passed, 0 failed, 7 min 38 s), and again on 1c4f13a after the release records (12 passed, 7 min 6 s).
 - Timing and power through the SRAMs rest on the kit's typical-only views, and the PLL's views are data-sheet estimates.
