@@ -8,7 +8,7 @@ The bank's patch
 
 Synthesis of the whole patched RTL gives 20,705 cells against 20,155 for 1.0, 550 more and 128 more registers. The patch itself, written against the 1.0 nets and synthesized alone without clock gates (``eco/rob_bank_counters_upper.v``), has 699 cells, 128 of them registers. It is larger than the difference of the two syntheses, because its carries and its read path cannot share the 1.0 incrementers and read mux, whose inner nets the patched synthesis reuses.
 
-The counters stand in the south middle of the bank, between 35 and 47 um across and 6 and 25 um up. Each new register started at its counter's centre and every other patch cell between the pins that it joins. The legalizer, with every 1.0 cell locked, moved 244 of them over 12 rows, at most 12.0 um, into the free sites there. The new registers hang on their counters' clock leaves: 8 or 9 registers now share each clone of the gated counters' clock gates (5 or 6 before), and the ungated counters add 3 or 4 to leaves of 51 to 62. They joined six scan chains in groups of eight, which now hold 333 to 365 flops.
+The counters stand in the south middle of the bank, between 35 and 47 um across and 6 and 25 um up. Each new register started at its counter's centre and every other patch cell between the pins that it joins. The legalizer, with every 1.0 cell locked, moved 244 of them over 12 rows, at most 12.0 um, into the free sites there. The new registers hang on their counters' clock leaves: 8 or 9 registers now share each clone of the gated counters' clock gates (5 or 6 before), and the ungated counters add 3 or 4 to leaves of 51 to 62. They joined six scan chains in groups of eight, which now hold 341 to 365 flops.
 
 .. image:: eco_bank.png
    :width: 480
