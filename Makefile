@@ -41,17 +41,21 @@ endef
 BANK ?= build/rob_bank
 export BANK
 BANK_RTL := $(sort $(wildcard rtl/bank/*.v)) $(sort $(wildcard rtl/lib/*.v))
-BANK_SETUP := flow/rob_bank/settings.tcl flow/rob_bank/setup.tcl sdc/rob_bank.sdc
+# Another product synthesizes other sources and adds settings of its own over the bank's.
+BANK_SYNTH_RTL ?= $(BANK_RTL)
+BANK_EXTRA_SETTINGS ?=
+export BANK_EXTRA_SETTINGS
+BANK_SETUP := flow/rob_bank/settings.tcl flow/rob_bank/setup.tcl sdc/rob_bank.sdc $(BANK_EXTRA_SETTINGS)
 
 $(BANK)/stamps/synth: FORCE
-	$(call stamp,$@,$(BANK_RTL) tools/synth.tcl sdc/rob_bank.sdc,$(SS_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
+	$(call stamp,$@,$(BANK_SYNTH_RTL) tools/synth.tcl sdc/rob_bank.sdc,$(SS_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
 
 $(BANK)/synth/rob_bank.v: $(BANK)/stamps/synth
 	rm -rf $(BANK)/synth && mkdir -p $(BANK)/synth
 	$(call synthesize,rob_bank,$(BANK)/synth)
 	cat $(BANK)/synth/results.rpt
 
-$(BANK)/synth/rob_bank.v: export RTL_FILES = $(BANK_RTL)
+$(BANK)/synth/rob_bank.v: export RTL_FILES = $(BANK_SYNTH_RTL)
 $(BANK)/synth/rob_bank.v: export SDC_FILE = sdc/rob_bank.sdc
 synth-bank: $(BANK)/synth/rob_bank.v
 
@@ -80,11 +84,21 @@ $(BANK)/stamps/route: $(BANK)/4_cts.odb FORCE
 $(BANK)/5_route.odb: $(BANK)/stamps/route
 	$(call layout,flow/rob_bank/route.tcl,$(BANK)/logs/5_route.log)
 
-$(BANK)/stamps/final: $(BANK)/5_route.odb FORCE
+# ECO on the routed database, repaired on its extracted wires, where a product's final stage starts from it
+$(BANK)/stamps/eco: $(BANK)/5_route.odb FORCE
+	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/eco.tcl flow/common/eco.tcl)
+
+$(BANK)/5_eco.odb: $(BANK)/stamps/eco
+	$(call layout,flow/rob_bank/eco.tcl,$(BANK)/logs/5_eco.log)
+
+# The final stage starts from the routed database, or from the one that BANK_FINAL_FROM names.
+BANK_FINAL_FROM ?= 5_route
+
+$(BANK)/stamps/final: $(BANK)/$(BANK_FINAL_FROM).odb FORCE
 	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/final.tcl)
 
 $(BANK)/6_final.odb: $(BANK)/stamps/final
-	$(call layout,flow/rob_bank/final.tcl,$(BANK)/logs/6_final.log)
+	BANK_FINAL_FROM=$(BANK_FINAL_FROM) $(call layout,flow/rob_bank/final.tcl,$(BANK)/logs/6_final.log)
 
 $(BANK)/stamps/views: $(BANK)/6_final.odb FORCE
 	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/final.tcl flow/common/gds.py sdc/rob_bank.view.sdc)
@@ -105,16 +119,17 @@ route-bank: $(BANK)/5_route.odb
 final-bank: $(BANK)/6_final.gds $(foreach corner,ss tt ff,$(BANK)/final/rob_bank_$(corner).lib)
 
 # checks of the bank
-equiv-bank: export RTL_FILES = $(BANK_RTL)
+equiv-bank: export RTL_FILES = $(BANK_SYNTH_RTL)
 equiv-bank: $(BANK)/3_place.odb
 	$(call equivalence,rob_bank,$(BANK)/3_place.v,$(BANK)/synth,$(BANK)/equivalence)
 
-equiv-bank-fails: export RTL_FILES = $(BANK_RTL)
+equiv-bank-fails: export RTL_FILES = $(BANK_SYNTH_RTL)
 equiv-bank-fails: $(BANK)/synth/rob_bank.v
 	$(call equivalence_fails,rob_bank,$(BANK)/synth/rob_bank.v,$(BANK)/synth,$(BANK)/equivalence_fails)
 
+CHECK_FLOORPLAN_DESIGN ?= rob_bank
 check-floorplan-bank: $(BANK)/3_place.odb
-	CHECK_DESIGN=rob_bank CHECK_DEF=$(BANK)/3_place.def CHECK_SETTINGS=flow/rob_bank/settings.tcl \
+	CHECK_DESIGN=$(CHECK_FLOORPLAN_DESIGN) CHECK_DEF=$(BANK)/3_place.def CHECK_SETTINGS="flow/rob_bank/settings.tcl $(BANK_EXTRA_SETTINGS)" \
 		openroad -no_splash -exit -log $(BANK)/logs/floorplan_check.log checks/floorplan_check.tcl > /dev/null \
 		|| { grep -E "^(FAIL|FLOORPLAN)" $(BANK)/logs/floorplan_check.log; false; }
 	tail -1 $(BANK)/logs/floorplan_check.log
@@ -192,6 +207,7 @@ ci:
 -include flow/rob_top/rob_top.mk
 -include flow/handoff/handoff.mk
 include eco/eco.mk
+include flow/compact/compact.mk
 
 # the project's own checks
 include checks/checks.mk

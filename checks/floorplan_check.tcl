@@ -1,6 +1,7 @@
 set design $::env(CHECK_DESIGN)
 set def_file $::env(CHECK_DEF)
-set settings_file $::env(CHECK_SETTINGS)
+# the bank's settings, and those of another product over them
+set settings_files $::env(CHECK_SETTINGS)
 
 set findings {}
 proc finding {text} {
@@ -14,6 +15,8 @@ proc note {text} {
 # targets of the specification
 set targets [dict create \
     rob_bank [dict create utilization 0.56 sram_count 7 pin_edge east pin_layer M4 \
+                  top_layer M6 chain_count 16 chain_limit 400] \
+    rob_bank_compact [dict create utilization 0.645 sram_count 7 pin_edge east pin_layer M4 \
                   top_layer M6 chain_count 16 chain_limit 400]]
 if {![dict exists $targets $design]} {
     error "no floorplan targets for $design"
@@ -22,7 +25,9 @@ set target [dict get $targets $design]
 
 # flow settings
 set settings [interp create -safe]
-$settings invokehidden source $settings_file
+foreach settings_file $settings_files {
+    $settings invokehidden source $settings_file
+}
 proc setting {name} {
     if {![$::settings eval [list info exists $name]]} {
         finding "setting $name is missing"
@@ -128,7 +133,7 @@ proc role {name} {
     return $kind$index
 }
 set wanted {context east window0 east window1 east window2 west window3 west path0 east path1 east}
-if {$design eq "rob_bank"} {
+if {$design in {rob_bank rob_bank_compact}} {
     set by_role [dict create]
     foreach inst $macros {
         dict set by_role [role [$inst getName]] $inst

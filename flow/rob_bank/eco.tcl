@@ -1,20 +1,30 @@
-set start 6_final
+set start 5_route
 set corners {ss ff}
 set clock_tree_built 1
 source flow/rob_bank/setup.tcl
+source flow/common/eco.tcl
 set block [ord::get_db_block]
 
 # parasitics of the routed database
-foreach corner $corners {
-    read_spef -corner $corner $build/6_final.spef
-}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/5_eco_start.spef
+read_spef $build/5_eco_start.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-# repair on the routed wires
+# repair on the extracted wires
+# The static test inputs are constants under case analysis, so earlier repair saw no slew on their
+# trees, while sign-off limits it in both modes. Case analysis is lifted for the design repair.
 # Cells that stand keep their places around the legalizer, so only new and resized cells move.
 remove_fillers
+set before [net_pins]
 set standing [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]} }]
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
+repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 $test_inputs
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 foreach inst $standing {
     $inst setPlacementStatus LOCKED
 }
@@ -22,21 +32,21 @@ detailed_placement
 foreach inst $standing {
     $inst setPlacementStatus PLACED
 }
+
+# the nets whose pins changed are routed again
+set changed [unwire_changed_nets $before]
+puts "eco: $changed nets changed"
 global_route -end_incremental
 filler_placement $fill_cells
-detailed_route -output_drc $build/reports/7_eco_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer $top_layer -verbose 1
 global_connect
+check_placement
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer $top_layer -verbose 1
 
-# reports
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/7_eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $build/7_eco.spef
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+estimate_parasitics -global_routing
+unset_case_analysis $test_inputs
+report_check_types -max_slew -max_capacitance -violators > $build/reports/5_eco_limits.rpt
+set_case_analysis 0 $test_inputs
 
-write_db $build/7_eco.odb
-write_def $build/7_eco.def
+write_db $build/5_eco.odb
+write_def $build/5_eco.def

@@ -11,7 +11,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
     read_spef $build/6_final.spef
     write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $build/final/${design}_$::env(VIEW_CORNER).lib
 } else {
-    set start 5_route
+    set start [expr {[info exists ::env(BANK_FINAL_FROM)] ? $::env(BANK_FINAL_FROM) : "5_route"}]
     set corners {ss ff}
     source flow/rob_bank/setup.tcl
 

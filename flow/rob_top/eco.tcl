@@ -10,20 +10,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/5_eco_start.spef
 read_spef $build/5_eco_start.spef
 
-# the pins of each net, to find the nets that the repair changes
-proc net_pins {} {
-    set block [ord::get_db_block]
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set terms {}
-        foreach iterm [$net getITerms] {
-            lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
-        }
-        dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-}
+source flow/common/eco.tcl
 
 # repair on the extracted wires
 # Cells that stand keep their places around the legalizer, so only new and resized cells move.
@@ -40,17 +27,8 @@ foreach inst $standing {
     $inst setPlacementStatus PLACED
 }
 
-# the detailed wires of every net whose pins changed go, and those nets are routed again
-set after [net_pins]
-set changed 0
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr changed
-}
+# the nets whose pins changed are routed again
+set changed [unwire_changed_nets $before]
 puts "eco: $changed nets changed"
 global_route -end_incremental
 filler_placement $fill_cells

@@ -1,6 +1,6 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set build build/rob_top
+set build [expr {[info exists ::env(TOP)] ? $::env(TOP) : "build/rob_top"}]
 set bank_build $::env(FLAT_BANK_BUILD)
 file mkdir $build/reports
 

@@ -25,6 +25,9 @@ lassign [master_size $bank_master] bank_width bank_height
 set spine_x0 [expr {$edge_channel + $bank_width}]
 set spine_x1 [expr {$spine_x0 + $spine_width}]
 set die_width [format %.3f [expr {2 * $edge_channel + 2 * $bank_width + $spine_width}]]
+if {[info exists die_east_of_bank] && $die_east_of_bank} {
+    set die_width [format %.3f [expr {[snap $spine_x1 0.048] + $bank_width + $edge_channel}]]
+}
 set die_height [format %.3f [expr {2 * $edge_channel + $middle_channel + 2 * $bank_height}]]
 set middle_y [expr {$edge_channel + $bank_height + $middle_channel / 2}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \

@@ -77,10 +77,13 @@ proc feed_points {net_name layer_name x y size} {
     }
     return $points
 }
+if {![info exists bump_column_pitch]} {
+    set bump_column_pitch $bump_pitch
+}
 set feeds {}
 foreach {net shift} {VDD 0.0 VSS 0.5} {
     for {set y [expr {$bump_pitch / 2}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-        for {set x [expr {$bump_pitch * (0.25 + $shift)}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+        for {set x [expr {$bump_column_pitch * (0.25 + $shift)}]} {$x < $die_width} {set x [expr {$x + $bump_column_pitch}]} {
             if {$x + $bump_size / 2 > $keepout_x0 && $x - $bump_size / 2 < $keepout_x1 && $y - $bump_size / 2 < $keepout_y1} continue
             lappend feeds {*}[feed_points $net M9 $x $y $bump_size]
         }

@@ -2,9 +2,14 @@
 
 # top
 TOP := build/rob_top
+export TOP
 TOP_RTL := $(filter-out rtl/top/rob_pll.v,$(sort $(wildcard rtl/top/*.v))) $(sort $(wildcard rtl/lib/*.v))
 TOP_SDC := sdc/rob_top.func.sdc sdc/rob_top.shift.sdc sdc/rob_top.common.sdc
-TOP_SETUP := flow/rob_top/settings.tcl flow/rob_top/setup.tcl $(TOP_SDC)
+# Another product synthesizes other sources and adds settings of its own over the top's.
+TOP_SYNTH_RTL ?= $(TOP_RTL)
+TOP_EXTRA_SETTINGS ?=
+export TOP_EXTRA_SETTINGS
+TOP_SETUP := flow/rob_top/settings.tcl flow/rob_top/setup.tcl $(TOP_SDC) $(TOP_EXTRA_SETTINGS)
 
 # The bank and the PLL are black boxes at the top: both come in as cells of their own views.
 # The bank's views are those that its flow publishes, and may be pointed elsewhere on the command line.
@@ -17,9 +22,9 @@ PLL_LIBS := views/pll/rob_pll_ss.lib views/pll/rob_pll_tt.lib views/pll/rob_pll_
 TOP_VIEWS := $(ROB_BANK_LEF) $(ROB_BANK_LIB_SS) $(ROB_BANK_LIB_TT) $(ROB_BANK_LIB_FF) $(PLL_LEF) $(PLL_LIBS)
 
 $(TOP)/stamps/synth: FORCE
-	$(call stamp,$@,$(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(ROB_BANK_LIB_SS) views/pll/rob_pll_ss.lib,$(SS_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
+	$(call stamp,$@,$(TOP_SYNTH_RTL) tools/synth.tcl $(TOP_SDC) $(ROB_BANK_LIB_SS) views/pll/rob_pll_ss.lib,$(SS_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_EFFORT))
 
-$(TOP)/synth/rob_top.v: export RTL_FILES = $(TOP_RTL)
+$(TOP)/synth/rob_top.v: export RTL_FILES = $(TOP_SYNTH_RTL)
 $(TOP)/synth/rob_top.v: export SDC_FILE = sdc/rob_top.func.sdc
 $(TOP)/synth/rob_top.v: export SYNTH_ASYNC_FLOPS = 1
 $(TOP)/synth/rob_top.v: export MACRO_LIBS := $(MACRO_LIBS) views/pll/rob_pll_ss.lib $(ROB_BANK_LIB_SS)

@@ -1,6 +1,10 @@
 source flow/rob_top/settings.tcl
+# another product's settings over the top's
+if {[info exists ::env(TOP_EXTRA_SETTINGS)] && $::env(TOP_EXTRA_SETTINGS) ne ""} {
+    source $::env(TOP_EXTRA_SETTINGS)
+}
 set design rob_top
-set build build/rob_top
+set build [expr {[info exists ::env(TOP)] ? $::env(TOP) : "build/rob_top"}]
 file mkdir $build/reports
 if {![info exists modes]} {
     set modes func

@@ -1,0 +1,8 @@
+# rob_top_compact: the top of the compact derivative (release 2.0), set over the top's settings
+# The east banks' origin snaps to the M4 grid, so the die ends 12 um past the snapped east bank
+# and no channel is wider than 12 um.
+set die_east_of_bank 1
+
+# Five bump columns a net across the 234.9 um die. At the 50 um pitch of the wider top the east VSS
+# column falls off the die.
+set bump_column_pitch 46.98
