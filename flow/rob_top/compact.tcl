@@ -6,3 +6,7 @@ set die_east_of_bank 1
 # Five bump columns a net across the 234.9 um die. At the 50 um pitch of the wider top the east VSS
 # column falls off the die.
 set bump_column_pitch 46.98
+
+# The narrower spine leaves the test_mode tree's upper nets longer, and at a fanout of 16 five of
+# its buffers saw 0.321 to 0.334 ns of slew against 0.32 ns.
+set test_tree_fanout 12
