@@ -190,7 +190,8 @@ early-top-ci: $(BANK)/placed/rob_bank_ss.lib
 
 # the test command: every step runs, and the last line counts them
 CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-bank-eco function-top-eco \
-	counters-proof counters-proof-fails counters-deposit-rtl counters-deposit-fails counters-deposit-mutants
+	counters-proof counters-proof-fails counters-deposit-rtl counters-deposit-fails counters-deposit-mutants \
+	ci-bank-compact early-bank-compact early-top-compact-ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -205,6 +206,7 @@ ci:
 	test $$failed -eq 0
 
 -include flow/rob_top/rob_top.mk
+-include flow/rob_top/ir.mk
 -include flow/handoff/handoff.mk
 include eco/eco.mk
 include flow/compact/compact.mk
