@@ -1,15 +1,20 @@
-.PHONY: handoff handoff-1.0 handoff-views handoff-views-release handoff-liberty-top handoff-constraints
+.PHONY: handoff handoff-1.0 handoff-2.0 handoff-views handoff-views-release handoff-views-compact \
+	handoff-liberty-top handoff-constraints pin-order-compact pin-order-compact-fails
 
 # hand-off views of both levels
 # make handoff builds release 1.1 (the 1.0 layouts and their ECOs) where it is out of date and ships it,
-# and make handoff-1.0 ships the frozen release 1.0 into a folder of its own. make handoff-views takes
-# the layouts in the build as they stand, and another build is named with HANDOFF_TOP and HANDOFF_BANK.
+# then does the same for release 2.0, the compact derivative, into a folder of its own. make handoff-1.0
+# ships the frozen release 1.0, and make handoff-2.0 the compact derivative alone. make handoff-views
+# takes the layouts in the build as they stand, and another build is named with HANDOFF_TOP and
+# HANDOFF_BANK.
 HANDOFF ?= build/handoff
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_BANK ?= $(BANK)
 HANDOFF_RELEASE ?= 1.0
+HANDOFF_PRODUCT ?=
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_COMPACT ?= build/handoff_2.0
 
 # The bank goes first, because the top reads its views.
 handoff:
@@ -18,6 +23,7 @@ handoff:
 	$(MAKE) --no-print-directory eco-bank
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory handoff-views-release
+	$(MAKE) --no-print-directory handoff-2.0
 
 handoff-views-release:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_TOP=$(ECO_TOP) HANDOFF_BANK=$(ECO_BANK) HANDOFF_RELEASE=1.1
@@ -26,6 +32,16 @@ handoff-1.0:
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory handoff-views HANDOFF=build/handoff_1.0 HANDOFF_RELEASE=1.0
+
+# The compact product keeps the module names rob_bank and rob_top, and its manifest names the product.
+handoff-2.0:
+	$(MAKE) --no-print-directory gds-top-compact
+	$(MAKE) --no-print-directory handoff-views-compact
+
+handoff-views-compact:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_COMPACT) HANDOFF_TOP=$(COMPACT_TOP) \
+		HANDOFF_BANK=$(COMPACT_BANK) HANDOFF_RELEASE=2.0 HANDOFF_PRODUCT="compact derivative" \
+		HANDOFF_CONFIG_SUFFIX=_compact HANDOFF_PINS_TARGET=handoff-2.0
 
 # views that the top's layout sessions write
 # The stamp follows the contents of the final layout, the bank's and PLL's views and the scripts, and
@@ -69,6 +85,8 @@ HANDOFF_SDC_rob_bank_func = sdc/rob_bank.sdc
 HANDOFF_SDC_rob_bank_shift = sdc/rob_bank.shift.sdc
 HANDOFF_SDC_rob_top_func = sdc/rob_top.func.sdc
 HANDOFF_SDC_rob_top_shift = sdc/rob_top.shift.sdc
+# sign-off configuration of each level, for its port budgets: signoff/LEVEL$(HANDOFF_CONFIG_SUFFIX).toml
+HANDOFF_CONFIG_SUFFIX ?=
 HANDOFF_STANDALONE := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
 
@@ -119,8 +137,9 @@ $(HANDOFF_WORK)/$(1).$(2).$(3).resolved: $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/st
 	@grep -E "^\w+: \w+ at " $(HANDOFF)/logs/$(1)_$(2)_$(3).log | sed 's/^/$(1) $(2) $(3) /'
 
 $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1).$(2).$(3).resolved flow/handoff/constraints.py \
-		signoff/$(1).toml signoff/$(1).limits.toml
-	python3 flow/handoff/constraints.py $(HANDOFF_SDC_$(1)_$(2)) $$< signoff/$(1).toml $(1) $(2) $(3) $$@
+		signoff/$(1)$(HANDOFF_CONFIG_SUFFIX).toml signoff/$(1)$(HANDOFF_CONFIG_SUFFIX).limits.toml
+	python3 flow/handoff/constraints.py $(HANDOFF_SDC_$(1)_$(2)) $$< signoff/$(1)$(HANDOFF_CONFIG_SUFFIX).toml \
+		$(1) $(2) $(3) $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
@@ -130,7 +149,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 handoff-constraints: $(HANDOFF_STANDALONE)
 
 # pin order, manifest and the other views
-# The constraint sessions take one thread each, so several run side by side.
+# The constraint sessions take one thread each, so several run side by side. The pin tables name the
+# target that writes them.
+HANDOFF_PINS_TARGET ?= handoff
 handoff-views: $(HANDOFF)/rob_top/rob_top.lef handoff-liberty-top
 	$(MAKE) --no-print-directory -j $(HANDOFF_SESSIONS) handoff-constraints
 	mkdir -p $(HANDOFF)/rob_bank $(HANDOFF)/rob_pll $(HANDOFF)/pins
@@ -147,8 +168,30 @@ handoff-views: $(HANDOFF)/rob_top/rob_top.lef handoff-liberty-top
 	cp views/pll/rob_pll.lef $(foreach corner,$(HANDOFF_CORNERS),views/pll/rob_pll_$(corner).lib) views/pll/rob_pll_model.v \
 		$(HANDOFF)/rob_pll/
 	rm -f $(HANDOFF)/pins/*.rst
-	python3 flow/handoff/pins.py $(HANDOFF_TOP)/6_final.def rob_top $(HANDOFF)/pins
-	python3 flow/handoff/pins.py $(HANDOFF_BANK)/6_final.def rob_bank $(HANDOFF)/pins
-	HANDOFF_RELEASE=$(HANDOFF_RELEASE) python3 flow/handoff/manifest.py $(HANDOFF) > $(HANDOFF_WORK)/MANIFEST
+	python3 flow/handoff/pins.py $(HANDOFF_TOP)/6_final.def rob_top $(HANDOFF)/pins $(HANDOFF_PINS_TARGET) "$(HANDOFF_PRODUCT)"
+	python3 flow/handoff/pins.py $(HANDOFF_BANK)/6_final.def rob_bank $(HANDOFF)/pins $(HANDOFF_PINS_TARGET) "$(HANDOFF_PRODUCT)"
+	HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_PRODUCT="$(HANDOFF_PRODUCT)" python3 flow/handoff/manifest.py $(HANDOFF) \
+		> $(HANDOFF_WORK)/MANIFEST
 	mv $(HANDOFF_WORK)/MANIFEST $(HANDOFF)/MANIFEST
 	cut -f 1,2,3,4 $(HANDOFF)/MANIFEST | column -t -s "$$(printf '\t')"
+
+# pin order of the compact derivative against release 1.1
+# The order and layers of the pins along every edge must be those of release 1.1, and so must the
+# positions on the edges that keep their lengths (the top's west and east, the bank's spine edge).
+# Another set of tables is named with PIN_ORDER_TABLES, such as build/handoff_2.0/pins.
+PIN_ORDER_TABLES ?= doc/pins/compact
+pin-order-compact:
+	python3 flow/handoff/pin_order.py doc/pins $(wildcard $(PIN_ORDER_TABLES)/*.rst)
+
+# The case's north table has two pins swapped. Positions may differ on that edge, so only the order
+# comparison can catch it.
+pin-order-compact-fails:
+	@expect="$$(cat tests/cases/pin_order_swapped/expect)"; \
+	out=$$(python3 flow/handoff/pin_order.py doc/pins tests/cases/pin_order_swapped/rob_top_north.rst \
+		$(filter-out doc/pins/rob_top_north.rst,$(wildcard doc/pins/*.rst)) 2>&1); status=$$?; \
+	echo "$$out"; \
+	if [ $$status -eq 1 ] && grep -qF "$$expect" <<< "$$out"; then \
+		echo "pin_order_swapped: failed as expected"; \
+	else \
+		echo "pin_order_swapped: no finding '$$expect'"; false; \
+	fi

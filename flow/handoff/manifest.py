@@ -47,6 +47,9 @@ def main():
     release = os.environ.get("HANDOFF_RELEASE")
     if not release:
         raise SystemExit("HANDOFF_RELEASE names no release")
+    product = os.environ.get("HANDOFF_PRODUCT")
+    if product:
+        release = f"{release} ({product})"
     commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
     status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
     if status.strip():
