@@ -18,6 +18,25 @@ rob_bank,setup_slack_ns,0.029705
 rob_bank,synth_cells,20148
 rob_bank,timed_endpoints,23460
 rob_bank,wire_length_um,174526
+rob_bank_compact,bench_cycles,17239
+rob_bank_compact,bench_max_idle_latency_cycles,11
+rob_bank_compact,bench_random_records_per_cycle,2.613
+rob_bank_compact,bench_records_per_cycle,4
+rob_bank_compact,bench_single_records_per_cycle,0.998
+rob_bank_compact,bench_steady_end_ns,9303
+rob_bank_compact,bench_steady_start_ns,4303
+rob_bank_compact,cell_area_um2,3870.86
+rob_bank_compact,core_area_um2,6867.01
+rob_bank_compact,die_area_um2,8385.54
+rob_bank_compact,excepted_endpoints,0
+rob_bank_compact,exceptions,4
+rob_bank_compact,hold_slack_ns,0.013901
+rob_bank_compact,period_ns,1.25
+rob_bank_compact,power_mw,27.7449
+rob_bank_compact,setup_slack_ns,0.075026
+rob_bank_compact,synth_cells,20698
+rob_bank_compact,timed_endpoints,24046
+rob_bank_compact,wire_length_um,166441
 rob_bank_counters48,bench_cycles,17239
 rob_bank_counters48,bench_max_idle_latency_cycles,11
 rob_bank_counters48,bench_random_records_per_cycle,2.613
@@ -57,6 +76,26 @@ rob_top,setup_slack_ns,0.067345
 rob_top,synth_cells,7293
 rob_top,timed_endpoints,10001
 rob_top,wire_length_um,208802
+rob_top_compact,bench_cycles,17239
+rob_top_compact,bench_max_idle_latency_cycles,11
+rob_top_compact,bench_random_records_per_cycle,2.613
+rob_top_compact,bench_records_per_cycle,4
+rob_top_compact,bench_single_records_per_cycle,0.998
+rob_top_compact,bench_steady_end_ns,9303
+rob_top_compact,bench_steady_start_ns,4303
+rob_top_compact,cell_area_um2,1703.59
+rob_top_compact,core_area_um2,56367.3
+rob_top_compact,die_area_um2,57424.8
+rob_top_compact,excepted_endpoints,689
+rob_top_compact,exceptions,14
+rob_top_compact,hold_slack_ns,0.01277
+rob_top_compact,max_delays_ns,1.25
+rob_top_compact,period_ns,10
+rob_top_compact,power_mw,127.574
+rob_top_compact,setup_slack_ns,0.104635
+rob_top_compact,synth_cells,7171
+rob_top_compact,timed_endpoints,10001
+rob_top_compact,wire_length_um,206806
 rob_top_counters48,bench_cycles,17239
 rob_top_counters48,bench_max_idle_latency_cycles,11
 rob_top_counters48,bench_random_records_per_cycle,2.613

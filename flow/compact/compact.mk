@@ -1,5 +1,5 @@
 .PHONY: compact-source synth-bank-compact floorplan-bank-compact place-bank-compact route-bank-compact \
-	final-bank-compact ci-bank-compact equiv-bank-compact check-floorplan-bank-compact early-bank-compact \
+	final-bank-compact ci-bank-compact equiv-bank-compact check-floorplan-bank-compact early-bank-compact image-bank-compact picture-compact \
 	synth-top-compact floorplan-top-compact place-top-compact final-top-compact gds-top-compact \
 	early-top-compact-ci compact clean-compact
 
@@ -38,6 +38,17 @@ equiv-bank-compact: compact-source
 	$(compact_bank) equiv-bank
 check-floorplan-bank-compact: compact-source
 	$(compact_bank) check-floorplan-bank
+image-bank-compact: compact-source
+	$(compact_bank) image-bank
+
+# pictures of the run records: the compact top with its banks, and the compact bank, where the 1.1
+# bank's picture script draws the counters' upper halves in red and their low halves in green
+picture-compact:
+	$(MAKE) --no-print-directory -o $(COMPACT_TOP)/6_final.odb picture-top TOP=$(COMPACT_TOP) \
+		ROB_BANK_DEF=$(COMPACT_BANK)/6_final.def PICTURE=runs/layout_compact.png
+	klayout -zz -rd def_file=$(COMPACT_BANK)/6_final.def -rd png_file=runs/bank_compact.png -rd image_width=360 \
+		-r eco/picture.py
+
 early-bank-compact: compact-source
 	$(compact_bank) place-bank
 	signoff run signoff/rob_bank_compact.toml --early $(COMPACT_BANK)/3_place.def
