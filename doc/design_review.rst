@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - An ECO sign-off configuration for each level with the same limits and a ``[frozen]`` table. The bank's run goes first and its views are written from the ECO database, then the top's run, flat timing and the own checks follow on the 1.1 layouts.
      - sign-off of ``rob_bank_counters48`` and ``rob_top_counters48``; own checks on the 1.1 layouts
+   * - 36
+     - A bank die of 80.6 x 104.22 um is 8,400.1 um2, over the 8,400 um2 goal, and 80.6 um is no whole number of 0.054 um sites. 1,453 sites fail the goal, and at 1,451 or 1,452 sites the east banks' origin, which snaps to the 0.048 um M4 grid, leaves an east channel of 12.002 or 12.008 um.
+     - moderate
+     - The bank core is 1,450 sites (80.46 x 104.22 um, 8,385.5 um2), and the top's die width is the snapped east-bank edge plus 12 um (234.924 x 244.44 um).
+     - sign-off's die-area goals of ``rob_bank_compact`` and ``rob_top_compact``; own checks ``channels`` and ``utilization`` on the compact layouts
+   * - 37
+     - The 1.1 bump map puts VDD at x = 12.5 + 50k and VSS at 37.5 + 50k um. On a 235 um die the VSS column at 237.5 um falls off, 19 VSS bumps remain against 24, and the east banks' far halves are up to 35.6 um from the nearest VSS column.
+     - moderate
+     - The compact top has five bump columns a net at a 46.98 um pitch, and its drop was run at floorplan before the outline was fixed.
+     - drop at floorplan (runs/top_compact_ir.rst); sign-off's ``ir`` on ``rob_top_compact``; own check ``pll-ir``
+   * - 38
+     - The compact bank starts near 64.5% utilization, so the own check that holds the start at 56% within 1% fails on it, although the plan keeps every target but the outlines.
+     - moderate
+     - The compact derivative's starting utilization is 64.5% within 1%, cells and macros over the core. Releases 1.0 and 1.1 keep 56%.
+     - own check ``utilization`` on the compact bank (64.5%) and on the 1.0 bank (56%); floorplan check of the compact bank in CI

@@ -191,3 +191,34 @@ In the bank, the ECO adds 16 register bits to each counter with their carry logi
 At the top, the ECO changes the two ``ID`` bits that differ. A decode of address 0 on a read clears bit 0 and sets bit 1 of the read word's next value. The top keeps every other cell and wire, and its clock tree, and takes the bank's ECO views and GDS.
 
 No run can count to 2^32, so the upper bits are covered by a proof of the counters unit against a 48-bit reference (next and read values, ``deferred`` included), and by a testbench that deposits values just below 2^32 and 2^48 into every counter of every bank and reads across each wrap, on the RTL and on the netlists. Each level has an ECO sign-off configuration with the locked limits and a ``[frozen]`` table whose start is the 1.0 database. The bank's run goes first, and the top's, flat timing and the project's own checks follow on the 1.1 layouts.
+
+Release 2.0: the compact derivative
+-----------------------------------
+
+Release 2.0 is a second product for a lower die cost: the function of release 1.1 in smaller outlines. Its sources are those that ``make eco-source`` writes for 1.1, unchanged, and it is judged by the 1.1 testbench and reference model. Clocks, modes, ports, port budgets and the order of the pins along each edge are those of 1.1. The levels are ``rob_bank_compact`` and ``rob_top_compact``, whose modules keep the names ``rob_bank`` and ``rob_top``. Every target of this specification holds for it except the outlines and the starting utilization below: the bank die is at most 8,400 um2 and the top die at most 58,000 um2, 11% and 7% below 1.1.
+
+The derivative is built by the whole flow from synthesis at each level, not as an ECO, so the upper halves of the counters get clock gates, clock-tree leaves and scan positions like every other register. The 1.0 stage scripts of both levels are shared, each reading a settings file of the derivative (flow/rob_bank/compact.tcl, flow/rob_top/compact.tcl) over its own and writing to build/compact. Releases 1.0 and 1.1 still rebuild with their DEFs and netlists byte for byte equal to their release builds. The compact bank adds one stage, an ECO on its routed database before the final stage (flow/rob_bank/eco.tcl).
+
+Bank outline
+~~~~~~~~~~~~
+
+The first synthesis of the 1.1 sources gives 20,705 cells with 5,452 registers and 5,113.3 um2, of which the seven SRAMs take 1,966.3 um2 by their LEF, so the cells take 3,147.0 um2. The height stays at three stacked SRAMs (378 rows, 102.06 um of core), so the width carries the whole cut. The core is 1,450 sites wide (78.30 um) and the die 80.46 x 104.22 um (8,385.5 um2). This is the widest whole number of sites that keeps both levels' rules: 1,453 sites give 8,402 um2, over the goal, and at 1,451 or 1,452 sites the east banks' origin, which snaps to the 0.048 um M4 grid, either narrows the spine below 50 um or widens a channel past 12 um. Cells and SRAMs then start at (3,147.0 + 1,966.3) / 7,991.3 um2 = 64.0% of the core. This product's starting utilization is 64.5% within 1%, cells and macros over the core, in place of the 56% of releases 1.0 and 1.1, because a denser start is its purpose.
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+The SRAMs stand as in 1.1: window SRAMs 0 and 1 and the context SRAM on the far edge, window SRAMs 2 and 3 across the 30 um window datapath, and the two path SRAMs back to back with them, facing the port-side logic. The cut is taken from the port-side column, which narrows from about 33 um to about 23 um. The window datapath keeps its width, because it holds the X loop and reads 256 bits from four SRAMs each cycle, and it met timing with margin in 1.1. At global route after placement, this floorplan had no overflow, 25.0% of the routing resources used and 214,000 um of wire, with +59 ps of setup slack. A window datapath of 25 um, which widens the port-side column to about 28 um, had no overflow either but 227,600 um of wire and +57 ps, so the 1.1 arrangement was kept (runs/bank_compact.rst). The spine-edge pins keep their layer, order and tracks, because the edge keeps its length.
+
+The ECO stage on the routed bank extracts the wires, repairs slew with the case analysis of ``scan_en`` and ``test_mode`` lifted, and repairs setup and hold, with every standing cell kept in place. The static test inputs are constants under case analysis, so the earlier repairs saw no slew on their trees, while sign-off limits slew in both modes: the first sign-off run of the compact bank found 29 pins of the ``scan_en`` tree at 0.329 ns against 0.32 ns.
+
+About 5,450 flops go into the 16 bank chains, 340 or 341 flops each.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The spine (50 um) and the 12 um channels stay, so the top narrows by twice the bank's cut. The east banks' origin snaps to the M4 grid at 142.464 um, and the die ends 12 um past the east banks: 234.924 x 244.44 um (57,424.8 um2, aspect ratio 1.04). The west and east edges keep their lengths and pin positions. The north edge's APB pins stay centred on the spine and the south pins (reference, resets, test, and the banks' scan pins west of the PLL keep-out) keep their spacing from the spine, both in the same order as in 1.1. The lane from the south channel passes beside the keep-out as in 1.1, and the gap between the keep-out and the south-east bank stays 1.4 um. The top's logic stays in the spine and channels.
+
+Bumps and grid
+~~~~~~~~~~~~~~
+
+The grids are drawn again for the new outlines by the same scripts, and the IR-drop shares are unchanged. At the 1.1 bump pitch of 50 um, the east VSS column at 237.5 um falls off a 234.9 um die, which leaves 19 VSS bumps against 24 and the far halves of the east banks up to 35 um from the nearest one. The compact top therefore has five bump columns a net at a 46.98 um pitch (VDD at 11.7 + 46.98k um, VSS half a pitch on), in rows 50 um apart as before, and 24 bumps of each net once those over the PLL keep-out are left out. Its drop was computed at floorplan, before the outline was fixed (runs/top_compact_ir.rst).

@@ -193,5 +193,71 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 9,466 and 62,493
      - release_1.1.rst
+   * - compact bank, first synthesis
+     - a435277
+     - bank
+     - synthesis
+     - -155.4 (estimate)
+     - -17,909.7
+     -
+     -
+     -
+     - 3,147 of cells, 64.0% start
+     - bank_compact.rst
+   * - compact bank floorplan, window datapath 30 and 25 um
+     - a435277
+     - bank
+     - placement, trial global route
+     - +59.4 and +57.0
+     - 0
+     -
+     - 0 and 0
+     -
+     - 8,386
+     - bank_compact.rst
+   * - compact top, drop at floorplan, 1.1 and compact bump maps
+     - a435277
+     - top
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - 57,425
+     - top_compact_ir.rst
+   * - compact bank, first sign-off
+     - a435277, before its ECO stage
+     - bank
+     - SIGNOFF FAIL (slew on the scan_en tree, 29 pins at 0.329 ns)
+     - +75.0
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 8,386
+     - bank_compact.rst
+   * - compact top, test_mode tree at fanout 16 and 12
+     - ed1389d
+     - top
+     - final (5 buffers at 0.321 to 0.334 ns, then none)
+     - +86.2, then +75.1 (flow's timer)
+     - 0
+     - +14.1, then +13.5
+     - 0
+     - 0
+     - 57,425
+     - top_compact.rst
+   * - sign-off of the compact derivative
+     - 186cbe0
+     - both
+     - SIGNOFF PASS at rob_bank_compact and rob_top_compact
+     - +75.0 bank, +104.6 top
+     - 0
+     - +13.9 bank, +12.8 top
+     - 0
+     - 0
+     - 8,386 and 57,425
+     - bank_compact.rst, top_compact.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.
