@@ -29,7 +29,8 @@ def read_pins(path):
                 pin = {"name": words[1], "signal": "USE POWER" not in line and "USE GROUND" not in line}
                 pins.append(pin)
             elif section and "+ LAYER" in line and "layer" not in pin:
-                numbers = [float(number) / scale for number in re.findall(r"-?\d+", line.split("LAYER")[1])]
+                shape = line.split("LAYER")[1].split(None, 1)[1]
+                numbers = [float(number) / scale for number in re.findall(r"-?\d+", shape)]
                 pin["layer"] = words[2]
                 pin["offset"] = ((numbers[0] + numbers[2]) / 2, (numbers[1] + numbers[3]) / 2)
             elif section and words[0] == "+" and words[1] in ("FIXED", "PLACED"):
