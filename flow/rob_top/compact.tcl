@@ -10,3 +10,7 @@ set bump_column_pitch 46.98
 # The narrower spine leaves the test_mode tree's upper nets longer, and at a fanout of 16 five of
 # its buffers saw 0.321 to 0.334 ns of slew against 0.32 ns.
 set test_tree_fanout 12
+
+# The banks' y origins snap toward the middle channel and the die height follows, because the
+# 1.1 rounding leaves the north and south channels 12.012 um wide.
+set banks_snap_inward 1

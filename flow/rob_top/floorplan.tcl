@@ -30,6 +30,18 @@ if {[info exists die_east_of_bank] && $die_east_of_bank} {
 }
 set die_height [format %.3f [expr {2 * $edge_channel + $middle_channel + 2 * $bank_height}]]
 set middle_y [expr {$edge_channel + $bank_height + $middle_channel / 2}]
+set lane_top [expr {$die_height - 1.0}]
+set bank_y [dict create south $edge_channel north [expr {$edge_channel + $bank_height + $middle_channel}]]
+if {[info exists banks_snap_inward] && $banks_snap_inward} {
+    # The south banks' top edges snap down to 0.024 um past the M4 grid and the north banks' origins
+    # down onto it, so the middle channel comes out at 11.976 um, and the die ends 12 um past the
+    # north banks. Rounding to the nearest point would leave the north and south channels 12.012 um
+    # wide. The west lanes keep the pin positions of the nominal height.
+    set south_top [expr {0.024 + floor(($edge_channel + $bank_height - 0.024) / 0.048) * 0.048}]
+    set north_y [expr {floor(($south_top + $middle_channel) / 0.048) * 0.048}]
+    set bank_y [dict create south [expr {$south_top - $bank_height}] north $north_y]
+    set die_height [format %.3f [expr {$north_y + $bank_height + $edge_channel}]]
+}
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -101,7 +113,6 @@ odb::dbBox_create $pll_region {*}[lmap value $keepout { $block micronsToDbu $val
 # bank's origin, so unmirrored banks sit on a multiple of 0.048 um and mirrored ones where their top
 # edge falls at 0.024 um past one.
 set bank_x [dict create west [snap $edge_channel 0.048] east [snap $spine_x1 0.048]]
-set bank_y [dict create south $edge_channel north [expr {$edge_channel + $bank_height + $middle_channel}]]
 foreach {name row side orientation} $bank_places {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $bank_master} {
@@ -190,7 +201,7 @@ set lanes {}
 for {set lane 0} {$lane < 4} {incr lane} {
     dict set lanes $lane [list "ing_valid\[$lane\]" "ing_ready\[$lane\]" {*}[bus ing_data [expr {128 * $lane}] 128]]
 }
-pin_row [dict get $lanes 0] M4 west [expr {$die_height - 1.0}] -$lane_pitch
+pin_row [dict get $lanes 0] M4 west $lane_top -$lane_pitch
 pin_row [dict get $lanes 1] M4 west [expr {$middle_y + 0.5}] $lane_pitch
 pin_row [dict get $lanes 2] M4 west [expr {$middle_y - 0.5}] -$lane_pitch
 pin_row [dict get $lanes 3] M4 west 1.0 $lane_pitch
