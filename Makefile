@@ -213,6 +213,7 @@ include flow/compact/compact.mk
 
 # the project's own checks
 include checks/checks.mk
+include checks/compact.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources

@@ -4,7 +4,14 @@ CHECK_CASES := scan_shift_longer_chain reset_outputs_unforced slvt_over_limit sc
 	utilization_low_start clock_late_bank pll_reset_cut pll_ir_over_limit liberty_shifted_arc \
 	reset_outputs_pll_unreset handoff_sdc_port_delay
 
-.PHONY: checks checks-fails $(addprefix check-,$(CHECK_NAMES)) $(addprefix case-,$(CHECK_CASES))
+# The outline checks are run by name and by the compact derivative's checks. make checks leaves them
+# out, because the north and south channels of the 1.0 and 1.1 top are 12.012 um, over the 12 um limit.
+CHECK_OUTLINE_NAMES := channels pin-order
+CHECK_OUTLINE_CASES := channels_east_bank_moved pin_order_bank_swapped pin_place_bank_moved pin_layer_bank_changed \
+	pin_side_swapped
+
+.PHONY: checks checks-fails $(addprefix check-,$(CHECK_NAMES) $(CHECK_OUTLINE_NAMES)) \
+	$(addprefix case-,$(CHECK_CASES) $(CHECK_OUTLINE_CASES))
 
 # The checks read the layouts and sign-off results that are in the build and rebuild nothing, so that
 # they can follow a sign-off run or stand alone. Another build is named on the command line.
@@ -115,8 +122,8 @@ check-reset-outputs: $(CELL_MODELS)
 	test $$status -eq 0
 
 # layout targets
-# $(call layout_target,LEVEL,PART,TAG) checks one part on a level's final layout, with its log and
-# traced chains under the tag.
+# $(call layout_target,LEVEL,PART,TAG,DEF) checks one part on a level's final layout, or on DEF where
+# given, with its log and traced chains under the tag.
 LEVEL_DEF_rob_bank = $(CHECK_BANK)/6_final.def
 LEVEL_DEF_rob_top = $(CHECK_TOP)/6_final.def
 LEVEL_LEFS_rob_top = views/pll/rob_pll.lef $(CHECK_BANK)/final/rob_bank.lef
@@ -125,10 +132,19 @@ CHAIN_LIST_rob_top = $(CHECKS)/chains/rob_top.list
 BANK_CHAINS_rob_top = $(CHECKS)/chains/chains_rob_bank.traced
 BANK_SYNTH = $(CHECK_BANK)/synth/rob_bank.v
 
-layout_target = ( mkdir -p $(CHECKS)/logs $(CHECKS)/chains && $(call need,$(LEVEL_DEF_$(1)) $(LEVEL_LEFS_$(1))) && \
-	export CHECK_LEVEL=$(1) CHECK_PART=$(2) CHECK_DEF=$(LEVEL_DEF_$(1)) CHECK_LEFS="$(LEVEL_LEFS_$(1))" \
+# Targets that another product sets otherwise: the bank's starting utilization in percent, the number
+# of chains of each level (not judged where empty) and the folder of the pin tables.
+CHECK_START_UTILIZATION ?= 56.0
+CHECK_CHAIN_COUNT_rob_bank ?=
+CHECK_CHAIN_COUNT_rob_top ?=
+CHECK_PIN_TABLES ?= doc/pins
+
+layout_target = ( mkdir -p $(CHECKS)/logs $(CHECKS)/chains && $(call need,$(or $(4),$(LEVEL_DEF_$(1))) $(LEVEL_LEFS_$(1))) && \
+	export CHECK_LEVEL=$(1) CHECK_PART=$(2) CHECK_DEF=$(or $(4),$(LEVEL_DEF_$(1))) CHECK_LEFS="$(LEVEL_LEFS_$(1))" \
 		CHECK_SYNTH=$(BANK_SYNTH) CHECK_CHAINS=$(CHAIN_LIST_$(1)) \
-		CHECK_BANK_CHAINS=$(BANK_CHAINS_$(1)) CHECK_OUT=$(CHECKS)/chains/$(3).traced && \
+		CHECK_BANK_CHAINS=$(BANK_CHAINS_$(1)) CHECK_OUT=$(CHECKS)/chains/$(3).traced \
+		CHECK_START_UTILIZATION=$(CHECK_START_UTILIZATION) CHECK_CHAIN_COUNT=$(CHECK_CHAIN_COUNT_$(1)) \
+		CHECK_PIN_TABLES=$(CHECK_PIN_TABLES) && \
 	$(call checked,$(call check_session,checks/layout_targets.tcl,$(CHECKS)/logs/$(3).log),$(CHECKS)/logs/$(3).log) )
 
 check-slvt:
@@ -145,6 +161,15 @@ check-scan-chains:
 check-utilization:
 	@$(call need,$(BANK_SYNTH))
 	@$(call layout_target,rob_bank,utilization,utilization_rob_bank)
+
+check-channels:
+	@$(call layout_target,rob_top,channels,channels_rob_top)
+
+check-pin-order:
+	@status=0; \
+	$(call layout_target,rob_bank,pins,pins_rob_bank) || status=1; \
+	$(call layout_target,rob_top,pins,pins_rob_top) || status=1; \
+	test $$status -eq 0
 
 # flat timing checks
 # $(call flat_check,SCRIPT,MODE,CORNER,TAG) reads both levels flat in one mode at one corner.
@@ -175,7 +200,7 @@ check-pll-pins:
 # The layout is taken as it stands, so the top's targets run with its final database marked old.
 check-keepout:
 	@mkdir -p $(CHECKS)/logs
-	@$(CHECK_MAKE) -o $(CHECK_TOP)/6_final.odb check-keepout-top TOP=$(CHECK_TOP) \
+	@$(CHECK_MAKE) -o $(CHECK_TOP)/6_final.odb check-keepout-top TOP=$(CHECK_TOP) ROB_BANK_LEF=$(CHECK_BANK)/final/rob_bank.lef \
 		> $(CHECKS)/logs/keepout.out 2>&1; status=$$?; \
 	grep '^keep-out' $(CHECKS)/logs/keepout.out | head -20 | sed 's/^/FAIL: /'; \
 	summary=$$(grep '^keep-out (' $(CHECKS)/logs/keepout.out | tail -1); \
@@ -256,9 +281,12 @@ check-handoff-sdc:
 	@$(handoff_sdc_sessions)
 	@python3 checks/handoff_sdc.py $(SIGNOFF_BANK) $(SIGNOFF_TOP) $(HANDOFF_SDC_LOGS)
 
+# The top's share of the static drop comes from the locked limits of the top's sign-off configuration.
+CHECK_TOP_LIMITS ?= signoff/rob_top.limits.toml
+
 check-pll-ir:
 	@mkdir -p $(CHECKS)/logs
-	@$(call checked,tclsh checks/pll_ir.tcl $(SIGNOFF_TOP) $(CHECK_TOP)/6_final.def signoff/rob_top.limits.toml \
+	@$(call checked,tclsh checks/pll_ir.tcl $(SIGNOFF_TOP) $(CHECK_TOP)/6_final.def $(CHECK_TOP_LIMITS) \
 		> $(CHECKS)/logs/pll_ir.log 2>&1,$(CHECKS)/logs/pll_ir.log)
 
 # failing cases
@@ -279,7 +307,7 @@ checks-fails: $(CELL_MODELS)
 		fi; \
 	done; \
 	$(CHECK_MAKE) -o $(CHECK_TOP)/6_final.odb check-keepout-top-fails TOP=$(CHECK_TOP) \
-		|| failed=$$((failed + 1)); \
+		ROB_BANK_LEF=$(CHECK_BANK)/final/rob_bank.lef || failed=$$((failed + 1)); \
 	test $$failed -eq 0
 
 case-scan_shift_longer_chain: $(CELL_MODELS)
@@ -330,7 +358,7 @@ case-pll_reset_cut:
 case-pll_ir_over_limit:
 	@mkdir -p $(CHECKS)/logs
 	@$(call checked,tclsh checks/pll_ir.tcl tests/cases/pll_ir_over_limit tests/cases/pll_ir_over_limit/layout.def \
-		signoff/rob_top.limits.toml > $(CHECKS)/logs/case_pll_ir_over_limit.log 2>&1,$(CHECKS)/logs/case_pll_ir_over_limit.log)
+		$(CHECK_TOP_LIMITS) > $(CHECKS)/logs/case_pll_ir_over_limit.log 2>&1,$(CHECKS)/logs/case_pll_ir_over_limit.log)
 
 case-liberty_shifted_arc:
 	@mkdir -p $(CHECKS)/logs $(CHECKS)/cases
@@ -348,3 +376,29 @@ case-handoff_sdc_port_delay:
 		|| { echo "CHECK FAILED: the case changed nothing in $(HANDOFF_CHECKED)/rob_top/rob_top.func.ss.sdc"; false; }
 	@$(call handoff_sdc,rob_top,func,ss,$(CHECKS)/cases/handoff_sdc_port_delay.sdc,$(CHECKS)/logs/case_handoff_sdc_port_delay.log)
 	@python3 checks/handoff_sdc.py $(SIGNOFF_BANK) $(SIGNOFF_TOP) $(CHECKS)/logs/case_handoff_sdc_port_delay.log
+
+# The channel case moves u_bank3 half a micron west in the top's final DEF. The pin cases swap two
+# neighbouring pins of the bank, move one a track along its edge or put it on M5 in the bank's final
+# DEF, and swap a north and a west pin in the top's.
+# $(call changed_layout,CASE,LEVEL,PART,COMMAND) writes the case's layout from the level's final DEF
+# with COMMAND and checks one part on it.
+changed_layout = mkdir -p $(CHECKS)/cases && $(call need,$(LEVEL_DEF_$(2))) && \
+	$(4) $(LEVEL_DEF_$(2)) > $(CHECKS)/cases/$(1).def && \
+	{ ! cmp -s $(LEVEL_DEF_$(2)) $(CHECKS)/cases/$(1).def \
+		|| { echo "CHECK FAILED: the case changed nothing in $(LEVEL_DEF_$(2))"; false; }; } && \
+	$(call layout_target,$(2),$(3),case_$(1),$(CHECKS)/cases/$(1).def)
+
+case-channels_east_bank_moved:
+	@$(call changed_layout,channels_east_bank_moved,rob_top,channels,awk -f tests/cases/channels_east_bank_moved/move.awk)
+
+case-pin_order_bank_swapped:
+	@$(call changed_layout,pin_order_bank_swapped,rob_bank,pins,sed -f tests/cases/pin_order_bank_swapped/change.sed)
+
+case-pin_place_bank_moved:
+	@$(call changed_layout,pin_place_bank_moved,rob_bank,pins,sed -f tests/cases/pin_place_bank_moved/change.sed)
+
+case-pin_layer_bank_changed:
+	@$(call changed_layout,pin_layer_bank_changed,rob_bank,pins,sed -f tests/cases/pin_layer_bank_changed/change.sed)
+
+case-pin_side_swapped:
+	@$(call changed_layout,pin_side_swapped,rob_top,pins,sed -f tests/cases/pin_side_swapped/change.sed)

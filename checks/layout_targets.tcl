@@ -5,9 +5,15 @@ set def_file $::env(CHECK_DEF)
 # targets of the specification
 set slvt_limit 35.0
 set chain_limit 400
-set start_utilization 56.0
+set start_utilization $::env(CHECK_START_UTILIZATION)
 set utilization_tolerance 1.0
 set sync_first_stage *sync.stage1*
+set channel_limit 12.0
+set spine_width 50.0
+set site_width 0.054
+set chain_count $::env(CHECK_CHAIN_COUNT)
+set fixed_pin_edges [dict create rob_bank {east} rob_top {west east}]
+set pin_place_tolerance 0.001
 
 source checks/findings.tcl
 
@@ -107,10 +113,10 @@ if {$part eq "utilization"} {
     set start [expr {100.0 * ($synth_area + $macro_area) / $core_area}]
     set placed [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
     if {abs($start - $start_utilization) > $utilization_tolerance} {
-        finding [format "%s starts at %.1f%% (%.1f um2 of synthesized cells and %.1f um2 of macros over %.1f um2), not %.0f%%" \
+        finding [format "%s starts at %.1f%% (%.1f um2 of synthesized cells and %.1f um2 of macros over %.1f um2), not %g%%" \
                      $level $start $synth_area $macro_area $core_area $start_utilization]
     }
-    result [format "%s: core %.2f x %.2f um, start %.1f%% (target %.0f%%), placed %.1f%%" \
+    result [format "%s: core %.2f x %.2f um, start %.1f%% (target %g%%), placed %.1f%%" \
                 $level $core_width $core_height $start $start_utilization $placed]
 }
 
@@ -310,9 +316,243 @@ if {$part eq "chains"} {
         finding "no scan chains in $def_file"
         result "$level has no chains"
     }
-    result [format "%s: %d chains of %d to %d flops (at most %d), clocks %s, %d flops on no chain, %d PLL control registers kept off" \
-                $level [llength $chains] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
+    set count_target ""
+    if {$chain_count ne ""} {
+        if {[llength $chains] != $chain_count} {
+            finding "$level has [llength $chains] chains, not $chain_count"
+        }
+        set count_target " (target $chain_count)"
+    }
+    result [format "%s: %d chains%s of %d to %d flops (at most %d), clocks %s, %d flops on no chain, %d PLL control registers kept off" \
+                $level [llength $chains] $count_target [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
                 $chain_limit [join $clocks ", "] $unchained [llength $kept_off]]
+}
+
+# channels around the banks
+# Each bank lies in one corner of the die. Its channels to the two die edges beside it, the middle
+# channel between the two banks of a side and the spine between the sides are taken from the placed
+# bank outlines.
+if {$part eq "channels"} {
+    set die [$block getDieArea]
+    set die_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set die_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    set corners [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "rob_bank"} continue
+        set box [$inst getBBox]
+        set side [expr {([$box xMin] + [$box xMax]) / 2 < $die_x ? "west" : "east"}]
+        set row [expr {([$box yMin] + [$box yMax]) / 2 < $die_y ? "south" : "north"}]
+        if {[dict exists $corners $row $side]} {
+            finding "[$inst getName] and [lindex [dict get $corners $row $side] 0] are both in the $row-$side corner"
+        }
+        dict set corners $row $side [list [$inst getName] $box]
+    }
+    foreach row {north south} {
+        foreach side {west east} {
+            if {![dict exists $corners $row $side]} {
+                finding "no bank in the $row-$side corner of $def_file"
+            }
+        }
+    }
+    if {$findings} {
+        result "$level has no bank in each corner"
+    }
+
+    set limit [$block micronsToDbu $channel_limit]
+    set widths [dict create]
+    proc channel {kind name width} {
+        dict lappend ::widths $kind $width
+        if {$width > $::limit} {
+            finding [format "the %s channel at %s is %.3f um, over %g um" $kind $name [um $width] $::channel_limit]
+        }
+    }
+    dict for {row banks} $corners {
+        dict for {side bank} $banks {
+            lassign $bank name box
+            if {$side eq "west"} {
+                channel west $name [expr {[$box xMin] - [$die xMin]}]
+            } else {
+                channel east $name [expr {[$die xMax] - [$box xMax]}]
+            }
+            if {$row eq "south"} {
+                channel south $name [expr {[$box yMin] - [$die yMin]}]
+            } else {
+                channel north $name [expr {[$die yMax] - [$box yMax]}]
+            }
+        }
+    }
+    foreach side {west east} {
+        lassign [dict get $corners north $side] north_name north_box
+        lassign [dict get $corners south $side] south_name south_box
+        channel middle "$south_name and $north_name" [expr {[$north_box yMin] - [$south_box yMax]}]
+    }
+
+    # spine, within one site of its width
+    set spines {}
+    foreach row {north south} {
+        lassign [dict get $corners $row west] west_name west_box
+        lassign [dict get $corners $row east] east_name east_box
+        set spine [expr {[$east_box xMin] - [$west_box xMax]}]
+        lappend spines $spine
+        if {abs($spine - [$block micronsToDbu $spine_width]) > [$block micronsToDbu $site_width]} {
+            finding [format "the spine between %s and %s is %.3f um, not %g um within %g um" \
+                         $west_name $east_name [um $spine] $spine_width $site_width]
+        }
+    }
+
+    set widest {}
+    foreach kind {west east south north middle} {
+        lappend widest [format "%s %.3f" $kind [um [tcl::mathfunc::max {*}[dict get $widths $kind]]]]
+    }
+    result [format "%s: widest channels %s um (at most %g), spine %s um (%g within %g)" $level [join $widest ", "] \
+                $channel_limit [join [lmap spine $spines { format %.3f [um $spine] }] " and "] $spine_width $site_width]
+}
+
+# pin sides and order
+# The signal pins of each edge, taken from south to north or from west to east, must be those of the
+# level's pin tables in the same order and on the same layers. Supply pins are left out, because the
+# tables leave them out. The edges that keep their lengths in every product (the bank's spine edge, the
+# top's west and east) must also keep the tables' places, which are given to the nanometre. The places
+# on the other edges are only reported.
+proc pin_edge {box die} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gaps [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+                  south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set edge ""
+    foreach {name gap} $gaps {
+        if {$edge eq "" || $gap < $nearest} {
+            set edge $name
+            set nearest $gap
+        }
+    }
+    list $edge [expr {$edge in {west east} ? $y : $x}]
+}
+
+proc read_pin_table {file} {
+    set rows {}
+    set fields {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s+\* - ``(.+)``\s*$} $line -> name]} {
+            set fields [list $name]
+        } elseif {[llength $fields] > 0 && [regexp {^\s+- (\S+)\s*$} $line -> value]} {
+            lappend fields $value
+            if {[llength $fields] == 4} {
+                lappend rows $fields
+                set fields {}
+            }
+        }
+    }
+    close $channel
+    if {[llength $fields] > 0} {
+        finding "the last row of $file is cut short at [lindex $fields 0]"
+    }
+    return $rows
+}
+
+if {$part eq "pins"} {
+    set tables $::env(CHECK_PIN_TABLES)
+    set table_edge [dict create]
+    set table_order [dict create]
+    set table_list [dict create]
+    foreach edge {west east south north} {
+        set file $tables/${level}_$edge.rst
+        if {![file exists $file]} continue
+        set rows [read_pin_table $file]
+        if {[llength $rows] == 0} {
+            finding "no pins in $file"
+        }
+        foreach fields $rows {
+            lassign $fields name layer place order
+            if {$order != [dict size [dict filter $table_edge value $edge]] + 1} {
+                finding "$file lists $name as pin $order"
+            }
+            dict set table_edge $name $edge
+            dict set table_order $name [list $layer $place]
+            dict lappend table_list $edge $name
+        }
+    }
+    if {[dict size $table_edge] == 0} {
+        finding "no pin table of $level in $tables"
+        result "$level has no pin tables"
+    }
+
+    # pins of the layout, by edge and place along it
+    set die [$block getDieArea]
+    set placed [dict create]
+    set layers [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set boxes [concat {*}[lmap bpin [$bterm getBPins] { $bpin getBoxes }]]
+        if {[llength $boxes] == 0} {
+            finding "pin $name has no shape"
+            continue
+        }
+        set box [lindex $boxes 0]
+        lassign [pin_edge $box $die] edge place
+        dict lappend placed $edge [list $place $name]
+        dict set layers $name [[$box getTechLayer] getName]
+    }
+
+    set counts {}
+    set shifts {}
+    foreach edge {west east south north} {
+        set entries [expr {[dict exists $placed $edge] ? [dict get $placed $edge] : {}}]
+        set names [lmap entry [lsort -integer -index 0 [lsort -index 1 $entries]] { lindex $entry 1 }]
+        set wanted [expr {[dict exists $table_list $edge] ? [dict get $table_list $edge] : {}}]
+        if {[llength $names] == 0 && [llength $wanted] == 0} continue
+        foreach name $names {
+            if {![dict exists $table_edge $name]} {
+                finding "pin $name on the $edge edge is in no pin table of $level"
+            } elseif {[dict get $table_edge $name] ne $edge} {
+                finding "pin $name is on the $edge edge, the pin tables have it on the [dict get $table_edge $name] edge"
+            } elseif {[dict get $layers $name] ne [lindex [dict get $table_order $name] 0]} {
+                finding "pin $name is on [dict get $layers $name], the pin tables have it on [lindex [dict get $table_order $name] 0]"
+            }
+        }
+        foreach name $wanted {
+            if {[lsearch -exact $names $name] < 0 && [lsearch -exact [dict keys $layers] $name] < 0} {
+                finding "pin $name of the $edge edge's table is not in $def_file"
+            }
+        }
+
+        # order of the pins that both sides put on this edge
+        set common_names [lmap name $names { expr {$name in $wanted ? $name : [continue]} }]
+        set common_wanted [lmap name $wanted { expr {$name in $names ? $name : [continue]} }]
+        set misplaced 0
+        foreach name $common_names expected $common_wanted index [lsearch -all $common_names *] {
+            if {$name ne $expected && [incr misplaced] <= 5} {
+                finding "pin [expr {$index + 1}] of the $edge edge is $name, the pin table has $expected there"
+            }
+        }
+        if {$misplaced > 5} {
+            finding "[expr {$misplaced - 5}] more pins of the $edge edge are out of order"
+        }
+
+        # places along the edge
+        set fixed [expr {$edge in [dict get $fixed_pin_edges $level]}]
+        set shift 0.0
+        set moved 0
+        foreach entry $entries {
+            lassign $entry place name
+            if {![dict exists $table_order $name]} continue
+            set table_place [lindex [dict get $table_order $name] 1]
+            set distance [expr {abs([um $place] - $table_place)}]
+            set shift [expr {max($shift, $distance)}]
+            if {$fixed && $distance > $pin_place_tolerance && [incr moved] <= 5} {
+                finding [format "pin %s of the %s edge is at %.3f um, the pin table has %.3f" $name $edge [um $place] $table_place]
+            }
+        }
+        if {$moved > 5} {
+            finding "[expr {$moved - 5}] more pins of the $edge edge are off the pin table's places"
+        }
+        lappend counts "[llength $names] $edge ([join [lsort -unique [lmap name $names { dict get $layers $name }]] {, }])"
+        lappend shifts [format "%s %.3f" $edge $shift]
+    }
+    result [format "%s: signal pins %s, compared with the pin tables in %s, farthest from the tables' places %s um" \
+                $level [join $counts ", "] $tables [join $shifts ", "]]
 }
 
 error "unknown part $part"
