@@ -83,19 +83,19 @@ rob_top_compact,bench_records_per_cycle,4
 rob_top_compact,bench_single_records_per_cycle,0.998
 rob_top_compact,bench_steady_end_ns,9303
 rob_top_compact,bench_steady_start_ns,4303
-rob_top_compact,cell_area_um2,1703.59
+rob_top_compact,cell_area_um2,1671.1
 rob_top_compact,core_area_um2,56367.3
-rob_top_compact,die_area_um2,57424.8
+rob_top_compact,die_area_um2,57410.7
 rob_top_compact,excepted_endpoints,689
 rob_top_compact,exceptions,14
-rob_top_compact,hold_slack_ns,0.01277
+rob_top_compact,hold_slack_ns,0.013463
 rob_top_compact,max_delays_ns,1.25
 rob_top_compact,period_ns,10
-rob_top_compact,power_mw,127.574
-rob_top_compact,setup_slack_ns,0.104635
+rob_top_compact,power_mw,127.548
+rob_top_compact,setup_slack_ns,0.095501
 rob_top_compact,synth_cells,7171
 rob_top_compact,timed_endpoints,10001
-rob_top_compact,wire_length_um,206806
+rob_top_compact,wire_length_um,205748
 rob_top_counters48,bench_cycles,17239
 rob_top_counters48,bench_max_idle_latency_cycles,11
 rob_top_counters48,bench_random_records_per_cycle,2.613
