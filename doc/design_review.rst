@@ -190,7 +190,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - 36
      - A bank die of 80.6 x 104.22 um is 8,400.1 um2, over the 8,400 um2 goal, and 80.6 um is no whole number of 0.054 um sites. 1,453 sites fail the goal, and at 1,451 or 1,452 sites the east banks' origin, which snaps to the 0.048 um M4 grid, leaves an east channel of 12.002 or 12.008 um.
      - moderate
-     - The bank core is 1,450 sites (80.46 x 104.22 um, 8,385.5 um2), and the top's die width is the snapped east-bank edge plus 12 um (234.924 x 244.44 um).
+     - The bank core is 1,450 sites (80.46 x 104.22 um, 8,385.5 um2), and the top's die width is the snapped east-bank edge plus 12 um. The banks' y origins snap toward the middle channel, so no north or south channel exceeds 12 um either (234.924 x 244.38 um).
      - sign-off's die-area goals of ``rob_bank_compact`` and ``rob_top_compact``; own checks ``channels`` and ``utilization`` on the compact layouts
    * - 37
      - The 1.1 bump map puts VDD at x = 12.5 + 50k and VSS at 37.5 + 50k um. On a 235 um die the VSS column at 237.5 um falls off, 19 VSS bumps remain against 24, and the east banks' far halves are up to 35.6 um from the nearest VSS column.

@@ -453,13 +453,13 @@ Release 2.0 is a second product with the function of release 1.1 in smaller outl
      - release 2.0
    * - top die
      - 255.656 x 244.440 um (62,493 um2), aspect ratio 1.05
-     - 234.924 x 244.440 um (57,425 um2), aspect ratio 1.04
+     - 234.924 x 244.380 um (57,411 um2), aspect ratio 1.04
    * - bank die
      - 90.828 x 104.220 um (9,466 um2)
      - 80.460 x 104.220 um (8,386 um2)
    * - ``u_bank2`` and ``u_bank3`` origins
      - (152.832, 128.208), (152.832, 12.012)
-     - (142.464, 128.208), (142.464, 12.012)
+     - (142.464, 128.160), (142.464, 11.964)
    * - queue SRAM origins, x
      - 120.432 and 138.800
      - 110.064 and 128.432

@@ -216,7 +216,7 @@ About 5,450 flops go into the 16 bank chains, 340 or 341 flops each.
 Top floorplan
 ~~~~~~~~~~~~~
 
-The spine (50 um) and the 12 um channels stay, so the top narrows by twice the bank's cut. The east banks' origin snaps to the M4 grid at 142.464 um, and the die ends 12 um past the east banks: 234.924 x 244.44 um (57,424.8 um2, aspect ratio 1.04). The west and east edges keep their lengths and pin positions. The north edge's APB pins stay centred on the spine and the south pins (reference, resets, test, and the banks' scan pins west of the PLL keep-out) keep their spacing from the spine, both in the same order as in 1.1. The lane from the south channel passes beside the keep-out as in 1.1, and the gap between the keep-out and the south-east bank stays 1.4 um. The top's logic stays in the spine and channels.
+The spine (50 um) and the 12 um channels stay, so the top narrows by twice the bank's cut. The east banks' origin snaps to the M4 grid at 142.464 um, and the die ends 12 um past the east banks. The banks' y origins snap to the M4 grid too, the mirrored ones where y + H = 0.024 um modulo 0.048 um. Rounded to the nearest grid point as in 1.1, they leave the north and south channels 12.012 um wide, so the compact top snaps them toward the middle channel (south, middle and north channels of 11.964, 11.976 and 12.000 um) and ends the die 12 um past the north banks: 234.924 x 244.38 um (57,410.7 um2, aspect ratio 1.04). The west and east edges are therefore 0.06 um shorter than in 1.1, and their pins keep the 1.1 positions. The north edge's APB pins stay centred on the spine and the south pins (reference, resets, test, and the banks' scan pins west of the PLL keep-out) keep their spacing from the spine, both in the same order as in 1.1. The lane from the south channel passes beside the keep-out as in 1.1, and the gap between the keep-out and the south-east bank stays 1.4 um. The top's logic stays in the spine and channels.
 
 Bumps and grid
 ~~~~~~~~~~~~~~

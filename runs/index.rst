@@ -251,13 +251,13 @@ Each row is a run that decided something; its record gives the paths, the cause 
    * - sign-off of the compact derivative
      - 186cbe0
      - both
-     - SIGNOFF PASS at rob_bank_compact and rob_top_compact
-     - +75.0 bank, +104.6 top
+     - SIGNOFF PASS at rob_bank_compact and rob_top_compact (top again at f9613bb)
+     - +75.0 bank, +95.5 top
      - 0
-     - +13.9 bank, +12.8 top
+     - +13.9 bank, +13.5 top
      - 0
      - 0
-     - 8,386 and 57,425
+     - 8,386 and 57,411
      - bank_compact.rst, top_compact.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.
