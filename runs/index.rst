@@ -259,5 +259,16 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 8,386 and 57,411
      - bank_compact.rst, top_compact.rst
+   * - release 2.0
+     - 167094b
+     - both, 1.0, 1.1 and 2.0
+     - SIGNOFF PASS with --release at all six configurations
+     - +75.0 bank, +95.5 top
+     - 0
+     - +13.9 bank, +13.5 top
+     - 0
+     - 0
+     - 8,386 and 57,411
+     - release_2.0.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

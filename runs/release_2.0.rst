@@ -1,0 +1,89 @@
+Release 2.0
+===========
+
+Release 2.0, the compact derivative, is commit 167094b. It was built from a fresh clone of that commit with ``build`` pointing at an empty folder, on 15 cores with ``THREADS=8``, by one script that ran the steps below one after another, in 88 min 8 s in all. The script also ran the release runs of releases 1.0 and 1.1 on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - ``make signoff``
+     - SIGNOFF PASS at ``rob_bank`` (28 checks), ``rob_top`` (30), ``rob_bank_counters48`` (29), ``rob_top_counters48`` (31), ``rob_bank_compact`` (28) and ``rob_top_compact`` (30); the counters proof and its failing case; the deposit testbench on the RTL, the 1.1 synthesis, the 1.1 ECO netlist and the compact bank netlist (117 of 117 reads each), its 1.0 and mutant cases; the bump-source and pin-order comparisons; 0 of 13 own checks failed on the 1.1 layouts and 0 of 15 on the compact layouts
+     - 49 min 12 s
+   * - ``make handoff``
+     - 38 files of release 1.1 in ``build/handoff`` and 38 of release 2.0 in ``build/handoff_2.0``, each listed in its ``MANIFEST``
+     - 5 s, the views being already written by ``make signoff``
+   * - ``make checks-fails-compact``
+     - all 17 cases and both keep-out cases failed as expected under the compact targets
+     - 20 s
+   * - ``signoff run signoff/rob_bank.toml --release``
+     - SIGNOFF PASS, ``record`` 21 of 21
+     - 5 min 13 s
+   * - ``signoff run signoff/rob_top.toml --release``
+     - SIGNOFF PASS, ``record`` 22 of 22
+     - 7 min 24 s
+   * - ``signoff run signoff/rob_bank_counters48.toml --release``
+     - SIGNOFF PASS, ``record`` 21 of 21
+     - 5 min 55 s
+   * - ``signoff run signoff/rob_top_counters48.toml --release``
+     - SIGNOFF PASS, ``record`` 22 of 22
+     - 7 min 29 s
+   * - ``signoff run signoff/rob_bank_compact.toml --release``
+     - SIGNOFF PASS, ``record`` 21 of 21
+     - 5 min 46 s
+   * - ``signoff run signoff/rob_top_compact.toml --release``
+     - SIGNOFF PASS, ``record`` 22 of 22, ``levels`` on the compact bank's run and ``rebuilt`` on the compact pin tables passed
+     - 6 min 45 s
+
+The release runs end::
+
+    SIGNOFF PASS rob_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rob_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS rob_bank_counters48: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rob_top_counters48: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS rob_bank_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rob_top_compact: 31 passed; not applicable: frozen, antenna, faults
+
+Nothing was open: ``signoff/pending`` is empty, and the ``record`` check found every main figure within 2% of runs/signoff.csv. ``make signoff`` wrote the same rows into runs/signoff.csv as the runs before it, so the file of the commit was left unchanged. The figures of the compact levels are those that runs/bank_compact.rst and runs/top_compact.rst give, and the compact DEFs and netlists are byte for byte those of the build that made them.
+
+Releases 1.0 and 1.1 rebuilt
+----------------------------
+
+The 1.0 and 1.1 layouts that ``make signoff`` rebuilt on the way have DEFs equal to those of the release build of 7c3a54b, and netlists with the SHA-256 that runs/release.rst and runs/release_1.1.rst give (1.0: ``rob_bank.v`` d4951ab9..., ``rob_bank.logic.v`` ed83a96f..., ``rob_top.v`` 839225d4..., ``rob_top.logic.v`` 247b88dd...; 1.1: ``rob_bank.v`` 6978c619..., ``rob_bank.logic.v`` 5b2ff3ad..., ``rob_top.v`` 60a9d549..., ``rob_top.logic.v`` bb1c178d...). Their GDS files have the same length as those of release 1.1 and differ only in the date fields of the library and structure headers (250 records of the bank's file and 282 of the top's, all BGNLIB or BGNSTR). The own checks on the 1.1 layouts give the figures of release 1.1, except that flat timing now reads the 1.1 top's own netlist and parasitics, where before it read those of the 1.0 top: its shift setup slack moved from 677.7 to 677.2 ps at SS and from 825.4 to 825.1 ps at FF, and every other figure stayed.
+
+Hand-off files of release 2.0
+-----------------------------
+
+The manifest of ``build/handoff_2.0`` names release ``2.0 (compact derivative)`` and commit 167094b on every row. It lists the same 38 files as that of release 1.1: the pin tables of both levels, for each level its GDS, abstract LEF, Liberty at SS, TT and FF, netlist with and without physical cells, SPEF, and standalone constraints for ``func`` and ``shift`` at SS, TT and FF, and the PLL's LEF, Liberty and model, which are marked as data-sheet estimates. The pin tables equal those committed in doc/pins/compact, which sign-off's ``rebuilt`` check of ``rob_top_compact`` compared. The GDS files and netlists are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - kind
+     - SHA-256
+   * - ``rob_bank/rob_bank.gds``
+     - GDS
+     - ``f566996a908a5f3176ae8e2500a510a34fa99eb6a5b02c2afb8ea0f69f3f559d``
+   * - ``rob_bank/rob_bank.logic.v``
+     - netlist without fill, tap and decap cells
+     - ``fe8a3db5a7e548c8255bb81eb57666ba85108f95d2f50208fc19f2babb6d34cf``
+   * - ``rob_bank/rob_bank.v``
+     - netlist
+     - ``a0afd0aa22a56cdce0d9a1831a356209b6f596fe0dc9abba94ad84769626d513``
+   * - ``rob_top/rob_top.gds``
+     - GDS
+     - ``62976b8c1b39245aae9e4310f6d2c4f941161e409e0a619e0edd5a7404919f6b``
+   * - ``rob_top/rob_top.logic.v``
+     - netlist without fill, tap and decap cells
+     - ``af5d462f5eb4cd79b07f8645a1b5791fc40fe2a3c743b15a95a1e917b3df5c35``
+   * - ``rob_top/rob_top.v``
+     - netlist
+     - ``510972d03c3a41599670fe9b76bf39ac393e87c2009dd0083e1b79a368695e27``
+
+Not run
+-------
+
+``make checks-fails`` on the 1.0 and 1.1 layouts was not run in this release. The outline checks ``channels`` and ``pin-order`` are not part of ``make checks`` and ``make checks-eco``: the frozen 1.0 and 1.1 tops have north and south channels of 12.012 um, over the 12 um limit, which ``make check-channels`` on them reports.
