@@ -155,9 +155,11 @@ function-top-eco: $(ECO_SRC)/applied
 
 # the project's own checks on the 1.1 layouts
 # The bank's starting utilization belongs to the 1.0 floorplan and synthesis, which the ECO keeps.
+# The reset bench's RTL level runs on the patched sources.
 checks-eco:
 	$(MAKE) --no-print-directory checks CHECK_BANK=$(ECO_BANK) CHECK_TOP=$(ECO_TOP) BANK_SYNTH=$(BANK)/synth/rob_bank.v \
-		SIGNOFF_BANK=build/signoff/rob_bank_counters48 SIGNOFF_TOP=build/signoff/rob_top_counters48 HANDOFF_CHECKED=$(HANDOFF)
+		SIGNOFF_BANK=build/signoff/rob_bank_counters48 SIGNOFF_TOP=build/signoff/rob_top_counters48 HANDOFF_CHECKED=$(HANDOFF) \
+		RESET_RTL="$(ECO_BANK_RTL) $(ECO_TOP_RTL) $(PLL_MODEL) $(SRAM_MODEL) $(CHECKS)/cells/kit_R.v"
 
 # the front-page picture of the 1.1 layouts
 picture-eco:
