@@ -83,7 +83,12 @@ The manifest of ``build/handoff_2.0`` names release ``2.0 (compact derivative)``
      - netlist
      - ``510972d03c3a41599670fe9b76bf39ac393e87c2009dd0083e1b79a368695e27``
 
-Not run
--------
+Checks after the script
+-----------------------
 
-``make checks-fails`` on the 1.0 and 1.1 layouts was not run in this release. The outline checks ``channels`` and ``pin-order`` are not part of ``make checks`` and ``make checks-eco``: the frozen 1.0 and 1.1 tops have north and south channels of 12.012 um, over the 12 um limit, which ``make check-channels`` on them reports.
+After the script, on the same build, ``make checks-fails`` with the 1.1 layouts, sign-off runs and hand-off (the variables of ``make checks-eco``) failed all 11 of its cases and both keep-out cases as expected. ``make check-channels`` on the 1.1 top fails, as it must on the frozen 1.0 and 1.1 tops::
+
+    FAIL: the south channel at u_bank3 is 12.012 um, over 12 um
+    CHECK FAILED: rob_top: widest channels west 12.000, east 11.996, south 12.012, north 12.012, middle 11.976 um (at most 12), spine 50.004 and 50.004 um (50 within 0.054)
+
+For that reason the outline checks ``channels`` and ``pin-order`` are not part of ``make checks`` and ``make checks-eco``. The release did not run ``make checks-fails`` on the 1.0 layouts.
