@@ -31,6 +31,11 @@ if {![info exists ::env(SYNTH_CLOCK_GATING)] || $::env(SYNTH_CLOCK_GATING)} {
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# revision bit cells of the top
+# Both tie cells of each bit are kept, the one that nothing reads too, because a metal revision moves
+# the bit's net onto it. The pattern finds nothing in the other designs.
+set_dont_touch [get_cells -quiet {u_apb_regs.u_revision_bit*.u_high u_apb_regs.u_revision_bit*.u_low}]
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 write_hints $out_dir/hints
 

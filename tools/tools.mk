@@ -7,6 +7,9 @@ export THREADS SYNTH_EFFORT
 # router settings that the layout scripts source
 export LAYOUT_SETTINGS := tools/layout_settings.tcl
 
+# timer settings of the check sessions that are compared with sign-off's figures
+export TIMER_SETTINGS := tools/timer_settings.tcl
+
 # synthesis: $(call synthesize,TOP,OUT_DIR)
 synthesize = gatesyn tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; false; }
