@@ -2,7 +2,7 @@ CHECK_NAMES := scan-shift-bank scan-shift-top reset-outputs slvt scan-chains uti
 	pll-ir pll-pins flat-timing liberty-true handoff-sdc
 CHECK_CASES := scan_shift_longer_chain reset_outputs_unforced slvt_over_limit scan_chain_two_domains \
 	utilization_low_start clock_late_bank pll_reset_cut pll_ir_over_limit liberty_shifted_arc \
-	reset_outputs_pll_unreset handoff_sdc_port_delay
+	reset_outputs_pll_unreset handoff_sdc_port_delay handoff_sdc_register_tied
 
 # The outline checks are run by name and by the compact derivative's checks. make checks leaves them
 # out, because the north and south channels of the 1.0 and 1.1 top are 12.012 um, over the 12 um limit.
@@ -376,6 +376,16 @@ case-handoff_sdc_port_delay:
 		|| { echo "CHECK FAILED: the case changed nothing in $(HANDOFF_CHECKED)/rob_top/rob_top.func.ss.sdc"; false; }
 	@$(call handoff_sdc,rob_top,func,ss,$(CHECKS)/cases/handoff_sdc_port_delay.sdc,$(CHECKS)/logs/case_handoff_sdc_port_delay.log)
 	@python3 checks/handoff_sdc.py $(SIGNOFF_BANK) $(SIGNOFF_TOP) $(CHECKS)/logs/case_handoff_sdc_port_delay.log
+
+case-handoff_sdc_register_tied:
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/cases
+	@$(call need,$(HANDOFF_CHECKED)/rob_top/rob_top.func.ss.sdc)
+	@awk -f tests/cases/handoff_sdc_register_tied/change.awk $(HANDOFF_CHECKED)/rob_top/rob_top.func.ss.sdc \
+		> $(CHECKS)/cases/handoff_sdc_register_tied.sdc
+	@! cmp -s $(HANDOFF_CHECKED)/rob_top/rob_top.func.ss.sdc $(CHECKS)/cases/handoff_sdc_register_tied.sdc \
+		|| { echo "CHECK FAILED: the case changed nothing in $(HANDOFF_CHECKED)/rob_top/rob_top.func.ss.sdc"; false; }
+	@$(call handoff_sdc,rob_top,func,ss,$(CHECKS)/cases/handoff_sdc_register_tied.sdc,$(CHECKS)/logs/case_handoff_sdc_register_tied.log)
+	@python3 checks/handoff_sdc.py $(SIGNOFF_BANK) $(SIGNOFF_TOP) $(CHECKS)/logs/case_handoff_sdc_register_tied.log
 
 # The channel case moves u_bank3 half a micron west in the top's final DEF. The pin cases swap two
 # neighbouring pins of the bank, move one a track along its edge or put it on M5 in the bank's final

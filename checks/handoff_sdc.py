@@ -3,8 +3,9 @@ import os
 import re
 import sys
 
-# The router's timer and sign-off's differ by up to 0.8 ps on the same constraints, so 1 ps is the
-# closest agreement that can be asked.
+# With the inputs of a gate timed one by one, the router's timer came within 0.13 ps of sign-off on the
+# files of releases 1.0, 1.1 and 2.0. The 1 ps allows for the port delays, which the files round to
+# 0.01 ps, and still finds a reference register whose arrival is a few picoseconds off.
 TOLERANCE = 1.0
 TIMED = re.compile(r"timed (\w+) (func|shift) (ss|tt|ff) setup (-?[0-9.]+) hold (-?[0-9.]+)")
 

@@ -4,6 +4,13 @@ set corner $::env(CHECK_CORNER)
 set handoff $::env(CHECK_HANDOFF)
 set constraints $::env(CHECK_CONSTRAINTS)
 
+# Sign-off's timer takes the inputs of a gate one by one, also where they carry one signal. The timer's
+# settings that make it do the same are kept with the tools.
+if {![info exists ::env(TIMER_SETTINGS)]} {
+    error "TIMER_SETTINGS names no file of settings for the timer"
+}
+source $::env(TIMER_SETTINGS)
+
 # the hand-off's netlist and parasitics at one corner, with the blocks inside by their views
 foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib

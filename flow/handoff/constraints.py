@@ -26,6 +26,7 @@ def read_resolved(path):
     references = {}
     groups = {}
     bounds = []
+    main_mode = None
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -37,11 +38,13 @@ def read_resolved(path):
                 groups[int(fields[1])] = fields[2]
             elif fields[0] == "bound" and len(fields) == 4:
                 bounds.append((fields[3], int(fields[1]), fields[2]))
+            elif fields[0] == "main" and len(fields) == 2:
+                main_mode = fields[1]
             else:
                 fail(f"{path}: cannot read '{line.strip()}'")
     if not references:
         fail(f"{path}: no reference register")
-    return references, groups, bounds
+    return references, groups, bounds, main_mode
 
 
 def read_port_budgets(config):
@@ -135,7 +138,7 @@ def group_comment(lines, groups, entries, mode, clock):
 
 def main():
     sdc, resolved, config, level, mode, corner, out_path = sys.argv[1:]
-    references, groups, bounds = read_resolved(resolved)
+    references, groups, bounds, main_mode = read_resolved(resolved)
     entries = read_port_budgets(config)
     lines = unfold(expand(sdc))
 
@@ -161,8 +164,14 @@ def main():
                 "# Sign-off counts every budget from the clock at the register nearest the mean arrival, late for",
                 "# -max and early for -min. Each input delay is its budget plus that arrival, and each output delay",
                 "# its budget minus it. The arrival is taken from the clock's source pin, because the timer adds a",
-                f"# generated clock's latency up to there itself. At {corner.upper()}, with the derates above:",
             ]
+            if main_mode:
+                explanation += [
+                    f"# generated clock's latency up to there itself. Both modes take the registers chosen in {main_mode},",
+                    f"# which matters where two lie equally near the mean. At {corner.upper()}, with the derates above:",
+                ]
+            else:
+                explanation.append(f"# generated clock's latency up to there itself. At {corner.upper()}, with the derates above:")
             for reference in sorted(references.values(), key=lambda reference: reference["clock"]):
                 explanation.append(f"#   {reference['clock']} at {reference['pin']}, {reference['late']:.2f} ps late "
                                    f"and {reference['early']:.2f} ps early from {reference['source']}")

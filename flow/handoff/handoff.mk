@@ -38,6 +38,19 @@ handoff-2.0:
 	$(MAKE) --no-print-directory gds-top-compact
 	$(MAKE) --no-print-directory handoff-views-compact
 
+# Release 2.1 keeps the compact limits, and its pin tables are its own, equal to 2.0's but for the
+# title line.
+HANDOFF_SPARES ?= build/handoff_2.1
+
+handoff-2.1:
+	$(MAKE) --no-print-directory gds-top-spares
+	$(MAKE) --no-print-directory handoff-views-spares
+
+handoff-views-spares:
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_SPARES) HANDOFF_TOP=$(SPARES_TOP) \
+		HANDOFF_BANK=$(SPARES_BANK) HANDOFF_RELEASE=2.1 HANDOFF_PRODUCT="compact product" \
+		HANDOFF_CONFIG_SUFFIX=_spares HANDOFF_LIMITS_SUFFIX=_compact HANDOFF_PINS_TARGET=handoff-2.1
+
 handoff-views-compact:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_COMPACT) HANDOFF_TOP=$(COMPACT_TOP) \
 		HANDOFF_BANK=$(COMPACT_BANK) HANDOFF_RELEASE=2.0 HANDOFF_PRODUCT="compact derivative" \
@@ -72,9 +85,11 @@ handoff-liberty-top: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rob_top/rob_
 # for each mode and corner then reads the project's constraints with sign-off's helper, and
 # flow/handoff/constraints.py writes them out with every port delay as a number for that corner.
 # These sessions run in the open timer and extractor that sign-off runs, because the router's own
-# chose other reference registers and gave the median net 12 to 14% more capacitance.
+# chose other reference registers and gave the median net 12 to 14% more capacitance. The helper
+# chooses its register in the main mode, and the other modes count from the same one.
 HANDOFF_LEVELS := rob_bank rob_top
 HANDOFF_MODES := func shift
+HANDOFF_MAIN_MODE := $(firstword $(HANDOFF_MODES))
 HANDOFF_SESSIONS ?= 4
 HANDOFF_LIBRARY = $(HANDOFF_WORK)/liberty
 HANDOFF_BUILD_rob_bank = $(HANDOFF_BANK)
@@ -87,6 +102,7 @@ HANDOFF_SDC_rob_top_func = sdc/rob_top.func.sdc
 HANDOFF_SDC_rob_top_shift = sdc/rob_top.shift.sdc
 # sign-off configuration of each level, for its port budgets: signoff/LEVEL$(HANDOFF_CONFIG_SUFFIX).toml
 HANDOFF_CONFIG_SUFFIX ?=
+HANDOFF_LIMITS_SUFFIX ?= $(HANDOFF_CONFIG_SUFFIX)
 HANDOFF_STANDALONE := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
 
@@ -125,19 +141,24 @@ $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/stamps/parasitics_$(1)
 	@mv $$@.new $$@
 endef
 
+# The other modes take the main mode's registers at the same corner, from its table.
+# $(call handoff_main,LEVEL,MODE,CORNER)
+handoff_main = $(if $(filter-out $(HANDOFF_MAIN_MODE),$(2)),$(HANDOFF_WORK)/$(1).$(HANDOFF_MAIN_MODE).$(3).resolved)
+
 # $(call handoff_mode,LEVEL,MODE,CORNER)
 define handoff_mode
 $(HANDOFF_WORK)/$(1).$(2).$(3).resolved: $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/stamps/constraints_$(1) \
-		$(filter $(HANDOFF_LIBRARY)/%,$(call handoff_libs,$(3),$(1)))
+		$(filter $(HANDOFF_LIBRARY)/%,$(call handoff_libs,$(3),$(1))) $(call handoff_main,$(1),$(2),$(3))
 	@mkdir -p $(HANDOFF)/logs $(HANDOFF_WORK)
 	@$$(call handoff_session,HANDOFF_DEF=$(HANDOFF_BUILD_$(1))/6_final.def HANDOFF_LEFS="$(HANDOFF_LEFS_$(1))" \
 		HANDOFF_LIBS="$(strip $(call handoff_libs,$(3),$(1)))" HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+		$(if $(call handoff_main,$(1),$(2),$(3)),HANDOFF_MAIN=$(call handoff_main,$(1),$(2),$(3)) HANDOFF_MAIN_MODE=$(HANDOFF_MAIN_MODE)) \
 		HANDOFF_SDC=$(HANDOFF_SDC_$(1)_$(2)) HANDOFF_OUT=$$@.new,flow/handoff/port_delays.tcl,$(HANDOFF)/logs/$(1)_$(2)_$(3).log)
 	@mv $$@.new $$@
-	@grep -E "^\w+: \w+ at " $(HANDOFF)/logs/$(1)_$(2)_$(3).log | sed 's/^/$(1) $(2) $(3) /'
+	@grep -E "^\w+: (\w+ at |the helper chose )" $(HANDOFF)/logs/$(1)_$(2)_$(3).log | sed 's/^/$(1) $(2) $(3) /'
 
 $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_WORK)/$(1).$(2).$(3).resolved flow/handoff/constraints.py \
-		signoff/$(1)$(HANDOFF_CONFIG_SUFFIX).toml signoff/$(1)$(HANDOFF_CONFIG_SUFFIX).limits.toml
+		signoff/$(1)$(HANDOFF_CONFIG_SUFFIX).toml signoff/$(1)$(HANDOFF_LIMITS_SUFFIX).limits.toml
 	python3 flow/handoff/constraints.py $(HANDOFF_SDC_$(1)_$(2)) $$< signoff/$(1)$(HANDOFF_CONFIG_SUFFIX).toml \
 		$(1) $(2) $(3) $$@
 endef

@@ -21,8 +21,38 @@ set_operating_conditions -analysis_type on_chip_variation
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# reference registers that the helper chose
+# registers of the main mode
+# Every mode counts from the register that the helper chose in the main mode at the same corner. In
+# shift the clock reaches the tree through the PLL bypass, which moves every register's arrival by the
+# same amount and the tree's own by up to 0.0001 ps. Where two registers lie that close to the mean,
+# the helper's choice flips between the modes although their arrivals can be 5 ps apart. The session
+# stops if the helper's own choice here is nearer the mean than the main mode's register by more than
+# 0.001 ps, ten times that difference, because the modes would then see different trees.
+set tie_tolerance 0.001
+set main_registers {}
+if {[info exists ::env(HANDOFF_MAIN)]} {
+    set main_table [open $::env(HANDOFF_MAIN)]
+    while {[gets $main_table line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "reference"} {
+            dict set main_registers [lindex $fields 1] [lindex $fields 3]
+        }
+    }
+    close $main_table
+    if {![dict size $main_registers]} {
+        error "$::env(HANDOFF_MAIN) holds no reference register"
+    }
+}
+
+proc mean_offset {pin mean} {
+    expr {abs(([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 - $mean)}
+}
+
+# reference registers
 set table [open $out w]
+if {[dict size $main_registers]} {
+    puts $table [join [list main $::env(HANDOFF_MAIN_MODE)] \t]
+}
 set found 0
 foreach name [lsort [info globals]] {
     if {[array exists ::$name] || [catch {lindex [set ::$name] 0} first] || $first ne "-clock"} {
@@ -34,8 +64,6 @@ foreach name [lsort [info globals]] {
     }
     set clock [lindex $words 1]
     set pin [lindex $words 3]
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
 
     # A generated clock starts at its source pin, and the timer adds the latency up to there to every
     # port delay, so the table holds the arrival from that pin on.
@@ -46,11 +74,37 @@ foreach name [lsort [info globals]] {
         set source_late [get_property $source arrival_max_rise]
         set source_early [get_property $source arrival_min_rise]
     }
-    set late [expr {$late - $source_late}]
-    set early [expr {$early - $source_early}]
+
+    set note ""
+    if {[dict size $main_registers]} {
+        if {![dict exists $main_registers $name]} {
+            error "$::env(HANDOFF_MAIN) holds no register for $name"
+        }
+        set main_name [dict get $main_registers $name]
+        set main_pin [get_pins -quiet [string map {\[ \\\[ \] \\\] * \\* ? \\?} $main_name]]
+        if {[llength $main_pin] != 1 || [catch {get_property $main_pin arrival_max_rise} main_late]
+            || ![string is double -strict $main_late]} {
+            error "$name: $main_name, chosen in $::env(HANDOFF_MAIN_MODE), has no arrival of $clock here"
+        }
+        if {[get_full_name $main_pin] ne [get_full_name $pin]} {
+            set mean [mean_clock_arrival $clock]
+            set gap [expr {[mean_offset $main_pin $mean] - [mean_offset $pin $mean]}]
+            puts [format "%s: the helper chose %s here, %.6f ps nearer the mean, late %.3f, early %.3f from %s" $name \
+                      [get_full_name $pin] $gap [expr {[get_property $pin arrival_max_rise] - $source_late}] \
+                      [expr {[get_property $pin arrival_min_rise] - $source_early}] [get_full_name $source]]
+            if {$gap > $tie_tolerance} {
+                error "$name: $main_name, chosen in $::env(HANDOFF_MAIN_MODE), is [format %.6f $gap] ps farther from the mean of $clock than the helper's choice here"
+            }
+        }
+        set pin $main_pin
+        set note ", as in $::env(HANDOFF_MAIN_MODE)"
+    }
+
+    set late [expr {[get_property $pin arrival_max_rise] - $source_late}]
+    set early [expr {[get_property $pin arrival_min_rise] - $source_early}]
     puts $table [join [list reference $name $clock [get_full_name $pin] $late $early [get_full_name $source]] \t]
-    puts [format "%s: %s at %s, late %.3f, early %.3f from %s" $name $clock [get_full_name $pin] $late $early \
-              [get_full_name $source]]
+    puts [format "%s: %s at %s, late %.3f, early %.3f from %s%s" $name $clock [get_full_name $pin] $late $early \
+              [get_full_name $source] $note]
     incr found
 }
 if {!$found} {
