@@ -67,7 +67,7 @@ $(BANK)/2_floorplan.odb: $(BANK)/stamps/floorplan
 	$(call layout,flow/rob_bank/floorplan.tcl,$(BANK)/logs/2_floorplan.log)
 
 $(BANK)/stamps/place: $(BANK)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/place.tcl flow/common/scan.tcl)
+	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/place.tcl flow/common/scan.tcl flow/common/spares.tcl)
 
 $(BANK)/3_place.odb: $(BANK)/stamps/place
 	$(call layout,flow/rob_bank/place.tcl,$(BANK)/logs/3_place.log)
@@ -210,6 +210,7 @@ ci:
 -include flow/handoff/handoff.mk
 include eco/eco.mk
 include flow/compact/compact.mk
+include flow/spares/spares.mk
 
 # the project's own checks
 include checks/checks.mk

@@ -31,6 +31,14 @@ repair_tie_fanout -separation $tie_separation
 # first placement, for the order of the chains
 global_placement -density $place_density
 
+# spare islands
+# They stand fixed from the first placement on, and their flops join the chains below.
+if {[info exists spare_mix]} {
+    source flow/common/spares.tcl
+    spare_islands $spare_mix [[$block findBTerm core_clk] getNet] [[$block findBTerm scan_en] getNet] \
+        $build/reports/spare_islands.txt
+}
+
 # scan chains
 set chains [scan_stitch [dict create core_clk [scan_ports 0 $scan_chain_count]] $scan_chain_limit $sync_first_stage]
 set report [open $build/reports/scan_chains.txt w]
@@ -49,7 +57,16 @@ puts "test_mode tree: [buffer_tree test_mode $test_tree_fanout $test_tree_buffer
 global_placement -incremental -timing_driven -density $place_density
 odb::dbBlockage_destroy $channel_blockage
 estimate_parasitics -placement
-repair_design
+if {[info exists test_tree_repair]} {
+    # The static test inputs are constants under case analysis, so the repair would see no slew on
+    # their trees, while sign-off limits it in both modes. Case analysis is lifted for this repair.
+    set test_inputs [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_inputs
+    repair_design -slew_margin $test_tree_slew_margin
+    set_case_analysis 0 $test_inputs
+} else {
+    repair_design
+}
 detailed_placement
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement

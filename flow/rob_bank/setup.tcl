@@ -1,7 +1,9 @@
 source flow/rob_bank/settings.tcl
 # another product's settings over the bank's
 if {[info exists ::env(BANK_EXTRA_SETTINGS)] && $::env(BANK_EXTRA_SETTINGS) ne ""} {
-    source $::env(BANK_EXTRA_SETTINGS)
+    foreach file $::env(BANK_EXTRA_SETTINGS) {
+        source $file
+    }
 }
 set design rob_bank
 set build $::env(BANK)

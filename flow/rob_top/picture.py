@@ -9,6 +9,8 @@ import pya
 # The SRAM and the PLL cells are empty in the GDS, so every part is drawn from the DEFs and the LEF
 # sizes, with the bank's own DEF placed at each bank instance in its orientation.
 image_width = int(globals().get("image_width", 480))
+# with -rd islands=1 the spare islands of both levels are marked
+islands = globals().get("islands", "0") == "1"
 
 
 # klayout exits with status 0 from sys.exit with a message, so a failure prints it and exits with 1
@@ -101,6 +103,7 @@ styles = [
     ("KEEPOUT", 0xd01010, 1, 2, 2),
     ("LABEL", 0x000000, 0, 0, 0),
     ("INSET", 0xffffff, 0, 0, 0),
+    ("ISLAND", 0xc000c0, 0, 1, 0),
 ]
 layers = {name: picture.layer(pya.LayerInfo(number + 1, 0, name)) for number, (name, *_) in enumerate(styles)}
 
@@ -153,8 +156,21 @@ def density(components, area_outline):
     return shades, cells
 
 
+# The boxes of the islands, each widened to 2 um so that it shows at about half a micron a pixel.
+def island_boxes(components):
+    boxes = {}
+    for name, master, x, y, orientation in components:
+        match = re.match(r"spare(\d+)_", name)
+        if match:
+            box = outline(master, x, y, orientation)
+            boxes[match.group(1)] = boxes[match.group(1)] + box if match.group(1) in boxes else box
+    return [box.enlarged(max(0.0, (2.0 - box.width()) / 2), max(0.0, (2.0 - box.height()) / 2))
+            for box in boxes.values()]
+
+
 # banks
 bank_shades, bank_cells = density(bank_components, bank_die)
+bank_islands = island_boxes(bank_components) if islands else []
 bank_srams = [outline(master, x, y, orientation)
               for _, master, x, y, orientation in bank_components if master == "fakeregfile_128x64"]
 if not bank_srams:
@@ -171,6 +187,7 @@ for name, master, x, y, orientation in banks:
         draw(shade, boxes, transformation)
     draw("SRAM", [box.enlarged(-0.5, -0.5) for box in bank_srams], transformation)
     draw("BANK", [bank_die], transformation)
+    draw("ISLAND", bank_islands, transformation)
     label(name, transformation * bank_label, 6.0)
 
 # spine
@@ -209,9 +226,15 @@ for width, x0, y0, x1, y1 in re.findall(stripe, section(design, "SPECIALNETS")):
 if not straps:
     fail(f"{def_file} has no stripes on M8 or M9")
 draw("STRAPS", straps)
+top_islands = island_boxes(top_components) if islands else []
+draw("ISLAND", top_islands)
+if islands and not (top_islands and bank_islands):
+    fail(f"islands asked for, but {len(top_islands)} at the top and {len(bank_islands)} in the bank")
 
 # legend under the die
 legend = [("SRAM", "bank SRAM"), ("QUEUE", "queue SRAM"), ("PLL", "PLL"), ("KEEPOUT", "keep-out"), ("MEDIUM", "cells")]
+if islands:
+    legend.append(("ISLAND", "spare island"))
 left = die.left
 for name, text in legend:
     draw(name, [pya.DBox(left, die.bottom - 12, left + 6, die.bottom - 6)])
@@ -220,7 +243,7 @@ for name, text in legend:
     canvas.shapes(layers["LABEL"]).insert(region)
     left += 8 + region.bbox().width() * picture.dbu + 8
 print(f"picture: {len(banks)} banks of {bank_cells} cells and {len(bank_srams)} SRAMs, {top_cells} top cells, "
-      f"{queues} queue SRAMs, {len(straps)} straps")
+      f"{queues} queue SRAMs, {len(straps)} straps" + (f", {len(top_islands)} top islands and {len(bank_islands)} in each bank" if islands else ""))
 
 view = pya.LayoutView()
 view.show_layout(picture, False)

@@ -6,6 +6,18 @@ source flow/common/scan.tcl
 # first placement, for the order of the chains
 global_placement -density $place_density
 
+# spare islands and revision bits
+# They stand fixed from the first placement on, and the spare flops join the core chains below.
+if {[info exists spare_mix]} {
+    source flow/common/spares.tcl
+    set block [ord::get_db_block]
+    if {[info exists revision_bits]} {
+        place_revision_bits $revision_bits
+    }
+    spare_islands $spare_mix [[$block findBTerm core_clk_out] getNet] [[$block findBTerm scan_en] getNet] \
+        $build/reports/spare_islands.txt
+}
+
 # scan chains
 # Until the port buffers go in, the PLL output net also carries core_clk_out, so the core domain is
 # known by that port's name.
@@ -38,13 +50,25 @@ foreach port {scan_en test_mode} {
 
 # Case analysis holds both inputs constant, so the timer sees no slew on their trees, and the
 # repairs would shrink or rebuffer them freely. The trees keep their cells and nets as built.
-set_dont_touch [get_cells {scan_en_tree* test_mode_tree*}]
-set_dont_touch [get_nets {scan_en scan_en_tree* test_mode test_mode_tree*}]
+if {![info exists test_tree_repair]} {
+    set_dont_touch [get_cells {scan_en_tree* test_mode_tree*}]
+    set_dont_touch [get_nets {scan_en scan_en_tree* test_mode test_mode_tree*}]
+}
 
 # timing-driven placement
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+if {[info exists test_tree_repair]} {
+    # The trees are repaired first with the case analysis of both inputs lifted, and then kept.
+    set test_inputs [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_inputs
+    repair_design -slew_margin $test_tree_slew_margin
+    set_case_analysis 0 $test_inputs
+    set_dont_touch [get_cells {scan_en_tree* test_mode_tree*}]
+    set_dont_touch [get_nets {scan_en scan_en_tree* test_mode test_mode_tree*}]
+} else {
+    repair_design
+}
 detailed_placement
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement

@@ -44,7 +44,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(call layout,flow/rob_top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 
 $(TOP)/stamps/place: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETUP) $(TOP_VIEWS) flow/rob_top/place.tcl flow/common/scan.tcl)
+	$(call stamp,$@,$< $(TOP_SETUP) $(TOP_VIEWS) flow/rob_top/place.tcl flow/common/scan.tcl flow/common/spares.tcl)
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(call layout,flow/rob_top/place.tcl,$(TOP)/logs/3_place.log)

@@ -1,7 +1,9 @@
 source flow/rob_top/settings.tcl
 # another product's settings over the top's
 if {[info exists ::env(TOP_EXTRA_SETTINGS)] && $::env(TOP_EXTRA_SETTINGS) ne ""} {
-    source $::env(TOP_EXTRA_SETTINGS)
+    foreach file $::env(TOP_EXTRA_SETTINGS) {
+        source $file
+    }
 }
 set design rob_top
 set build [expr {[info exists ::env(TOP)] ? $::env(TOP) : "build/rob_top"}]
