@@ -91,6 +91,17 @@ $(BANK)/stamps/eco: $(BANK)/5_route.odb FORCE
 $(BANK)/5_eco.odb: $(BANK)/stamps/eco
 	$(call layout,flow/rob_bank/eco.tcl,$(BANK)/logs/5_eco.log)
 
+# a metal-only change on spare cells, on a copy of the routed database that METAL_BASE names
+METAL_BASE ?=
+METAL_PATCH ?=
+$(BANK)/stamps/metal: FORCE
+	$(call stamp,$@,$(METAL_BASE) $(METAL_PATCH) $(BANK_SETUP) flow/rob_bank/metal.tcl flow/common/metal.tcl flow/common/eco.tcl)
+
+$(BANK)/5_metal.odb: $(BANK)/stamps/metal
+	@mkdir -p $(BANK)/logs
+	cp $(METAL_BASE) $(BANK)/5_base.odb
+	METAL_PATCH=$(METAL_PATCH) $(call layout,flow/rob_bank/metal.tcl,$(BANK)/logs/5_metal.log)
+
 # The final stage starts from the routed database, or from the one that BANK_FINAL_FROM names.
 BANK_FINAL_FROM ?= 5_route
 
@@ -211,6 +222,7 @@ ci:
 include eco/eco.mk
 include flow/compact/compact.mk
 include flow/spares/spares.mk
+include flow/metal/metal.mk
 
 # the project's own checks
 include checks/checks.mk

@@ -68,6 +68,17 @@ $(TOP)/stamps/eco: $(TOP)/5_route.odb FORCE
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco
 	$(call layout,flow/rob_top/eco.tcl,$(TOP)/logs/5_eco.log)
 
+# a metal-only change on spare cells, on a copy of the routed database that METAL_BASE names
+METAL_BASE ?=
+METAL_PATCH ?=
+$(TOP)/stamps/metal: FORCE
+	$(call stamp,$@,$(METAL_BASE) $(METAL_PATCH) $(TOP_SETUP) $(TOP_VIEWS) flow/rob_top/metal.tcl flow/common/metal.tcl flow/common/eco.tcl)
+
+$(TOP)/5_metal.odb: $(TOP)/stamps/metal
+	@mkdir -p $(TOP)/logs
+	cp $(METAL_BASE) $(TOP)/5_base.odb
+	METAL_PATCH=$(METAL_PATCH) $(call layout,flow/rob_top/metal.tcl,$(TOP)/logs/5_metal.log)
+
 # The final stage extracts and reports the database that the ECO made, or another one named here.
 FINAL_FROM ?= 5_eco
 
