@@ -345,7 +345,7 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
      - ``ID``
      - RO
      - 0x524F4202
-     - block identification (0x524F4201 in release 1.0)
+     - 31:8 function, 7:0 revision
    * - 0x004
      - ``STATUS``
      - RO
@@ -386,6 +386,8 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
      - RO
      - 0
      - result bits 63:32
+
+``ID`` names the function in its upper three bytes (0x524F42), and its low byte counts the metal revisions of the block upward from 0x02, the value that releases 1.1 to 2.1 read. Release 1.0 reads 0x524F4201 and has 32-bit counters. Every revision from 0x02 up has 48-bit counters, so a driver that tests for 48-bit counters compares the low byte against 0x02 or more, not for equality.
 
 ``pll_lock`` and ``core_ready`` are synchronized into ``apb_clk``. ``core_ready`` is high when the core domain is out of reset and every bank has finished clearing its rows.
 
