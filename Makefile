@@ -227,6 +227,7 @@ include flow/metal/metal.mk
 # the project's own checks
 include checks/checks.mk
 include checks/compact.mk
+include checks/spares.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources

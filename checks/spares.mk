@@ -1,0 +1,105 @@
+.PHONY: checks-spares checks-spares-good checks-spares-fails
+
+# the own checks of the spare islands (release 2.1)
+# Each part is checked on each level's final DEF. The layouts are those of build/spares unless
+# CHECK_BANK or CHECK_TOP is given. A used list, one spare a line, is given by the metal-only ECO
+# stage in CHECK_SPARES_USED_rob_bank and CHECK_SPARES_USED_rob_top.
+SPARE_PARTS := distance mix ties flops
+CHECKS_SPARES = $(CHECKS)/spares
+spares_build = $(if $(filter command line environment,$(origin $(1))),$($(1)),$(2))
+SPARES_CHECKED_BANK := $(call spares_build,CHECK_BANK,build/spares/rob_bank)
+SPARES_CHECKED_TOP := $(call spares_build,CHECK_TOP,build/spares/rob_top)
+SPARES_LEFS_rob_top = views/pll/rob_pll.lef $(SPARES_CHECKED_BANK)/final/rob_bank.lef
+CHECK_SPARES_USED_rob_bank ?=
+CHECK_SPARES_USED_rob_top ?=
+
+# The core clock of the top starts at the PLL's output, which passes the reference clock in bypass.
+CHECK_CLOCK_ROOTS_rob_bank ?= core_clk
+CHECK_CLOCK_ROOTS_rob_top ?= u_pll/CLKOUT
+
+# $(call spare_check,LEVEL,PART,DEF,LEFS,USED,ROOTS,LOG)
+spare_check = ( mkdir -p $(dir $(7)) && $(call need,$(3) $(4) $(5)) && \
+	export CHECK_LEVEL=$(1) CHECK_PART=$(2) CHECK_DEF=$(3) CHECK_LEFS="$(4)" CHECK_SPARES_USED="$(5)" \
+		CHECK_CLOCK_ROOTS="$(6)" && \
+	$(call checked,$(call check_session,checks/spares.tcl,$(7)),$(7)) )
+
+# $(call level_spares,LEVEL,DEF,PART) checks one part on a level's final DEF.
+level_spares = $(call spare_check,$(1),$(3),$(2)/6_final.def,$(SPARES_LEFS_$(1)),$(CHECK_SPARES_USED_$(1)),$(CHECK_CLOCK_ROOTS_$(1)),$(CHECKS_SPARES)/logs/$(1)_$(3).log)
+
+check-spares-rob_bank-%:
+	@$(call level_spares,rob_bank,$(SPARES_CHECKED_BANK),$*)
+
+check-spares-rob_top-%:
+	@$(call level_spares,rob_top,$(SPARES_CHECKED_TOP),$*)
+
+# one line for each part and level
+checks-spares:
+	@mkdir -p $(CHECKS_SPARES)/logs
+	@failed=0; \
+	for level in rob_bank rob_top; do \
+		for part in $(SPARE_PARTS); do \
+			log=$(CHECKS_SPARES)/logs/check-spares-$$level-$$part.out; \
+			$(CHECK_MAKE) check-spares-$$level-$$part > $$log 2>&1; status=$$?; \
+			if [ $$status -eq 0 ] && grep -q '^CHECK PASSED' $$log && ! grep -q '^CHECK FAILED' $$log; then \
+				echo "PASS spares $$part: $$(sed -n 's/^CHECK PASSED: //p' $$log)"; \
+			else \
+				failed=$$((failed + 1)); \
+				reason=$$(sed -n 's/^CHECK FAILED: //p' $$log | paste -sd '|' - | sed 's/|/; /g'); \
+				echo "FAIL spares $$part: $${reason:-$$(tail -1 $$log)} (see $$log)"; \
+			fi; \
+		done; \
+	done; \
+	echo "$$failed of $$((2 * $(words $(SPARE_PARTS)))) spare checks failed"; \
+	test $$failed -eq 0
+
+# hand-written cases
+# spares_good passes every part. Every other case is the good layout with one change made by its
+# change.sed, or with its own used list or an extra LEF, and must fail the part that its name gives
+# (spares_PART_...) with the finding in its expect file.
+SPARES_GOOD := tests/cases/spares_good
+SPARES_CASE_LOG = $(CHECKS_SPARES)/logs/case_spares_$*.log
+SPARES_GOOD_LOG = $(CHECKS_SPARES)/logs/spares_good_$$part.log
+SPARES_CASES = $(filter-out spares_good,$(notdir $(wildcard tests/cases/spares_*)))
+
+checks-spares-good:
+	@status=0; \
+	for part in $(SPARE_PARTS); do \
+		$(call spare_check,rob_bank,$$part,$(SPARES_GOOD)/layout.def,,$(SPARES_GOOD)/used.txt,core_clk,$(SPARES_GOOD_LOG)) \
+			|| status=1; \
+	done; \
+	test $$status -eq 0
+
+case-spares_%:
+	@folder=tests/cases/spares_$*; layout=$(CHECKS_SPARES)/cases/spares_$*.def; \
+	mkdir -p $(CHECKS_SPARES)/cases; \
+	{ test -f $$folder/change.sed || test -f $$folder/used.txt || ls $$folder/*.lef; } > /dev/null 2>&1 \
+		|| { echo "CHECK FAILED: $$folder has no change.sed, used.txt or LEF"; exit 1; }; \
+	if [ -f $$folder/change.sed ]; then \
+		sed -f $$folder/change.sed $(SPARES_GOOD)/layout.def > $$layout; \
+		! cmp -s $(SPARES_GOOD)/layout.def $$layout \
+			|| { echo "CHECK FAILED: $$folder/change.sed changed nothing"; exit 1; }; \
+	else \
+		cp $(SPARES_GOOD)/layout.def $$layout; \
+	fi; \
+	used=$$folder/used.txt; test -f $$used || used=$(SPARES_GOOD)/used.txt; \
+	lefs="$$(ls $$folder/*.lef 2> /dev/null)"; \
+	$(call spare_check,rob_bank,$(word 2,$(subst _, ,spares_$*)),$$layout,$$lefs,$$used,core_clk,$(SPARES_CASE_LOG))
+
+checks-spares-fails:
+	@mkdir -p $(CHECKS_SPARES)/cases
+	@test -n "$(SPARES_CASES)" || { echo "no spares cases in tests/cases"; false; }
+	@failed=0; \
+	for case in $(SPARES_CASES); do \
+		log=$(CHECKS_SPARES)/cases/$$case.out; \
+		expect="$$(cat tests/cases/$$case/expect 2> /dev/null)"; \
+		if [ -z "$$expect" ]; then \
+			echo "$$case: no expected finding"; failed=$$((failed + 1)); \
+		elif $(CHECK_MAKE) case-$$case > $$log 2>&1; then \
+			echo "$$case: the check passed a bad input"; failed=$$((failed + 1)); \
+		elif grep -qF "$$expect" $$log; then \
+			echo "$$case: failed as expected"; \
+		else \
+			echo "$$case: no finding '$$expect' (see $$log)"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	test $$failed -eq 0
