@@ -41,11 +41,6 @@ built = "build/views/pll/rob_pll_*.lib"
 committed = "views/pll/rob_pll.lef"
 built = "build/views/pll/rob_pll.lef"
 
-# the pin tables of the integration notes, which release 2.1 keeps from 2.0, against the ones that make handoff writes
-[[rebuilt]]
-committed = "doc/pins/compact/*.rst"
-built = "build/handoff_2.1/pins/*.rst"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -174,7 +174,10 @@ proc fixed_boxes {} {
         set box [$inst getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    # A partial blockage only thins the placement, so islands may stand under it unless the level
+    # keeps them off (spare_off_partial_blockages).
     foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] > 0 && ![info exists ::spare_off_partial_blockages]} continue
         set box [$blockage getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }

@@ -1,5 +1,6 @@
 .PHONY: handoff handoff-1.0 handoff-2.0 handoff-views handoff-views-release handoff-views-compact \
-	handoff-liberty-top handoff-constraints pin-order-compact pin-order-compact-fails
+	handoff-liberty-top handoff-constraints pin-order-compact pin-order-compact-fails \
+	handoff-2.1 handoff-views-spares pin-tables-2.1
 
 # hand-off views of both levels
 # make handoff builds release 1.1 (the 1.0 layouts and their ECOs) where it is out of date and ships it,
@@ -38,8 +39,9 @@ handoff-2.0:
 	$(MAKE) --no-print-directory gds-top-compact
 	$(MAKE) --no-print-directory handoff-views-compact
 
-# Release 2.1 keeps the compact limits, and its pin tables are its own, equal to 2.0's but for the
-# title line.
+# Release 2.1 keeps the compact limits, outline and pins. Its pin tables are written under the 2.0
+# product's name, so that they equal the 2.0 tables of the integration notes but for the generator
+# line, which pin-tables-2.1 compares.
 HANDOFF_SPARES ?= build/handoff_2.1
 
 handoff-2.1:
@@ -48,8 +50,21 @@ handoff-2.1:
 
 handoff-views-spares:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_SPARES) HANDOFF_TOP=$(SPARES_TOP) \
-		HANDOFF_BANK=$(SPARES_BANK) HANDOFF_RELEASE=2.1 HANDOFF_PRODUCT="compact product" \
-		HANDOFF_CONFIG_SUFFIX=_spares HANDOFF_LIMITS_SUFFIX=_compact HANDOFF_PINS_TARGET=handoff-2.1
+		HANDOFF_BANK=$(SPARES_BANK) HANDOFF_RELEASE=2.1 HANDOFF_PRODUCT="compact product with spare islands" \
+		HANDOFF_PINS_PRODUCT="compact derivative" HANDOFF_CONFIG_SUFFIX=_spares HANDOFF_LIMITS_SUFFIX=_compact \
+		HANDOFF_PINS_TARGET=handoff-2.1
+
+# the 2.1 pin tables against the 2.0 ones, line by line after the generator line, and in order
+pin-tables-2.1:
+	@status=0; \
+	for table in doc/pins/compact/*.rst; do \
+		built=$(HANDOFF_SPARES)/pins/$$(basename $$table); \
+		if [ ! -f $$built ]; then echo "$$built is missing"; status=1; \
+		elif cmp -s <(tail -n +2 $$table) <(tail -n +2 $$built); then echo "$$(basename $$table): equal to 2.0"; \
+		else echo "$$(basename $$table): differs from 2.0"; diff <(tail -n +2 $$table) <(tail -n +2 $$built) | head -5; status=1; fi; \
+	done; \
+	test $$status -eq 0
+	python3 flow/handoff/pin_order.py doc/pins/compact $(wildcard $(HANDOFF_SPARES)/pins/*.rst)
 
 handoff-views-compact:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_COMPACT) HANDOFF_TOP=$(COMPACT_TOP) \
@@ -173,6 +188,7 @@ handoff-constraints: $(HANDOFF_STANDALONE)
 # The constraint sessions take one thread each, so several run side by side. The pin tables name the
 # target that writes them.
 HANDOFF_PINS_TARGET ?= handoff
+HANDOFF_PINS_PRODUCT ?= $(HANDOFF_PRODUCT)
 handoff-views: $(HANDOFF)/rob_top/rob_top.lef handoff-liberty-top
 	$(MAKE) --no-print-directory -j $(HANDOFF_SESSIONS) handoff-constraints
 	mkdir -p $(HANDOFF)/rob_bank $(HANDOFF)/rob_pll $(HANDOFF)/pins
@@ -189,8 +205,8 @@ handoff-views: $(HANDOFF)/rob_top/rob_top.lef handoff-liberty-top
 	cp views/pll/rob_pll.lef $(foreach corner,$(HANDOFF_CORNERS),views/pll/rob_pll_$(corner).lib) views/pll/rob_pll_model.v \
 		$(HANDOFF)/rob_pll/
 	rm -f $(HANDOFF)/pins/*.rst
-	python3 flow/handoff/pins.py $(HANDOFF_TOP)/6_final.def rob_top $(HANDOFF)/pins $(HANDOFF_PINS_TARGET) "$(HANDOFF_PRODUCT)"
-	python3 flow/handoff/pins.py $(HANDOFF_BANK)/6_final.def rob_bank $(HANDOFF)/pins $(HANDOFF_PINS_TARGET) "$(HANDOFF_PRODUCT)"
+	python3 flow/handoff/pins.py $(HANDOFF_TOP)/6_final.def rob_top $(HANDOFF)/pins $(HANDOFF_PINS_TARGET) "$(HANDOFF_PINS_PRODUCT)"
+	python3 flow/handoff/pins.py $(HANDOFF_BANK)/6_final.def rob_bank $(HANDOFF)/pins $(HANDOFF_PINS_TARGET) "$(HANDOFF_PINS_PRODUCT)"
 	HANDOFF_RELEASE=$(HANDOFF_RELEASE) HANDOFF_PRODUCT="$(HANDOFF_PRODUCT)" python3 flow/handoff/manifest.py $(HANDOFF) \
 		> $(HANDOFF_WORK)/MANIFEST
 	mv $(HANDOFF_WORK)/MANIFEST $(HANDOFF)/MANIFEST

@@ -1,11 +1,10 @@
 # rob_top_spares: the top of release 2.1, set over the compact top's settings
 
 # spare islands
-# Islands cover the rows within 4 um of a cell of the first placement (the spine and the channels
-# that hold cells), each centre reaching 16.5 um, so that no cell stands more than 18 um from one.
+# Islands cover every row, because the repairs put port and hold buffers in every channel, each
+# centre reaching 16.5 um, so that no cell stands more than 18 um from one.
 set spare_reach 16.5
 set spare_grid 2.0
-set spare_cell_margin 4.0
 # Each cell of an island takes the free place nearest its centre, first within 1.5 um of it.
 set island_reach 1.5
 
@@ -13,6 +12,7 @@ set island_reach 1.5
 # spine's west edge, where the global route ran 713 tracks over with islands on that corner.
 # They keep 2 um clear of the queue SRAMs, whose pins face the 7 um channel between them.
 set spare_clearance {rob_bank 4.0 fakeregfile_128x64 2.0}
+set spare_off_partial_blockages 1
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_mix {
     inv {INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R}
