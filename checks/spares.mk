@@ -1,4 +1,4 @@
-.PHONY: checks-spares checks-spares-good checks-spares-fails
+.PHONY: checks-spares checks-spares-good checks-spares-fails checks-2.1 checks-metal-trial
 
 # the own checks of the spare islands (release 2.1)
 # Each part is checked on each level's final DEF. The layouts are those of build/spares unless
@@ -103,3 +103,32 @@ checks-spares-fails:
 		fi; \
 	done; \
 	test $$failed -eq 0
+
+# the own checks of release 2.1 and of its metal-only trial
+# Release 2.1 is checked against the compact targets, with its pins against the 2.0 tables, and its
+# reset bench reads the 2.1 sources. The trial is checked as a merged layout, the trial top around the
+# trial banks, with its own sign-off runs. It has no hand-off of its own, so handoff-sdc is left out
+# there. The spare checks read the lists of spares that the metal stage used.
+CHECKS_SPARES_RELEASE = $(CHECKS)/spares_release
+CHECKS_METAL = $(CHECKS)/metal_trial
+
+release21_checks = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	CHECK_TOP_LIMITS=signoff/rob_top_compact.limits.toml CHECK_START_UTILIZATION=64.5 \
+	CHECK_CHAIN_COUNT_rob_bank=16 CHECK_CHAIN_COUNT_rob_top=75 CHECK_PIN_TABLES=doc/pins/compact
+
+checks-2.1: spares-source
+	@$(release21_checks) CHECKS=$(CHECKS_SPARES_RELEASE) CHECK_BANK=$(SPARES_BANK) CHECK_TOP=$(SPARES_TOP) \
+		SIGNOFF_BANK=build/signoff/rob_bank_spares SIGNOFF_TOP=build/signoff/rob_top_spares \
+		HANDOFF_CHECKED=$(HANDOFF_SPARES) \
+		RESET_RTL="$(ECO_BANK_RTL) $(SPARES_TOP_RTL) $(PLL_MODEL) $(SRAM_MODEL) $(CHECKS_SPARES_RELEASE)/cells/kit_R.v" \
+		checks CHECK_NAMES="$(CHECK_NAMES) $(CHECK_OUTLINE_NAMES)"
+	@$(MAKE) --no-print-directory checks-spares CHECK_BANK=$(SPARES_BANK) CHECK_TOP=$(SPARES_TOP)
+
+checks-metal-trial: metal-source
+	@$(release21_checks) CHECKS=$(CHECKS_METAL) CHECK_BANK=$(METAL_BANK) CHECK_TOP=$(METAL_TOP) \
+		SIGNOFF_BANK=build/signoff/rob_bank_metal_trial SIGNOFF_TOP=build/signoff/rob_top_metal_trial \
+		RESET_RTL="$(METAL_BANK_RTL) $(METAL_TOP_RTL) $(PLL_MODEL) $(SRAM_MODEL) $(CHECKS_METAL)/cells/kit_R.v" \
+		checks CHECK_NAMES="$(filter-out handoff-sdc,$(CHECK_NAMES)) $(CHECK_OUTLINE_NAMES)"
+	@$(MAKE) --no-print-directory checks-spares CHECKS=$(CHECKS_METAL) CHECK_BANK=$(METAL_BANK) CHECK_TOP=$(METAL_TOP) \
+		CHECK_SPARES_USED_rob_bank=$(METAL_BANK)/reports/metal_used.txt \
+		CHECK_SPARES_USED_rob_top=$(METAL_TOP)/reports/metal_used.txt

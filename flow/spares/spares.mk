@@ -49,7 +49,7 @@ clean-spares:
 
 # the top on the spare bank's views
 SPARES_TOP_RTL = $(patsubst %,$(SPARES_SRC)/%,$(TOP_RTL)) $(SPARES_SRC)/rtl/lib/rob_revision_bit.v
-spares_top_views = $(MAKE) --no-print-directory BANK=$(SPARES_BANK) TOP=$(SPARES_TOP) BANK_SYNTH_RTL="$(ECO_BANK_RTL)" \
+spares_top_views = $(MAKE) --no-print-directory BANK=$(SPARES_BANK) TOP=$(or $(2),$(SPARES_TOP)) BANK_SYNTH_RTL="$(ECO_BANK_RTL)" \
 	BANK_EXTRA_SETTINGS="$(SPARES_BANK_SETTINGS)" TOP_SYNTH_RTL="$(SPARES_TOP_RTL)" TOP_EXTRA_SETTINGS="$(SPARES_TOP_SETTINGS)" \
 	ROB_BANK_LEF=$(1)/rob_bank.lef ROB_BANK_GDS=$(SPARES_BANK)/6_final.gds \
 	ROB_BANK_LIB_SS=$(1)/rob_bank_ss.lib ROB_BANK_LIB_TT=$(1)/rob_bank_tt.lib ROB_BANK_LIB_FF=$(1)/rob_bank_ff.lib
@@ -67,8 +67,9 @@ final-top-spares: final-bank-spares spares-source
 gds-top-spares: final-bank-spares spares-source
 	$(spares_top) gds-top
 
-# the 2.1 top's constraints on its netlist, synthesized against the placed spare bank
+# the 2.1 top's constraints on its netlist, synthesized against the placed spare bank in a folder of
+# its own, so that the top's build keeps its netlist
 early-top-spares-ci: compact-source spares-source
 	$(spares_bank) $(SPARES_BANK)/placed/rob_bank_ss.lib
-	$(call spares_top_views,$(SPARES_BANK)/placed) synth-top
-	signoff run signoff/rob_top_spares.toml --early $(SPARES_TOP)/synth/rob_top.v
+	$(call spares_top_views,$(SPARES_BANK)/placed,$(SPARES)/rob_top_early) synth-top
+	signoff run signoff/rob_top_spares.toml --early $(SPARES)/rob_top_early/synth/rob_top.v
