@@ -86,7 +86,7 @@ $(BANK)/5_route.odb: $(BANK)/stamps/route
 
 # ECO on the routed database, repaired on its extracted wires, where a product's final stage starts from it
 $(BANK)/stamps/eco: $(BANK)/5_route.odb FORCE
-	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/eco.tcl flow/common/eco.tcl)
+	$(call stamp,$@,$< $(BANK_SETUP) flow/rob_bank/eco.tcl flow/common/eco.tcl flow/common/spares.tcl)
 
 $(BANK)/5_eco.odb: $(BANK)/stamps/eco
 	$(call layout,flow/rob_bank/eco.tcl,$(BANK)/logs/5_eco.log)

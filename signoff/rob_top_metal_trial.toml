@@ -104,9 +104,9 @@ reason = "The four-phase mailbox request enters a two-flop synchronizer of core_
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare08_flop_1"]
+from = ["spare06_flop_1"]
 gated_by = ["u_reset_control.u_core_sync.stage2", "u_pll.LOCK"]
-reason = "The four-phase mailbox acknowledge, which the patch takes from its own register on the spare flop spare08_flop_1 (build/metal/rob_top/reports/metal_patch.txt), enters a two-flop synchronizer of apb_clk. The core reset forces its input low while core_clk may be stopped."
+reason = "The four-phase mailbox acknowledge, which the patch takes from its own register on the spare flop spare06_flop_1 (build/metal/rob_top/reports/metal_patch.txt), enters a two-flop synchronizer of apb_clk. The core reset forces its input low while core_clk may be stopped."
 
 [[crossing]]
 scheme = "qualified"

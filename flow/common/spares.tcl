@@ -147,7 +147,8 @@ proc island_centres {step reach} {
     return $centres
 }
 
-# the boxes about the macros named in spare_clearance (master and distance in um), in um
+# the boxes about the signal pins of the macros named in spare_clearance (master and distance in
+# um), in um
 proc clearance_boxes {} {
     set block [ord::get_db_block]
     set boxes {}
@@ -158,7 +159,18 @@ proc clearance_boxes {} {
         set master [[$inst getMaster] getName]
         if {![dict exists $::spare_clearance $master]} continue
         set margin [dict get $::spare_clearance $master]
-        set box [$inst getBBox]
+        set box {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            if {$box eq {}} {
+                set box [odb::Rect]
+                $box init [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]
+            } else {
+                $box merge $pin
+            }
+        }
+        if {$box eq {}} continue
         lappend boxes [list [expr {[$block dbuToMicrons [$box xMin]] - $margin}] [expr {[$block dbuToMicrons [$box yMin]] - $margin}] \
                             [expr {[$block dbuToMicrons [$box xMax]] + $margin}] [expr {[$block dbuToMicrons [$box yMax]] + $margin}]]
     }
@@ -410,4 +422,37 @@ proc place_revision_bits {pattern} {
         }
     }
     puts "revision: [dict size $bits] bits placed beside their readers"
+}
+
+# test-input trees
+# The buffers and inverters that fan a static test input out, the repair's own among them, are held
+# with their nets once the tree is repaired, so that no later repair resizes them for timing they
+# do not have under case analysis. With hold 0 they are released for the repair on the routed
+# database.
+proc hold_test_tree {port {hold 1}} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    set held 0
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            $net setDoNotTouch $hold
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]]} continue
+                dict set seen [$inst getName] 1
+                $inst setDoNotTouch $hold
+                incr held
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $held
 }

@@ -21,9 +21,20 @@ set before [net_pins]
 set standing [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]} }]
 global_route -start_incremental
 set test_inputs [get_ports {scan_en test_mode}]
+if {[info exists test_tree_repair]} {
+    source flow/common/spares.tcl
+    foreach port {scan_en test_mode} {
+        hold_test_tree $port 0
+    }
+}
 unset_case_analysis $test_inputs
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 $test_inputs
+if {[info exists test_tree_repair]} {
+    foreach port {scan_en test_mode} {
+        hold_test_tree $port
+    }
+}
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 foreach inst $standing {
     $inst setPlacementStatus LOCKED

@@ -64,6 +64,9 @@ if {[info exists test_tree_repair]} {
     unset_case_analysis $test_inputs
     repair_design -slew_margin $test_tree_slew_margin
     set_case_analysis 0 $test_inputs
+    foreach port {scan_en test_mode} {
+        puts "$port tree: [hold_test_tree $port] cells held"
+    }
 } else {
     repair_design
 }

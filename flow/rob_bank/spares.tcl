@@ -24,8 +24,11 @@ set spare_mix {
 }
 
 # static test inputs
+# The trees are repaired at placement to a quarter below the slew limit, because with a tenth one
+# net of the routed scan_en tree came to 382 ps against 320 ps and the routed-database repair had to
+# resize its driver.
 set test_tree_repair 1
-set test_tree_slew_margin 10
+set test_tree_slew_margin 25
 
 # metal-only changes
 set metal_layers M2-M4

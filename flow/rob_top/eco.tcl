@@ -18,6 +18,21 @@ remove_fillers
 set before [net_pins]
 set standing [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]} }]
 global_route -start_incremental
+if {[info exists test_tree_repair]} {
+    # The test-input trees, repaired at placement and held since, are released for a repair with
+    # their case analysis lifted, as a safeguard on the extracted wires, and held again.
+    source flow/common/spares.tcl
+    foreach port {scan_en test_mode} {
+        hold_test_tree $port 0
+    }
+    set test_inputs [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_inputs
+    repair_design -slew_margin $eco_slew_margin
+    set_case_analysis 0 $test_inputs
+    foreach port {scan_en test_mode} {
+        hold_test_tree $port
+    }
+}
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 foreach inst $standing {
     $inst setPlacementStatus LOCKED

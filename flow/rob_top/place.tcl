@@ -3,6 +3,23 @@ set corners ss
 source flow/rob_top/setup.tcl
 source flow/common/scan.tcl
 
+# junctions
+# The banks' pins meet the middle channel where it joins the spine, and both banks' wires and the
+# channel's turn there, so the placer is held to a lower density about each junction. The blockages
+# serve global placement only, because the legalizer counts their sites as lost.
+set junction_blockages {}
+if {[info exists junction_keepout]} {
+    lassign $junction_keepout reach density
+    set block [ord::get_db_block]
+    set bottom [$block dbuToMicrons [[[$block findInst u_bank1] getBBox] yMax]]
+    set top [$block dbuToMicrons [[[$block findInst u_bank0] getBBox] yMin]]
+    foreach edge [list [[[$block findInst u_bank0] getBBox] xMax] [[[$block findInst u_bank2] getBBox] xMin]] {
+        set x [$block dbuToMicrons $edge]
+        lappend junction_blockages [create_blockage -max_density $density \
+            -region [list [expr {$x - $reach}] [expr {$bottom - $reach}] [expr {$x + $reach}] [expr {$top + $reach}]]]
+    }
+}
+
 # first placement, for the order of the chains
 global_placement -density $place_density
 
@@ -57,6 +74,9 @@ if {![info exists test_tree_repair]} {
 
 # timing-driven placement
 global_placement -incremental -timing_driven -density $place_density
+foreach blockage $junction_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 if {[info exists test_tree_repair]} {
     # The trees are repaired first with the case analysis of both inputs lifted, and then kept.
@@ -64,8 +84,9 @@ if {[info exists test_tree_repair]} {
     unset_case_analysis $test_inputs
     repair_design -slew_margin $test_tree_slew_margin
     set_case_analysis 0 $test_inputs
-    set_dont_touch [get_cells {scan_en_tree* test_mode_tree*}]
-    set_dont_touch [get_nets {scan_en scan_en_tree* test_mode test_mode_tree*}]
+    foreach port {scan_en test_mode} {
+        puts "$port tree: [hold_test_tree $port] cells held"
+    }
 } else {
     repair_design
 }

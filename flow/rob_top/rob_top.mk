@@ -63,7 +63,7 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 
 # ECO on the routed database, repaired on its extracted wires
 $(TOP)/stamps/eco: $(TOP)/5_route.odb FORCE
-	$(call stamp,$@,$< $(TOP_SETUP) $(TOP_VIEWS) flow/rob_top/eco.tcl)
+	$(call stamp,$@,$< $(TOP_SETUP) $(TOP_VIEWS) flow/rob_top/eco.tcl flow/common/spares.tcl)
 
 $(TOP)/5_eco.odb: $(TOP)/stamps/eco
 	$(call layout,flow/rob_top/eco.tcl,$(TOP)/logs/5_eco.log)
@@ -158,4 +158,4 @@ PICTURE ?= runs/layout.png
 picture-top: $(TOP)/6_final.odb $(ROB_BANK_DEF) flow/rob_top/picture.py
 	@mkdir -p $(dir $(PICTURE))
 	klayout -zz -rd def_file=$(TOP)/6_final.def -rd bank_def=$(ROB_BANK_DEF) -rd png_file=$(PICTURE) \
-		-rd image_width=480 -r flow/rob_top/picture.py
+		-rd image_width=480 $(PICTURE_OPTIONS) -r flow/rob_top/picture.py

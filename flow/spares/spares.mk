@@ -73,3 +73,14 @@ early-top-spares-ci: compact-source spares-source
 	$(spares_bank) $(SPARES_BANK)/placed/rob_bank_ss.lib
 	$(call spares_top_views,$(SPARES_BANK)/placed,$(SPARES)/rob_top_early) synth-top
 	signoff run signoff/rob_top_spares.toml --early $(SPARES)/rob_top_early/synth/rob_top.v
+
+# pictures of the run records: the 2.1 top with its banks and the islands of both levels marked, the
+# 2.1 bank with its spares, and the trial bank with the spares that its patch used
+.PHONY: picture-spares
+picture-spares:
+	$(MAKE) --no-print-directory -o $(SPARES_TOP)/6_final.odb picture-top TOP=$(SPARES_TOP) \
+		ROB_BANK_DEF=$(SPARES_BANK)/6_final.def PICTURE=runs/layout_spares.png PICTURE_OPTIONS="-rd islands=1"
+	klayout -zz -rd def_file=$(SPARES_BANK)/6_final.def -rd png_file=runs/bank_spares.png -rd image_width=360 \
+		-r flow/spares/picture.py
+	klayout -zz -rd def_file=$(METAL)/rob_bank/6_final.def -rd png_file=runs/bank_metal_trial.png -rd image_width=360 \
+		-rd used_file=$(METAL)/rob_bank/reports/metal_used.txt -r flow/spares/picture.py
