@@ -41,6 +41,11 @@ built = "build/views/pll/rob_pll_*.lib"
 committed = "views/pll/rob_pll.lef"
 built = "build/views/pll/rob_pll.lef"
 
+# the island and revision-bit tables of the integration notes, against the ones that make handoff-2.1 writes
+[[rebuilt]]
+committed = "doc/islands/*.rst"
+built = "build/handoff_2.1/islands/*.rst"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

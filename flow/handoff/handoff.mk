@@ -4,7 +4,8 @@
 
 # hand-off views of both levels
 # make handoff builds release 1.1 (the 1.0 layouts and their ECOs) where it is out of date and ships it,
-# then does the same for release 2.0, the compact derivative, into a folder of its own. make handoff-1.0
+# then does the same for release 2.0, the compact derivative, and release 2.1, the compact product with
+# spare islands, each into a folder of its own. make handoff-1.0
 # ships the frozen release 1.0, and make handoff-2.0 the compact derivative alone. make handoff-views
 # takes the layouts in the build as they stand, and another build is named with HANDOFF_TOP and
 # HANDOFF_BANK.
@@ -25,6 +26,7 @@ handoff:
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory handoff-views-release
 	$(MAKE) --no-print-directory handoff-2.0
+	$(MAKE) --no-print-directory handoff-2.1
 
 handoff-views-release:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_TOP=$(ECO_TOP) HANDOFF_BANK=$(ECO_BANK) HANDOFF_RELEASE=1.1
@@ -53,6 +55,11 @@ handoff-views-spares:
 		HANDOFF_BANK=$(SPARES_BANK) HANDOFF_RELEASE=2.1 HANDOFF_PRODUCT="compact product with spare islands" \
 		HANDOFF_PINS_PRODUCT="compact derivative" HANDOFF_CONFIG_SUFFIX=_spares HANDOFF_LIMITS_SUFFIX=_compact \
 		HANDOFF_PINS_TARGET=handoff-2.1
+	@mkdir -p $(HANDOFF_SPARES)/islands
+	@for level in rob_bank rob_top; do \
+		echo $(CELL_LEFS) | python3 flow/spares/islands.py $(SPARES)/$$level/6_final.def $$level \
+			$(SPARES)/$$level/reports/spare_islands.txt $(HANDOFF_SPARES)/islands || exit 1; \
+	done
 
 # the 2.1 pin tables against the 2.0 ones, line by line after the generator line, and in order
 pin-tables-2.1:
