@@ -100,6 +100,8 @@ $(BANK)/stamps/metal: FORCE
 $(BANK)/5_metal.odb: $(BANK)/stamps/metal
 	@mkdir -p $(BANK)/logs
 	cp $(METAL_BASE) $(BANK)/5_base.odb
+	@mkdir -p $(BANK)/reports
+	cp $(dir $(METAL_BASE))reports/scan_chains.txt $(BANK)/reports/scan_chains.txt
 	METAL_PATCH=$(METAL_PATCH) $(call layout,flow/rob_bank/metal.tcl,$(BANK)/logs/5_metal.log)
 
 # The final stage starts from the routed database, or from the one that BANK_FINAL_FROM names.

@@ -77,6 +77,8 @@ $(TOP)/stamps/metal: FORCE
 $(TOP)/5_metal.odb: $(TOP)/stamps/metal
 	@mkdir -p $(TOP)/logs
 	cp $(METAL_BASE) $(TOP)/5_base.odb
+	@mkdir -p $(TOP)/reports
+	cp $(dir $(METAL_BASE))reports/scan_chains.txt $(TOP)/reports/scan_chains.txt
 	METAL_PATCH=$(METAL_PATCH) $(call layout,flow/rob_top/metal.tcl,$(TOP)/logs/5_metal.log)
 
 # The final stage extracts and reports the database that the ECO made, or another one named here.
