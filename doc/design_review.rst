@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The plan of release 2.1, the compact product with spare cells, was worked through against the 2.0 layouts and the flow (rows 39 to 43). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - The compact derivative's starting utilization is 64.5% within 1%, cells and macros over the core. Releases 1.0 and 1.1 keep 56%.
      - own check ``utilization`` on the compact bank (64.5%) and on the 1.0 bank (56%); floorplan check of the compact bank in CI
+   * - 39
+     - Spare flops with dont_touch, a tied clock and no chain stop the clock tree builder, are unclocked registers that the placement stage's setup check and sign-off's constraint check reject, and fail the chain check, which needs every flop but the PLL control registers on a chain. A fix that used one would also hang a new sink on a clock leaf by metal against 13.9 ps of hold at FF.
+     - serious
+     - Spare flops are the design's scan flop, not dont_touch, with D on the island's tie-low, CLK on the core clock ahead of the tree so that the tree builder hangs each on a leaf, SE on ``scan_en``, and a place on a chain. A fix that uses one changes only its D and QN wiring. Combinational spares keep tied inputs, open outputs and dont_touch.
+     - sign-off of ``rob_bank_spares`` and ``rob_top_spares`` (``sdc``, ``constrained``, ``clocks``); own checks ``scan-chains`` and ``scan-shift``; ``make checks-spares`` (``flops``, ``ties``)
+   * - 40
+     - A real fix changes the bank's metal and the top's revision in one mask set, but two trials signed off apart leave the top on the base bank. In 1.1, new registers on a bank clock leaf lengthened the bank's ``scan_out[3]`` arc by 63 ps and the top missed setup by 8.6 ps, which only the top's run showed.
+     - serious
+     - The bank's trial is signed off first and its views are written from its database. The top's trial is built on those views with ``levels`` on the bank trial's report, and flat timing and the own checks run on the merged trial layout.
+     - sign-off of ``rob_bank_metal_trial`` and then ``rob_top_metal_trial``; ``make checks-metal-trial`` (``flat-timing`` and the other own checks on the merged layout)
+   * - 41
+     - The top's 50 x 244 um spine alone needs two columns of about ten islands at a 25 um pitch. Ten islands over the whole top stand about 35 um apart and leave cells about 25 um from one. With one flop in ten islands most have none, and a trial of tie cells alone shows nothing of the gates.
+     - serious
+     - Islands are placed so that no cell is more than 18 um from one, over every row of each level, and each holds the whole mix with two flops. The top's trial carries a gate change with a spare flop besides the revision flip.
+     - ``make checks-spares`` (``distance``, ``mix``) at both levels; sign-off of ``rob_top_metal_trial``
+   * - 42
+     - The 1.1 patch is incrementers, a wider read mux and 128 registers (18% flops), and its repair added five hold buffers and one slew buffer to 699 cells. A mix scaled from it to 400 spares has about three buffers for twenty islands, where a fix with an 18 um wire or a new flop at 13.9 ps of hold needs a buffer or a delay cell in its own island.
+     - moderate
+     - One minimum mix in every island (three inverters, three buffers, a delay cell, two NAND2, two NOR2, AOI21, AOI22, OAI21, OAI22, an AO22 in place of the mux that the kit lacks, an XOR2 and two flops, all RVT), with the totals derived from the island count. The 1.1 patch's cells check the mix.
+     - the mix table of the integration notes; ``make checks-spares`` (``mix``); both trials mapped onto spares with no kind missing
+   * - 43
+     - The interface said that ``ID`` tells software whether the counters are 48 bits (0x524F4201 against 0x524F4202). A first metal fix reading 0x524F4203 would make a driver that matches 0x524F4202 fall back to 32-bit reads.
+     - moderate
+     - The interface document says that the upper three bytes of ``ID`` name the function and the low byte counts metal revisions upward from 0x02, every value from 0x02 up having 48-bit counters, so a driver compares the low byte against 0x02 or more.
+     - the interface document, section APB registers; ``mailbox`` with the trial's bench patch, which expects 0x524F4203, in the sign-off of ``rob_top_metal_trial``

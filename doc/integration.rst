@@ -319,7 +319,7 @@ The bounds of one core period from ``core_rst_n`` and from ``u_pll/LOCK`` ignore
 
 ``make handoff-views`` writes the files. It extracts each level's parasitics from its final DEF with OpenROAD's extractor, the kit's rules and the kit's via resistances, as sign-off extracts them, and hands that SPEF off. The router's own extraction, which the layouts carry, gave the median net 14% more capacitance in the bank and 12% more at the top. A session of OpenROAD's timer for each level, mode and corner then reads the final DEF, the corner's Liberty, that SPEF and the project's constraints with sign-off's helper, as sign-off reads them, and records the register that the helper chose and its arrival. It reads the kit's sequential libraries as sign-off does, without the ``when`` condition on the clock gates' first CLK to GCLK fall arc. With that condition the timer passes no edge through a gate whose test enable is held by case analysis, as shift holds ``test_mode`` high, so the registers behind the gates had no clock arrival and the helper chose other registers in shift. ``flow/handoff/constraints.py`` then writes the mode's constraints with the sourced file in line, the clocks propagated and the numbers in place of the helper.
 
-The own check ``handoff-sdc`` times each level's hand-off netlist, SPEF and standalone files in the router's timer with the kit's own libraries, one corner to a session, and compares the worst setup and hold slack of each mode and corner with those of the sign-off runs. It fails on any figure more than 1 ps apart. On the layouts and sign-off runs of release 1.1, ``make handoff-views`` and ``make checks-eco`` gave the following, with every figure within 0.74 ps of sign-off's.
+The own check ``handoff-sdc`` times each level's hand-off netlist, SPEF and standalone files in the router's timer with the kit's own libraries, one corner to a session, and compares the worst setup and hold slack of each mode and corner with those of the sign-off runs. The sessions take the inputs of a gate one by one, as sign-off's timer does, because the router's timer by itself takes the inputs that carry one signal as switching together. The shift files that it times count their port delays from the registers that func chose at the same corner, so that both modes of a corner count from one register. It fails on any figure more than 1 ps apart. On the layouts and sign-off runs of release 1.1, before those two changes to the sessions and the shift files, ``make handoff-views`` and ``make checks-eco`` gave the following, with every figure within 0.74 ps of sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -511,3 +511,96 @@ The west and east edges are 0.06 um shorter, because the banks snap toward the m
 The compact top has its own bump map, because at the 50 um pitch of release 1.1 the east ``VSS`` column would fall off the narrower die. ``VDD`` and ``VSS`` bumps stand in five columns per net at a 46.98 um pitch, with centres from x = 11.745 um for ``VDD`` and 35.235 um for ``VSS``, in the rows of release 1.1 at y = 25 um and every 50 um above. Each net has 24 bumps, none over the PLL keep-out, with 34 ``VDD`` and 48 ``VSS`` feed points on the M9 straps under them, listed under ``[power]`` in ``signoff/rob_top_compact.toml``. The PLL pair keeps one bump each over the PLL's supply pins.
 
 The clock delays, skews, drops, scan chains and hand-off registers in the other sections are those of release 1.1, and they do not hold for the compact layouts. Those of the compact derivative come from its own sign-off runs, ``build/signoff/rob_bank_compact`` and ``build/signoff/rob_top_compact``, and its neighbours' clock tree must be matched to its own ``CLKOUT`` delays.
+
+Release 2.1
+-----------
+
+Release 2.1 is the compact product of release 2.0 made ready for fixes in metal and via masks alone, with spare cells at both levels and a revision byte at the top. The plan derives it (section Release 2.1: the compact product ready for metal-only changes). Nothing changes at the ports, pins or outline. Port names, budgets, clocks, modes, the reset and test sequences, the outlines, the places of the banks, SRAMs and PLL, and the bump map are those of release 2.0, so the same connections, constraints and bumps around the block serve both products. The spare flops lengthen the scan chains, to 342 or 343 flops in each bank chain and 188 or 189 in each core chain of the top, with the APB chain at 207 (build/spares/*/reports/scan_chains.txt). The clock delays, skews, drops, chains and hand-off registers in the sections above are those of release 1.1, and the figures of release 2.1 come from its own sign-off runs, ``build/signoff/rob_bank_spares`` and ``build/signoff/rob_top_spares``.
+
+``make handoff-2.1`` builds the 2.1 layouts where they are out of date and writes their views into ``build/handoff_2.1``, with the files and names of the other hand-offs. Its ``MANIFEST`` gives the release as ``2.1 (compact product with spare islands)``. The pin tables are written under the 2.0 product's name, and ``make pin-tables-2.1`` compares them with the tables in doc/pins/compact, line by line after the generator line, and then each edge's pins, order, layers and positions. On the tables that the 2.1 hand-off wrote from the layouts of commit f40fce6 it found all five edges equal to those of release 2.0.
+
+``ID`` reads 0x524F4202 in release 2.1, as in 1.1 and 2.0. Its low byte counts the metal revisions of the block (see the interface document, APB registers), so a metal fix of 2.1 reads 0x524F4203 or more, and a driver that tests for 48-bit counters compares the low byte against 0x02 or more.
+
+Spare islands
+~~~~~~~~~~~~~
+
+Every island holds the same cells, named after its number NN (two digits or more) and placed around its centre. The combinational spares have every input on the island's tie-low net ``spareNN_low`` and no net on their output, and carry dont_touch. The spare flops have D on that net, CLK on a leaf of the core clock tree, SE on the ``scan_en`` tree and SI and QN on a scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - instances
+     - cell
+   * - inverter
+     - ``spareNN_inv_0``, ``spareNN_inv_1``
+     - ``INVx1_ASAP7_75t_R``
+   * - inverter
+     - ``spareNN_inv_2``
+     - ``INVx2_ASAP7_75t_R``
+   * - buffer
+     - ``spareNN_buf_0``, ``spareNN_buf_1``
+     - ``BUFx2_ASAP7_75t_R``
+   * - buffer
+     - ``spareNN_buf_2``
+     - ``BUFx4_ASAP7_75t_R``
+   * - delay
+     - ``spareNN_delay_0``
+     - ``HB4xp67_ASAP7_75t_R``
+   * - NAND2
+     - ``spareNN_nand2_0``, ``spareNN_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+   * - NOR2
+     - ``spareNN_nor2_0``, ``spareNN_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+   * - AOI21
+     - ``spareNN_aoi21_0``
+     - ``AOI21x1_ASAP7_75t_R``
+   * - AOI22
+     - ``spareNN_aoi22_0``
+     - ``AOI22x1_ASAP7_75t_R``
+   * - OAI21
+     - ``spareNN_oai21_0``
+     - ``OAI21x1_ASAP7_75t_R``
+   * - OAI22
+     - ``spareNN_oai22_0``
+     - ``OAI22x1_ASAP7_75t_R``
+   * - AO22, in place of a 2:1 mux, which the kit lacks
+     - ``spareNN_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+   * - XOR2
+     - ``spareNN_xor2_0``
+     - ``XOR2x2_ASAP7_75t_R``
+   * - flop
+     - ``spareNN_flop_0``, ``spareNN_flop_1``
+     - ``SDFHx1_ASAP7_75t_R``
+   * - tie-low
+     - ``spareNN_tie``, driving ``spareNN_low``
+     - ``TIELOx1_ASAP7_75t_R``
+
+The bank has 16 islands (320 spare cells, 32 of them flops) and the top 62 (1,240 cells, 124 flops). The tables below give each island's centre, as the placement stage reports it, and the box around its 20 cells as placed, in um, in the level's own coordinates. ``flow/spares/islands.py`` writes them from the final DEFs into ``build/handoff_2.1/islands`` when ``make handoff-2.1`` runs, and the top's sign-off configuration compares them with the copies in doc/islands. The bank's coordinates are those of its own DEF, so in ``u_bank1`` (FS), ``u_bank2`` (FN) and ``u_bank3`` (S) the islands stand where the instance's orientation takes them.
+
+.. include:: islands/rob_bank.rst
+
+.. include:: islands/rob_top.rst
+
+Revision byte
+~~~~~~~~~~~~~
+
+Each bit of the low byte of ``ID`` is a pair of tie cells under ``u_apb_regs``, a tie-high ``u_revision_bitN.u_high`` (``TIEHIx1_ASAP7_75t_R``) and a tie-low ``u_revision_bitN.u_low`` (``TIELOx1_ASAP7_75t_R``) 0.162 um east of it, fixed beside the gate that reads the bit. The bit's net is on one of the two, and the other drives a net with no load. The pairs stand at these origins in the top's DEF. Release 2.1 has bit 1 on its tie-high and the other seven on their tie-lows.
+
+.. include:: islands/revision_bits.rst
+
+Metal fixes
+~~~~~~~~~~~
+
+A fix of release 2.1 is made on the routed 2.1 databases by the metal-only stage of each level and signed off as one revision of both levels. The trial of the stage (metal/) shows each step, and a fix takes the same steps with its own patches.
+
+#. Write the fix as an RTL patch over the 2.1 sources (as metal/rob_bank.patch and metal/rob_top.patch), together with the revision bits that change in ``rob_apb_regs``. A bench patch changes only what the locked bench expects, such as ``ID`` (metal/bench.patch). ``make metal-source`` applies them over ``build/spares/src`` into ``build/metal/src``.
+#. Write the same change as a gate-level patch against the routed 2.1 netlist, in the form of metal/rob_bank.eco and metal/rob_top.eco. ``gate NAME KIND {PIN REF ...}`` takes the nearest unused spare of a kind (``inv``, ``buf``, ``delay``, ``nand2``, ``nor2``, ``aoi21``, ``aoi22``, ``oai21``, ``oai22``, ``ao22``, ``xor2``, ``flop``) and connects its inputs, ``rewire INST FROM TO`` moves inputs of an existing cell from one net to another, ``move_loads FROM TO`` moves the loads of one output pin to another (as a revision bit's loads from ``u_low/L`` to ``u_high/H``), and ``driver_of`` and ``load_of`` find cells by their connections. A reference is a pin (``instance/pin``), a gate of the patch by name, or ``tie``. A spare flop's output is its QN, so the patch inverts where the register's true value is needed.
+#. Run the stage. ``METAL_BASE`` names the routed database that it copies (the 2.1 level's ``6_final.odb``) and ``METAL_PATCH`` the gate-level patch. ``make final-bank-metal`` synthesizes the patched bank RTL for the equivalence check, runs the bank's stage and its final stage, and writes the bank's views into ``build/metal/rob_bank/final``. ``make gds-top-metal`` then does the same for the top on those views and merges the GDS. ``make metal-trial`` runs both and then the mask comparison of each level into its reports/masks.txt, which lists the metal and via masks that changed and fails if any cell or its place changed.
+#. Sign off the bank first, with ``signoff run signoff/rob_bank_metal_trial.toml``. The configuration takes the compact limits, goals of no cell added, removed or moved, and a ``[frozen]`` table that starts from the 2.1 final DEF and keeps ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``. Sign-off's equivalence checks compare the final netlist with the patched RTL and with its synthesis.
+#. Sign off the top on the bank's views, with ``signoff run signoff/rob_top_metal_trial.toml``, whose ``rob_bank`` macro names the bank run's report for ``levels``. A register that the fix adds on a clock crossing keeps its spare's instance name, and the crossing's entry names it (the trial's acknowledge register is ``spare06_flop_1``).
+#. Run flat timing and the own checks on the merged layout with ``make checks-metal-trial``. It runs the checks of release 2.1 with the compact targets on the trial top around the trial banks, without ``handoff-sdc``, which needs a hand-off, and ``make checks-spares`` with the lists of spares that the stage used.
+
+The stage routes the nets that lost a pin with M4 on top, and the nets that only gained pins may take any layer for their new branches. A mask above M4 also changes where a changed net ran above M4 before. In the trial both levels changed M1 to M5 and V1 to V4, where M5 and V4 lost the old wire of one changed net each and took no new one (plan, section Trial patches). Sign-off holds the base layers, and the mask comparison is what shows which metal masks a fix changes.

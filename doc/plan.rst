@@ -222,3 +222,307 @@ Bumps and grid
 ~~~~~~~~~~~~~~
 
 The grids are drawn again for the new outlines by the same scripts, and the IR-drop shares are unchanged. At the 1.1 bump pitch of 50 um, the east VSS column at 237.5 um falls off a 234.9 um die, which leaves 19 VSS bumps against 24 and the far halves of the east banks up to 35 um from the nearest one. The compact top therefore has five bump columns a net at a 46.98 um pitch (VDD at 11.7 + 46.98k um, VSS half a pitch on), in rows 50 um apart as before, and 24 bumps of each net once those over the PLL keep-out are left out. Its drop was computed at floorplan, before the outline was fixed (runs/top_compact_ir.rst).
+
+Release 2.1: the compact product ready for metal-only changes
+-------------------------------------------------------------
+
+Release 2.1 is the compact product of release 2.0 made ready for fixes that change only metal and via masks. Its function, outlines, pins, port budgets and limits are those of 2.0. Its layouts add spare cells at both levels and a revision byte at the top that a metal change can set. The sign-off configurations ``rob_bank_spares`` and ``rob_top_spares`` take the compact limits, whose outline goals now hold the 2.0 outlines (bank 8,385.4 to 8,385.7 um2, top 57,410.6 to 57,410.9 um2), because the chip's floorplan keeps the compact footprint. The module names stay ``rob_bank`` and ``rob_top``, and the pin tables of both levels equal those of 2.0. The 1.1 testbench stays locked, and release 2.0 still rebuilds byte for byte.
+
+The sources are those of 1.1 with one change at the top, kept as spares/rtl.patch, which takes the low byte of ``ID`` from eight revision bit cells. ``ID`` still reads 0x524F4202, and the interface document (section APB registers) gives the meaning of its low byte. Both levels are built by the whole flow from synthesis into build/spares, with the compact settings and a settings file of the release over them (flow/rob_bank/spares.tcl, flow/rob_top/spares.tcl). Spares and revision bits go in after the first global placement, so the bank's starting utilization is that of its synthesis, as in 2.0.
+
+The figures of this section come from the layouts of commit f40fce6 in build/spares and build/metal, their sign-off runs and ``make checks-2.1``, and runs/release_2.1.rst records the release run.
+
+Spare islands
+~~~~~~~~~~~~~
+
+Spares stand in islands, each with one minimum mix of cells, and islands are placed by distance rather than by count. No standard cell may be more than 18 um from an island, over every row of a level that can hold cells, so that a fix finds every kind of gate within a short wire of the logic it changes.
+
+The islands are chosen after the first global placement. Each row contributes points on a 2 um grid along its middle, with the row's y rounded to the grid. A candidate centre reaches every point within 16.5 um of it, and centres are taken greedily, each time the one that reaches the most points not yet reached, until every point is reached. An island that the others make redundant is then dropped, the last chosen first. Ties are broken by position, so that a build repeats exactly. Away from the ends of a row, a cell's centre lies within 1 um of a grid point in x and in y, so it is at most 16.5 + 1.41 = 17.9 um from the centre of an island, and nearer to the island's cells. Within 2 um of a row's end it can lie up to 2 um past the row's last point, and there the margin rests on the island's cells around its centre. The spare checks measure the distance on the final layout.
+
+Each cell of an island is then placed, widest first, at the free site nearest the centre, looking first within 1.5 um of it and then farther. The cells are FIRM, so that legalization works around them and no logic cell is moved for them.
+
+Both levels cover every row. The top must, because the port and hold buffers of its repairs go into every channel, not only where cells stood at the first placement. A first build of the 2.1 top that covered only the rows near the cells of the first placement left a hold buffer 91 um from the nearest island. In the final top, the cells other than spares, taps, fill and decap stand as follows, counted by the centre of each cell and island, with the spine from x = 92.46 to 142.46 um, the west and east channels outside the banks' x span, the south and north channels outside their y span, and the middle channel between the two rows of banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells
+     - island centres
+   * - spine
+     - 8,706
+     - 24
+   * - middle channel
+     - 1,315
+     - 7
+   * - west channel
+     - 421
+     - 10
+   * - north channel
+     - 368
+     - 6
+   * - south channel
+     - 249
+     - 7
+   * - east channel
+     - 160
+     - 8
+
+At the top, island centres keep clear of the pins of two kinds of macro, measured from the box of each macro's signal pins. They keep 8 um from the banks' pins, which face the spine and meet the middle channel at its two ends, and 2 um from the queue SRAMs' pins, which face the 7 um channel between them. The top's island cells also stay off the partial placement blockages that hold the strips in front of the SRAM pins to a low density. In the bank, island cells may stand under the window channel's partial blockage, which only thins the placement there.
+
+The ends of the middle channel are where the banks' wires and the channel's turn into the spine, and they were the top's congested area in every build, in 2.0 too. The global route of a first 2.1 top, with islands on those corners, ran 713 tracks over, against 15 for the 2.0 top. With island centres 4 um off the banks it came to 7, but after a change of the bank's views it ran 229 to 256 tracks over with 4 or 8 um and did not close in detailed routing. The top therefore holds the placement to 40% within 8 um of each end of the middle channel during global placement (the blockages are taken off before legalization, because the legalizer counts their sites as lost), and the global route then ran 6 tracks over, all with free tracks, and the detailed route closed.
+
+Island mix
+~~~~~~~~~~
+
+Every island holds the same 20 cells. All are of the RVT flavour (``_ASAP7_75t_R``), like the logic around them. The kit has no 2:1 mux cell, so an AO22 stands in its place, and with an inverter on the select it makes one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - serves
+   * - ``inv``
+     - ``INVx1``, ``INVx2``
+     - 2 + 1
+     - inversion, and the inputs and outputs that turn NAND and NOR into AND and OR
+   * - ``buf``
+     - ``BUFx2``, ``BUFx4``
+     - 2 + 1
+     - slew and load, and a wire from the island to the logic
+   * - ``delay``
+     - ``HB4xp67``
+     - 1
+     - hold
+   * - ``nand2``
+     - ``NAND2x1``
+     - 2
+     - NAND, and with inverters AND and OR
+   * - ``nor2``
+     - ``NOR2x1``
+     - 2
+     - NOR, and with inverters OR and AND
+   * - ``aoi21``, ``aoi22``
+     - ``AOI21x1``, ``AOI22x1``
+     - 1 each
+     - complex gates
+   * - ``oai21``, ``oai22``
+     - ``OAI21x1``, ``OAI22x1``
+     - 1 each
+     - complex gates
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - a 2:1 select, in place of a mux
+   * - ``xor2``
+     - ``XOR2x2``
+     - 1
+     - compares and parity
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+     - a new register
+   * - tie
+     - ``TIELOx1``
+     - 1
+     - the inputs of the island's unused spares
+   * - all
+     -
+     - 20
+     - 2.435 um2 of cells
+
+A level's total follows from its island count. The own checks of ``make checks-2.1`` gave the following, where a level's logic cells are those with a signal pin, spares included. The row area is the sum of the rows of each level's final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - row area
+     - islands
+     - spare cells
+     - share of logic cells
+     - spare area
+     - share of logic cell area
+     - farthest cell from an island
+   * - ``rob_bank``
+     - 5,328 um2
+     - 16
+     - 320
+     - 1.30% of 24,554
+     - 38.96 um2
+     - 0.99% of 3,916.30 um2
+     - 16.713 um
+   * - ``rob_top``
+     - 17,239 um2
+     - 62
+     - 1,240
+     - 9.95% of 12,459
+     - 150.96 um2
+     - 8.31% of 1,816.68 um2
+     - 17.452 um
+
+About 2% of a level's cells and 1% of its cell area were expected. The bank meets that. The top is far over it, at 9.95% of its cells and 8.31% of its cell area, because the island count follows the area of rows and not the number of cells. The top has 3.2 times the bank's row area but half its logic cells, and most of that area lies in 12 um channels. An island centred in such a channel reaches only 2 x sqrt(16.5^2 - 6^2) = 31 um of it, so the channels around the banks take 38 islands for 2,513 cells. The top's spares take 150.96 um2, 0.26% of its die, inside the 2.0 outline. The four banks and the top hold 2,520 spare cells in all.
+
+The mix was checked against the one functional patch of this design, the 706 cells that the ECO of release 1.1 added to the bank. They are counted below from the 1.1 and 1.0 final DEFs of the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of the 1.1 patch
+     - count
+     - spares that build them
+   * - ``INVx1`` 133, ``BUFx2`` 7
+     - 140
+     - ``inv``, ``buf``
+   * - ``SDFHx1`` 128
+     - 128
+     - ``flop``
+   * - ``OR4x1`` 59, ``OR3x1`` 44, ``OR5x1`` 27, ``OR2x2`` 23, ``AND2x2`` 18, ``AND3x1`` 16, ``AND4x1`` 4
+     - 191
+     - ``nand2``, ``nor2``, ``inv``
+   * - ``NOR2x1`` 46, ``NAND2x1`` 20
+     - 66
+     - ``nand2``, ``nor2``
+   * - ``OA211x2`` 58, ``AOI211x1`` 39, ``OA332x1`` 18, ``AO221x1`` 9, ``OAI21x1`` 9, ``AO32x1`` 9, ``OA22x2`` 9, ``AO33x2`` 8, ``OAI22x1`` 3, ``AO21x1`` 3, ``AO332x1`` 2, ``AO331x1`` 2, ``OA331x1`` 1, ``AOI21x1`` 1, ``OA21x2`` 1, ``MAJx2`` 1
+     - 173
+     - ``aoi21``, ``aoi22``, ``oai21``, ``oai22``, ``ao22``, with ``nand2`` and ``nor2``
+   * - ``XOR2x2`` 6, ``XNOR2x2`` 2
+     - 8
+     - ``xor2``, ``inv``
+
+The mix builds every kind of gate in the patch. NAND2, NOR2 and inverters make every OR and AND of it, and the AOI, OAI and AO22 cells its complex gates, where wider ones take two or three spares. Each island has three buffers, a delay cell and two flops, where the whole 1.1 patch needed five hold buffers and one slew buffer after repair, so that a small fix finds its buffers and hold delay beside its gates. The mix does not make room for a feature of the 1.1 patch's size. Its 706 cells would take more than twice the bank's 320 spares, and its 128 registers four times the bank's 32 spare flops. Spares serve fixes of 5 to 30 gates with one or two registers, which an island and its neighbours hold.
+
+Spare flops
+~~~~~~~~~~~
+
+Spare flops are the design's scan flop (``SDFHx1``), not dont_touch, because a dont_touch flop stops the clock tree builder. D is on the island's tie-low net (``spareNN_low``). CLK is connected to the core clock ahead of the tree, to the net of the ``core_clk`` port in the bank and of the PLL's output at the top, so that the tree builder hangs each spare flop on a leaf of its region like any other register. A fix that uses one then adds no clock sink and changes only its D and QN wiring. SE is on ``scan_en``, and the chain stitch takes the spare flops with every other flop of the core domain, so each one drives its successor's SI from QN.
+
+The bank's 16 chains hold 342 or 343 flops each (5,484 flops, 32 of them spares, in build/spares/rob_bank/reports/scan_chains.txt). The top's 10 core chains hold 188 or 189 (1,881, 124 of them spares) and its APB chain 207, all within 400.
+
+The design's scan flops have no reset pin and are reset through their D logic, so a spare flop with D tied low holds its reset value from the first clock edge. A fix that uses a spare flop gates its D with the core reset, from spare gates, where its register needs a reset. Neither trial register below needs one.
+
+Revision byte
+~~~~~~~~~~~~~
+
+Each bit of the low byte of ``ID`` is an instance ``u_revision_bitN`` (N = 0 to 7) of ``rob_revision_bit`` under ``u_apb_regs``. It holds a tie-high ``u_high`` (``TIEHIx1_ASAP7_75t_R``) and a tie-low ``u_low`` (``TIELOx1_ASAP7_75t_R``), and the bit's net is on one of them. Synthesis keeps both cells of every bit. After the first placement each pair is placed side by side, FIRM and dont_touch, in the row place nearest the gate that reads the bit, so that a metal change moves the bit's short net from one tie to the other in the lower layers. Release 2.1 has bit 1 on its tie-high and the other seven on their tie-lows. The spare checks leave the revision cells out of the island distance, because a revision changes them in place.
+
+Test-input trees
+~~~~~~~~~~~~~~~~
+
+``scan_en`` and ``test_mode`` are constants under case analysis in both modes, so a repair sees no slew on their trees, while sign-off limits slew in both modes. In 2.0 the compact bank's ``scan_en`` tree was repaired only on the routed database. In 2.1 both levels repair these trees at placement, before the clock tree, with the case analysis of both inputs lifted, to 25% below the slew limit of 320 ps (240 ps). With 10% the routed ``scan_en`` tree of an earlier 2.1 top came to 326 to 328 ps, and one net of the bank's to 382 ps.
+
+Every buffer and inverter of each tree, the repair's own among them, is then held with its nets by dont_touch, so that no later repair resizes them for timing that they do not have under case analysis (an earlier build had the bank's net at 382 ps driven by an ``INVx2`` of the SLVT flavour that the timing repairs had put there). The top's final stage lifts the case analysis again for a last report and fails on any slew or load violation.
+
+Both levels repair on the routed database as a safeguard. The bank keeps the ECO stage of 2.0, and the top gets one of the same kind: each releases the trees, repairs slew with the case analysis lifted, holds the trees again, and then repairs setup and hold, and its log says what it repaired.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+A fix is made in metal by a stage of each level (flow/rob_bank/metal.tcl, flow/rob_top/metal.tcl) on a copy of a routed database, which ``METAL_BASE`` names, and the level's final stage then writes its views, GDS and netlists from the result. The stage extracts and times the start, reads a gate-level patch that ``METAL_PATCH`` names (a Tcl file of the commands below, written against the routed netlist), routes the changed nets and times the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - ``gate NAME KIND {PIN REF ...}``
+     - takes the unused spare of the kind nearest the centre of the cells of its references, puts each input named on the net of its reference, and gives the output a new net (``metal_NAME``). A flop's output is its QN net, which stays on its chain
+   * - ``rewire INST FROM TO``
+     - moves every input of an existing cell on the net of one reference to the net of another
+   * - ``move_loads FROM TO``
+     - moves every load of the net on one output pin to the net of another, which gets one if it has none
+   * - ``driver_of PIN``, ``load_of REF PATTERN``
+     - name the cell that drives a pin's net, or the one load of a net whose cell matches a pattern
+
+A reference is an existing pin (``instance/pin``), whose net is meant, a gate of the patch by its name, or ``tie``, the tie-low net of the island nearest the cell. A spare is unused while its output is open, or, for a flop, while its D is on an island's tie. dont_touch is lifted for the change and set again. No cell is added, removed, moved or resized.
+
+The global route guides the changed nets on M2 to M4. A net that lost a pin loses its detailed wires and is routed again with M4 on top, so that the masks of M5 and above stay as they are where the route allows. A net that only gained pins keeps its wires and gets its new branches in a second pass with the full stack, because the router routes anew any net that has wire above its top layer. In each pass every other net's wires are marked fixed. flow/common/masks.py then compares the level's final DEF with that of the 2.1 base layer by layer, each wire, patch and via by its geometry alone, and fails if any cell or its place differs.
+
+Trial patches
+~~~~~~~~~~~~~
+
+The stage is tried on the routed 2.1 layouts with one sample patch at each level, and the two are signed off as one revision. Each sample is an RTL patch in metal/ with its gate-level patch beside it, and each stays within what the specification allows, so that the locked bench judges it unchanged but for the expected ``ID``.
+
+The bank's sample (metal/rob_bank.patch, metal/rob_bank.eco) registers the compare that forces a report slot a cycle ahead, so that the forced slot lands 14 cycles after the last report where it landed 15. That is within the interface's "at least once in every 16 cycles" (interface document, section Events and merging). It is a fair sample because it has the shape of a setup fix on the path to ``req_ready``, a compare taken off that path into a register of its own, and because its five gates and one spare flop are at the small end of the fixes that spares serve. The gates build ``report_wait == 11`` from the counter's inverted outputs, the spare flop registers it, and the slot compare's merge gate (an OR5) reads the flop's QN where it read ``report_wait[3]`` while its three other compare inputs go to the island's tie.
+
+The top's sample (metal/rob_top.patch, metal/rob_top.eco) takes the mailbox acknowledge through a register of its own, one core cycle after ``done``. The four-phase handshake allows the acknowledge at any delay, so the change is within the specification, and it uses a gate and a spare flop (an inverter and the flop). It also flips revision bit 0 from its tie-low to its tie-high, so that ``ID`` reads 0x524F4203, and the bench patch metal/bench.patch changes only the ``ID`` that the bench expects. The flop needs no reset, because ``done`` is low from the first cycle of a reset and the reset holds the synchronizer's input low.
+
+The patches took these spares (build/metal/rob_bank/reports/metal_patch.txt and build/metal/rob_top/reports/metal_patch.txt). The distance is from the centre of a gate's references to the spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gate
+     - spare
+     - cell
+     - distance
+   * - ``rob_bank``
+     - ``low_bits``
+     - ``spare01_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 12.7 um
+   * -
+     - ``bit2``
+     - ``spare01_inv_2``
+     - ``INVx2_ASAP7_75t_R``
+     - 12.4 um
+   * -
+     - ``high_bits``
+     - ``spare01_nor2_0``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 8.3 um
+   * -
+     - ``match_n``
+     - ``spare01_nand2_0``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 0.9 um
+   * -
+     - ``match``
+     - ``spare01_inv_1``
+     - ``INVx1_ASAP7_75t_R``
+     - 1.2 um
+   * -
+     - ``force_due``
+     - ``spare01_flop_1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1.5 um
+   * - ``rob_top``
+     - ``done_true``
+     - ``spare06_inv_1``
+     - ``INVx1_ASAP7_75t_R``
+     - 7.9 um
+   * -
+     - ``acknowledge_flag``
+     - ``spare06_flop_1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1.7 um
+
+The mask comparison (build/metal/rob_bank/reports/masks.txt and build/metal/rob_top/reports/masks.txt) gave the following. Neither level added, removed or moved a cell (45,038 cells in the bank and 79,526 at the top, fill included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - nets routed again
+     - masks changed
+     - masks kept
+   * - ``rob_bank``
+     - 10 rewired, 2 with new branches
+     - M1 to M5, V1 to V4
+     - M6, V5
+   * - ``rob_top``
+     - 5 rewired, 1 with new branches
+     - M1 to M5, V1 to V4
+     - M6 to M9, V5 to V8
+
+At both levels M5 and V4 changed by removals alone (3 shapes on M5 and 2 vias on V4 at each level), each on one net that was routed above M4 before. In the bank it is the used spare flop's chain net (``spare01_flop_1_scan``), which only gained the merge gate as a load and lost its M5 segment when the second pass gave it the new branch. At the top it is ``done``'s inverted output, which lost the synchronizer's capture gate as a load and was routed again below M5. No new wire went above M4. A fix that changes a net routed above M4 therefore changes the masks above M4 where that net ran, which an ECO route that cuts only the changed end of a standing wire would avoid. Sign-off's ``[frozen]`` holds the base layers, not the metal ones, so masks.py is what reports this.
+
+Sign-off
+~~~~~~~~
+
+``rob_bank_spares`` runs before ``rob_top_spares``, and flat timing, the own checks with the compact targets (``make checks-2.1``, which includes ``checks-spares``) and ``make pin-tables-2.1`` follow on the 2.1 layouts. The trial has its own configurations, ``rob_bank_metal_trial`` and ``rob_top_metal_trial``, with the compact limits and goals of no cell added, removed or moved. Their ``[frozen]`` table starts from the 2.1 final DEF and keeps the base layers, placement, clock tree, ports, pins, pin order and outline. Both require equivalence with the patched RTL in build/metal/src. The bank's trial runs first and its views are written from its database. The top's trial is built on those views, with ``levels`` on the bank trial's report, and flat timing and the own checks run on the merged trial layout (``make checks-metal-trial``), because a fix changes both levels in one mask set. ``make signoff`` runs all four.
+
+A hand-off of an earlier compact top put its shift setup 2.1 to 3.4 ps below sign-off, with other reference registers in func and shift at SS. The hand-off's own sessions had sign-off's figures, and the loss came from timing its standalone files in the router's timer, which takes the inputs of a gate that carry one signal as switching together, where sign-off's timer takes them one by one. On the worst shift path, from ``apb_presetn`` through the APB reset synchronizer's bypass to ``apb_pready``, both inputs of the last AND gate carry ``apb_presetn``, and the rising output came 10.5 ps later. The two modes' reference registers lay 0.00002 ps apart from the mean arrival, with arrivals 4.8 ps apart, and the choice changed no figure. The hand-off check now times inputs one by one, and the shift files count from the registers that func chose at the same corner (integration notes, section Constraints). ``make handoff-2.1`` writes the views of release 2.1 into build/handoff_2.1, and the own check ``handoff-sdc`` requires them to be within 1 ps of sign-off, as for the earlier releases.
