@@ -270,5 +270,49 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 8,386 and 57,411
      - release_2.0.rst
+   * - first 2.1 top, islands near the cells of the first placement
+     - bfab6aa
+     - top
+     - final (a hold buffer 91.4 um from an island)
+     -
+     -
+     -
+     - 713
+     - 74 left
+     - 57,411
+     - spares.rst
+   * - 2.1 top, island centres off the banks, then placement thinned at the middle channel's ends
+     - ac4b96f, f40fce6
+     - top
+     - route (229 and 256 tracks over, not closed), then final
+     - +6.9 at route, +62.9 final (flow's timer)
+     - 0
+     - +11.9
+     - 6
+     - 0
+     - 57,411
+     - spares.rst
+   * - sign-off of release 2.1
+     - f40fce6
+     - both
+     - SIGNOFF PASS at rob_bank_spares and rob_top_spares
+     - +30.2 bank, +94.2 top
+     - 0
+     - +13.5 bank, +10.2 top
+     - 1 bank, 6 top
+     - 0
+     - 8,386 and 57,411
+     - spares.rst
+   * - metal-only trial
+     - f40fce6
+     - both
+     - SIGNOFF PASS at rob_bank_metal_trial and rob_top_metal_trial
+     - +27.6 bank, +94.2 top
+     - 0
+     - +13.5 bank, +10.2 top
+     -
+     - 0
+     - 8,386 and 57,411
+     - metal_trial.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

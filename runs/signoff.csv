@@ -56,6 +56,44 @@ rob_bank_counters48,setup_slack_ns,0.028844
 rob_bank_counters48,synth_cells,20698
 rob_bank_counters48,timed_endpoints,23972
 rob_bank_counters48,wire_length_um,182052
+rob_bank_metal_trial,bench_cycles,17239
+rob_bank_metal_trial,bench_max_idle_latency_cycles,11
+rob_bank_metal_trial,bench_random_records_per_cycle,2.613
+rob_bank_metal_trial,bench_records_per_cycle,4
+rob_bank_metal_trial,bench_single_records_per_cycle,0.998
+rob_bank_metal_trial,bench_steady_end_ns,9303
+rob_bank_metal_trial,bench_steady_start_ns,4303
+rob_bank_metal_trial,cell_area_um2,3916.3
+rob_bank_metal_trial,core_area_um2,6867.01
+rob_bank_metal_trial,die_area_um2,8385.54
+rob_bank_metal_trial,excepted_endpoints,0
+rob_bank_metal_trial,exceptions,4
+rob_bank_metal_trial,hold_slack_ns,0.013494
+rob_bank_metal_trial,period_ns,1.25
+rob_bank_metal_trial,power_mw,27.7687
+rob_bank_metal_trial,setup_slack_ns,0.027608
+rob_bank_metal_trial,synth_cells,20804
+rob_bank_metal_trial,timed_endpoints,24112
+rob_bank_metal_trial,wire_length_um,166998
+rob_bank_spares,bench_cycles,17239
+rob_bank_spares,bench_max_idle_latency_cycles,11
+rob_bank_spares,bench_random_records_per_cycle,2.613
+rob_bank_spares,bench_records_per_cycle,4
+rob_bank_spares,bench_single_records_per_cycle,0.998
+rob_bank_spares,bench_steady_end_ns,9303
+rob_bank_spares,bench_steady_start_ns,4303
+rob_bank_spares,cell_area_um2,3916.3
+rob_bank_spares,core_area_um2,6867.01
+rob_bank_spares,die_area_um2,8385.54
+rob_bank_spares,excepted_endpoints,0
+rob_bank_spares,exceptions,4
+rob_bank_spares,hold_slack_ns,0.013494
+rob_bank_spares,period_ns,1.25
+rob_bank_spares,power_mw,27.7686
+rob_bank_spares,setup_slack_ns,0.030168
+rob_bank_spares,synth_cells,20698
+rob_bank_spares,timed_endpoints,24110
+rob_bank_spares,wire_length_um,166931
 rob_top,bench_cycles,17239
 rob_top,bench_max_idle_latency_cycles,11
 rob_top,bench_random_records_per_cycle,2.613
@@ -116,3 +154,43 @@ rob_top_counters48,setup_slack_ns,0.067366
 rob_top_counters48,synth_cells,7311
 rob_top_counters48,timed_endpoints,10001
 rob_top_counters48,wire_length_um,208985
+rob_top_metal_trial,bench_cycles,17239
+rob_top_metal_trial,bench_max_idle_latency_cycles,11
+rob_top_metal_trial,bench_random_records_per_cycle,2.613
+rob_top_metal_trial,bench_records_per_cycle,4
+rob_top_metal_trial,bench_single_records_per_cycle,0.998
+rob_top_metal_trial,bench_steady_end_ns,9303
+rob_top_metal_trial,bench_steady_start_ns,4303
+rob_top_metal_trial,cell_area_um2,1816.68
+rob_top_metal_trial,core_area_um2,56367.3
+rob_top_metal_trial,die_area_um2,57410.7
+rob_top_metal_trial,excepted_endpoints,689
+rob_top_metal_trial,exceptions,14
+rob_top_metal_trial,hold_slack_ns,0.010219
+rob_top_metal_trial,max_delays_ns,1.25
+rob_top_metal_trial,period_ns,10
+rob_top_metal_trial,power_mw,128.198
+rob_top_metal_trial,setup_slack_ns,0.094167
+rob_top_metal_trial,synth_cells,7279
+rob_top_metal_trial,timed_endpoints,10251
+rob_top_metal_trial,wire_length_um,218058
+rob_top_spares,bench_cycles,17239
+rob_top_spares,bench_max_idle_latency_cycles,11
+rob_top_spares,bench_random_records_per_cycle,2.613
+rob_top_spares,bench_records_per_cycle,4
+rob_top_spares,bench_single_records_per_cycle,0.998
+rob_top_spares,bench_steady_end_ns,9303
+rob_top_spares,bench_steady_start_ns,4303
+rob_top_spares,cell_area_um2,1816.68
+rob_top_spares,core_area_um2,56367.3
+rob_top_spares,die_area_um2,57410.7
+rob_top_spares,excepted_endpoints,689
+rob_top_spares,exceptions,14
+rob_top_spares,hold_slack_ns,0.010219
+rob_top_spares,max_delays_ns,1.25
+rob_top_spares,period_ns,10
+rob_top_spares,power_mw,128.198
+rob_top_spares,setup_slack_ns,0.094159
+rob_top_spares,synth_cells,7273
+rob_top_spares,timed_endpoints,10249
+rob_top_spares,wire_length_um,218052
