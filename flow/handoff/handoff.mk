@@ -50,16 +50,17 @@ handoff-2.1:
 	$(MAKE) --no-print-directory gds-top-spares
 	$(MAKE) --no-print-directory handoff-views-spares
 
+# The island tables are written first, so that the manifest lists them.
 handoff-views-spares:
-	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_SPARES) HANDOFF_TOP=$(SPARES_TOP) \
-		HANDOFF_BANK=$(SPARES_BANK) HANDOFF_RELEASE=2.1 HANDOFF_PRODUCT="compact product with spare islands" \
-		HANDOFF_PINS_PRODUCT="compact derivative" HANDOFF_CONFIG_SUFFIX=_spares HANDOFF_LIMITS_SUFFIX=_compact \
-		HANDOFF_PINS_TARGET=handoff-2.1
 	@mkdir -p $(HANDOFF_SPARES)/islands
 	@for level in rob_bank rob_top; do \
 		echo $(CELL_LEFS) | python3 flow/spares/islands.py $(SPARES)/$$level/6_final.def $$level \
 			$(SPARES)/$$level/reports/spare_islands.txt $(HANDOFF_SPARES)/islands || exit 1; \
 	done
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_SPARES) HANDOFF_TOP=$(SPARES_TOP) \
+		HANDOFF_BANK=$(SPARES_BANK) HANDOFF_RELEASE=2.1 HANDOFF_PRODUCT="compact product with spare islands" \
+		HANDOFF_PINS_PRODUCT="compact derivative" HANDOFF_CONFIG_SUFFIX=_spares HANDOFF_LIMITS_SUFFIX=_compact \
+		HANDOFF_PINS_TARGET=handoff-2.1
 
 # the 2.1 pin tables against the 2.0 ones, line by line after the generator line, and in order
 pin-tables-2.1:

@@ -23,6 +23,8 @@ FILES = [
     (r"rob_\w+/rob_\w+\.(func|shift)\.(ss|tt|ff)\.sdc", "SDC", r"\1 \2",
      "standalone, port delays as numbers for this corner (flow/handoff/constraints.py)"),
     (r"pins/rob_\w+_(west|east|north|south)\.rst", "pin order", r"\1 edge", ""),
+    (r"islands/rob_\w+\.rst", "spare islands", "", "centres and boxes from the final DEF (flow/spares/islands.py)"),
+    (r"islands/revision_bits\.rst", "revision bits", "", "places of the tie pairs from the final DEF (flow/spares/islands.py)"),
 ]
 
 
@@ -65,6 +67,8 @@ def main():
             level = path.split("/")[0]
             if level == "pins":
                 level = re.match(r"pins/(rob_[a-z]+)_", path).group(1)
+            elif level == "islands":
+                level = "rob_bank" if path == "islands/rob_bank.rst" else "rob_top"
             kind, corner, note = describe(path)
             rows.append((path, level, kind, corner, digest(os.path.join(root, path)), release, commit, note))
     if not rows:
