@@ -230,7 +230,7 @@ Release 2.1 is the compact product of release 2.0 made ready for fixes that chan
 
 The sources are those of 1.1 with one change at the top, kept as spares/rtl.patch, which takes the low byte of ``ID`` from eight revision bit cells. ``ID`` still reads 0x524F4202, and the interface document (section APB registers) gives the meaning of its low byte. Both levels are built by the whole flow from synthesis into build/spares, with the compact settings and a settings file of the release over them (flow/rob_bank/spares.tcl, flow/rob_top/spares.tcl). Spares and revision bits go in after the first global placement, so the bank's starting utilization is that of its synthesis, as in 2.0.
 
-The figures of this section come from the layouts of commit f40fce6 in build/spares and build/metal, their sign-off runs and ``make checks-2.1``, and runs/release_2.1.rst records the release run.
+The figures of this section come from the layouts of commit f40fce6 in build/spares and build/metal, their sign-off runs and ``make checks-2.1``, which the release run of b4a5f2e rebuilt byte for byte (runs/release_2.1.rst).
 
 Spare islands
 ~~~~~~~~~~~~~

@@ -314,5 +314,16 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 8,386 and 57,411
      - metal_trial.rst
+   * - release 2.1
+     - b4a5f2e (make signoff at fbc6435)
+     - both, 1.0, 1.1, 2.0, 2.1 and the trial
+     - SIGNOFF PASS with --release at all ten configurations
+     - +30.2 bank, +94.2 top
+     - 0
+     - +13.5 bank, +10.2 top
+     - 1 bank, 6 top
+     - 0
+     - 8,386 and 57,411
+     - release_2.1.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

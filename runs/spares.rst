@@ -1,7 +1,7 @@
 Release 2.1 build (spare islands)
 =================================
 
-Release 2.1 is the compact product with spare islands at both levels, a revision byte at the top and its test-input trees repaired before the clock tree (doc/plan.rst, Release 2.1). Both levels are built by the whole flow into build/spares, with flow/rob_bank/spares.tcl and flow/rob_top/spares.tcl over the compact settings. The runs below were made at eight threads. The final figures come from the layouts of commit f40fce6, the sign-off runs ``build/signoff/rob_bank_spares`` and ``build/signoff/rob_top_spares`` made with ``--record`` on them, and ``make checks-2.1``. runs/release_2.1.rst records the release run, which builds them again from a fresh clone.
+Release 2.1 is the compact product with spare islands at both levels, a revision byte at the top and its test-input trees repaired before the clock tree (doc/plan.rst, Release 2.1). Both levels are built by the whole flow into build/spares, with flow/rob_bank/spares.tcl and flow/rob_top/spares.tcl over the compact settings. The runs below were made at eight threads. The final figures come from the layouts of commit f40fce6, the sign-off runs ``build/signoff/rob_bank_spares`` and ``build/signoff/rob_top_spares`` made with ``--record`` on them, and ``make checks-2.1``. The release run of b4a5f2e rebuilt the same layouts byte for byte (runs/release_2.1.rst).
 
 .. image:: layout_spares.png
    :width: 440
