@@ -334,23 +334,88 @@ proc place_island {index centre mix clock_net enable_net} {
     return $placed
 }
 
+# the boxes of the logic regions, in um: the spine between the banks and the lane fences
+proc logic_boxes {} {
+    set block [ord::get_db_block]
+    set west {}
+    set east {}
+    set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::bank_master} continue
+        set box [$inst getBBox]
+        if {([$box xMin] + [$box xMax]) / 2 < $middle} {
+            lappend west [$box xMax]
+        } else {
+            lappend east [$box xMin]
+        }
+    }
+    if {[llength $west] == 0 || [llength $east] == 0} {
+        error "no banks on both sides of the spine"
+    }
+    set core [$block getCoreArea]
+    set boxes [list [list [tcl::mathfunc::max {*}$west] [$core yMin] [tcl::mathfunc::min {*}$east] [$core yMax]]]
+    set fences 0
+    foreach region [$block getRegions] {
+        if {![string match lane* [$region getName]]} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            incr fences
+        }
+    }
+    if {$fences == 0} {
+        error "no lane fences"
+    }
+    return [lmap box $boxes { lmap value $box { $block dbuToMicrons $value } }]
+}
+
+# An island whose reach meets a logic region takes the full mix, and one that reaches only a
+# channel the channel mix, because the channels hold only port, hold and repeater buffers.
+proc island_mix {centre boxes} {
+    lassign $centre x y
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set dx [expr {max(0.0, $x0 - $x, $x - $x1)}]
+        set dy [expr {max(0.0, $y0 - $y, $y - $y1)}]
+        if {hypot($dx, $dy) <= $::spare_region_reach} {
+            return logic
+        }
+    }
+    return channel
+}
+
 # every island of a level, with a line for each in the report
 proc spare_islands {mix clock_net enable_net report_file} {
     set block [ord::get_db_block]
     set centres [island_centres $::spare_grid $::spare_reach]
     set ::spare_fixed [fixed_boxes]
     set ::spare_spans [dict create]
+    set regions [info exists ::spare_channel_mix]
+    if {$regions} {
+        set boxes [logic_boxes]
+    }
     set report [open $report_file w]
     set index 0
     set total 0
+    set counts [dict create logic 0 channel 0]
     foreach centre $centres {
-        set placed [place_island $index $centre $mix $clock_net $enable_net]
+        if {$regions} {
+            set region [island_mix $centre $boxes]
+            dict incr counts $region
+            set island_mix [expr {$region eq "logic" ? $mix : $::spare_channel_mix}]
+            set placed [place_island $index $centre $island_mix $clock_net $enable_net]
+            puts $report [format "spare%02d\t%.1f\t%.1f\t%d\t%s" $index {*}$centre [llength $placed] $region]
+        } else {
+            set placed [place_island $index $centre $mix $clock_net $enable_net]
+            puts $report [format "spare%02d\t%.1f\t%.1f\t%d" $index {*}$centre [llength $placed]]
+        }
         incr total [llength $placed]
-        puts $report [format "spare%02d\t%.1f\t%.1f\t%d" $index {*}$centre [llength $placed]]
         incr index
     }
     close $report
     puts "spares: $index islands, $total cells"
+    if {$regions} {
+        puts "spares: [dict get $counts logic] islands of the full mix, [dict get $counts channel] of the channel mix"
+    }
     return $index
 }
 

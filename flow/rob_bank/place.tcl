@@ -57,6 +57,14 @@ puts "test_mode tree: [buffer_tree test_mode $test_tree_fanout $test_tree_buffer
 global_placement -incremental -timing_driven -density $place_density
 odb::dbBlockage_destroy $channel_blockage
 estimate_parasitics -placement
+if {[info exists test_tree_parasitics]} {
+    # The trees are judged on the wires of a global route, because the placement estimate came a
+    # third short of their routed nets.
+    repair_design
+    detailed_placement
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
 if {[info exists test_tree_repair]} {
     # The static test inputs are constants under case analysis, so the repair would see no slew on
     # their trees, while sign-off limits it in both modes. Case analysis is lifted for this repair.
@@ -71,6 +79,9 @@ if {[info exists test_tree_repair]} {
     repair_design
 }
 detailed_placement
+if {[info exists test_tree_parasitics]} {
+    estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement

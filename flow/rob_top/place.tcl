@@ -78,6 +78,14 @@ foreach blockage $junction_blockages {
     odb::dbBlockage_destroy $blockage
 }
 estimate_parasitics -placement
+if {[info exists test_tree_parasitics]} {
+    # The trees are judged on the wires of a global route, because the placement estimate came a
+    # third short of their routed nets.
+    repair_design
+    detailed_placement
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
 if {[info exists test_tree_repair]} {
     # The trees are repaired first with the case analysis of both inputs lifted, and then kept.
     set test_inputs [get_ports {scan_en test_mode}]
@@ -91,6 +99,9 @@ if {[info exists test_tree_repair]} {
     repair_design
 }
 detailed_placement
+if {[info exists test_tree_parasitics]} {
+    estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
