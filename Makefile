@@ -226,11 +226,13 @@ include eco/eco.mk
 include flow/compact/compact.mk
 include flow/spares/spares.mk
 include flow/metal/metal.mk
+include flow/full/full.mk
 
 # the project's own checks
 include checks/checks.mk
 include checks/compact.mk
 include checks/spares.mk
+include checks/reset_bypass.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources
