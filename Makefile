@@ -227,6 +227,7 @@ include flow/compact/compact.mk
 include flow/spares/spares.mk
 include flow/metal/metal.mk
 include flow/full/full.mk
+include flow/trace/trace.mk
 
 # the project's own checks
 include checks/checks.mk
