@@ -51,6 +51,10 @@ built = "build/handoff_1.2/islands/*.rst"
 committed = "doc/pins/full/*.rst"
 built = "build/handoff_1.2/pins/*.rst"
 
+[[rebuilt]]
+committed = "doc/pins/moved_1.2/*.rst"
+built = "build/handoff_1.2/moved/*.rst"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -70,12 +70,23 @@ handoff-1.2:
 	$(MAKE) --no-print-directory gds-top-full
 	$(MAKE) --no-print-directory handoff-views-full
 
+# The tables of the pins that moved against release 1.1 read the 1.1 layouts, which make handoff
+# builds first.
 handoff-views-full:
-	@mkdir -p $(HANDOFF_FULL)/islands
+	@mkdir -p $(HANDOFF_FULL)/islands $(HANDOFF_FULL)/moved
 	@for level in rob_bank rob_top; do \
 		echo $(CELL_LEFS) | python3 flow/spares/islands.py $(FULL)/$$level/6_final.def $$level \
 			$(FULL)/$$level/reports/spare_islands.txt $(HANDOFF_FULL)/islands 1.2 handoff-1.2 || exit 1; \
 	done
+	@$(call need,$(ECO_BANK)/6_final.def $(ECO_TOP)/6_final.def)
+	python3 flow/handoff/pins_moved.py $(ECO_TOP)/6_final.def $(FULL_TOP)/6_final.def rob_top "release 1.1" \
+		"release 1.2" handoff-1.2 $(HANDOFF_FULL)/moved/rob_top.rst
+	python3 flow/handoff/pins_moved.py $(ECO_BANK)/6_final.def $(FULL_BANK)/6_final.def rob_bank "release 1.1" \
+		"release 1.2" handoff-1.2 $(HANDOFF_FULL)/moved/rob_bank.rst
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_FULL) HANDOFF_TOP=$(FULL_TOP) \
 		HANDOFF_BANK=$(FULL_BANK) HANDOFF_RELEASE=1.2 HANDOFF_PRODUCT="full-size product with spare islands" \
 		HANDOFF_CONFIG_SUFFIX=_full HANDOFF_LIMITS_SUFFIX= HANDOFF_PINS_TARGET=handoff-1.2
+
+# the 1.2 pin tables against the 1.1 ones: order, layers and places along every edge
+pin-tables-1.2:
+	python3 flow/handoff/pin_order.py doc/pins $(wildcard $(HANDOFF_FULL)/pins/*.rst)

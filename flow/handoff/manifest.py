@@ -25,6 +25,7 @@ FILES = [
     (r"pins/rob_\w+_(west|east|north|south)\.rst", "pin order", r"\1 edge", ""),
     (r"islands/rob_\w+\.rst", "spare islands", "", "centres and boxes from the final DEF (flow/spares/islands.py)"),
     (r"islands/revision_bits\.rst", "revision bits", "", "places of the tie pairs from the final DEF (flow/spares/islands.py)"),
+    (r"moved/rob_\w+\.rst", "moved pins", "", "against release 1.1 (flow/handoff/pins_moved.py)"),
 ]
 
 
@@ -69,6 +70,8 @@ def main():
                 level = re.match(r"pins/(rob_[a-z]+)_", path).group(1)
             elif level == "islands":
                 level = "rob_bank" if path == "islands/rob_bank.rst" else "rob_top"
+            elif level == "moved":
+                level = os.path.splitext(os.path.basename(path))[0]
             kind, corner, note = describe(path)
             rows.append((path, level, kind, corner, digest(os.path.join(root, path)), release, commit, note))
     if not rows:

@@ -98,4 +98,5 @@ def main():
         print(f"{path}: {len(ordered)} pins on {layers}")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -20,3 +20,4 @@ set spare_channel_mix {
 
 # static test inputs
 set test_tree_parasitics global_route
+set route_rewire_rounds 3

@@ -34,6 +34,36 @@ check_placement
 detailed_route -output_drc $build/reports/5_route_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer $top_layer -verbose 1
 
+# nets left with violations
+# Where the router stops on a few violations, the wires of the nets in them go and the router wires
+# those nets again, with every other wire standing.
+if {[info exists route_rewire_rounds]} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $route_rewire_rounds} {incr round} {
+        set report [open $build/reports/5_route_drc.rpt]
+        set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $report]]]
+        close $report
+        set nets {}
+        foreach name $names {
+            set net [$block findNet [string range $name 4 end]]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+        if {[llength $nets] == 0} break
+        file copy -force $build/reports/5_route_drc.rpt $build/reports/5_route_drc_$round.rpt
+        puts "route: round $round wires [llength $nets] nets again"
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        detailed_route -output_drc $build/reports/5_route_drc.rpt -bottom_routing_layer M2 \
+            -top_routing_layer $top_layer -verbose 1
+    }
+}
+
 # reports
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
