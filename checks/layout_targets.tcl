@@ -68,6 +68,29 @@ if {$part eq "slvt"} {
 # The core is the box around the rows and the macros, because a DEF holds no core and the rows stop
 # at the SRAMs. The start figure takes the cell area of the synthesized netlist, which has no scan
 # flops, buffers or clock tree yet.
+
+# cell area of a synthesized netlist, instance by instance from the LEF sizes
+proc synth_area {file} {
+    set area 0.0
+    set cells 0
+    if {[catch {open $file} channel]} {
+        finding "the synthesized netlist $file cannot be read"
+        return [list $area $cells]
+    }
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\(} $line -> cell]} continue
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL" || [$master isBlock]} continue
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr cells
+    }
+    close $channel
+    if {$cells == 0} {
+        finding "no cells of the kit in $file"
+    }
+    return [list $area $cells]
+}
+
 if {$part eq "utilization"} {
     set boxes {}
     set macro_area 0.0
@@ -93,20 +116,8 @@ if {$part eq "utilization"} {
     set core_height [um [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] - [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]}]]
     set core_area [expr {$core_width * $core_height}]
 
-    # cell area of the synthesized netlist, instance by instance from the LEF sizes
-    set channel [open $::env(CHECK_SYNTH)]
-    set synth_area 0.0
-    set synth_cells 0
-    while {[gets $channel line] >= 0} {
-        if {![regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\(} $line -> cell]} continue
-        set master [[ord::get_db] findMaster $cell]
-        if {$master eq "NULL" || [$master isBlock]} continue
-        set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-        incr synth_cells
-    }
-    close $channel
+    lassign [synth_area $::env(CHECK_SYNTH)] synth_area synth_cells
     if {$synth_cells == 0} {
-        finding "no cells of the kit in $::env(CHECK_SYNTH)"
         result "$level has no synthesized cells"
     }
 
@@ -116,8 +127,18 @@ if {$part eq "utilization"} {
         finding [format "%s starts at %.1f%% (%.1f um2 of synthesized cells and %.1f um2 of macros over %.1f um2), not %g%%" \
                      $level $start $synth_area $macro_area $core_area $start_utilization]
     }
-    result [format "%s: core %.2f x %.2f um, start %.1f%% (target %g%%), placed %.1f%%" \
-                $level $core_width $core_height $start $start_utilization $placed]
+
+    # A product whose outline was fixed by an earlier netlist is judged on that netlist. Its own
+    # synthesis is measured in the same core and printed beside it, not judged.
+    if {![info exists ::env(CHECK_OWN_SYNTH)] || $::env(CHECK_OWN_SYNTH) eq ""} {
+        result [format "%s: core %.2f x %.2f um, start %.1f%% (target %g%%), placed %.1f%%" \
+                    $level $core_width $core_height $start $start_utilization $placed]
+    }
+    lassign [synth_area $::env(CHECK_OWN_SYNTH)] own_area own_cells
+    set own_start [expr {$own_cells == 0 ? "unknown" : [format %.1f%% [expr {100.0 * ($own_area + $macro_area) / $core_area}]]}]
+    result [format "%s: core %.2f x %.2f um, start %.1f%% of %s (target %g%%), start %s of its own synthesis %s (not judged, because the outline was fixed for the first netlist), placed %.1f%%" \
+                $level $core_width $core_height $start $::env(CHECK_SYNTH) $start_utilization \
+                $own_start $::env(CHECK_OWN_SYNTH) $placed]
 }
 
 # scan chains

@@ -3,8 +3,11 @@
 # the own checks of the spare islands (release 2.1)
 # Each part is checked on each level's final DEF. The layouts are those of build/spares unless
 # CHECK_BANK or CHECK_TOP is given. A used list, one spare a line, is given by the metal-only ECO
-# stage in CHECK_SPARES_USED_rob_bank and CHECK_SPARES_USED_rob_top.
-SPARE_PARTS := distance mix ties flops
+# stage in CHECK_SPARES_USED_rob_bank and CHECK_SPARES_USED_rob_top. With CHECK_SPARE_REGIONS=1 the
+# region part takes the place of mix, and an island away from the top's spine and lane fences holds the
+# channel mix.
+CHECK_SPARE_REGIONS ?=
+SPARE_PARTS = distance $(if $(filter 1,$(CHECK_SPARE_REGIONS)),region,mix) ties flops
 CHECKS_SPARES = $(CHECKS)/spares
 spares_build = $(if $(filter command line environment,$(origin $(1))),$($(1)),$(2))
 SPARES_CHECKED_BANK := $(call spares_build,CHECK_BANK,build/spares/rob_bank)
@@ -53,37 +56,47 @@ checks-spares:
 	test $$failed -eq 0
 
 # hand-written cases
-# spares_good passes every part. Every other case is the good layout with one change made by its
-# change.sed, or with its own used list or an extra LEF, and must fail the part that its name gives
-# (spares_PART_...) with the finding in its expect file.
+# spares_good passes every part, and the region part too, which finds every island of a bank in the
+# bank's logic. spares_regions_good is a top of four banks with a spine, lane fences, two islands of
+# the full mix (one in the spine, one in a channel within reach of a lane fence) and two of the
+# channel mix, and passes the region part. Every other case is one of the good layouts with one
+# change made by its change.sed, or with its own used list or an extra LEF, and must fail the part that
+# its name gives (spares_PART_...) with the finding in its expect file. The cases of the region part
+# start from spares_regions_good, and the others from spares_good.
 SPARES_GOOD := tests/cases/spares_good
+SPARES_REGIONS_GOOD := tests/cases/spares_regions_good
 SPARES_CASE_LOG = $(CHECKS_SPARES)/logs/case_spares_$*.log
 SPARES_GOOD_LOG = $(CHECKS_SPARES)/logs/spares_good_$$part.log
-SPARES_CASES = $(filter-out spares_good,$(notdir $(wildcard tests/cases/spares_*)))
+SPARES_CASES = $(filter-out spares_good spares_regions_good,$(notdir $(wildcard tests/cases/spares_*)))
 
 checks-spares-good:
 	@status=0; \
-	for part in $(SPARE_PARTS); do \
+	for part in distance mix ties flops region; do \
 		$(call spare_check,rob_bank,$$part,$(SPARES_GOOD)/layout.def,,$(SPARES_GOOD)/used.txt,core_clk,$(SPARES_GOOD_LOG)) \
 			|| status=1; \
 	done; \
+	$(call spare_check,rob_top,region,$(SPARES_REGIONS_GOOD)/layout.def,$(SPARES_REGIONS_GOOD)/rob_bank.lef,,,$(CHECKS_SPARES)/logs/spares_regions_good_region.log) \
+		|| status=1; \
 	test $$status -eq 0
 
+spares_case_part = $(word 2,$(subst _, ,spares_$(1)))
+spares_case_base = $(if $(filter region,$(call spares_case_part,$(1))),$(SPARES_REGIONS_GOOD),$(SPARES_GOOD))
+
 case-spares_%:
-	@folder=tests/cases/spares_$*; layout=$(CHECKS_SPARES)/cases/spares_$*.def; \
+	@folder=tests/cases/spares_$*; layout=$(CHECKS_SPARES)/cases/spares_$*.def; base=$(call spares_case_base,$*); \
 	mkdir -p $(CHECKS_SPARES)/cases; \
 	{ test -f $$folder/change.sed || test -f $$folder/used.txt || ls $$folder/*.lef; } > /dev/null 2>&1 \
 		|| { echo "CHECK FAILED: $$folder has no change.sed, used.txt or LEF"; exit 1; }; \
 	if [ -f $$folder/change.sed ]; then \
-		sed -f $$folder/change.sed $(SPARES_GOOD)/layout.def > $$layout; \
-		! cmp -s $(SPARES_GOOD)/layout.def $$layout \
+		sed -f $$folder/change.sed $$base/layout.def > $$layout; \
+		! cmp -s $$base/layout.def $$layout \
 			|| { echo "CHECK FAILED: $$folder/change.sed changed nothing"; exit 1; }; \
 	else \
-		cp $(SPARES_GOOD)/layout.def $$layout; \
+		cp $$base/layout.def $$layout; \
 	fi; \
 	used=$$folder/used.txt; test -f $$used || used=$(SPARES_GOOD)/used.txt; \
-	lefs="$$(ls $$folder/*.lef 2> /dev/null)"; \
-	$(call spare_check,rob_bank,$(word 2,$(subst _, ,spares_$*)),$$layout,$$lefs,$$used,core_clk,$(SPARES_CASE_LOG))
+	lefs="$$(ls $$base/*.lef $$folder/*.lef 2> /dev/null)"; \
+	$(call spare_check,$(if $(filter region,$(call spares_case_part,$*)),rob_top,rob_bank),$(call spares_case_part,$*),$$layout,$$lefs,$$used,core_clk,$(SPARES_CASE_LOG))
 
 checks-spares-fails:
 	@mkdir -p $(CHECKS_SPARES)/cases

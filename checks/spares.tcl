@@ -18,6 +18,20 @@ set mix {
     flop {SDFH* 2}
 }
 
+# Where an island's reach meets no logic region of the top, it holds the channel mix: exactly these
+# cells besides its tie, two buffers of two drives and no flop.
+set region_reach 18.0
+set channel_mix {
+    inverter {INVx* 2}
+    buffer {BUFx* 2}
+    delay {HB* 1}
+    NAND2 {NAND2* 1}
+    NOR2 {NOR2* 1}
+    AO22 {AO22x* 1}
+}
+set lane_fences {lane0 lane1 lane2 lane3}
+set bank_master rob_bank
+
 # masters of each kind in the spare names
 set kind_masters {
     inv INVx* buf BUFx* delay HB* nand2 NAND2* nor2 NOR2* aoi21 AOI21x* aoi22 AOI22x* oai21 OAI21x*
@@ -152,7 +166,8 @@ if {$part eq "distance"} {
 }
 
 # minimum mix of every island, by master
-if {$part eq "mix"} {
+# A mux joins the mix where a LEF that was read has one.
+proc kit_muxes {} {
     set muxes {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
@@ -162,33 +177,187 @@ if {$part eq "mix"} {
         }
     }
     if {[llength $muxes] > 0} {
-        dict set mix mux {MUX* 1}
+        dict set ::mix mux {MUX* 1}
     }
+    expr {[llength $muxes] > 0 ? "mux cells in the LEFs read: [join [lsort -unique $muxes] {, }]" : "no mux cell in the LEFs read"}
+}
+
+# full_mix judges one island against the full mix, with its findings under a label, and returns the
+# count of each kind.
+proc full_mix {island insts label} {
+    set masters [lmap inst $insts { master_of $inst }]
+    set counts [dict create]
+    dict for {kind rule} $::mix {
+        lassign $rule pattern least
+        set count [llength [lsearch -all $masters $pattern]]
+        if {$count < $least} {
+            finding "$label has $count $kind cells ($pattern), at least $least needed"
+        }
+        dict set counts $kind $count
+    }
+    if {![dict exists $::spare_kind ${island}_tie]} {
+        finding "island $island has no tie cell ${island}_tie"
+    }
+    return $counts
+}
+
+proc held_masters {insts} {
+    set held [dict create]
+    foreach master [lsort [lmap inst $insts { master_of $inst }]] {
+        dict incr held $master
+    }
+    join [lmap {master count} $held { format "%s %d" $master $count }] {, }
+}
+
+if {$part eq "mix"} {
+    set kit_mux [kit_muxes]
     set fewest [dict create]
     dict for {island insts} $islands {
-        set masters [lmap inst $insts { master_of $inst }]
-        dict for {kind rule} $mix {
-            lassign $rule pattern least
-            set count [llength [lsearch -all $masters $pattern]]
-            if {$count < $least} {
-                finding "island $island has $count $kind cells ($pattern), at least $least needed"
-            }
+        dict for {kind count} [full_mix $island $insts "island $island"] {
             if {![dict exists $fewest $kind] || $count < [dict get $fewest $kind]} {
                 dict set fewest $kind $count
             }
         }
-        if {![dict exists $spare_kind ${island}_tie]} {
-            finding "island $island has no tie cell ${island}_tie"
-        }
-        set held [dict create]
-        foreach master [lsort $masters] {
-            dict incr held $master
-        }
-        puts "$island: [join [lmap {master count} $held { format "%s %d" $master $count }] {, }]"
+        puts "$island: [held_masters $insts]"
     }
-    set kit_mux [expr {[llength $muxes] > 0 ? "mux cells in the LEFs read: [join [lsort -unique $muxes] {, }]" : "no mux cell in the LEFs read"}]
     result [format "%s: %d islands, fewest in an island %s, %s" $level [dict size $islands] \
                 [join [lmap {kind count} $fewest { format "%s %d" $kind $count }] {, }] $kit_mux]
+}
+
+# mix by region
+# At the top, an island whose reach from the centre of its box meets the spine or a lane fence keeps
+# the full mix, and every other island holds the channel mix. The spine is the x span between the
+# west banks' east edges and the east banks' west edges over the height of the rows. In the bank
+# every island stands among the bank's logic and keeps the full mix.
+proc logic_regions {} {
+    set block $::block
+    set regions {}
+    set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+    set west {}
+    set east {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::bank_master} continue
+        set box [$inst getBBox]
+        if {([$box xMin] + [$box xMax]) / 2 < $middle} {
+            lappend west [$box xMax]
+        } else {
+            lappend east [$box xMin]
+        }
+    }
+    set rows [lmap row [$block getRows] { $row getBBox }]
+    if {[llength $west] == 0 || [llength $east] == 0} {
+        finding "$::def_file has no $::bank_master instances on both sides of the spine"
+    } elseif {[llength $rows] == 0} {
+        finding "$::def_file has no rows"
+    } else {
+        lappend regions "the spine" [list [tcl::mathfunc::max {*}$west] [tcl::mathfunc::min {*}[lmap box $rows { $box yMin }]] \
+                                   [tcl::mathfunc::min {*}$east] [tcl::mathfunc::max {*}[lmap box $rows { $box yMax }]]]
+    }
+    foreach name $::lane_fences {
+        set region [$block findRegion $name]
+        set boxes [expr {$region eq "NULL" ? {} : [$region getBoundaries]}]
+        if {[llength $boxes] == 0} {
+            finding "the lane fence $name is not in $::def_file"
+        }
+        foreach box $boxes {
+            lappend regions "the lane fence $name" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $regions
+}
+
+proc is_flop {master} {
+    regexp {^(SDF|DFF|DHL|DLL|ASYNC)} $master
+}
+
+# one island against the channel mix
+proc channel_mix {island insts} {
+    set masters [lmap inst $insts { expr {[dict get $::spare_kind [$inst getName]] eq "tie" ? [continue] : [master_of $inst]} }]
+    set flops [lmap master $masters { expr {[is_flop $master] ? $master : [continue]} }]
+    if {[llength $flops] > 0} {
+        finding "channel island $island has [llength $flops] flop cells ([join [lsort -unique $flops] {, }]), the channel mix has none"
+    }
+    set known {}
+    dict for {kind rule} $::channel_mix {
+        lassign $rule pattern wanted
+        set matched [lsearch -all -inline $masters $pattern]
+        if {[llength $matched] != $wanted} {
+            finding "channel island $island has [llength $matched] $kind cells ($pattern), the channel mix has $wanted"
+        }
+        lappend known {*}$matched
+    }
+    set buffers [lsearch -all -inline $masters [lindex [dict get $::channel_mix buffer] 0]]
+    if {[llength $buffers] == 2 && [lindex $buffers 0] eq [lindex $buffers 1]} {
+        finding "channel island $island has two [lindex $buffers 0], not buffers of two drives"
+    }
+    foreach master [lsort -unique $masters] {
+        if {$master ni $known && ![is_flop $master]} {
+            finding "channel island $island holds $master, which is not in the channel mix"
+        }
+    }
+    if {![dict exists $::spare_kind ${island}_tie]} {
+        finding "island $island has no tie cell ${island}_tie"
+    }
+}
+
+if {$part eq "region"} {
+    set kit_mux [kit_muxes]
+    set earlier $findings
+    set regions [expr {$level eq "rob_top" ? [logic_regions] : {}}]
+    if {$findings > $earlier} {
+        result "$level lacks the banks, rows or lane fences that the regions are taken from"
+    }
+    set reach [$block micronsToDbu $region_reach]
+    set full 0
+    set channel 0
+    set reached_by [dict create]
+    dict for {island insts} $islands {
+        set boxes_of [lmap inst $insts { $inst getBBox }]
+        set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes_of { $box xMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes_of { $box xMax }]]) / 2.0}]
+        set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes_of { $box yMin }]] + [tcl::mathfunc::max {*}[lmap box $boxes_of { $box yMax }]]) / 2.0}]
+        set reached {}
+        set nearest ""
+        foreach {name box} $regions {
+            lassign $box x0 y0 x1 y1
+            set distance [expr {hypot(max($x0 - $x, 0, $x - $x1), max($y0 - $y, 0, $y - $y1))}]
+            if {$distance <= $reach} {
+                lappend reached $name
+            }
+            if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                set nearest [list $name $distance]
+            }
+        }
+        set reached [lsort -unique $reached]
+        if {$level ne "rob_top"} {
+            set reached [list "the bank's logic"]
+        }
+        foreach name $reached {
+            dict incr reached_by $name
+        }
+        if {[llength $reached] > 0} {
+            incr full
+            full_mix $island $insts "island $island (reaching [join $reached {, }])"
+            set mix_name full
+        } else {
+            incr channel
+            channel_mix $island $insts
+            set mix_name channel
+        }
+        set from [expr {$nearest eq "" ? "" : [format ", %.3f um from %s" [um [lindex $nearest 1]] [lindex $nearest 0]]}]
+        puts [format "%s: centre (%.3f, %.3f)%s, %s mix: %s" $island [um $x] [um $y] $from $mix_name [held_masters $insts]]
+    }
+    if {$level eq "rob_top"} {
+        lassign [lindex $regions 1] x0 y0 x1 y1
+        set geometry [format "spine from x = %.3f to %.3f um, lane fences %s" [um $x0] [um $x1] [join $lane_fences {, }]]
+    } else {
+        set geometry "every island in the bank"
+    }
+    set spares [dict size $spare_kind]
+    result [format "%s: %d islands, %d of the full mix (%s) and %d of the channel mix, reach %g um, %s, %s, %d spare cells (%.2f%% of %d logic cells), %.2f um2 of spares (%.2f%% of %.2f um2 of logic cells)" \
+                $level [dict size $islands] $full \
+                [join [lmap {name count} $reached_by { format "%d reaching %s" $count $name }] {, }] \
+                $channel $region_reach $geometry $kit_mux $spares [expr {100.0 * $spares / $logic_cells}] $logic_cells \
+                $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
 }
 
 # tie nets and open outputs

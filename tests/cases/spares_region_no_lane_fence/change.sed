@@ -1,0 +1,2 @@
+/^    - lane1 /d
+s/^REGIONS 4 ;/REGIONS 3 ;/
