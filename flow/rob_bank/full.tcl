@@ -12,3 +12,8 @@ set eco_hold_margin 10
 
 # static test inputs
 set test_tree_parasitics global_route
+
+# metal-only changes
+# The stage keeps the standing wire of each changed net and routes only its new ends below M5, so
+# that a fix changes no mask above M4.
+set metal_keep_wires 1

@@ -21,3 +21,8 @@ set spare_channel_mix {
 # static test inputs
 set test_tree_parasitics global_route
 set route_rewire_rounds 3
+
+# metal-only changes
+# The stage keeps the standing wire of each changed net and routes only its new ends below M5, so
+# that a fix changes no mask above M4.
+set metal_keep_wires 1
