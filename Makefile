@@ -205,7 +205,8 @@ early-top-ci: $(BANK)/placed/rob_bank_ss.lib
 CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-bank-eco function-top-eco \
 	counters-proof counters-proof-fails counters-deposit-rtl counters-deposit-fails counters-deposit-mutants \
 	ci-bank-compact early-bank-compact early-top-compact-ci pin-order-compact pin-order-compact-fails \
-	early-bank-spares early-top-spares-ci checks-spares-good checks-spares-fails
+	early-bank-spares early-top-spares-ci checks-spares-good checks-spares-fails \
+	early-bank-full early-top-full-ci checks-fails-1.2 reset-bypass reset-bypass-mutant
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -227,6 +228,7 @@ include flow/compact/compact.mk
 include flow/spares/spares.mk
 include flow/metal/metal.mk
 include flow/full/full.mk
+include flow/full/metal.mk
 include flow/trace/trace.mk
 
 # the project's own checks
@@ -234,19 +236,25 @@ include checks/checks.mk
 include checks/compact.mk
 include checks/spares.mk
 include checks/reset_bypass.mk
+include checks/full.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources
 # Both levels of release 1.0 are rebuilt to GDS, the bank first because the top reads its views, the
-# ECOs of release 1.1 follow on the routed 1.0 databases, and the compact derivative of release 2.0 and
-# the compact product with spare islands of release 2.1 are built by the whole flow at each level. The
-# metal-only trial follows on the routed 2.1 bank, whose run goes before the trial top is built on its
-# views. The PLL and hand-off views follow the builds, which sign-off compares with the committed ones.
-# The sign-off runs go one at a time, because a run of the top takes up to 36 GB, and each bank's run
-# goes before its top's. The proof, the deposit testbench and the own checks then run on every product.
-# Every step after the builds runs, and a failure of any one fails the target.
+# ECOs of release 1.1 follow on the routed 1.0 databases, and the compact derivative of release 2.0,
+# the compact product with spare islands of release 2.1 and the full-size product of release 1.2 are
+# built by the whole flow at each level. Each metal-only trial follows on its routed bank, whose run
+# goes before the trial top is built on its views. The PLL and hand-off views follow the builds, which
+# sign-off compares with the committed ones. The sign-off runs go one at a time, because a run takes
+# most of the cores, and each bank's run goes before its top's. The proof, the deposit testbench and
+# the own checks then run on every product. Every step after the builds runs, and a failure of any one
+# fails the target. A release run gives SIGNOFF_FLAGS=--release, which judges each configuration
+# against the release bars and the committed records instead of recording.
+SIGNOFF_FLAGS ?= --record
+signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS)
+
 signoff:
-	$(MAKE) --no-print-directory clean-bank clean-top clean-eco clean-compact clean-spares clean-metal
+	$(MAKE) --no-print-directory clean-bank clean-top clean-eco clean-compact clean-spares clean-metal clean-full clean-full-metal
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory views-pll
@@ -255,21 +263,29 @@ signoff:
 	$(MAKE) --no-print-directory gds-top-compact
 	$(MAKE) --no-print-directory gds-top-spares
 	$(MAKE) --no-print-directory final-bank-metal
+	$(MAKE) --no-print-directory gds-top-full
+	$(MAKE) --no-print-directory final-bank-full-metal
 	$(MAKE) --no-print-directory handoff-views-release
 	$(MAKE) --no-print-directory handoff-views-compact
 	$(MAKE) --no-print-directory handoff-views-spares
+	$(MAKE) --no-print-directory handoff-views-full
 	@status=0; \
-	signoff run signoff/rob_bank.toml --record || status=1; \
-	signoff run signoff/rob_top.toml --record || status=1; \
-	signoff run signoff/rob_bank_counters48.toml --record || status=1; \
-	signoff run signoff/rob_top_counters48.toml --record || status=1; \
-	signoff run signoff/rob_bank_compact.toml --record || status=1; \
-	signoff run signoff/rob_top_compact.toml --record || status=1; \
-	signoff run signoff/rob_bank_spares.toml --record || status=1; \
-	signoff run signoff/rob_top_spares.toml --record || status=1; \
-	signoff run signoff/rob_bank_metal_trial.toml --record || status=1; \
+	$(call signoff_run,rob_bank) || status=1; \
+	$(call signoff_run,rob_top) || status=1; \
+	$(call signoff_run,rob_bank_counters48) || status=1; \
+	$(call signoff_run,rob_top_counters48) || status=1; \
+	$(call signoff_run,rob_bank_compact) || status=1; \
+	$(call signoff_run,rob_top_compact) || status=1; \
+	$(call signoff_run,rob_bank_spares) || status=1; \
+	$(call signoff_run,rob_top_spares) || status=1; \
+	$(call signoff_run,rob_bank_metal_trial) || status=1; \
 	$(MAKE) --no-print-directory metal-trial || status=1; \
-	signoff run signoff/rob_top_metal_trial.toml --record || status=1; \
+	$(call signoff_run,rob_top_metal_trial) || status=1; \
+	$(call signoff_run,rob_bank_full) || status=1; \
+	$(call signoff_run,rob_top_full) || status=1; \
+	$(call signoff_run,rob_bank_full_metal_trial) || status=1; \
+	$(MAKE) --no-print-directory full-metal-trial || status=1; \
+	$(call signoff_run,rob_top_full_metal_trial) || status=1; \
 	$(MAKE) --no-print-directory counters-proof counters-proof-fails || status=1; \
 	$(MAKE) --no-print-directory counters-deposit counters-deposit-fails counters-deposit-mutants \
 		COUNTERS_BANK_NETLIST=$(ECO_BANK)/6_final.v || status=1; \
@@ -277,14 +293,21 @@ signoff:
 		COUNTERS_BANK_NETLIST=$(COMPACT_BANK)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory counters-deposit-netlist COUNTERS=$(SPARES)/bench \
 		COUNTERS_BANK_NETLIST=$(SPARES_BANK)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory counters-deposit-netlist COUNTERS=$(FULL)/bench \
+		COUNTERS_BANK_NETLIST=$(FULL_BANK)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(COMPACT_TOP) CONFIG=signoff/rob_top_compact.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(SPARES_TOP) CONFIG=signoff/rob_top_spares.toml || status=1; \
+	$(MAKE) --no-print-directory bump-sources-check TOP=$(FULL_TOP) CONFIG=signoff/rob_top_full.toml || status=1; \
 	$(MAKE) --no-print-directory pin-order-compact || status=1; \
 	$(MAKE) --no-print-directory pin-tables-2.1 || status=1; \
+	$(MAKE) --no-print-directory pin-tables-1.2 || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	$(MAKE) --no-print-directory checks-compact || status=1; \
 	$(MAKE) --no-print-directory checks-2.1 || status=1; \
 	$(MAKE) --no-print-directory checks-metal-trial || status=1; \
+	$(MAKE) --no-print-directory checks-1.2 || status=1; \
+	$(MAKE) --no-print-directory checks-full-metal-trial || status=1; \
+	$(MAKE) --no-print-directory reset-bypass reset-bypass-mutant reset-bypass-mutant-fails || status=1; \
 	test $$status -eq 0
 
 # a layout session by hand on a saved stage: make shell-bank SCRIPT=file.tcl
