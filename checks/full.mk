@@ -23,7 +23,7 @@ checks-1.2: spares-source
 		SIGNOFF_BANK=build/signoff/rob_bank_full SIGNOFF_TOP=build/signoff/rob_top_full \
 		HANDOFF_CHECKED=$(HANDOFF_FULL) \
 		RESET_RTL="$(ECO_BANK_RTL) $(SPARES_TOP_RTL) $(PLL_MODEL) $(SRAM_MODEL) $(CHECKS_FULL)/cells/kit_R.v" \
-		checks CHECK_NAMES="$(CHECK_NAMES) $(CHECK_OUTLINE_NAMES)" || status=1; \
+		checks CHECK_NAMES="$(CHECK_NAMES) $(CHECK_OUTLINE_NAMES) clock-slew" || status=1; \
 	$(MAKE) --no-print-directory checks-spares CHECKS=$(CHECKS_FULL) CHECK_BANK=$(FULL_BANK) CHECK_TOP=$(FULL_TOP) \
 		CHECK_SPARE_REGIONS=1 || status=1; \
 	test $$status -eq 0
@@ -34,7 +34,7 @@ checks-full-metal-trial: full-metal-source
 		CHECK_OWN_SYNTH=$(FULL_METAL_BANK)/synth/rob_bank.v \
 		SIGNOFF_BANK=build/signoff/rob_bank_full_metal_trial SIGNOFF_TOP=build/signoff/rob_top_full_metal_trial \
 		RESET_RTL="$(FULL_METAL_BANK_RTL) $(FULL_METAL_TOP_RTL) $(PLL_MODEL) $(SRAM_MODEL) $(CHECKS_FULL_METAL)/cells/kit_R.v" \
-		checks CHECK_NAMES="$(filter-out handoff-sdc,$(CHECK_NAMES)) $(CHECK_OUTLINE_NAMES)" || status=1; \
+		checks CHECK_NAMES="$(filter-out handoff-sdc,$(CHECK_NAMES)) $(CHECK_OUTLINE_NAMES) clock-slew" || status=1; \
 	$(MAKE) --no-print-directory checks-spares CHECKS=$(CHECKS_FULL_METAL) CHECK_BANK=$(FULL_METAL_BANK) \
 		CHECK_TOP=$(FULL_METAL_TOP) CHECK_SPARE_REGIONS=1 \
 		CHECK_SPARES_USED_rob_bank=$(FULL_METAL_BANK)/reports/metal_used.txt \
@@ -78,3 +78,76 @@ case-utilization_own_unreadable: export CHECK_OWN_SYNTH = tests/cases/utilizatio
 
 $(addprefix case-,$(FULL_CASES)):
 	@$(call layout_target,rob_bank,utilization,$(subst -,_,$@))
+
+# clock-path slew
+# Both levels are read flat in each mode at each corner, and every pin of every clock tree is held to
+# its own Liberty limit. The check runs on release 1.2 and its trial only, by name.
+check-clock-slew:
+	@status=0; \
+	$(call flat_check,checks/clock_slew.tcl,func,ss,clock_slew_func_ss) || status=1; \
+	$(call flat_check,checks/clock_slew.tcl,func,tt,clock_slew_func_tt) || status=1; \
+	$(call flat_check,checks/clock_slew.tcl,func,ff,clock_slew_func_ff) || status=1; \
+	$(call flat_check,checks/clock_slew.tcl,shift,ss,clock_slew_shift_ss) || status=1; \
+	$(call flat_check,checks/clock_slew.tcl,shift,tt,clock_slew_shift_tt) || status=1; \
+	$(call flat_check,checks/clock_slew.tcl,shift,ff,clock_slew_shift_ff) || status=1; \
+	test $$status -eq 0
+
+# failing cases of the clock-path slew
+# The cases run on the 1.2 layouts unless CHECK_BANK and CHECK_TOP name others.
+CLOCK_SLEW_CASES := clock_slew_limit clock_slew_sram_default clock_slew_virtual_clock clock_slew_unannotated
+
+.PHONY: check-clock-slew check-clock-slew-fails $(addprefix case-,$(CLOCK_SLEW_CASES)) case-clock_slew_cut_top
+
+check-clock-slew-fails: CHECK_BANK = $(FULL_BANK)
+check-clock-slew-fails: CHECK_TOP = $(FULL_TOP)
+check-clock-slew-fails:
+	@mkdir -p $(CHECKS)/cases
+	@failed=0; \
+	for case in $(CLOCK_SLEW_CASES); do \
+		log=$(CHECKS)/cases/$$case.log; \
+		expect="$$(cat tests/cases/$$case/expect 2> /dev/null)"; \
+		if [ -z "$$expect" ]; then \
+			echo "$$case: no expected finding"; failed=$$((failed + 1)); \
+		elif $(CHECK_MAKE) case-$$case CHECK_BANK=$(CHECK_BANK) CHECK_TOP=$(CHECK_TOP) > $$log 2>&1; then \
+			echo "$$case: the check passed a bad input"; failed=$$((failed + 1)); \
+		elif grep -qF "$$expect" $$log; then \
+			echo "$$case: failed as expected"; \
+		else \
+			echo "$$case: no finding '$$expect' (see $$log)"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	test $$failed -eq 0
+
+case-clock_slew_limit: CHECK_EXTRA_SDC = tests/cases/clock_slew_limit/extra.sdc
+case-clock_slew_limit:
+	@$(call flat_check,checks/clock_slew.tcl,func,ss,case_clock_slew_limit)
+
+case-clock_slew_virtual_clock: CHECK_EXTRA_SDC = tests/cases/clock_slew_virtual_clock/extra.sdc
+case-clock_slew_virtual_clock:
+	@$(call flat_check,checks/clock_slew.tcl,func,ss,case_clock_slew_virtual_clock)
+
+# The SRAM library is read from a copy with the lower default.
+CLOCK_SLEW_SRAM_LIB = $(CHECKS)/cases/clock_slew_sram_default.lib
+
+case-clock_slew_sram_default: export MACRO_LIBS = $(CLOCK_SLEW_SRAM_LIB)
+case-clock_slew_sram_default:
+	@mkdir -p $(CHECKS)/cases
+	@sed -f tests/cases/clock_slew_sram_default/change.sed $(LIB_DIR)/fakeregfile_128x64.lib > $(CLOCK_SLEW_SRAM_LIB)
+	@! cmp -s $(LIB_DIR)/fakeregfile_128x64.lib $(CLOCK_SLEW_SRAM_LIB) \
+		|| { echo "CHECK FAILED: the case changed nothing in $(LIB_DIR)/fakeregfile_128x64.lib"; false; }
+	@$(call flat_check,checks/clock_slew.tcl,func,ss,case_clock_slew_sram_default)
+
+# The top's folder for the case holds its netlist and the cut SPEF.
+CLOCK_SLEW_CUT_TOP = $(CHECKS)/cases/clock_slew_unannotated
+
+case-clock_slew_unannotated:
+	@mkdir -p $(CLOCK_SLEW_CUT_TOP)
+	@$(call need,$(CHECK_TOP)/6_final.logic.v $(CHECK_TOP)/6_final.spef)
+	@ln -sf $(abspath $(CHECK_TOP)/6_final.logic.v) $(CLOCK_SLEW_CUT_TOP)/6_final.logic.v
+	@awk -v net=apb_pclk -f tests/cases/clock_slew_unannotated/cut.awk $(CHECK_TOP)/6_final.spef \
+		> $(CLOCK_SLEW_CUT_TOP)/6_final.spef \
+		|| { echo "CHECK FAILED: the case found no apb_pclk net in $(CHECK_TOP)/6_final.spef"; false; }
+	@$(CHECK_MAKE) case-clock_slew_cut_top CHECK_TOP=$(CLOCK_SLEW_CUT_TOP)
+
+case-clock_slew_cut_top:
+	@$(call flat_check,checks/clock_slew.tcl,func,ss,case_clock_slew_unannotated)

@@ -1,0 +1,1 @@
+s/^\( *default_max_transition *: *\)0\.227 *;/\10.020;/
