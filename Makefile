@@ -307,6 +307,7 @@ signoff:
 	$(MAKE) --no-print-directory checks-metal-trial || status=1; \
 	$(MAKE) --no-print-directory checks-1.2 || status=1; \
 	$(MAKE) --no-print-directory checks-full-metal-trial || status=1; \
+	$(MAKE) --no-print-directory check-clock-slew-fails || status=1; \
 	$(MAKE) --no-print-directory reset-bypass reset-bypass-mutant reset-bypass-mutant-fails || status=1; \
 	test $$status -eq 0
 

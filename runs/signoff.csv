@@ -56,6 +56,44 @@ rob_bank_counters48,setup_slack_ns,0.028844
 rob_bank_counters48,synth_cells,20698
 rob_bank_counters48,timed_endpoints,23972
 rob_bank_counters48,wire_length_um,182052
+rob_bank_full,bench_cycles,17239
+rob_bank_full,bench_max_idle_latency_cycles,11
+rob_bank_full,bench_random_records_per_cycle,2.613
+rob_bank_full,bench_records_per_cycle,4
+rob_bank_full,bench_single_records_per_cycle,0.998
+rob_bank_full,bench_steady_end_ns,9303
+rob_bank_full,bench_steady_start_ns,4303
+rob_bank_full,cell_area_um2,3930.49
+rob_bank_full,core_area_um2,7925.16
+rob_bank_full,die_area_um2,9466.09
+rob_bank_full,excepted_endpoints,0
+rob_bank_full,exceptions,4
+rob_bank_full,hold_slack_ns,0.014211
+rob_bank_full,period_ns,1.25
+rob_bank_full,power_mw,27.8234
+rob_bank_full,setup_slack_ns,0.110503
+rob_bank_full,synth_cells,20698
+rob_bank_full,timed_endpoints,24114
+rob_bank_full,wire_length_um,182992
+rob_bank_full_metal_trial,bench_cycles,17239
+rob_bank_full_metal_trial,bench_max_idle_latency_cycles,11
+rob_bank_full_metal_trial,bench_random_records_per_cycle,2.613
+rob_bank_full_metal_trial,bench_records_per_cycle,4
+rob_bank_full_metal_trial,bench_single_records_per_cycle,0.998
+rob_bank_full_metal_trial,bench_steady_end_ns,9303
+rob_bank_full_metal_trial,bench_steady_start_ns,4303
+rob_bank_full_metal_trial,cell_area_um2,3930.49
+rob_bank_full_metal_trial,core_area_um2,7925.16
+rob_bank_full_metal_trial,die_area_um2,9466.09
+rob_bank_full_metal_trial,excepted_endpoints,0
+rob_bank_full_metal_trial,exceptions,4
+rob_bank_full_metal_trial,hold_slack_ns,0.014211
+rob_bank_full_metal_trial,period_ns,1.25
+rob_bank_full_metal_trial,power_mw,27.8234
+rob_bank_full_metal_trial,setup_slack_ns,0.110679
+rob_bank_full_metal_trial,synth_cells,20804
+rob_bank_full_metal_trial,timed_endpoints,24116
+rob_bank_full_metal_trial,wire_length_um,183063
 rob_bank_metal_trial,bench_cycles,17239
 rob_bank_metal_trial,bench_max_idle_latency_cycles,11
 rob_bank_metal_trial,bench_random_records_per_cycle,2.613
@@ -154,6 +192,46 @@ rob_top_counters48,setup_slack_ns,0.067366
 rob_top_counters48,synth_cells,7311
 rob_top_counters48,timed_endpoints,10001
 rob_top_counters48,wire_length_um,208985
+rob_top_full,bench_cycles,17239
+rob_top_full,bench_max_idle_latency_cycles,11
+rob_top_full,bench_random_records_per_cycle,2.613
+rob_top_full,bench_records_per_cycle,4
+rob_top_full,bench_single_records_per_cycle,0.998
+rob_top_full,bench_steady_end_ns,9303
+rob_top_full,bench_steady_start_ns,4303
+rob_top_full,cell_area_um2,1750.3
+rob_top_full,core_area_um2,61389.4
+rob_top_full,die_area_um2,62477.2
+rob_top_full,excepted_endpoints,689
+rob_top_full,exceptions,14
+rob_top_full,hold_slack_ns,0.014293
+rob_top_full,max_delays_ns,1.25
+rob_top_full,period_ns,10
+rob_top_full,power_mw,127.995
+rob_top_full,setup_slack_ns,0.062403
+rob_top_full,synth_cells,7186
+rob_top_full,timed_endpoints,10117
+rob_top_full,wire_length_um,213426
+rob_top_full_metal_trial,bench_cycles,17239
+rob_top_full_metal_trial,bench_max_idle_latency_cycles,11
+rob_top_full_metal_trial,bench_random_records_per_cycle,2.613
+rob_top_full_metal_trial,bench_records_per_cycle,4
+rob_top_full_metal_trial,bench_single_records_per_cycle,0.998
+rob_top_full_metal_trial,bench_steady_end_ns,9303
+rob_top_full_metal_trial,bench_steady_start_ns,4303
+rob_top_full_metal_trial,cell_area_um2,1750.3
+rob_top_full_metal_trial,core_area_um2,61389.4
+rob_top_full_metal_trial,die_area_um2,62477.2
+rob_top_full_metal_trial,excepted_endpoints,689
+rob_top_full_metal_trial,exceptions,14
+rob_top_full_metal_trial,hold_slack_ns,0.014293
+rob_top_full_metal_trial,max_delays_ns,1.25
+rob_top_full_metal_trial,period_ns,10
+rob_top_full_metal_trial,power_mw,127.995
+rob_top_full_metal_trial,setup_slack_ns,0.062403
+rob_top_full_metal_trial,synth_cells,7236
+rob_top_full_metal_trial,timed_endpoints,10119
+rob_top_full_metal_trial,wire_length_um,213471
 rob_top_metal_trial,bench_cycles,17239
 rob_top_metal_trial,bench_max_idle_latency_cycles,11
 rob_top_metal_trial,bench_random_records_per_cycle,2.613

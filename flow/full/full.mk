@@ -90,3 +90,12 @@ handoff-views-full:
 # the 1.2 pin tables against the 1.1 ones: order, layers and places along every edge
 pin-tables-1.2:
 	python3 flow/handoff/pin_order.py doc/pins $(wildcard $(HANDOFF_FULL)/pins/*.rst)
+
+# pictures of the run records: the 1.2 top with its banks and the islands of both levels marked, and
+# the trial bank with the spares that its patch used
+.PHONY: picture-full
+picture-full:
+	$(MAKE) --no-print-directory -o $(FULL_TOP)/6_final.odb picture-top TOP=$(FULL_TOP) \
+		ROB_BANK_DEF=$(FULL_BANK)/6_final.def PICTURE=runs/layout_full.png PICTURE_OPTIONS="-rd islands=1"
+	klayout -zz -rd def_file=$(FULL_METAL)/rob_bank/6_final.def -rd png_file=runs/bank_full_metal_trial.png \
+		-rd image_width=360 -rd used_file=$(FULL_METAL)/rob_bank/reports/metal_used.txt -r flow/spares/picture.py
