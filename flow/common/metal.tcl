@@ -201,7 +201,7 @@ proc metal_report {report_file used_file} {
     close $used
 }
 
-# The same record with each spare's island, its centre and its mix (logic or channel) from the
+# The same record with each spare's island, its centre and its mix (full or channel) from the
 # base layout's island table, which names no mix where every island holds the full one.
 proc metal_report_islands {report_file used_file islands_file} {
     set islands [dict create]

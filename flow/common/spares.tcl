@@ -377,7 +377,7 @@ proc island_mix {centre boxes} {
         set dx [expr {max(0.0, $x0 - $x, $x - $x1)}]
         set dy [expr {max(0.0, $y0 - $y, $y - $y1)}]
         if {hypot($dx, $dy) <= $::spare_region_reach} {
-            return logic
+            return full
         }
     }
     return channel
@@ -396,12 +396,12 @@ proc spare_islands {mix clock_net enable_net report_file} {
     set report [open $report_file w]
     set index 0
     set total 0
-    set counts [dict create logic 0 channel 0]
+    set counts [dict create full 0 channel 0]
     foreach centre $centres {
         if {$regions} {
             set region [island_mix $centre $boxes]
             dict incr counts $region
-            set island_mix [expr {$region eq "logic" ? $mix : $::spare_channel_mix}]
+            set island_mix [expr {$region eq "full" ? $mix : $::spare_channel_mix}]
             set placed [place_island $index $centre $island_mix $clock_net $enable_net]
             puts $report [format "spare%02d\t%.1f\t%.1f\t%d\t%s" $index {*}$centre [llength $placed] $region]
         } else {
@@ -414,7 +414,7 @@ proc spare_islands {mix clock_net enable_net report_file} {
     close $report
     puts "spares: $index islands, $total cells"
     if {$regions} {
-        puts "spares: [dict get $counts logic] islands of the full mix, [dict get $counts channel] of the channel mix"
+        puts "spares: [dict get $counts full] islands of the full mix, [dict get $counts channel] of the channel mix"
     }
     return $index
 }
