@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The plan of release 2.1, the compact product with spare cells, was worked through against the 2.0 layouts and the flow (rows 39 to 43). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The plan of release 2.1, the compact product with spare cells, was worked through against the 2.0 layouts and the flow (rows 39 to 43), and that of release 1.2, the full-size product with spare cells, against the 1.0, 1.1 and 2.1 records and the flow (rows 44 to 48). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +227,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - The interface document says that the upper three bytes of ``ID`` name the function and the low byte counts metal revisions upward from 0x02, every value from 0x02 up having 48-bit counters, so a driver compares the low byte against 0x02 or more.
      - the interface document, section APB registers; ``mailbox`` with the trial's bench patch, which expects 0x524F4203, in the sign-off of ``rob_top_metal_trial``
+   * - 44
+     - The 1.2 bank has the sources of 2.1, whose cells and SRAMs (about 5,164 um2) over the 1.0 core (about 9,040 um2) start at 57.1%. The check that holds a level's synthesized netlist to 56% within one point fails on 1.2, unless it is fed the 1.0 netlist, and a claim that 1.2 meets every target would then be untrue.
+     - serious
+     - The 56% start is met by the outline fixed at the 1.0 RTL freeze, which the locked die goal holds. The check judges the 1.0 freeze netlist in the 1.2 core and prints the start of 1.2's own synthesis beside it, unjudged, with the reason. The README states it so.
+     - own check ``utilization`` on the 1.2 bank (``make checks-1.2``) and its cases ``utilization_freeze_far``, ``utilization_own_missing`` and ``utilization_own_unreadable`` (``make checks-fails-1.2``)
+   * - 45
+     - Islands are fixed after the first global placement, when the channels hold none of the port and hold buffers that come later, so an island's reach cannot yet tell whether it serves only buffers. The islands at the ends of the middle channel, where 2.1's global route overflowed, lie within 18 um of the lane fences anyway.
+     - moderate
+     - The mix follows the floorplan's geometry: an island whose 18 um reach meets the bank's logic, the spine or a lane fence keeps the full mix, and any other takes the channel mix. 2.1's cure at the junctions (8 um clearance, 40% placement) is kept.
+     - ``make checks-spares`` with the region rule on the 1.2 top (``region``), and its cases ``spares_region_spine_channel_mix`` and ``spares_region_no_lane_fence``
+   * - 46
+     - A flop in a channel island is the only core clock sink for up to about 97 um, and islands south of the banks east of the PLL stand behind its keep-out. Each needs a branch of its own, which unbalanced sets the skew and balanced raises every latency.
+     - moderate
+     - Channel islands hold no flop, and a channel fix that needs a register takes one of the nearest logic island. The 2.1 skew rise is traced to the sinks that set it.
+     - the trace of 2.1 (runs/trace_2.1.rst); sign-off's clock skew of ``rob_top_full``; own check ``clock`` on the 1.2 layouts; ``spares_region_channel_flop``
+   * - 47
+     - The 1.2 trial reusing 2.1's patches would take only logic islands, so the channel mix, its tie removal and a route inside a 12 um channel of port buffers would never be tried.
+     - moderate
+     - One more top sample takes a channel island, a delay cell on one bank net in a channel, which the locked bench judges unchanged.
+     - sign-off of ``rob_top_full_metal_trial``, with the channel island's delay cell in the stage's list of used spares
+   * - 48
+     - The metal stage, the island placement and the test-tree repair are shared with 2.1, whose trial ``make signoff`` rebuilds. A stage that keeps standing wires at every level would change the 2.1 trial's masks (3 shapes on M5 and 2 vias on V4) and its DEF would no longer match the 2.1 record.
+     - moderate
+     - Every 1.2 answer sits behind a setting that only the 1.2 levels and their trial turn on (flow/rob_bank/full.tcl, flow/rob_top/full.tcl), and the release run compares the 2.1 and 2.1 trial DEFs and netlists with the 2.1 record's SHA-256.
+     - the SHA-256 comparison of the 1.2 release record for 1.0, 1.1, 2.0, 2.1 and the 2.1 trial

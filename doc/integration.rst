@@ -604,3 +604,70 @@ A fix of release 2.1 is made on the routed 2.1 databases by the metal-only stage
 #. Run flat timing and the own checks on the merged layout with ``make checks-metal-trial``. It runs the checks of release 2.1 with the compact targets on the trial top around the trial banks, without ``handoff-sdc``, which needs a hand-off, and ``make checks-spares`` with the lists of spares that the stage used.
 
 The stage routes the nets that lost a pin with M4 on top, and the nets that only gained pins may take any layer for their new branches. A mask above M4 also changes where a changed net ran above M4 before. In the trial both levels changed M1 to M5 and V1 to V4, where M5 and V4 lost the old wire of one changed net each and took no new one (plan, section Trial patches). Sign-off holds the base layers, and the mask comparison is what shows which metal masks a fix changes.
+
+Release 1.2
+-----------
+
+Release 1.2 is the full-size product: the function of release 2.1, with its spare islands, revision byte and metal-only stage, in the outline of release 1.1. The plan derives it (section Release 1.2: the full-size product ready for metal-only changes). Port names, budgets, clocks, modes, the reset and test sequences, the places of the banks' columns, SRAMs and PLL, and the bump map are those of release 1.1, so the connections, constraints and bumps around the block that serve 1.1 serve 1.2. The die is 255.656 x 244.380 um, 0.060 um lower than 1.1, because the banks' y origins snap toward the middle channel and the die ends 12 um past the north banks, so that no channel is wider than 12 um. The bank keeps its 1.1 outline and pins. The figures of release 1.2 come from its own sign-off runs, ``build/signoff/rob_bank_full`` and ``build/signoff/rob_top_full``.
+
+``make handoff-1.2`` builds the 1.2 layouts where they are out of date and writes their views into ``build/handoff_1.2``, with the files and names of the other hand-offs and the tables below. Its ``MANIFEST`` gives the release as ``1.2 (full-size product with spare islands)``. ``ID`` reads 0x524F4202, and a metal fix of 1.2 reads 0x524F4203 or more.
+
+Moved pins
+~~~~~~~~~~
+
+Every pin keeps its edge, layer, order and place along its edge, and ``make pin-tables-1.2`` compares the tables of doc/pins/full with those of release 1.1 edge by edge. The north edge moves 0.060 um south with the die, and its 83 pins with it. ``flow/handoff/pins_moved.py`` writes the tables below from the final DEFs of releases 1.1 and 1.2 when ``make handoff-1.2`` runs, and the top's sign-off configuration compares them with the copies in doc/pins/moved_1.2. Places are pin centres in um.
+
+.. include:: pins/moved_1.2/rob_top.rst
+
+The bank's pins do not move.
+
+Spare islands of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The islands follow the names and wiring of release 2.1. An island of the full mix holds the 20 cells of the table above. An island of the channel mix, which stands only in the top's channels, holds eight cells and its tie cell, and no flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - instances
+     - cell
+   * - inverters
+     - ``spareNN_inv_0``, ``spareNN_inv_1``
+     - ``INVx1_ASAP7_75t_R``, ``INVx2_ASAP7_75t_R``
+   * - buffers
+     - ``spareNN_buf_0``, ``spareNN_buf_1``
+     - ``BUFx2_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``
+   * - delay
+     - ``spareNN_delay_0``
+     - ``HB4xp67_ASAP7_75t_R``
+   * - NAND2, NOR2
+     - ``spareNN_nand2_0``, ``spareNN_nor2_0``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+   * - AO22
+     - ``spareNN_ao22_0``
+     - ``AO22x1_ASAP7_75t_R``
+   * - tie-low
+     - ``spareNN_tie``, driving ``spareNN_low``
+     - ``TIELOx1_ASAP7_75t_R``
+
+The bank has 17 islands of the full mix (340 spare cells, 34 of them flops). The top has 29 of the full mix and 37 of the channel mix (913 cells, 58 flops). The tables give each island's centre, the box around its cells and its mix, written by ``flow/spares/islands.py`` into ``build/handoff_1.2/islands`` and compared by the top's sign-off with the copies in doc/islands/full.
+
+.. include:: islands/full/rob_bank.rst
+
+.. include:: islands/full/rob_top.rst
+
+The revision pairs stand at these origins in the 1.2 top. Release 1.2 has bit 1 on its tie-high and the other seven on their tie-lows.
+
+.. include:: islands/full/revision_bits.rst
+
+Metal fixes of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix of release 1.2 takes the steps of a 2.1 fix on the routed 1.2 databases, with the targets of flow/full/metal.mk. The 1.2 stage keeps the standing wire of every changed net and routes only its new ends, with M4 on top, so that a fix changes no mask above M4.
+
+#. Write the RTL patch over the 2.1 sources and the bench patch, as for 2.1. ``make full-metal-source`` applies them into ``build/full_metal/src``. A delay cell or buffer on a net needs no RTL change.
+#. Write the gate-level patch against the routed 1.2 netlist, in the form of metal/full/rob_bank.eco and metal/full/rob_top.eco. In a channel island only ``inv``, ``buf``, ``delay``, ``nand2``, ``nor2`` and ``ao22`` are found, and a register comes from the nearest island of the full mix. Write each sign-off entry that names a spare of the patch as a template with the gate's name between ``@`` signs (metal/full/rob_top.signoff).
+#. ``make final-bank-full-metal`` runs the bank's stage and final stage and writes its views, and ``make gds-top-full-metal`` does the same for the top on those views, fills the templates from the stage's list of used spares into ``build/full_metal/rob_top/reports/metal_signoff.toml`` and merges the GDS. ``make full-metal-trial`` runs both and the mask comparison of each level, which fails if a cell or its place changed or if any mask from M5 and V4 up changed.
+#. Sign off the bank with ``signoff run signoff/rob_bank_full_metal_trial.toml`` and then the top with ``signoff run signoff/rob_top_full_metal_trial.toml``. Both take the 1.0 limits, goals of no cell added, removed or moved, and a ``[frozen]`` table from the 1.2 final DEF. The top's configuration includes the filled entries.
+#. Run flat timing and the own checks on the merged layout with ``make checks-full-metal-trial``.

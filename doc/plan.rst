@@ -526,3 +526,108 @@ Sign-off
 ``rob_bank_spares`` runs before ``rob_top_spares``, and flat timing, the own checks with the compact targets (``make checks-2.1``, which includes ``checks-spares``) and ``make pin-tables-2.1`` follow on the 2.1 layouts. The trial has its own configurations, ``rob_bank_metal_trial`` and ``rob_top_metal_trial``, with the compact limits and goals of no cell added, removed or moved. Their ``[frozen]`` table starts from the 2.1 final DEF and keeps the base layers, placement, clock tree, ports, pins, pin order and outline. Both require equivalence with the patched RTL in build/metal/src. The bank's trial runs first and its views are written from its database. The top's trial is built on those views, with ``levels`` on the bank trial's report, and flat timing and the own checks run on the merged trial layout (``make checks-metal-trial``), because a fix changes both levels in one mask set. ``make signoff`` runs all four.
 
 A hand-off of an earlier compact top put its shift setup 2.1 to 3.4 ps below sign-off, with other reference registers in func and shift at SS. The hand-off's own sessions had sign-off's figures, and the loss came from timing its standalone files in the router's timer, which takes the inputs of a gate that carry one signal as switching together, where sign-off's timer takes them one by one. On the worst shift path, from ``apb_presetn`` through the APB reset synchronizer's bypass to ``apb_pready``, both inputs of the last AND gate carry ``apb_presetn``, and the rising output came 10.5 ps later. The two modes' reference registers lay 0.00002 ps apart from the mean arrival, with arrivals 4.8 ps apart, and the choice changed no figure. The hand-off check now times inputs one by one, and the shift files count from the registers that func chose at the same corner (integration notes, section Constraints). ``make handoff-2.1`` writes the views of release 2.1 into build/handoff_2.1, and the own check ``handoff-sdc`` requires them to be within 1 ps of sign-off, as for the earlier releases.
+
+Release 1.2: the full-size product ready for metal-only changes
+---------------------------------------------------------------
+
+Releases 1.0 and 1.1 are the products in the specification's outline, but their north and south channels are 12.012 um, over the 12 um limit, and they hold no spare cells. Release 2.1 has the spares and meets the channel limit, in the compact outline only. Release 1.2 builds 2.1's function and production features by the whole flow in the outlines of 1.0, with every channel at most 12 um, and answers 2.1's open points at their cause. Its configurations ``rob_bank_full`` and ``rob_top_full`` take the locked 1.0 limits unchanged. The module names stay ``rob_bank`` and ``rob_top``, and clocks, modes, port names and port budgets are those of 1.1. Releases 1.0, 1.1, 2.0 and 2.1 with its trial stay frozen.
+
+The sources are those of 2.1: the 1.1 sources with the revision byte of spares/rtl.patch, so ``ID`` reads 0x524F4202. Both levels are built into build/full by flow/full/full.mk, with the spares' settings of 2.1 and a settings file of the release over the 1.0 settings (flow/rob_bank/full.tcl, flow/rob_top/full.tcl). Every answer below that touches a shared script is taken only where one of these files sets it, so the scripts take their old path for the earlier releases.
+
+The figures of this section come from the layouts in build/full and build/full_metal, their sign-off runs and ``make checks-1.2`` and ``make checks-full-metal-trial``, whose commits the run records name (runs/full.rst, runs/full_metal_trial.rst).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The bank keeps the 1.0 outline, 90.828 x 104.220 um (9,466.1 um2), with the 1.1 arrangement of its seven SRAMs. The top keeps the 1.0 width of 255.656 um. Its banks' y origins snap toward the middle channel as in 2.0, so the die ends 12 um past the north banks at 244.380 um, 0.060 um lower than 1.0 (62,477 um2, aspect ratio 1.05). The channels come to 12.000 um west, 11.996 um east, 11.964 um south, 12.000 um north and 11.976 um in the middle.
+
+Every pin keeps its order, layer and place along its edge (``make pin-tables-1.2`` compares the tables of doc/pins/full with those of 1.1). The 83 pins of the north edge move 0.060 um south with the die's edge, and no other pin moves. The integration notes list them.
+
+The 56% starting utilization is met by the outline, which was fixed at the 1.0 RTL freeze and which the locked die goal holds. The 1.1 counters were added after that freeze, so 1.2's own synthesis starts higher in the same core. The own check ``utilization`` judges the 1.0 freeze netlist in the 1.2 core and prints 1.2's own start beside it without judging it: 56.2% and 57.0%.
+
+Island mix by region
+~~~~~~~~~~~~~~~~~~~~
+
+The 2.1 rule holds at both levels: no cell more than 18 um from an island, over every row. Islands are fixed after the first global placement, before the port and hold buffers that fill the top's channels exist, so the mix is decided from the floorplan's geometry. An island whose 18 um reach meets the spine (between the west banks' east edge and the east banks' west edge, over the core's height) or a lane fence keeps 2.1's 20-cell mix with two flops. Every island of the bank reaches its logic and keeps the full mix. Every other island of the top, in the outer parts of its channels, holds the channel mix of eight cells and its tie cell: ``INVx1`` and ``INVx2``, ``BUFx2`` and ``BUFx4``, ``HB4xp67``, ``NAND2x1``, ``NOR2x1`` and ``AO22x1``, all RVT. A fix there gates or delays a port or bank net.
+
+Channel islands hold no flop. The nearest core clock sink can be 97 um away, so a flop there needs a clock branch of its own, and in 2.1 those branches set the skew (runs/trace_2.1.rst). A fix in a channel that needs a register takes a flop of the nearest logic island. 2.1's cure at the ends of the middle channel is kept (island centres 8 um off the banks' pins, placement held to 40% within 8 um of each end), and the islands there reach the spine and keep the full mix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - full mix
+     - channel mix
+     - spare cells
+     - share of cells
+     - share of cell area
+   * - ``rob_bank``
+     - 17
+     - 17
+     - 0
+     - 340
+     - 1.38%
+     - 1.05%
+   * - ``rob_top``
+     - 66
+     - 29
+     - 37
+     - 913
+     - 7.54%
+     - 5.58%
+
+The top stays far over the 2% of cells expected of a level, because its 12,111 cells are spread over 62,477 um2 and the rule covers every channel row. The channel mix takes its share from 2.1's 9.95% to 7.54%. The spare flops are 34 in the bank, on 16 chains of 342 or 343 flops, and 58 at the top, whose 75 chains hold 181 to 343 flops.
+
+Answers to the open points of 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The points were traced on the 2.1 layouts first (runs/trace_2.1.rst).
+
+The bank's setup slack fell from +75.0 to +30.2 ps because the route stage's repair on the global routes keeps only its margin (5 ps) in hand. In 2.0 the design reached it 7 ps short of that margin, so the repair sized cells for speed. In 2.1 it arrived with 26 ps and gave the rest back for area and leakage, 867 of its 1,054 changes being threshold-voltage swaps. The 1.2 bank sets that margin to 60 ps (``route_setup_margin``), so the slack no longer depends on where the clock tree stage leaves it. The bank signs off at +110.5 ps with 5.0% SLVT cells.
+
+The top's clock skew rose from 15.4 to 28.6 ps because the tree grew from 58 to 111 buffers for the spare flops in every channel. The latest sinks were spine registers between the completion queue SRAMs on the branch that also fed the north and west channel islands, and the channel islands' own flops at the die's edges. With no flop in a channel island, the 1.2 top's skew at sign-off is 16.9 ps.
+
+The test-input trees were repaired at placement on a wire estimate made while ``scan_en`` and ``test_mode`` were still constants, and the estimate gives the nets of a constant no wire. In 1.2 the placement stage repairs the design, legalizes and routes globally, and the trees are then repaired with the case analysis lifted on the global route's parasitics, which include those nets (``test_tree_parasitics``). The routed-database safeguard then repaired nothing at either level.
+
+The top's reset-synchronizer mutant changes no port that the interface defines, so it is not equivalent only inside the design. A directed bench of the project's own catches it (test bench notes, section Core reset synchronizer).
+
+Route of the 1.2 top
+~~~~~~~~~~~~~~~~~~~~
+
+The first detailed route of the 1.2 top stopped on 22 end-of-line violations on M4 at the pins of the two queue SRAMs nearest the crossbar, on six nets, four of them the tie nets of the SRAMs' write masks. The route stage of the 1.2 top therefore takes the wires off the nets in a violation and routes them again with every other wire standing (``route_rewire_rounds``). One round cleared them.
+
+Metal-only stage and trial of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 2.1 stage routed a net that lost a pin again whole, so a changed net that ran above M4 changed M5 and V4. With ``metal_keep_wires`` set, as the 1.2 levels set it, the stage keeps the standing wire of every changed net. A net with no wire above M4 is routed anew below M5, or keeps its wire and gets its new branches where it only gained pins. A net with wire above M4 is cut back to its remaining pins, removing only dangling pieces up to M4, and its new pins are routed with M4 on top to a temporary port placed on the kept wire at its M2 to M4 point nearest to them. The kept wire is held as special wire during that route and every other wire is fixed. The stage then fails if a kept net is not one connected piece, counts the shapes above M4 that differ on the changed nets (reports/metal_nets.txt), and runs the router's check on the whole layout. The 2.1 trial runs without the setting and rebuilds byte for byte.
+
+The stage writes the spares it used with their islands and mixes (reports/metal_patch.txt) and fills the sign-off entries that name a spare of the patch from a template (metal/full/rob_top.signoff), so that ``rob_top_full_metal_trial`` includes its crossing entry for the acknowledge register from the stage's output.
+
+The 1.2 trial takes the two 2.1 samples (metal/full/rob_bank.eco and the mailbox acknowledge with revision 0x03 in metal/full/rob_top.eco) and one more top sample on a channel island. An ``HB4xp67`` delay cell is put in front of the AO32 gate in the middle channel that reads ``u_bank0/cpl_valid``, an endpoint with about 789 ps of setup slack at SS. It is a fair sample of a channel fix because it delays a bank net inside a 12 um channel of port buffers, as a hold fix would, and the delay cell is a buffer, so the RTL and the locked bench are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gate
+     - spare
+     - island and mix
+     - distance
+   * - ``rob_bank``
+     - ``low_bits``, ``bit2``, ``high_bits``, ``match_n``, ``match``, ``force_due``
+     - ``spare13_nor2_0``, ``_inv_1``, ``_nor2_1``, ``_nand2_0``, ``_inv_2``, ``_flop_1``
+     - ``spare13``, full
+     - 0.3 to 12.8 um
+   * - ``rob_top``
+     - ``done_true``, ``acknowledge_flag``
+     - ``spare11_inv_2``, ``spare11_flop_1``
+     - ``spare11``, full
+     - 9.2 and 1.4 um
+   * -
+     - ``valid_delay``
+     - ``spare30_delay_0``
+     - ``spare30`` at (80, 122) um in the middle channel, channel
+     - 16.5 um
+
+Neither level added, removed or moved a cell. The bank routed 10 nets anew and gave 2 new branches, and the top routed 7 anew and took 2 nets that ran above M4 (``u_bank0/cpl_valid`` and the used flop's chain net) to a tap. The masks that changed are M1 to M4 and V1 to V3 at both levels, and M5 and above and V4 and above are kept (reports/masks.txt of each level, which ``make full-metal-trial`` fails on where a mask above M4 changes).

@@ -325,5 +325,38 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 8,386 and 57,411
      - release_2.1.rst
+   * - trace of 2.1's open points
+     - d71544f
+     - both
+     - replays of the 2.0 and 2.1 stages, no layout written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - trace_2.1.rst
+   * - release 1.2 build
+     - b06c590 (recorded at 7dcf930)
+     - both
+     - SIGNOFF PASS at rob_bank_full and rob_top_full
+     - +110.5 bank, +62.4 top
+     - 0
+     - +14.2 bank, +14.3 top
+     - 1 bank, 0 top
+     - 0
+     - 9,466 and 62,477
+     - full.rst
+   * - 1.2 metal-only trial
+     - b06c590 (recorded at 7dcf930)
+     - both
+     - SIGNOFF PASS at rob_bank_full_metal_trial and rob_top_full_metal_trial
+     - +110.7 bank, +62.4 top
+     - 0
+     - +14.2 bank, +14.3 top
+     -
+     - 0
+     - 9,466 and 62,477
+     - full_metal_trial.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.
