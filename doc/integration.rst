@@ -515,7 +515,7 @@ The clock delays, skews, drops, scan chains and hand-off registers in the other 
 Release 2.1
 -----------
 
-Release 2.1 is the compact product of release 2.0 made ready for fixes in metal and via masks alone, with spare cells at both levels and a revision byte at the top. The plan derives it (section Release 2.1: the compact product ready for metal-only changes). Nothing changes at the ports, pins or outline. Port names, budgets, clocks, modes, the reset and test sequences, the outlines, the places of the banks, SRAMs and PLL, and the bump map are those of release 2.0, so the same connections, constraints and bumps around the block serve both products. The spare flops lengthen the scan chains, to 342 or 343 flops in each bank chain and 188 or 189 in each core chain of the top, with the APB chain at 207 (build/spares/*/reports/scan_chains.txt). The clock delays, skews, drops, chains and hand-off registers in the sections above are those of release 1.1, and the figures of release 2.1 come from its own sign-off runs, ``build/signoff/rob_bank_spares`` and ``build/signoff/rob_top_spares``.
+Release 2.1 is the compact product of release 2.0 made ready for fixes in metal and via masks alone, with spare cells at both levels and a revision byte at the top. The plan derives it (section Release 2.1: the compact product ready for metal-only changes). Nothing changes at the ports, pins or outline. Port names, budgets, clocks, modes, the reset and test sequences, the outlines, the places of the banks, SRAMs and PLL, and the bump map are those of release 2.0, so the same connections, constraints and bumps around the block serve both products. The spare flops lengthen the scan chains, to 342 or 343 flops in each bank chain and 188 or 189 in each core chain of the top, with the APB chain at 207 (``build/spares/*/reports/scan_chains.txt``). The clock delays, skews, drops, chains and hand-off registers in the sections above are those of release 1.1, and the figures of release 2.1 come from its own sign-off runs, ``build/signoff/rob_bank_spares`` and ``build/signoff/rob_top_spares``.
 
 ``make handoff-2.1`` builds the 2.1 layouts where they are out of date and writes their views into ``build/handoff_2.1``, with the files and names of the other hand-offs. Its ``MANIFEST`` gives the release as ``2.1 (compact product with spare islands)``. The pin tables are written under the 2.0 product's name, and ``make pin-tables-2.1`` compares them with the tables in doc/pins/compact, line by line after the generator line, and then each edge's pins, order, layers and positions. On the tables that the 2.1 hand-off wrote from the layouts of commit f40fce6 it found all five edges equal to those of release 2.0.
 

@@ -358,5 +358,16 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 9,466 and 62,477
      - full_metal_trial.rst
+   * - release 1.2
+     - c888614
+     - both, 1.0, 1.1, 2.0, 2.1, 1.2 and both trials
+     - SIGNOFF PASS with --release at all fourteen configurations
+     - +110.5 bank, +62.4 top
+     - 0
+     - +14.2 bank, +14.3 top
+     - 1 bank, 0 top
+     - 0
+     - 9,466 and 62,477
+     - release_1.2.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.
