@@ -175,7 +175,7 @@ Sign-off
      - 96.7%, 100%
      - the same
 
-The bank's worst setup path is the one of 2.0, the 48-bit increment of ``dropped_count``, and its data arrives 41 ps later in the flow's report. The cause was not studied. It meets timing with 30.2 ps to spare.
+The bank's worst setup path is the one of 2.0, the 48-bit increment of ``dropped_count``, and its data arrives 41 ps later in the flow's report. The cause was not studied. It meets timing with 30.2 ps to spare. (Correction, from runs/trace_2.1.rst: at sign-off the bank's worst path is ``ack_ready`` into ``u_acknowledge_buffer.count[4]`` at +30.2 ps, and the ``dropped_count`` increment is next at +33.5 ps. The trace names the route stage's repair as the cause of the loss.)
 
 Not checked here
 ----------------
