@@ -206,7 +206,8 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 	counters-proof counters-proof-fails counters-deposit-rtl counters-deposit-fails counters-deposit-mutants \
 	ci-bank-compact early-bank-compact early-top-compact-ci pin-order-compact pin-order-compact-fails \
 	early-bank-spares early-top-spares-ci checks-spares-good checks-spares-fails \
-	early-bank-full early-top-full-ci checks-fails-1.2 reset-bypass reset-bypass-mutant
+	early-bank-full early-top-full-ci checks-fails-1.2 reset-bypass reset-bypass-mutant \
+	early-bank-duplicate-ack early-top-duplicate-ack-ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -229,6 +230,7 @@ include flow/spares/spares.mk
 include flow/metal/metal.mk
 include flow/full/full.mk
 include flow/full/metal.mk
+include flow/duplicate_ack/duplicate_ack.mk
 include flow/trace/trace.mk
 
 # the project's own checks
@@ -243,18 +245,19 @@ include tb/tb.mk
 # Both levels of release 1.0 are rebuilt to GDS, the bank first because the top reads its views, the
 # ECOs of release 1.1 follow on the routed 1.0 databases, and the compact derivative of release 2.0,
 # the compact product with spare islands of release 2.1 and the full-size product of release 1.2 are
-# built by the whole flow at each level. Each metal-only trial follows on its routed bank, whose run
-# goes before the trial top is built on its views. The PLL and hand-off views follow the builds, which
-# sign-off compares with the committed ones. The sign-off runs go one at a time, because a run takes
-# most of the cores, and each bank's run goes before its top's. The proof, the deposit testbench and
-# the own checks then run on every product. Every step after the builds runs, and a failure of any one
+# built by the whole flow at each level. Each metal-only trial, and release 1.3, the metal revision of
+# 1.2, follows on its routed bank, whose run goes before its top is built on its views. The PLL and
+# hand-off views follow the builds, which sign-off compares with the committed ones. The sign-off runs
+# go one at a time, because a run takes most of the cores, and each bank's run goes before its top's.
+# The proof, the deposit testbench and the own checks then run on every product. Every step after the builds runs, and a failure of any one
 # fails the target. A release run gives SIGNOFF_FLAGS=--release, which judges each configuration
 # against the release bars and the committed records instead of recording.
 SIGNOFF_FLAGS ?= --record
 signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS)
 
 signoff:
-	$(MAKE) --no-print-directory clean-bank clean-top clean-eco clean-compact clean-spares clean-metal clean-full clean-full-metal
+	$(MAKE) --no-print-directory clean-bank clean-top clean-eco clean-compact clean-spares clean-metal clean-full clean-full-metal \
+		clean-duplicate-ack
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory views-pll
@@ -265,6 +268,7 @@ signoff:
 	$(MAKE) --no-print-directory final-bank-metal
 	$(MAKE) --no-print-directory gds-top-full
 	$(MAKE) --no-print-directory final-bank-full-metal
+	$(MAKE) --no-print-directory final-bank-duplicate-ack
 	$(MAKE) --no-print-directory handoff-views-release
 	$(MAKE) --no-print-directory handoff-views-compact
 	$(MAKE) --no-print-directory handoff-views-spares
@@ -286,6 +290,10 @@ signoff:
 	$(call signoff_run,rob_bank_full_metal_trial) || status=1; \
 	$(MAKE) --no-print-directory full-metal-trial || status=1; \
 	$(call signoff_run,rob_top_full_metal_trial) || status=1; \
+	$(call signoff_run,rob_bank_duplicate_ack) || status=1; \
+	$(MAKE) --no-print-directory duplicate-ack || status=1; \
+	$(MAKE) --no-print-directory handoff-views-duplicate-ack || status=1; \
+	$(call signoff_run,rob_top_duplicate_ack) || status=1; \
 	$(MAKE) --no-print-directory counters-proof counters-proof-fails || status=1; \
 	$(MAKE) --no-print-directory counters-deposit counters-deposit-fails counters-deposit-mutants \
 		COUNTERS_BANK_NETLIST=$(ECO_BANK)/6_final.v || status=1; \
@@ -295,18 +303,25 @@ signoff:
 		COUNTERS_BANK_NETLIST=$(SPARES_BANK)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory counters-deposit-netlist COUNTERS=$(FULL)/bench \
 		COUNTERS_BANK_NETLIST=$(FULL_BANK)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory counters-deposit-netlist COUNTERS=$(DUPLICATE_ACK)/bench \
+		COUNTERS_BANK_NETLIST=$(DUPLICATE_ACK_BANK)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory duplicate-ack-paths duplicate-ack-dead-ends-fails || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(COMPACT_TOP) CONFIG=signoff/rob_top_compact.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(SPARES_TOP) CONFIG=signoff/rob_top_spares.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(FULL_TOP) CONFIG=signoff/rob_top_full.toml || status=1; \
+	$(MAKE) --no-print-directory bump-sources-check TOP=$(DUPLICATE_ACK_TOP) CONFIG=signoff/rob_top_duplicate_ack.toml \
+		|| status=1; \
 	$(MAKE) --no-print-directory pin-order-compact || status=1; \
 	$(MAKE) --no-print-directory pin-tables-2.1 || status=1; \
 	$(MAKE) --no-print-directory pin-tables-1.2 || status=1; \
+	$(MAKE) --no-print-directory pin-tables-1.3 || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	$(MAKE) --no-print-directory checks-compact || status=1; \
 	$(MAKE) --no-print-directory checks-2.1 || status=1; \
 	$(MAKE) --no-print-directory checks-metal-trial || status=1; \
 	$(MAKE) --no-print-directory checks-1.2 || status=1; \
 	$(MAKE) --no-print-directory checks-full-metal-trial || status=1; \
+	$(MAKE) --no-print-directory checks-1.3 || status=1; \
 	$(MAKE) --no-print-directory check-clock-slew-fails || status=1; \
 	$(MAKE) --no-print-directory reset-bypass reset-bypass-mutant reset-bypass-mutant-fails || status=1; \
 	test $$status -eq 0

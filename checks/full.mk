@@ -1,4 +1,4 @@
-.PHONY: checks-1.2 checks-full-metal-trial checks-fails-1.2 case-utilization_freeze_far case-utilization_own_missing \
+.PHONY: checks-1.2 checks-full-metal-trial checks-1.3 checks-fails-1.2 case-utilization_freeze_far case-utilization_own_missing \
 	case-utilization_own_unreadable
 
 # the own checks of release 1.2 and of its metal-only trial
@@ -39,6 +39,24 @@ checks-full-metal-trial: full-metal-source
 		CHECK_TOP=$(FULL_METAL_TOP) CHECK_SPARE_REGIONS=1 \
 		CHECK_SPARES_USED_rob_bank=$(FULL_METAL_BANK)/reports/metal_used.txt \
 		CHECK_SPARES_USED_rob_top=$(FULL_METAL_TOP)/reports/metal_used.txt || status=1; \
+	test $$status -eq 0
+
+# Release 1.3 is the 1.2 layouts with a metal revision, checked as a merged layout with its own
+# sign-off runs and hand-off, and the spare checks with the stage's lists of used spares.
+CHECKS_DUPLICATE_ACK = $(CHECKS)/duplicate_ack
+
+checks-1.3: duplicate-ack-source
+	@status=0; \
+	$(release12_checks) CHECKS=$(CHECKS_DUPLICATE_ACK) CHECK_BANK=$(DUPLICATE_ACK_BANK) CHECK_TOP=$(DUPLICATE_ACK_TOP) \
+		CHECK_OWN_SYNTH=$(DUPLICATE_ACK_BANK)/synth/rob_bank.v \
+		SIGNOFF_BANK=build/signoff/rob_bank_duplicate_ack SIGNOFF_TOP=build/signoff/rob_top_duplicate_ack \
+		HANDOFF_CHECKED=$(HANDOFF_DUPLICATE_ACK) \
+		RESET_RTL="$(DUPLICATE_ACK_BANK_RTL) $(DUPLICATE_ACK_TOP_RTL) $(PLL_MODEL) $(SRAM_MODEL) $(CHECKS_DUPLICATE_ACK)/cells/kit_R.v" \
+		checks CHECK_NAMES="$(CHECK_NAMES) $(CHECK_OUTLINE_NAMES) clock-slew" || status=1; \
+	$(MAKE) --no-print-directory checks-spares CHECKS=$(CHECKS_DUPLICATE_ACK) CHECK_BANK=$(DUPLICATE_ACK_BANK) \
+		CHECK_TOP=$(DUPLICATE_ACK_TOP) CHECK_SPARE_REGIONS=1 \
+		CHECK_SPARES_USED_rob_bank=$(DUPLICATE_ACK_BANK)/reports/metal_used.txt \
+		CHECK_SPARES_USED_rob_top=$(DUPLICATE_ACK_TOP)/reports/metal_used.txt || status=1; \
 	test $$status -eq 0
 
 # failing cases of the start utilization with a netlist of its own

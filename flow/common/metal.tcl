@@ -186,6 +186,42 @@ proc rewire {inst_name from to} {
     }
 }
 
+# the net of an existing output takes a gate of the patch as its driver, and the old driver's output
+# is left open, so the net keeps its loads and its standing wire
+proc redrive {from to} {
+    set from_iterm [metal_iterm $from]
+    set net [$from_iterm getNet]
+    if {$net eq "NULL" || ![$from_iterm isOutputSignal]} {
+        error "patch: $from is not a driving pin on a net"
+    }
+    if {![dict exists $::metal_gates $to] || [dict get $::metal_gates $to kind] eq "flop"} {
+        error "patch: $to is not a combinational gate of the patch"
+    }
+    set gate_net [dict get $::metal_gates $to net]
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            error "patch: $to already drives a load"
+        }
+    }
+    set inst [dict get $::metal_gates $to inst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    $inst setDoNotTouch $kept
+    odb::dbNet_destroy $gate_net
+    set from_inst [$from_iterm getInst]
+    set from_kept [$from_inst isDoNotTouch]
+    $from_inst setDoNotTouch 0
+    $from_iterm disconnect
+    $from_inst setDoNotTouch $from_kept
+    dict set ::metal_gates $to net $net
+}
+
 # the record of a patch: each gate and its spare, and the list of spares used
 proc metal_report {report_file used_file} {
     set report [open $report_file w]
@@ -506,6 +542,30 @@ proc metal_piece_graph {pieces} {
         incr index
     }
     return $nodes
+}
+
+# the ends of a wire that lead to no pin, as {layer x y}: a point of a piece that no other piece
+# shares and no pin of the net covers
+proc metal_dead_ends {pieces boxes} {
+    set nodes [metal_piece_graph $pieces]
+    set uses [dict create]
+    set index 0
+    foreach piece $pieces {
+        if {[lindex $piece 0] ne "patch"} {
+            foreach node [lindex $nodes $index] {
+                dict incr uses $node
+            }
+        }
+        incr index
+    }
+    set ends {}
+    dict for {node count} $uses {
+        lassign $node layer x y
+        if {$count == 1 && ![metal_touches $layer $x $y $x $y $boxes]} {
+            lappend ends $node
+        }
+    }
+    return $ends
 }
 
 # Cuts a wire back to the pins on its net. A piece goes while it joins the rest at one point at most
@@ -922,6 +982,7 @@ proc metal_keep_route {plan low_layer drc_file report_file} {
     set report [open $report_file w]
     puts $report "net\tkind\tpieces_before\tpieces_after\tabove_${low_layer}_before\tabove_${low_layer}_after\tabove_${low_layer}_differ"
     set differ_total 0
+    set dead_ends {}
     dict for {name entry} $plan {
         set net [$block findNet $name]
         set pieces [metal_wire_pieces $net]
@@ -935,9 +996,22 @@ proc metal_keep_route {plan low_layer drc_file report_file} {
         incr differ_total $differ
         puts $report [join [list $name [dict get $entry kind] [llength [dict get $entry pieces]] [llength $pieces] \
                                 [llength $old] [llength $new] $differ] \t]
+        foreach node [metal_dead_ends $pieces [concat {*}[metal_pin_boxes $net]]] {
+            lassign $node layer x y
+            lappend dead_ends [list $name $layer [$block dbuToMicrons $x] [$block dbuToMicrons $y]]
+        }
     }
     close $report
     puts "metal: $differ_total shapes above $low_layer differ on the changed nets"
+
+    # wire ends of the changed nets that lead to no pin
+    set report [open [file rootname $report_file]_dead_ends.txt w]
+    puts $report "net\tlayer\tx_um\ty_um"
+    foreach end $dead_ends {
+        puts $report [join $end \t]
+    }
+    close $report
+    puts "metal: [llength $dead_ends] wire ends on the changed nets lead to no pin"
 
     # the router's rules on the whole layout as it is now, standing wires and pins back
     detailed_route -check_only -output_drc $drc_file.final -verbose 0

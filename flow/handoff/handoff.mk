@@ -5,8 +5,8 @@
 # hand-off views of both levels
 # make handoff builds release 1.1 (the 1.0 layouts and their ECOs) where it is out of date and ships it,
 # then does the same for release 2.0, the compact derivative, release 2.1, the compact product with
-# spare islands, and release 1.2, the full-size product with spare islands, each into a folder of its
-# own. make handoff-1.0
+# spare islands, release 1.2, the full-size product with spare islands, and release 1.3, its metal
+# revision 0x03, each into a folder of its own. make handoff-1.0
 # ships the frozen release 1.0, and make handoff-2.0 the compact derivative alone. make handoff-views
 # takes the layouts in the build as they stand, and another build is named with HANDOFF_TOP and
 # HANDOFF_BANK.
@@ -29,6 +29,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-2.0
 	$(MAKE) --no-print-directory handoff-2.1
 	$(MAKE) --no-print-directory handoff-1.2
+	$(MAKE) --no-print-directory handoff-1.3
 
 handoff-views-release:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_TOP=$(ECO_TOP) HANDOFF_BANK=$(ECO_BANK) HANDOFF_RELEASE=1.1

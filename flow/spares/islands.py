@@ -1,9 +1,10 @@
 """Write the island table of a level, and at the top the table of its revision bits.
 
-Usage: islands.py FINAL_DEF LEVEL ISLAND_REPORT OUT_DIR [RELEASE TARGET]
+Usage: islands.py FINAL_DEF LEVEL ISLAND_REPORT OUT_DIR [RELEASE TARGET [USED_SPARES]]
 
 RELEASE and TARGET (default 2.1 and handoff-2.1) name the release and the make target in the tables'
-first line. Where the report gives each island's mix, the table has a column for it.
+first line. Where the report gives each island's mix, the table has a column for it. USED_SPARES, the
+metal stage's list of the spares that a revision took, adds a column of them.
 
 The centres come from the placement stage's report of the islands, and the boxes around each island's
 cells and the revision pairs' places from the final DEF.
@@ -14,10 +15,14 @@ import sys
 
 
 def main():
-    if len(sys.argv) not in (5, 7):
+    if len(sys.argv) not in (5, 7, 8):
         sys.exit(__doc__)
     def_file, level, report, out_dir = sys.argv[1:5]
-    release, target = sys.argv[5:7] if len(sys.argv) == 7 else ("2.1", "handoff-2.1")
+    release, target = sys.argv[5:7] if len(sys.argv) >= 7 else ("2.1", "handoff-2.1")
+    used = None
+    if len(sys.argv) == 8:
+        with open(sys.argv[7]) as text:
+            used = [line.strip() for line in text if line.strip()]
     with open(def_file) as text:
         design = text.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", design).group(1))
@@ -70,6 +75,11 @@ def main():
              "   * - island", "     - centre", "     - cells, lower left to upper right"]
     if mixes:
         lines.append("     - mix")
+    if used is not None:
+        lines.append("     - used spares")
+        unknown = [spare for spare in used if spare.split("_")[0] not in [island for island, _, _ in centres]]
+        if unknown:
+            sys.exit(f"islands: used spares outside every island of {report}: {' '.join(unknown)}")
     for island, x, y in centres:
         number = island.removeprefix("spare")
         if number not in boxes:
@@ -79,6 +89,9 @@ def main():
                   f"     - ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})"]
         if mixes:
             lines.append(f"     - {mixes[island]}")
+        if used is not None:
+            taken = [spare for spare in used if spare.split("_")[0] == island]
+            lines.append("     - " + (", ".join(f"``{spare}``" for spare in taken) if taken else ""))
     with open(f"{out_dir}/{level}.rst", "w") as out:
         out.write("\n".join(lines) + "\n")
 
