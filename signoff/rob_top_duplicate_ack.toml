@@ -47,6 +47,16 @@ built = "build/views/pll/rob_pll_*.lib"
 committed = "views/pll/rob_pll.lef"
 built = "build/views/pll/rob_pll.lef"
 
+# the island, revision-bit, used-spare and mask tables of the integration notes, against the ones that
+# make handoff-1.3 writes
+[[rebuilt]]
+committed = "doc/islands/duplicate_ack/*.rst"
+built = "build/handoff_1.3/islands/*.rst"
+
+[[rebuilt]]
+committed = "doc/metal/duplicate_ack/*.rst"
+built = "build/handoff_1.3/metal/*.rst"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

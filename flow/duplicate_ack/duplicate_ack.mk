@@ -146,3 +146,12 @@ pin-tables-1.3:
 	done; \
 	test $$status -eq 0
 	python3 flow/handoff/pin_order.py doc/pins $(wildcard $(HANDOFF_DUPLICATE_ACK)/pins/*.rst)
+
+# pictures of the run records: the 1.3 top with its banks and the islands of both levels marked, and
+# the 1.3 bank with the spares that its patch used
+.PHONY: picture-duplicate-ack
+picture-duplicate-ack:
+	$(MAKE) --no-print-directory -o $(DUPLICATE_ACK_TOP)/6_final.odb picture-top TOP=$(DUPLICATE_ACK_TOP) \
+		ROB_BANK_DEF=$(DUPLICATE_ACK_BANK)/6_final.def PICTURE=runs/layout_duplicate_ack.png PICTURE_OPTIONS="-rd islands=1"
+	klayout -zz -rd def_file=$(DUPLICATE_ACK_BANK)/6_final.def -rd png_file=runs/bank_duplicate_ack.png \
+		-rd image_width=360 -rd used_file=$(DUPLICATE_ACK_BANK)/reports/metal_used.txt -r flow/spares/picture.py

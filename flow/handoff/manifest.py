@@ -26,6 +26,8 @@ FILES = [
     (r"islands/rob_\w+\.rst", "spare islands", "", "centres and boxes from the final DEF (flow/spares/islands.py)"),
     (r"islands/revision_bits\.rst", "revision bits", "", "places of the tie pairs from the final DEF (flow/spares/islands.py)"),
     (r"moved/rob_\w+\.rst", "moved pins", "", "against release 1.1 (flow/handoff/pins_moved.py)"),
+    (r"metal/used_spares\.rst", "used spares", "", "the metal stage's record of each level (flow/handoff/metal_tables.py)"),
+    (r"metal/masks\.rst", "changed masks", "", "layers against the base layouts (flow/handoff/metal_tables.py)"),
 ]
 
 
@@ -72,6 +74,8 @@ def main():
                 level = "rob_bank" if path == "islands/rob_bank.rst" else "rob_top"
             elif level == "moved":
                 level = os.path.splitext(os.path.basename(path))[0]
+            elif level == "metal":
+                level = "rob_bank rob_top"
             kind, corner, note = describe(path)
             rows.append((path, level, kind, corner, digest(os.path.join(root, path)), release, commit, note))
     if not rows:

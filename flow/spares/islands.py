@@ -91,7 +91,7 @@ def main():
             lines.append(f"     - {mixes[island]}")
         if used is not None:
             taken = [spare for spare in used if spare.split("_")[0] == island]
-            lines.append("     - " + (", ".join(f"``{spare}``" for spare in taken) if taken else ""))
+            lines.append("     -" + (" " + ", ".join(f"``{spare}``" for spare in taken) if taken else ""))
     with open(f"{out_dir}/{level}.rst", "w") as out:
         out.write("\n".join(lines) + "\n")
 
