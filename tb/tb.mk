@@ -1,4 +1,4 @@
-.PHONY: purge-faults purge-faults-fails mutant-tests
+.PHONY: purge-faults purge-faults-fails mutant-tests duplicate-ack-cost
 
 # testbench runs on patched copies of the RTL
 # $(TB)/GROUP/NAME.line applies tests/cases/GROUP/NAME.patch (or .diff) to a copy of the RTL, runs the
@@ -81,3 +81,17 @@ MUTANT_PATCHES ?= $(basename $(notdir $(wildcard tests/cases/mutants/*.patch)))
 
 mutant-tests: $(foreach name,clean $(MUTANT_PATCHES),$(TB)/mutants/$(name).line)
 	$(call tb_verdict,mutants,$(MUTANT_PATCHES))
+
+# the cost of path duplicates: the throughput workload of the 1.3 bench without and with one record in
+# sixteen retransmitted, on the 1.3 RTL, with no target
+DUPLICATE_ACK_COST := $(DUPLICATE_ACK)/cost
+duplicate-ack-cost: $(CHECKS)/cells/kit_R.v duplicate-ack-source
+	@mkdir -p $(DUPLICATE_ACK_COST)
+	@printf '%s\n' $(CHECKS)/cells/kit_R.v $(PLL_MODEL) $(SRAM_MODEL) \
+		$(sort $(addprefix $(DUPLICATE_ACK_SRC)/,$(BANK_RTL) $(TOP_RTL) rtl/lib/rob_revision_bit.v)) \
+		$(DUPLICATE_ACK_SRC)/model/rob_ref.sv $(DUPLICATE_ACK_SRC)/tb/rob_tb.sv > $(DUPLICATE_ACK_COST)/files.f
+	@$(call simulate_check,$(DUPLICATE_ACK_COST)/files.f,rob_tb,,+test=duplicates,$(DUPLICATE_ACK_COST)/run.log) \
+		|| { tail -20 $(DUPLICATE_ACK_COST)/run.log; false; }
+	@grep -q '^FIGURE duplicates_records_per_cycle ' $(DUPLICATE_ACK_COST)/run.log \
+		|| { echo "duplicate cost: no figures in $(DUPLICATE_ACK_COST)/run.log"; false; }
+	@grep '^FIGURE' $(DUPLICATE_ACK_COST)/run.log
