@@ -56,6 +56,25 @@ rob_bank_counters48,setup_slack_ns,0.028844
 rob_bank_counters48,synth_cells,20698
 rob_bank_counters48,timed_endpoints,23972
 rob_bank_counters48,wire_length_um,182052
+rob_bank_duplicate_ack,bench_cycles,17239
+rob_bank_duplicate_ack,bench_max_idle_latency_cycles,11
+rob_bank_duplicate_ack,bench_random_records_per_cycle,2.613
+rob_bank_duplicate_ack,bench_records_per_cycle,4
+rob_bank_duplicate_ack,bench_single_records_per_cycle,0.998
+rob_bank_duplicate_ack,bench_steady_end_ns,9303
+rob_bank_duplicate_ack,bench_steady_start_ns,4303
+rob_bank_duplicate_ack,cell_area_um2,3930.49
+rob_bank_duplicate_ack,core_area_um2,7925.16
+rob_bank_duplicate_ack,die_area_um2,9466.09
+rob_bank_duplicate_ack,excepted_endpoints,0
+rob_bank_duplicate_ack,exceptions,4
+rob_bank_duplicate_ack,hold_slack_ns,0.014211
+rob_bank_duplicate_ack,period_ns,1.25
+rob_bank_duplicate_ack,power_mw,27.8237
+rob_bank_duplicate_ack,setup_slack_ns,0.112797
+rob_bank_duplicate_ack,synth_cells,20760
+rob_bank_duplicate_ack,timed_endpoints,24114
+rob_bank_duplicate_ack,wire_length_um,183114
 rob_bank_full,bench_cycles,17239
 rob_bank_full,bench_max_idle_latency_cycles,11
 rob_bank_full,bench_random_records_per_cycle,2.613
@@ -192,6 +211,26 @@ rob_top_counters48,setup_slack_ns,0.067366
 rob_top_counters48,synth_cells,7311
 rob_top_counters48,timed_endpoints,10001
 rob_top_counters48,wire_length_um,208985
+rob_top_duplicate_ack,bench_cycles,17239
+rob_top_duplicate_ack,bench_max_idle_latency_cycles,11
+rob_top_duplicate_ack,bench_random_records_per_cycle,2.613
+rob_top_duplicate_ack,bench_records_per_cycle,4
+rob_top_duplicate_ack,bench_single_records_per_cycle,0.998
+rob_top_duplicate_ack,bench_steady_end_ns,9303
+rob_top_duplicate_ack,bench_steady_start_ns,4303
+rob_top_duplicate_ack,cell_area_um2,1750.3
+rob_top_duplicate_ack,core_area_um2,61389.4
+rob_top_duplicate_ack,die_area_um2,62477.2
+rob_top_duplicate_ack,excepted_endpoints,689
+rob_top_duplicate_ack,exceptions,14
+rob_top_duplicate_ack,hold_slack_ns,0.014293
+rob_top_duplicate_ack,max_delays_ns,1.25
+rob_top_duplicate_ack,period_ns,10
+rob_top_duplicate_ack,power_mw,127.996
+rob_top_duplicate_ack,setup_slack_ns,0.062403
+rob_top_duplicate_ack,synth_cells,7295
+rob_top_duplicate_ack,timed_endpoints,10117
+rob_top_duplicate_ack,wire_length_um,213425
 rob_top_full,bench_cycles,17239
 rob_top_full,bench_max_idle_latency_cycles,11
 rob_top_full,bench_random_records_per_cycle,2.613
