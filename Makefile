@@ -304,11 +304,10 @@ signoff:
 		COUNTERS_BANK_NETLIST=$(SPARES_BANK)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory counters-deposit-netlist COUNTERS=$(FULL)/bench \
 		COUNTERS_BANK_NETLIST=$(FULL_BANK)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory counters-deposit-netlist COUNTERS=$(DUPLICATE_ACK)/bench \
-		COUNTERS_BANK_NETLIST=$(DUPLICATE_ACK_BANK)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory counters-deposit-1.3 || status=1; \
 	$(MAKE) --no-print-directory duplicate-ack-paths duplicate-ack-dead-ends-fails || status=1; \
 	$(MAKE) --no-print-directory duplicate-ack-bench duplicate-ack-bench-synth duplicate-ack-bench-netlist \
-		duplicate-ack-bench-1.2 duplicate-ack-bench-bound-fails || status=1; \
+		duplicate-ack-bench-1.2 duplicate-ack-bench-bound-fails duplicate-ack-cost || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(COMPACT_TOP) CONFIG=signoff/rob_top_compact.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(SPARES_TOP) CONFIG=signoff/rob_top_spares.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(FULL_TOP) CONFIG=signoff/rob_top_full.toml || status=1; \

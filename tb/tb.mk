@@ -95,3 +95,18 @@ duplicate-ack-cost: $(CHECKS)/cells/kit_R.v duplicate-ack-source
 	@grep -q '^FIGURE duplicates_records_per_cycle ' $(DUPLICATE_ACK_COST)/run.log \
 		|| { echo "duplicate cost: no figures in $(DUPLICATE_ACK_COST)/run.log"; false; }
 	@grep '^FIGURE' $(DUPLICATE_ACK_COST)/run.log
+
+# the deposit bench of the 1.3 copy on the 1.3 RTL and on the final 1.3 bank netlist with the top's RTL,
+# where path duplicates owe acknowledgment words
+.PHONY: counters-deposit-1.3
+COUNTERS_DUPLICATE_ACK_NETLIST ?= $(DUPLICATE_ACK_BANK)/6_final.v
+counters-deposit-1.3: COUNTERS := $(DUPLICATE_ACK)/bench
+counters-deposit-1.3: COUNTERS_BENCH = $(DUPLICATE_ACK_SRC)/model/rob_ref.sv $(DUPLICATE_ACK_SRC)/tb/rob_counters_tb.sv
+counters-deposit-1.3: duplicate-ack-source
+	@$(MAKE) -s --no-print-directory counters-cells COUNTERS=$(COUNTERS)
+	$(call counters_run,rtl,$(COUNTERS)/checks/cells/kit_R.v $(COUNTERS_MODELS) \
+		$(sort $(DUPLICATE_ACK_BANK_RTL) $(DUPLICATE_ACK_TOP_RTL)) $(COUNTERS_BENCH),,)
+	$(call counters_netlist,netlist,$(COUNTERS_DUPLICATE_ACK_NETLIST))
+	$(call counters_run,netlist,$(COUNTERS_CELLS) $(COUNTERS_MODELS) $(DUPLICATE_ACK_TOP_RTL) \
+		$(COUNTERS)/netlist/rob_bank.v $(COUNTERS)/netlist/deposit.sv $(COUNTERS_BENCH),COUNTERS_NETLIST,)
+	@$(call counters_passed,rtl) && $(call counters_passed,netlist)
