@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The plan of release 2.1, the compact product with spare cells, was worked through against the 2.0 layouts and the flow (rows 39 to 43), and that of release 1.2, the full-size product with spare cells, against the 1.0, 1.1 and 2.1 records and the flow (rows 44 to 48). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The plan of release 2.1, the compact product with spare cells, was worked through against the 2.0 layouts and the flow (rows 39 to 43), and that of release 1.2, the full-size product with spare cells, against the 1.0, 1.1 and 2.1 records and the flow (rows 44 to 48). The change of release 1.3, which acknowledges path duplicates, was worked through against the interface, the bank's event logic, the message model and the 1.2 records (rows 49 to 51). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - Every 1.2 answer sits behind a setting that only the 1.2 levels and their trial turn on (flow/rob_bank/full.tcl, flow/rob_top/full.tcl), and the release run compares the 2.1 and 2.1 trial DEFs and netlists with the 2.1 record's SHA-256.
      - the SHA-256 comparison of the 1.2 release record for 1.0, 1.1, 2.0, 2.1 and the 2.1 trial
+   * - 49
+     - A first plan had a path duplicate make its word at once, with the ``next_seq`` that a report operation selects. That select is indexed by the row's lowest pending path, or path 3 when none is pending, not by the record's path. With path 2 at 100 after a lost word, path 3 at 5000 and nothing pending, a retransmission of 99 on path 2 makes (c, 2, 5000) and acknowledges 100 to 4999, which never arrived. Joining the duplicate flag at the root of the report term instead keys the word to path 3 or makes none.
+     - serious
+     - A path duplicate sets the pending bit of its key, and a report operation, which already selects that path's state, makes the word. ``deferred`` still counts only events that found no room. A direct word would need the 32-bit select indexed by the record's path, more select logic than the islands within reach hold.
+     - ``make duplicate-ack-bench`` case 2 (a duplicate on path 2 while path 0 is pending, and with path 3 at another value), and ``make duplicate-ack-bench-1.2`` on the 1.2 netlists, where it must fail; equivalence of the bank with the patched RTL in the sign-off of ``rob_bank_duplicate_ack``
+   * - 50
+     - The message model's checker has no fairness. With one merge buffer entry and a sender with a window of one that may retransmit at any time, the sender retransmits 0 again and again while the buffered word never leaves. The retransmission count then passes any bound with no word lost, so the stall criterion fails the 1.3 rule as well, while the model's drain check passes the 1.2 rule.
+     - moderate
+     - Retransmission is a timeout, enabled only while nothing of its key is in flight (no record in the pipeline, no merge buffer entry or pending bit and no word queued), and the count is of retransmissions since the last acknowledgment that the sender took.
+     - ``make model``, whose message model must fail under the 1.2 rule and pass under the 1.3 rule
+   * - 51
+     - ``open`` clears every ``next_seq`` to 0. A path that starts at 0x9000_0000 sends its first record after ``open`` and before its ``set_path``, and 0x9000_0000 - 0 is at least 2^31, so the record is a path duplicate. 1.2 counts it and makes no word, but 1.3 makes (c, p, 0), which the sender reads as acknowledging 0x7000_0000 sequences that it never sent.
+     - moderate
+     - The interface requires a path's records to follow its ``set_path`` unless the path starts at 0, and states the outcome of a record taken between the two.
+     - ``make duplicate-ack-bench`` case 7 (a record between ``open`` and ``set_path``, against the outcome that the interface states)

@@ -671,3 +671,44 @@ A fix of release 1.2 takes the steps of a 2.1 fix on the routed 1.2 databases, w
 #. ``make final-bank-full-metal`` runs the bank's stage and final stage and writes its views, and ``make gds-top-full-metal`` does the same for the top on those views, fills the templates from the stage's list of used spares into ``build/full_metal/rob_top/reports/metal_signoff.toml`` and merges the GDS. ``make full-metal-trial`` runs both and the mask comparison of each level, which fails if a cell or its place changed or if any mask from M5 and V4 up changed.
 #. Sign off the bank with ``signoff run signoff/rob_bank_full_metal_trial.toml`` and then the top with ``signoff run signoff/rob_top_full_metal_trial.toml``. Both take the 1.0 limits, goals of no cell added, removed or moved, and a ``[frozen]`` table from the 1.2 final DEF. The top's configuration includes the filled entries.
 #. Run flat timing and the own checks on the merged layout with ``make checks-full-metal-trial``.
+
+Release 1.3
+-----------
+
+Release 1.3 is metal revision 0x03 of release 1.2, made on the routed 1.2 layouts by changing metal and via masks alone. A path duplicate now sets the pending bit of its acknowledgment key, so a report operation acknowledges the path again with its current state (doc/interface.rst, sections Window and path state and Events and merging). The plan derives it (section Release 1.3: acknowledgment of path duplicates). Cells, their places, the clock tree, ports, pins and their order, outlines, port budgets, clocks, modes, the reset and test sequences and the bump map are those of release 1.2, so the connections, constraints and bumps that serve 1.2 serve 1.3, and ``make pin-tables-1.3`` finds every edge's table equal to 1.2's. The figures of release 1.3 come from its own sign-off runs, ``build/signoff/rob_bank_duplicate_ack`` and ``build/signoff/rob_top_duplicate_ack``.
+
+``make handoff-1.3`` builds the 1.3 layouts where they are out of date and writes their views into ``build/handoff_1.3``, with the files and names of the other hand-offs and the tables below. Its ``MANIFEST`` gives the release as ``1.3 (full-size product with spare islands, metal revision 0x03)``.
+
+Changes at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+``ack_data`` carries more words than in 1.2: every path duplicate that reaches the path step brings a word of its key with the path's current ``next_seq``, a repeat of the last state of that key or a newer one. A consumer that treats ``next_seq`` as cumulative, as the interface has always required, takes these words without change. With ``ack_ready`` high the word leaves within 16m + w + 24 cycles of the record, where m counts the pending bits of the record's bank set in that time and w the other acknowledgment words that leave before it (doc/interface.rst, section Throughput and latency). ``path_duplicates`` counts as before, and ``deferred`` never counts a duplicate. No other port changes.
+
+The receive pipelines must send a path's records after its ``set_path``, unless the path starts at 0. A record taken between the ``open`` and the ``set_path`` of its path is judged against ``next_seq`` = 0, and from 1.3 a path sequence of 2^31 or more there makes the word (c, p, 0), which a sender could read as an acknowledgment of sequences that it never sent.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x524F4203 in release 1.3 and 0x524F4202 in release 1.2. A driver tests the low byte for 0x03 or more before it relies on duplicates being acknowledged, and otherwise recovers a stalled path itself, for example by ``read_path`` and a ``set_path`` at the sender. The 1.2 and 2.1 metal trials also read 0x03, but they were trials and were never released.
+
+Masks of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+Only these masks change against release 1.2, so the chip's mask set is cut again on them alone. ``flow/handoff/metal_tables.py`` writes the table from each level's comparison with the 1.2 layout (``reports/masks.txt``) into ``build/handoff_1.3/metal``, and the top's sign-off compares it with the copy in doc/metal/duplicate_ack.
+
+.. include:: metal/duplicate_ack/masks.rst
+
+The bank's masks change in each of the four instances, because the four are one cell.
+
+Spares used by release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's patch takes two spares of one island. The top's revision move takes none: the loads of revision bit 0 move from the tie-low cell of its pair to the tie-high beside it. The island tables are those of 1.2 with the used spares marked, and the revision pairs stand where they stood in 1.2, bits 0 and 1 now on their tie-highs.
+
+.. include:: metal/duplicate_ack/used_spares.rst
+
+.. include:: islands/duplicate_ack/rob_bank.rst
+
+.. include:: islands/duplicate_ack/rob_top.rst
+
+A later fix of 1.3 takes the steps of a 1.2 fix (section Metal fixes of release 1.2) on the routed 1.3 databases, with the unused spares of these tables, and reads 0x524F4204 or more.

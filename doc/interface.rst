@@ -208,9 +208,25 @@ A record for connection c, path p, segment s and path sequence q is handled in b
 1. If c is closed, or bit p of ``path_mask`` is zero, the record is dropped and counted in ``dropped``. Nothing else changes.
 2. If ``s - base`` (modulo 2^32) is 2^31 or more, the segment is below the window: it is counted in ``duplicates`` and the window is unchanged. If it is from 256 to 2^31 - 1, the segment is above the window: it is counted in ``out_of_window``, and neither the window nor the path state changes.
 3. Otherwise bit ``s mod 256`` is set (a bit that was already set is counted in ``duplicates``). Then the run of set bits starting at the head is found, wrapping at bit 255, and its length n (0 to 256) is taken. Those n bits are cleared, and ``base`` becomes ``base + n``. If n is not zero, a completion (c, new ``base``, ``generation``) is made.
-4. Path state is updated for every record that reaches this step, including one below the window. If q equals ``next_seq[p]``, ``next_seq[p]`` becomes q + 1 and an acknowledgment (c, p, q + 1, ``generation``) is made. If ``q - next_seq[p]`` (modulo 2^32) is below 2^31 and not zero, q is a gap: it is counted in ``path_gaps`` and nothing changes. Otherwise q is a path duplicate and is counted in ``path_duplicates``.
+4. Path state is updated for every record that reaches this step, including one below the window. If q equals ``next_seq[p]``, ``next_seq[p]`` becomes q + 1 and an acknowledgment (c, p, q + 1, ``generation``) is made. If ``q - next_seq[p]`` (modulo 2^32) is below 2^31 and not zero, q is a gap: it is counted in ``path_gaps`` and nothing changes. Otherwise q is a path duplicate and is counted in ``path_duplicates``. From revision 0x03, a path duplicate also sets the pending bit of its acknowledgment key (c, p). ``next_seq[p]`` does not change.
 
 A record below the window updates its path, because the same segment may have been delivered earlier by another path; leaving the path unchanged would stall its acknowledgments for good.
+
+From metal revision 0x03, which ``ID`` gives in its low byte (see APB registers), path duplicates are acknowledged again. When the network loses the word that carried a path's last advance, a sender whose window is full retransmits its oldest unacknowledged sequence, and each retransmission is a path duplicate. Revisions 0x02 and earlier only count a path duplicate, so a path in that state makes no word again and stalls, and ``read_path`` shows its state but makes no word either. From revision 0x03 the pending bit set by the duplicate brings a report operation, which makes the word (c, p, ``next_seq[p]``, ``generation``) from the state it reads (see Events and merging). This holds for a record below the window too, because it reaches step 4. A dropped record and a record above the window reach no path step and set no bit, and a gap sets none either.
+
+Because ``open`` clears every ``next_seq`` to 0, the records of a path must follow the ``set_path`` of that path, unless the path starts at 0. A record taken between the ``open`` and the ``set_path`` of its path is judged against ``next_seq[p]`` = 0, with the outcome below. A sender must not rely on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path sequence q
+     - outcome
+   * - 0
+     - the path advances to 1 and the acknowledgment (c, p, 1, ``generation``) is made
+   * - 1 to 2^31 - 1
+     - a gap, counted in ``path_gaps``, with no word
+   * - 2^31 to 2^32 - 1
+     - a path duplicate, counted in ``path_duplicates``. From revision 0x03 it makes the word (c, p, 0, ``generation``), and earlier revisions make none
 
 Every record sees the result of every record before it in bank order, including the one taken in the previous cycle. The bank forwards its own writes for this, so a connection can retire one record per cycle (Pipeline processing: concepts and practice, section "Data hazards and forwarding").
 
@@ -219,9 +235,9 @@ Events and merging
 
 Each bank holds its events in a completion merge buffer of 12 entries keyed by connection and an acknowledgment merge buffer of 24 entries keyed by connection and path. An event whose key already has an entry replaces that entry's word and keeps its place. An event with no entry takes a free entry, as the newest. Entries leave oldest first. A key has at most one entry, so the words of one key leave in the order in which they were made. A word replaced in the cycle in which its entry leaves goes out with the newer state, and an entry that leaves in a cycle does not count as free in that cycle.
 
-When an event finds neither an entry of its key nor a free entry, it is not lost: the bank sets a pending bit for the key (one bit for the completion of each connection, one for the acknowledgment of each path). While any pending bit is set, the bank inserts report operations into its pipeline, in every cycle in which it takes no record and at least once in every 16 cycles, lowering ``req_ready`` for that cycle if needed. A report operation picks the next connection with a pending bit in round-robin order, reads its state like a record and makes a completion (if its completion is pending) and one acknowledgment (for the lowest pending path) from the current state. At most one report operation is in flight, and one enters no more than 15 cycles after the previous one while a bit is set. The round-robin search starts at the row after the last report. While a report operation is in R0, R1 or X, a record's event may not take the last free entry of a buffer. Any event that takes or replaces an entry clears the pending bit of its key. A report for a closed connection makes no word. Because a report decides what to make from pending bits read a few cycles earlier, it may repeat a word that is already queued, with the current state.
+When an event finds neither an entry of its key nor a free entry, it is not lost: the bank sets a pending bit for the key (one bit for the completion of each connection, one for the acknowledgment of each path). From revision 0x03 a path duplicate sets the pending bit of its acknowledgment key in the same way, although it makes no event and takes no entry. While any pending bit is set, the bank inserts report operations into its pipeline, in every cycle in which it takes no record and at least once in every 16 cycles, lowering ``req_ready`` for that cycle if needed. A report operation picks the next connection with a pending bit in round-robin order, reads its state like a record and makes a completion (if its completion is pending) and one acknowledgment (for the lowest pending path) from the current state. At most one report operation is in flight, and one enters no more than 15 cycles after the previous one while a bit is set. The round-robin search starts at the row after the last report. While a report operation is in R0, R1 or X, a record's event may not take the last free entry of a buffer. Any event that takes or replaces an entry clears the pending bit of its key. That includes a bit set by a path duplicate, because the event's word carries a state no older than the duplicate's. A report for a closed connection makes no word. Because a report decides what to make from pending bits read a few cycles earlier, it may repeat a word that is already queued, with the current state.
 
-So every completion and acknowledgment that the consumer receives carries the state of its connection at some moment, the words of one key arrive in the order of that state, and the last state of every key is always reported. Intermediate states may be merged away. A consumer must treat ``base`` and ``next_seq`` as cumulative.
+So every completion and acknowledgment that the consumer receives carries the state of its connection at some moment, the words of one key arrive in the order of that state, and the last state of every key is always reported. Intermediate states may be merged away. A consumer must treat ``base`` and ``next_seq`` as cumulative. The word that answers a path duplicate is made in the same way, so it repeats the last state of its key or a newer one, never an older one.
 
 Queues and output ports
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,6 +250,8 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A bank retires one record per cycle. When the four lanes hold records for four different banks, the design takes four records per cycle. A lane whose head record maps to a bank that another lane also wants in that cycle is held. One connection alone retires one record per cycle. A record that meets no other traffic produces its completion on ``cpl_data`` at most 15 cycles after it is taken on ``ing_data``.
+
+From revision 0x03, with ``ack_ready`` held high, the word that answers a path duplicate leaves ``ack_data`` at most 16m + w + 24 cycles after the record is taken on ``ing_data``. Here m is the number of pending bits (completion and acknowledgment) of the record's bank that are set at any time from the take until the word leaves, the duplicate's own included, and w is the number of other acknowledgment words, of any bank, that leave ``ack_data`` in that time. The round robin may serve a row whose bit was set after the duplicate's first, so m counts those bits too. Each report operation clears at least one of the m bits, and one enters at least once in every 16 cycles while a bit is set.
 
 Commands and the mailbox
 ------------------------
@@ -320,10 +338,10 @@ Release 1.0 kept 32-bit counters, returned bits 63:32 as zero and read ``ID`` as
      - path sequences above the next expected one
    * - 5
      - ``path_duplicates``
-     - path sequences below the next expected one
+     - path sequences below the next expected one, records below the window included, in every revision
    * - 6
      - ``deferred``
-     - events that set a pending bit
+     - events that found no room and set a pending bit, report events included. A path duplicate makes no event and is not counted
    * - 7
      - ``commands``
      - commands executed
@@ -344,7 +362,7 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
    * - 0x000
      - ``ID``
      - RO
-     - 0x524F4202
+     - 0x524F4203
      - 31:8 function, 7:0 revision
    * - 0x004
      - ``STATUS``
@@ -387,7 +405,7 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
      - 0
      - result bits 63:32
 
-``ID`` names the function in its upper three bytes (0x524F42), and its low byte counts the metal revisions of the block upward from 0x02, the value that releases 1.1 to 2.1 read. Release 1.0 reads 0x524F4201 and has 32-bit counters. Every revision from 0x02 up has 48-bit counters, so a driver that tests for 48-bit counters compares the low byte against 0x02 or more, not for equality.
+``ID`` names the function in its upper three bytes (0x524F42), and its low byte counts the metal revisions of the block upward from 0x02. Release 1.0 reads 0x524F4201 and has 32-bit counters. Releases 1.1, 2.0, 2.1 and 1.2 read 0x524F4202, and release 1.3 reads 0x524F4203. Every revision from 0x02 up has 48-bit counters, and every revision from 0x03 up acknowledges path duplicates (see Window and path state). A driver therefore tests for a feature by comparing the low byte against 0x02 or more, or 0x03 or more, not for equality.
 
 ``pll_lock`` and ``core_ready`` are synchronized into ``apb_clk``. ``core_ready`` is high when the core domain is out of reset and every bank has finished clearing its rows.
 
@@ -578,6 +596,10 @@ Requests that meet
      - the newer replaces the older in its entry
    * - an event with every merge buffer entry taken
      - a pending bit is set and the event is reported later from the current state
+   * - a path duplicate in the cycle after an advance of its path
+     - the bank forwards the advance, so the record is judged against the advanced ``next_seq[p]``, and from revision 0x03 its word carries that state
+   * - a path duplicate while a report operation for the same row is in flight (from revision 0x03)
+     - the duplicate's pending bit stays set and a later report operation answers it, so a word may repeat
    * - words of two banks for one queue in one cycle
      - round-robin
    * - words of two queues for one output port in one cycle

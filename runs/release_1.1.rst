@@ -83,3 +83,133 @@ Not run
 - ``antenna`` is not applicable, because the kit has no antenna rules.
 - ``make ci`` was run on commit b926750, the parent of 7c3a54b with the same CI steps, in a clean clone with an empty home folder (12 passed, 0 failed, 7 min 38 s), and again on 1c4f13a after the release records (12 passed, 7 min 6 s).
 - Timing and power through the SRAMs rest on the kit's typical-only views, and the PLL's views are data-sheet estimates.
+
+Targets against measured figures
+--------------------------------
+
+.. image:: layout.png
+   :width: 480
+
+The picture is the routed top of release 1.1 with the bank layouts in place, drawn by ``make picture-eco`` from the release run: the four banks about the vertical spine with their SRAMs (blue) and cell density, the queue SRAMs (green) in the middle of the spine and the PLL (orange) with its keep-out at its south end.
+
+Release 1.1 is commit 7c3a54b. It widens every bank counter to 48 bits and reads ``ID`` as 0x524F4202, made as ECOs on the routed layouts of release 1.0 (commit 767acc2), which the build still makes byte for byte (runs/eco_1.1.rst). From a fresh clone of 7c3a54b with an empty build folder, ``make signoff``, ``make handoff`` and ``signoff run --release`` on ``rob_bank``, ``rob_top``, ``rob_bank_counters48`` and ``rob_top_counters48`` all passed with nothing open.
+
+That ``make signoff`` rebuilt release 1.0 to GDS, applied the bank's and the top's ECO, and gave SIGNOFF PASS at all four levels: ``rob_bank`` (28 checks) and ``rob_top`` (30) on the 1.0 layouts, and ``rob_bank_counters48`` (29, with ``frozen`` and ``equiv``) and ``rob_top_counters48`` (31, with ``frozen``, ``equiv`` and ``levels`` on the ECO bank's run) on the 1.1 layouts. The proof of the counters unit, the deposit testbench and all 13 of the project's own checks passed on the 1.1 layouts. Release 1.0 is rebuilt by ``make final-bank gds-top`` and shipped by ``make handoff-1.0``, and ``signoff/rob_bank.toml`` and ``signoff/rob_top.toml`` sign it off.
+
+Every figure in the table of this section is of release 1.1 and comes from that run: the sign-off runs ``build/signoff/rob_bank_counters48`` and ``build/signoff/rob_top_counters48`` (recorded in runs/signoff.csv), its ``make checks-eco``, or the bench runs that the sign-off runs contain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - core clock at SS 0.63 V 100 C, setup slack
+     - 800 MHz, 0 ps or more
+     - bank +28.8 ps, top +67.4 ps, flat +28.7 ps
+     - sign-off; ``make checks-eco`` (flat-timing)
+   * - hold slack at FF
+     - 0 ps or more
+     - bank +9.1 ps, top +13.5 ps, flat +10.0 ps
+     - sign-off; ``make checks-eco`` (flat-timing)
+   * - modes
+     - func and shift
+     - both timed at SS, TT and FF, no negative slack
+     - sign-off
+   * - ECO of the bank
+     - no 1.0 cell moved or removed; ports, pins, pin order and outline kept; cells added from the patch's own count
+     - 706 cells added (goal at most 720), 0 moved, removed or resized, 1,197 nets routed again
+     - sign-off (frozen, goals)
+   * - ECO of the top
+     - as the bank, and the clock tree kept
+     - 8 cells added (goal at most 10), 0 moved, removed or resized, only the 24 nets that the patch touched routed again
+     - sign-off (frozen, goals)
+   * - equivalence of each ECO netlist with the patched RTL
+     - proved
+     - both levels, every register and output
+     - sign-off (equiv, rtl)
+   * - 48-bit counters, bits 32 to 47
+     - next and read values proved; wraps at 2^32 and 2^48 read correctly
+     - proof passes (k-induction and PDR on Z3); 117 of 117 deposit reads on the RTL, its synthesis and the ECO netlist; the 1.0 RTL fails 56
+     - ``make counters-proof``, ``make counters-deposit``
+   * - hand-off constraints, standalone
+     - worst setup and hold within 1 ps of sign-off, every level, mode and corner
+     - 24 figures within 0.74 ps
+     - ``make checks-eco`` (handoff-sdc)
+   * - PLL pins timed in both modes
+     - every pin
+     - all 13 in func and shift at SS and FF
+     - ``make checks-eco`` (pll-pins)
+   * - scan chains
+     - at most 400 flops, one domain
+     - bank 16 of 332 to 365, top 75 of 175 to 365, with the 16 PLL control registers kept off
+     - ``make checks-eco`` (scan-chains, scan-shift)
+   * - bank utilization at the start
+     - 56%
+     - 56.2% (die 90.8 x 104.2 um, the 1.0 floorplan)
+     - ``make checks-eco`` (utilization)
+   * - outlines
+     - bank 9,466.0 to 9,466.2 um2, top at most 62,493 um2
+     - bank 9,466.1 um2, top 62,492.6 um2
+     - sign-off (goals)
+   * - top aspect ratio
+     - at most 1.3
+     - 1.05 (255.7 x 244.4 um)
+     - sign-off
+   * - channels
+     - at most 12 um
+     - 12.0 um (edge), 11.98 um (middle)
+     - runs/top_layout.rst
+   * - SLVT cells
+     - at most 35% per level
+     - bank 2.0%, top 4.1%
+     - ``make checks-eco`` (slvt)
+   * - static IR drop, 2 mW per SRAM at least, 3 mW PLL
+     - bank 0.5%, top 1.5%, 2% summed, PLL rail 1.5%
+     - bank 0.24%, top 1.09%, 1.32% summed, PLL rail 0.165%
+     - sign-off; ``make checks-eco`` (pll-ir)
+   * - PLL keep-out
+     - no foreign cell or wire
+     - clean
+     - ``make checks-eco`` (keepout)
+   * - clock at the bank boundary
+     - within 30 ps
+     - -5.1 to -0.9 ps at SS, -2.5 to +1.0 ps at TT, -1.3 to +2.0 ps at FF
+     - ``make checks-eco`` (clock)
+   * - top's Liberty against flat timing
+     - within 5 ps
+     - within 3.9 ps (scan ports), 0.8 ps elsewhere
+     - ``make checks-eco`` (liberty-true)
+   * - records per cycle, lanes on four banks
+     - at least 3.9
+     - 4.0
+     - bench ``workload``
+   * - records per cycle, one connection
+     - at least 0.97
+     - 0.998
+     - bench ``single``
+   * - records per cycle, random lanes
+     - at least 1.5
+     - 2.61
+     - bench ``random``
+   * - latency, ingress to completion
+     - at most 15 cycles
+     - 11
+     - bench ``workload``
+   * - coverage, lines and branches
+     - 90%
+     - bank 100% and 99.4%, top 100% and 99.7%
+     - sign-off
+   * - mutants caught, all and control
+     - 85% and 70%
+     - bank 96.7% and 95.0%, top 96.7% and 100%
+     - sign-off
+   * - DRC, router violations, LVS
+     - none
+     - none at either level
+     - sign-off
+   * - cells
+     - bank 22,000, top 14,000, about 102,000 in all
+     - bank 20,680, top 7,258 at synthesis, 89,978 in all with 33 macros
+     - sign-off

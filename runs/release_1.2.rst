@@ -108,3 +108,147 @@ Not run
 -------
 
 ``make checks-fails`` and ``make checks-fails-compact`` were not run in this release run; the 1.1 and compact layouts are those of their releases, where they ran. The metal trials have no hand-off, so ``handoff-sdc`` did not run on them. The commits after c888614 change documents and records only.
+
+Targets against measured figures
+--------------------------------
+
+Release 1.2 is the product in the specification's outline. It builds 2.1's function by the whole flow in the outlines of release 1.0, with the banks snapped toward the middle channel so that every channel is at most 12 um, spare islands whose mix follows the floorplan's regions, and the answers to 2.1's open points (doc/plan.rst, Release 1.2). Its starting utilization of 56% is met by the outline fixed at the 1.0 RTL freeze: the own check judges the 1.0 freeze netlist in the 1.2 core (56.2%) and prints 1.2's own synthesis beside it (57.0%), because the 1.1 counters were added after that freeze. Both levels and both levels of its metal trial give SIGNOFF PASS, and all 16 own checks and the eight spare checks pass on the 1.2 layouts. Release 1.2 is commit c888614: from a fresh clone with an empty build folder, ``make signoff`` with ``SIGNOFF_FLAGS=--release`` (every product built and all fourteen configurations signed off with the release bars, nothing open) and ``make handoff`` passed, and releases 1.0, 1.1, 2.0, 2.1 and the 2.1 trial came out with the netlists of their release records.
+
+.. image:: layout_full.png
+   :width: 440
+
+The routed 1.2 top with its banks in place and the spare islands of both levels in magenta (``make picture-full``); runs/bank_full_metal_trial.png shows the trial bank with the spares that its patch used. The 1.2 figures in this section come from the layouts of commit b06c590 (rebuilt with the same DEFs up to 0a280be), the sign-off runs ``build/signoff/rob_bank_full``, ``build/signoff/rob_top_full``, ``build/signoff/rob_bank_full_metal_trial`` and ``build/signoff/rob_top_full_metal_trial`` recorded at 7dcf930, ``make checks-1.2`` and ``make checks-full-metal-trial`` (runs/full.rst, runs/full_metal_trial.rst). The release run of c888614 rebuilt the same layouts byte for byte, and its ``--release`` runs found every main figure within 2% of runs/signoff.csv. The 1.1 figures are those of its release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.2
+     - release 1.1
+     - run of the 1.2 figure
+   * - outlines
+     - bank 9,466.0 to 9,466.2 um2; top at most 62,493 um2, aspect ratio at most 1.3
+     - bank 9,466.1 um2; top 62,477.2 um2 (255.656 x 244.380 um), 1.05
+     - bank 9,466.1 um2, top 62,492.6 um2
+     - sign-off (goals)
+   * - channels and spine
+     - channels at most 12 um, spine 50 um
+     - west and north 12.000 um, east 11.996, south 11.964, middle 11.976, spine 50.004 um
+     - north and south 12.012 um (a miss)
+     - own check channels
+   * - pins
+     - order on every edge equal to 1.1
+     - equal on all five edges, order, layers and places along the edge; the 83 north pins move 0.060 um south with the die edge
+     - 
+     - ``make pin-tables-1.2``; own check pin-order
+   * - bank utilization at the start
+     - 56% within 1% at the RTL freeze
+     - 56.2% (1.0 freeze netlist in the 1.2 core); 1.2's own synthesis 57.0%, not judged
+     - 56.0%
+     - own check utilization
+   * - setup slack at SS
+     - 0 ps or more at 800 MHz
+     - bank +110.5 ps, top +62.4 ps, flat +72.4 ps
+     - see runs/release_1.1.rst
+     - sign-off; own check flat-timing
+   * - hold slack at FF
+     - 0 ps or more
+     - bank +14.2 ps, top +14.3 ps, flat +14.5 ps
+     - see runs/release_1.1.rst
+     - sign-off; own check flat-timing
+   * - modes and corners
+     - func and shift at SS, TT and FF, the 1.1 port budgets
+     - all timed, no negative slack
+     - the same
+     - sign-off
+   * - PLL
+     - 13 pins timed in both modes; keep-out clean
+     - all 13 in func and shift at SS and FF; no foreign shape or cell
+     - the same
+     - own checks pll-pins, keepout
+   * - static IR drop
+     - bank 0.5%, top 1.5%, 2% summed, PLL rail 1.5%
+     - bank 0.31%, top 1.09%, 1.40% summed, PLL rail 0.165%
+     - see runs/release_1.1.rst
+     - sign-off; own check pll-ir
+   * - clock skew at the top
+     - near 2.0's 15.4 ps (2.1: 28.6 ps)
+     - 16.9 ps
+     - 18.7 ps
+     - sign-off
+   * - spare islands
+     - no cell more than 18 um from one; full mix where the reach meets logic, channel mix without flops elsewhere
+     - bank 17 islands, all full, farthest cell 16.787 um; top 66, 29 full and 37 channel, 17.237 um
+     - none
+     - ``make checks-spares`` (distance, region)
+   * - spare share
+     - top about 7 to 8% of cells, bank about 1.3%
+     - top 7.54% of cells and 5.58% of cell area; bank 1.38% and 1.05%
+     - 
+     - ``make checks-spares``
+   * - unused spares
+     - inputs tied, output open; flops on the tree and a chain
+     - bank 289 gates and 34 flops, top 789 and 58, all as required
+     - 
+     - ``make checks-spares`` (ties, flops)
+   * - test-input trees
+     - the routed-database safeguard repairs nothing
+     - nothing repaired at either level
+     - 
+     - logs/5_eco.log of each level (runs/full.rst)
+   * - scan chains
+     - at most 400 flops, one domain
+     - bank 16 of 342 to 343, top 75 of 181 to 343; shift simulation passes
+     - bank 16 of 332 to 365
+     - own checks scan-chains, scan-shift
+   * - SLVT cells
+     - at most 35% per level
+     - bank 5.0%, top 3.6%
+     - 
+     - own check slvt
+   * - DRC, router violations, LVS
+     - none
+     - none at either level
+     - none
+     - sign-off
+   * - clock at the bank boundary
+     - within 30 ps
+     - -4.1 to -1.8 ps at SS, -2.1 to +0.2 at TT, -1.1 to +1.3 at FF
+     - within 5.1 ps
+     - own check clock
+   * - clock-path slew
+     - measured at every corner and mode, each pin within its Liberty limit
+     - at most 85.2 ps at SS, 56.3 at TT, 47.8 at FF, func and shift equal; least margin 162.7 ps (an SRAM clock pin, 227 ps limit)
+     - not measured
+     - own check clock-slew
+   * - top's Liberty against flat timing
+     - within 5 ps
+     - within 3.6 ps (scan ports), 0.8 ps elsewhere
+     - 
+     - own check liberty-true
+   * - hand-off constraints, standalone
+     - within 1 ps of sign-off
+     - 24 figures within 0.187 ps
+     - within 0.74 ps
+     - own check handoff-sdc on build/handoff_1.2
+   * - testbench, mutants, coverage
+     - 3.9, 0.97 and 1.5 records per cycle, latency at most 15; the limits' mutants and coverage
+     - 4.0, 0.998 and 2.61 records per cycle, latency 11; mutants and coverage as the limits ask
+     - the same
+     - sign-off
+   * - 48-bit counters on the netlist
+     - 117 of 117 deposit reads
+     - 117 of 117 on the 1.2 bank netlist
+     - 117 of 117
+     - ``make counters-deposit-netlist``
+   * - power on the workload
+     - 
+     - bank 27.82 mW, top 128.0 mW with the banks
+     - 
+     - sign-off
+   * - metal trial
+     - SIGNOFF PASS at both levels, no cell added, removed or moved, no mask above M4 changed, a channel island used
+     - PASS at both; bank +110.7 and +14.2 ps, top +62.4 and +14.3 ps; masks M1 to M4 and V1 to V3 changed, M5 and above kept; ``spare30_delay_0`` of a channel island used
+     - 
+     - sign-off of the trial configurations; ``make full-metal-trial``; ``make checks-full-metal-trial``

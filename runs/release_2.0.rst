@@ -92,3 +92,117 @@ After the script, on the same build, ``make checks-fails`` with the 1.1 layouts,
     CHECK FAILED: rob_top: widest channels west 12.000, east 11.996, south 12.012, north 12.012, middle 11.976 um (at most 12), spine 50.004 and 50.004 um (50 within 0.054)
 
 For that reason the outline checks ``channels`` and ``pin-order`` are not part of ``make checks`` and ``make checks-eco``. The release did not run ``make checks-fails`` on the 1.0 layouts.
+
+Targets against measured figures
+--------------------------------
+
+Release 2.0 builds the compact derivative by the whole flow from synthesis at each level, sharing the 1.0 stage scripts with settings of its own (doc/plan.rst, Release 2.0). Both compact levels give SIGNOFF PASS, ``rob_bank_compact`` first and ``rob_top_compact`` with ``levels`` on its run, and all 15 of the project's own checks pass on the compact layouts with the compact targets, each failing on its bad input. Releases 1.0 and 1.1 still rebuild with their DEFs and netlists byte for byte equal to their release builds. Release 2.0 is commit 167094b: from a fresh clone with an empty build folder, ``make signoff``, ``make handoff`` and ``signoff run --release`` at all six configurations passed, with nothing open.
+
+.. image:: layout_compact.png
+   :width: 440
+
+The routed compact top with its banks in place (``make picture-compact``); runs/bank_compact.png shows the compact bank. The 2.0 figures in this section come from the ``make signoff`` of the release 2.0 run (commit 167094b): its sign-off runs ``build/signoff/rob_bank_compact`` and ``build/signoff/rob_top_compact``, recorded in runs/signoff.csv and equal in its ``--release`` runs, and its ``make checks-compact``. The same layouts, byte for byte, gave them first at f9613bb and 03b9921. The 1.1 figures are those of its release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 2.0
+     - release 1.1
+     - run of the 2.0 figure
+   * - outlines
+     - bank at most 8,400 um2, top at most 58,000 um2
+     - bank 80.46 x 104.22 um (8,385.5 um2), top 234.924 x 244.38 um (57,410.7 um2)
+     - bank 9,466.1 um2, top 62,492.6 um2
+     - sign-off (goals)
+   * - top aspect ratio
+     - at most 1.3
+     - 1.04
+     - 1.05
+     - sign-off
+   * - bank utilization at the start
+     - 64.5% within 1% (56% for 1.0 and 1.1)
+     - 64.6% (the floorplan's own figure is 64.0%)
+     - 56.2%
+     - own check utilization
+   * - channels and spine
+     - channels at most 12 um, spine 50 um
+     - west, east and north 12.000 um, south 11.964 um, middle 11.976 um, spine 50.004 um
+     - north and south 12.012 um (a miss, see README.rst, section Open and weak)
+     - own check channels
+   * - setup slack at SS
+     - 0 ps or more at 800 MHz
+     - bank +75.0 ps, top +95.5 ps, flat +64.5 ps
+     - bank +28.8, top +67.4, flat +28.7 ps
+     - sign-off; own check flat-timing
+   * - hold slack at FF
+     - 0 ps or more
+     - bank +13.9 ps, top +13.5 ps, flat +13.3 ps
+     - bank +9.1, top +13.5, flat +10.0 ps
+     - sign-off; own check flat-timing
+   * - modes and corners
+     - func and shift at SS, TT and FF, the 1.1 port budgets
+     - all timed, no negative slack
+     - the same
+     - sign-off
+   * - static IR drop
+     - bank 0.5%, top 1.5%, 2% summed, PLL rail 1.5%
+     - bank 0.29%, top 1.02%, 1.31% summed, PLL rail 0.165% (floorplan estimate of the top 1.10%)
+     - 0.24%, 1.09%, 1.32%, 0.165%
+     - sign-off; own check pll-ir; runs/top_compact_ir.rst
+   * - PLL keep-out, PLL pins
+     - clean; every pin timed in both modes
+     - clean; all 13 in func and shift at SS and FF
+     - the same
+     - own checks keepout, pll-pins
+   * - scan chains
+     - at most 400 flops, one domain
+     - bank 16 of 340 to 341, top 75 of 175 to 341; shift simulation passes
+     - bank 16 of 332 to 365
+     - own checks scan-chains, scan-shift
+   * - SLVT cells
+     - at most 35% per level
+     - bank 3.8%, top 3.3%
+     - bank 2.0%, top 4.1%
+     - own check slvt
+   * - clock at the bank boundary
+     - within 30 ps
+     - -2.4 to +0.3 ps at SS, -0.4 to +2.2 ps at TT, +0.2 to +2.6 ps at FF
+     - -5.1 to +2.0 ps
+     - own check clock
+   * - top's Liberty against flat timing
+     - within 5 ps
+     - within 3.1 ps (scan ports), 0.9 ps elsewhere
+     - within 3.9 ps
+     - own check liberty-true
+   * - hand-off constraints, standalone
+     - within 1 ps of sign-off
+     - 24 figures within 0.68 ps
+     - within 0.74 ps
+     - own check handoff-sdc on build/handoff_2.0
+   * - pin order along each edge
+     - equal to 1.1
+     - equal on all five edges; west, east and the bank's edge at the 1.1 places, north and south 10.368 um further west
+     - 
+     - ``make pin-order-compact``; own check pin-order
+   * - testbench, mutants, coverage
+     - the locked 1.1 bench; 85% and 70% of mutants; 90% lines and branches
+     - 4.0, 0.998 and 2.61 records per cycle, latency 11; mutants bank 96.7% and 95.0%, top 96.7% and 100%; coverage bank 100% and 99.4%, top 100% and 99.7%
+     - the same
+     - sign-off
+   * - 48-bit counters on the netlist
+     - every deposit read correct
+     - 117 of 117 reads on the compact bank netlist
+     - 117 of 117 on the ECO netlist
+     - ``make counters-deposit-netlist``
+   * - DRC, router violations, LVS
+     - none
+     - none at either level
+     - none
+     - sign-off
+   * - power on the workload
+     - 
+     - bank 27.74 mW, top 127.5 mW with the banks
+     - 27.75 mW, 127.5 mW
+     - sign-off

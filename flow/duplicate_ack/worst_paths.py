@@ -3,8 +3,8 @@
 Usage: worst_paths.py LABEL=build/signoff/NAME/report.json ... LABEL=flat:TOP_BUILD ...
 
 A sign-off run gives its slack items (setup/MODE/CORNER and hold/MODE/CORNER). Flat timing gives the
-first path of each reports/flat_MODE_CORNER_{setup,hold}.rpt that make check-flat-timing wrote in the
-top's build folder.
+worst of the paths in each reports/flat_MODE_CORNER_{setup,hold}.rpt that make check-flat-timing wrote
+in the top's build folder.
 """
 
 import glob
@@ -44,14 +44,13 @@ def from_flat(folder):
             mode, corner = re.search(r"flat_(\w+)_(ss|tt|ff)_", path).groups()
             with open(path) as text:
                 content = text.read()
-            start = re.search(r"^Startpoint: (\S+)", content, re.M)
-            end = re.search(r"^Endpoint: (\S+)", content, re.M)
-            slack = re.search(r"^\s*(-?[\d.]+)\s+slack", content, re.M)
-            if not (start and end and slack):
+            paths = re.findall(r"^Startpoint: (\S+).*?^Endpoint: (\S+).*?^\s*(-?[\d.]+)\s+slack", content, re.M | re.S)
+            if not paths or len(paths) != content.count("Startpoint:"):
                 sys.exit(f"worst paths: unread path in {path}")
-            row = (float(slack.group(1)), start.group(1), end.group(1), mode, corner.upper())
-            if kind not in found or row[0] < found[kind][0]:
-                found[kind] = row
+            for start, end, slack in paths:
+                row = (float(slack), start, end, mode, corner.upper())
+                if kind not in found or row[0] < found[kind][0]:
+                    found[kind] = row
     return found
 
 
