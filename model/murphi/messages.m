@@ -5,6 +5,27 @@
 --
 -- RESETS adds a reset of either domain alone at any time.
 --
+-- DUPLICATE_REPORTED selects the rule for a path duplicate. True is release
+-- 1.3, in which it sets the pending bit of its key so that a report operation
+-- makes the word again from the current state. False is release 1.2, in which
+-- it makes nothing.
+--
+-- SENDER drives path 0 from a sender with a window of one record. Its words
+-- leave ack_data into a network that can lose one word, and one of its own
+-- records can be lost on the way in. It sends its oldest unacknowledged
+-- sequence again on a timeout, which expires only once nothing of its path is
+-- left in the pipeline, the merge buffer, the pending bits, the queue or the
+-- network. The timeout is needed because the model has no fairness: a sender
+-- that could retransmit at any time would pass any bound while a buffered word
+-- is simply never taken. Under the 1.3 rule each loss costs one retransmission
+-- (a lost record is sent again and advances the path, a lost word is made again
+-- from the pending bit of the retransmission's duplicate), so a third
+-- retransmission without an acknowledgment (RETRANSMISSIONS = 2) means that the
+-- path has stalled. The count stops at RETRANSMISSION_CEILING, so a run with
+-- the bound at the ceiling checks the other properties with a stalled path.
+-- Path 1 then also repeats one of its records at any time, which meets the
+-- entries, pending bits and reports of its key.
+--
 -- MUTATION selects a changed design, expected to fail:
 --   0  as specified
 --   1  a report operation decides what to make when it is inserted
@@ -15,10 +36,15 @@
 --   6  an event with no entry of its key and no free entry is dropped
 --   7  busy falls when the result is taken, before the acknowledge falls
 --   8  an event of a report operation leaves the pending bit set
+--   9  a report's acknowledgment carries the next_seq of the other path
 
 const
   MUTATION: 0;
   RESETS: false;
+  DUPLICATE_REPORTED: true;
+  SENDER: false;
+  RETRANSMISSIONS: 2;
+  RETRANSMISSION_CEILING: 3;
   PATHS: 2;
   WINDOW: 2;
   SEQ_MOD: 8;
@@ -43,6 +69,7 @@ type
   session_t: 0..SESSIONS;
   id_t: 0..NO_COMMAND;
   command_id_t: 0..NO_COMMAND-1;
+  retransmission_t: 0..RETRANSMISSION_CEILING;
 
   op_kind_t: enum { RECORD_OP, REPORT_OP, OPEN_OP, CLOSE_OP, NONE_OP };
   core_state_t: enum { CORE_IDLE, CORE_EXECUTING, CORE_DRAINING, CORE_ACKING };
@@ -126,6 +153,15 @@ var
   executed: array [command_id_t] of boolean;
   stopped: boolean;
 
+  -- sender of path 0 and its acknowledgment network
+  network: acknowledgment_t;
+  network_full: boolean;
+  word_lost: boolean;
+  record_lost: boolean;
+  repeated: boolean;
+  unacknowledged: path_seq_t;
+  retransmissions: retransmission_t;
+
 function distance(later: seq_t; earlier: seq_t): seq_t;
 begin
   return (later + SEQ_MOD - earlier) % SEQ_MOD;
@@ -156,6 +192,27 @@ begin
   return pipe_count = 0 & cpl_count = 0 & ack_count = 0 & !cpl_pending
          & (forall p: path_t do !ack_pending[p] endforall)
          & outputs_empty();
+end;
+
+-- the sender's timeout
+function sender_path_quiet(): boolean;
+begin
+  for i: 0..PIPE_DEPTH-1 do
+    if i < pipe_count & pipe[i].kind = RECORD_OP & pipe[i].path = 0 then
+      return false;
+    endif;
+  endfor;
+  for i: 0..ACK_ENTRIES-1 do
+    if i < ack_count & ack_buffer[i].path = 0 then
+      return false;
+    endif;
+  endfor;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < ack_queue_count & ack_queue[i].path = 0 then
+      return false;
+    endif;
+  endfor;
+  return !ack_pending[0] & !network_full;
 end;
 
 function mailbox_quiet(): boolean;
@@ -218,6 +275,9 @@ begin
   assert open "event for a closed connection";
   word.path := path;
   word.next_seq := next_seq[path];
+  if from_report & MUTATION = 9 then
+    word.next_seq := next_seq[(path + 1) % PATHS];
+  endif;
   word.generation := generation;
   word.session := session;
 
@@ -283,9 +343,12 @@ begin
     endif;
   endif;
 
+  -- no wrap in the model, so a path duplicate is a sequence below next_seq
   if op.path_seq = next_seq[op.path] then
     next_seq[op.path] := op.path_seq + 1;
     acknowledgment_event(op.path, false);
+  elsif op.path_seq < next_seq[op.path] & DUPLICATE_REPORTED then
+    ack_pending[op.path] := true;
   endif;
 end;
 
@@ -349,6 +412,8 @@ begin
       consumer_valid := true;
       consumer_generation := generation;
       consumer_base := base;
+      unacknowledged := 0;
+      retransmissions := 0;
     endif;
     result_id := op.id;
     core_state := CORE_ACKING;
@@ -453,6 +518,14 @@ begin
     executed[i] := false;
   endfor;
   stopped := false;
+
+  undefine network;
+  network_full := false;
+  word_lost := false;
+  record_lost := false;
+  repeated := false;
+  unacknowledged := 0;
+  retransmissions := 0;
 end;
 
 -- peer and network
@@ -461,6 +534,7 @@ ruleset path: path_t; choice: 0..SEGMENTS do
   rule "record arrives"
     !stopped & peer_active & !core_in_reset & core_ready
     & peer_sent[path] < PATH_SEQ_END & pipe_count < PIPE_DEPTH
+    & (!SENDER | path != 0)
   ==>
   var
     op: operation_t;
@@ -478,11 +552,100 @@ endruleset;
 ruleset path: path_t do
   rule "record lost"
     !stopped & peer_active & peer_sent[path] < PATH_SEQ_END
+    & (!SENDER | path != 0)
   ==>
   begin
     peer_sent[path] := peer_sent[path] + 1;
   end;
 endruleset;
+
+-- the segment of a repeated record is below the window, as if delivered
+ruleset path_seq: path_seq_t do
+  rule "record repeated"
+    SENDER & !stopped & peer_active & !core_in_reset & core_ready
+    & !repeated & path_seq < peer_sent[1] & pipe_count < PIPE_DEPTH
+  ==>
+  var
+    op: operation_t;
+  begin
+    op.kind := RECORD_OP;
+    clear_operation(op);
+    op.path := 1;
+    op.segment := (OPEN_BASE + SEQ_MOD - 1) % SEQ_MOD;
+    op.path_seq := path_seq;
+    push(op);
+    repeated := true;
+  end;
+endruleset;
+
+-- sender of path 0
+-- its segments stay below the end of the window, because a record above the
+-- window reaches no path step under either rule
+
+procedure sender_record(choice: offset_t; arrives: boolean);
+var
+  op: operation_t;
+begin
+  if arrives then
+    op.kind := RECORD_OP;
+    clear_operation(op);
+    op.path := 0;
+    op.segment := (OPEN_BASE + choice + SEQ_MOD - 1) % SEQ_MOD;
+    op.path_seq := unacknowledged;
+    push(op);
+  else
+    record_lost := true;
+  endif;
+end;
+
+ruleset choice: offset_t; arrives: boolean do
+  rule "sender sends"
+    SENDER & !stopped & peer_active & !core_in_reset & core_ready
+    & peer_sent[0] = unacknowledged & peer_sent[0] < PATH_SEQ_END
+    & (arrives & pipe_count < PIPE_DEPTH | !arrives & !record_lost)
+  ==>
+  begin
+    sender_record(choice, arrives);
+    peer_sent[0] := peer_sent[0] + 1;
+  end;
+
+  rule "sender retransmits"
+    SENDER & !stopped & peer_active & !core_in_reset & core_ready
+    & peer_sent[0] != unacknowledged & sender_path_quiet()
+    & (arrives & pipe_count < PIPE_DEPTH | !arrives & !record_lost)
+  ==>
+  begin
+    sender_record(choice, arrives);
+    if retransmissions < RETRANSMISSION_CEILING then
+      retransmissions := retransmissions + 1;
+    endif;
+  end;
+endruleset;
+
+rule "network loses acknowledgment"
+  network_full & !word_lost
+==>
+begin
+  network_full := false;
+  undefine network;
+  word_lost := true;
+end;
+
+-- A word of an earlier connection is ignored. The session stands for what the
+-- sender knows of its own connection, because the generation restarts after a
+-- core reset and can repeat that of a word still in the network.
+rule "sender takes acknowledgment"
+  network_full
+==>
+begin
+  if peer_active & network.session = session
+     & network.next_seq > unacknowledged then
+    unacknowledged := network.next_seq;
+    retransmissions := 0;
+  endif;
+  network_full := false;
+  undefine network;
+end;
 
 -- bank
 
@@ -591,7 +754,7 @@ begin
 end;
 
 rule "consumer takes acknowledgment"
-  ack_queue_count > 0
+  ack_queue_count > 0 & (!SENDER | ack_queue[0].path != 0 | !network_full)
 ==>
 var
   word: acknowledgment_t;
@@ -603,6 +766,12 @@ begin
   assert word.next_seq >= consumer_next_seq[word.path] "next_seq went backwards";
   assert word.next_seq <= peer_sent[word.path] "next_seq covers a record not sent";
   consumer_next_seq[word.path] := word.next_seq;
+
+  -- only the sender of path 0 is modelled beyond the port
+  if SENDER & word.path = 0 then
+    network := word;
+    network_full := true;
+  endif;
 
   for i: 0..QUEUE_DEPTH-1 do
     if i + 1 < ack_queue_count then
@@ -799,6 +968,9 @@ invariant "final report equals final state"
   !(bank_quiet() & open & consumer_valid)
   | (consumer_base = base
      & forall p: path_t do consumer_next_seq[p] = next_seq[p] endforall);
+
+invariant "sender retransmits a bounded number of times"
+  retransmissions <= RETRANSMISSIONS;
 
 liveness "every state can drain"
   stopped & bank_quiet() & mailbox_quiet();

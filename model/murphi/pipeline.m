@@ -5,6 +5,17 @@
 -- every earlier write exactly when the tag it uses at X equals the in-order
 -- reference for its row.
 --
+-- PENDING adds the acknowledgment pending bits, keyed by row and half (a half
+-- stands for one path of its path SRAM). A record's path step is chosen when
+-- it is taken. An advance makes an event that the merge buffer takes, which
+-- clears the bit of its key from W. A report reads the bits of its row at R1
+-- and makes an event for the lowest pending half at X. With DUPLICATE_REPORTED
+-- (release 1.3) a path duplicate sets the bit of its key from W, and release
+-- 1.2 sets nothing. A duplicate leaves its key owed until an event clears the
+-- bit with a state read at X after the duplicate's, which the tag check shows
+-- to be no older. Bits of different rows never meet, so one row is enough.
+-- A report can enter at any time, and deferred events and closes are left out.
+--
 -- MUTATION selects a changed design, expected to fail:
 --   0  as planned
 --   1  no R1 merge of the record two ahead (write register)
@@ -13,9 +24,12 @@
 --   4  R1 merge oldest first
 --   5  R1 merge ORs every matching row with the SRAM data
 --   6  each record reads and writes only its own path SRAM, selected by connection
+--   7  the pending clear comes from the write register copy and wins over a set
 
 const
   MUTATION: 0;
+  PENDING: false;
+  DUPLICATE_REPORTED: true;
   ROWS: 2;
 
 type
@@ -25,6 +39,9 @@ type
   op_t: enum { RECORD_OP, SET_PATH_OP, REPORT_OP };
   tag_t: enum { COMMITTED, IN_W2, IN_W, MIXED };
   row_data_t: array [table_t] of tag_t;
+  step_t: enum { ADVANCE, DUPLICATE, GAP };
+  event_t: enum { NO_EVENT, SET_PENDING, CLEAR_PENDING };
+  key_bits_t: array [half_t] of boolean;
 
   stage_t: record
     valid: boolean;
@@ -34,6 +51,11 @@ type
     forward_w: boolean;
     forward_w2: boolean;
     data: row_data_t;
+    step: step_t;
+    pending: key_bits_t;
+    event: event_t;
+    event_half: half_t;
+    covers: boolean;
   end;
 
 var
@@ -44,6 +66,8 @@ var
   x: stage_t;
   w: stage_t;
   w2: stage_t;
+  pending: array [row_t] of key_bits_t;
+  owed: array [row_t] of key_bits_t;
 
 function path_table(half: half_t): table_t;
 begin
@@ -109,6 +133,35 @@ begin
   undefine s.forward_w;
   undefine s.forward_w2;
   undefine s.data;
+  undefine s.step;
+  undefine s.pending;
+  undefine s.event;
+  undefine s.event_half;
+  undefine s.covers;
+end;
+
+-- a clear is checked against the duplicates owed on its key
+procedure clear_pending(s: stage_t);
+begin
+  assert !owed[s.row][s.event_half] | s.covers "duplicate's bit cleared without a newer word";
+  pending[s.row][s.event_half] := false;
+  if s.covers then
+    owed[s.row][s.event_half] := false;
+  endif;
+end;
+
+-- pending bits from the event of W, or of W2 with MUTATION 7
+procedure update_pending();
+begin
+  if MUTATION != 7 & w.valid & w.event = CLEAR_PENDING then
+    clear_pending(w);
+  endif;
+  if w.valid & w.event = SET_PENDING then
+    pending[w.row][w.event_half] := true;
+  endif;
+  if MUTATION = 7 & w2.valid & w2.event = CLEAR_PENDING then
+    clear_pending(w2);
+  endif;
 end;
 
 procedure shift_stage(var s: stage_t);
@@ -182,6 +235,9 @@ begin
       endif;
     endfor;
     next_x.forward_w := x.valid & x.row = r1.row;
+    if PENDING & r1.op = REPORT_OP then
+      next_x.pending := pending[r1.row];
+    endif;
   endif;
 
   -- X select and check against the in-order reference
@@ -204,6 +260,30 @@ begin
         next_w.data[t] := used[t];
       endif;
     endfor;
+
+    -- acknowledgment event
+    undefine next_w.step;
+    undefine next_w.pending;
+    if PENDING then
+      next_w.event := NO_EVENT;
+      if x.op = RECORD_OP & x.step = ADVANCE then
+        next_w.event := CLEAR_PENDING;
+        next_w.event_half := x.half;
+      elsif x.op = RECORD_OP & x.step = DUPLICATE & DUPLICATE_REPORTED then
+        next_w.event := SET_PENDING;
+        next_w.event_half := x.half;
+      elsif x.op = REPORT_OP then
+        for h: half_t do
+          if x.pending[h] & next_w.event = NO_EVENT then
+            next_w.event := CLEAR_PENDING;
+            next_w.event_half := h;
+          endif;
+        endfor;
+      endif;
+      if next_w.event = CLEAR_PENDING then
+        next_w.covers := owed[x.row][next_w.event_half];
+      endif;
+    endif;
   endif;
 
   -- write register copy
@@ -211,6 +291,11 @@ begin
   if w.valid then
     undefine next_w2.forward_w;
     undefine next_w2.forward_w2;
+    if MUTATION != 7 then
+      undefine next_w2.event;
+      undefine next_w2.event_half;
+      undefine next_w2.covers;
+    endif;
   endif;
 
   -- sram write from W
@@ -220,6 +305,15 @@ begin
         sram[w.row][t] := w.data[t];
       endif;
     endfor;
+  endif;
+
+  -- pending bits and owed keys
+  -- a duplicate owes its key a word of its state or a newer one
+  if PENDING then
+    update_pending();
+    if x.valid & x.op = RECORD_OP & x.step = DUPLICATE then
+      owed[x.row][x.half] := true;
+    endif;
   endif;
 
   -- tags move one stage on
@@ -264,6 +358,12 @@ begin
   clear_stage(x);
   clear_stage(w);
   clear_stage(w2);
+  for r: row_t do
+    for h: half_t do
+      pending[r][h] := false;
+      owed[r][h] := false;
+    endfor;
+  endfor;
 end;
 
 rule "bubble"
@@ -276,9 +376,9 @@ begin
   clock(incoming);
 end;
 
-ruleset op: op_t; row: row_t; half: half_t do
+ruleset op: op_t; row: row_t; half: half_t; step: step_t do
   rule "take"
-    true
+    PENDING & op = RECORD_OP | step = ADVANCE
   ==>
   var
     incoming: stage_t;
@@ -288,6 +388,9 @@ ruleset op: op_t; row: row_t; half: half_t do
     incoming.op := op;
     incoming.row := row;
     incoming.half := half;
+    if PENDING & op = RECORD_OP then
+      incoming.step := step;
+    endif;
     clock(incoming);
   end;
 endruleset;
@@ -299,3 +402,11 @@ invariant "idle pipeline holds the reference"
         sram[r][t] = reference[r][t]
       endforall
     endforall;
+
+invariant "a duplicate's key stays pending until a newer state is reported"
+  forall r: row_t do
+    forall h: half_t do
+      !owed[r][h] | pending[r][h]
+      | (w.valid & w.event = SET_PENDING & w.row = r & w.event_half = h)
+    endforall
+  endforall;
