@@ -185,3 +185,50 @@ Function
      - the workload at 4.000 records per cycle without duplicates and 3.899 with one record in sixteen retransmitted (no target); completion latency 14 and 13 cycles at most
 
 The mutants that survive the sign-off bench are those of 1.2: at the bank bit 20 of the ``path_gaps`` sum and ``path_duplicates[36]`` stuck at 0, which no bench run can count to and the deposit testbench catches, and at the top the core reset synchronizer's test bypass, which ``make reset-bypass-mutant`` catches on the sources that 1.3 shares with 2.1 and 1.2 (its reset control is unchanged).
+
+Models
+------
+
+``make model`` (model/murphi/run.sh, run with ``MODEL_THREADS=4`` on the files of commit 1488d6e, 16 min 33 s in all) gave every result as expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - states
+     - time
+   * - ``messages-sender``, 1.3 rule
+     - pass
+     - 9,170,866
+     - 170 s
+   * - ``messages-sender-1.2``, 1.2 rule
+     - fails on "sender retransmits a bounded number of times" with a 13-step counterexample (tests/cases/duplicate_ack_model_counterexample/steps.txt): a lost word and then retransmissions, which the directed bench plays at the ports as its case 1
+     - 20,415
+     - 0 s
+   * - ``messages-sender-1.2-stalled``, 1.2 rule with the bound at its ceiling
+     - pass: no other property of the model fails under the 1.2 rule
+     - 6,181,706
+     - 96 s
+   * - ``messages-report-other-path``, a report that takes the other path's ``next_seq``
+     - fails on "final report equals final state"
+     - 9,238
+     - 0 s
+   * - ``pipeline-pending``, 1.3 rule
+     - pass
+     - 620,730
+     - 35 s
+   * - ``pipeline-pending-1.2``
+     - fails on "a duplicate's key stays pending until a newer state is reported"
+     - 2,662
+     - 0 s
+   * - ``pipeline-late-clear``, a clear from W2 that wins over a set
+     - fails on "duplicate's bit cleared without a newer word"
+     - 161,051
+     - 4 s
+   * - ``messages``, ``messages-resets``, ``pipeline`` and their earlier failing variants
+     - as before: the three pass (12,778,106, 2,548,896 and 371,293 states) and every variant fails on its finding
+     -
+     -
+
+The sender runs are small (one connection, only sequence 0 sent, no resets) and the pending run has one row, because fuller ones did not finish within the 300 s limit (57 million states with two sequences, 26.5 million with two rows). The model leaves out ``set_path``, sequence wrap, the path mask, the counters and the latency bound.
