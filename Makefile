@@ -250,7 +250,9 @@ include tb/tb.mk
 # 1.2, follows on its routed bank, whose run goes before its top is built on its views. The PLL and
 # hand-off views follow the builds, which sign-off compares with the committed ones. The sign-off runs
 # go one at a time, because a run takes most of the cores, and each bank's run goes before its top's.
-# The proof, the deposit testbench and the own checks then run on every product. Every step after the builds runs, and a failure of any one
+# The proof, the deposit testbench and the own checks then run on every product. Release 1.3 keeps the
+# grid and bumps of 1.2, whose bump table its configuration is compared with, because the metal stage
+# writes none. Every step after the builds runs, and a failure of any one
 # fails the target. A release run gives SIGNOFF_FLAGS=--release, which judges each configuration
 # against the release bars and the committed records instead of recording.
 SIGNOFF_FLAGS ?= --record
@@ -311,7 +313,7 @@ signoff:
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(COMPACT_TOP) CONFIG=signoff/rob_top_compact.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(SPARES_TOP) CONFIG=signoff/rob_top_spares.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(FULL_TOP) CONFIG=signoff/rob_top_full.toml || status=1; \
-	$(MAKE) --no-print-directory bump-sources-check TOP=$(DUPLICATE_ACK_TOP) CONFIG=signoff/rob_top_duplicate_ack.toml \
+	$(MAKE) --no-print-directory bump-sources-check TOP=$(FULL_TOP) CONFIG=signoff/rob_top_duplicate_ack.toml \
 		|| status=1; \
 	$(MAKE) --no-print-directory pin-order-compact || status=1; \
 	$(MAKE) --no-print-directory pin-tables-2.1 || status=1; \
