@@ -252,9 +252,9 @@ include tb/tb.mk
 # go one at a time, because a run takes most of the cores, and each bank's run goes before its top's.
 # The proof, the deposit testbench and the own checks then run on every product. Release 1.3 keeps the
 # grid and bumps of 1.2, whose bump table its configuration is compared with, because the metal stage
-# writes none. Every step after the builds runs, and a failure of any one
-# fails the target. A release run gives SIGNOFF_FLAGS=--release, which judges each configuration
-# against the release bars and the committed records instead of recording.
+# writes none. Every step after the builds runs, and a failure of any one fails the target. A release
+# run gives SIGNOFF_FLAGS=--release, which judges each configuration against the release bars and the
+# committed records instead of recording.
 SIGNOFF_FLAGS ?= --record
 signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS)
 

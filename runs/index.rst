@@ -369,5 +369,27 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 9,466 and 62,477
      - release_1.2.rst
+   * - 1.3 metal revision 0x03
+     - f0e9b03 (recorded at ed8320f)
+     - both
+     - SIGNOFF PASS at rob_bank_duplicate_ack and rob_top_duplicate_ack
+     - +112.8 bank, +62.4 top
+     - 0
+     - +14.2 bank, +14.3 top
+     -
+     - 0
+     - 9,466 and 62,477
+     - duplicate_ack.rst
+   * - release run of 1.3
+     - 1488d6e
+     - both, 1.0, 1.1, 2.0, 2.1, 1.2, both trials and 1.3
+     - SIGNOFF PASS with --release at all sixteen configurations; make signoff failed in the 1.3 bump-source comparison, a recipe fault fixed in 29f30e1
+     - +112.8 bank, +62.4 top
+     - 0
+     - +14.2 bank, +14.3 top
+     -
+     - 0
+     - 9,466 and 62,477
+     - release_1.3.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.
