@@ -231,4 +231,4 @@ Models
      -
      -
 
-The sender runs are small (one connection, only sequence 0 sent, no resets) and the pending run has one row, because fuller ones did not finish within the 300 s limit (57 million states with two sequences, 26.5 million with two rows). The model leaves out ``set_path``, sequence wrap, the path mask, the counters and the latency bound.
+``make model`` at its default eight threads on commit a4ecc5c gave the same results in 16 min 22 s (``messages-sender`` 155 s, ``messages`` 213 s against the 300 s limit) and wrote the counterexample's steps unchanged. The sender runs are small (one connection, only sequence 0 sent, no resets) and the pending run has one row, because fuller ones did not finish within the 300 s limit (57 million states with two sequences, 26.5 million with two rows). The model leaves out ``set_path``, sequence wrap, the path mask, the counters and the latency bound.
