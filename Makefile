@@ -207,7 +207,8 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 	ci-bank-compact early-bank-compact early-top-compact-ci pin-order-compact pin-order-compact-fails \
 	early-bank-spares early-top-spares-ci checks-spares-good checks-spares-fails \
 	early-bank-full early-top-full-ci checks-fails-1.2 reset-bypass reset-bypass-mutant \
-	early-bank-duplicate-ack early-top-duplicate-ack-ci duplicate-ack-bench duplicate-ack-bench-bound-fails
+	early-bank-duplicate-ack early-top-duplicate-ack-ci duplicate-ack-bench duplicate-ack-bench-bound-fails \
+	duplicate-ack-bench-mutants duplicate-ack-bench-mutants-fails
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -309,7 +310,8 @@ signoff:
 	$(MAKE) --no-print-directory counters-deposit-1.3 || status=1; \
 	$(MAKE) --no-print-directory duplicate-ack-paths duplicate-ack-dead-ends-fails || status=1; \
 	$(MAKE) --no-print-directory duplicate-ack-bench duplicate-ack-bench-synth duplicate-ack-bench-netlist \
-		duplicate-ack-bench-1.2 duplicate-ack-bench-bound-fails duplicate-ack-cost || status=1; \
+		duplicate-ack-bench-1.2 duplicate-ack-bench-bound-fails duplicate-ack-bench-mutants \
+		duplicate-ack-bench-mutants-fails duplicate-ack-cost || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(COMPACT_TOP) CONFIG=signoff/rob_top_compact.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(SPARES_TOP) CONFIG=signoff/rob_top_spares.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(FULL_TOP) CONFIG=signoff/rob_top_full.toml || status=1; \

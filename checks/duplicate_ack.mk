@@ -1,5 +1,5 @@
 .PHONY: duplicate-ack-bench duplicate-ack-bench-synth duplicate-ack-bench-netlist duplicate-ack-bench-1.2 \
-	duplicate-ack-bench-bound-fails
+	duplicate-ack-bench-bound-fails duplicate-ack-bench-mutants duplicate-ack-bench-mutants-fails
 
 # acknowledgment of path duplicates, release 1.3
 # The bench drives the top's ports only, so it runs on the RTL and on both levels' netlists. Final
@@ -83,4 +83,66 @@ duplicate-ack-bench-bound-fails: $(CHECKS)/cells/kit_R.v duplicate-ack-source
 	else \
 		echo "bound_1.3: failed as expected with $$(grep -cE ' over 16\*m\+w\+24$(DUPLICATE_ACK_SLACK) = ' $$log) bound findings shown"; \
 		grep -E '$(DUPLICATE_ACK_BOUND_FINDING)' $$log; \
+	fi
+
+# RTL mutants of release 1.3
+# Each NAME.patch of a case folder applies to a copy of the 1.3 sources, and the bench must fail on the copy
+# with a FAIL line that matches the one-line extended expression in NAME.expect. The bench holds 16
+# characters of its level, so NAME has at most nine.
+DUPLICATE_ACK_MUTANT_CASES := tests/cases/duplicate_ack_mutants
+
+# $(call duplicate_ack_mutant_names,FOLDER)
+duplicate_ack_mutant_names = $(sort $(basename $(notdir $(wildcard $(1)/*.patch))))
+
+# $(call duplicate_ack_mutant,NAME,FOLDER) runs the bench on the mutant NAME of FOLDER and shows one line.
+duplicate_ack_mutant = { root=$(DUPLICATE_ACK_BENCH)/mutant_$(1); out=$$root.out; expect=$(2)/$(1).expect; \
+	if [ $$(printf '%s' '$(1)' | wc -c) -gt 9 ]; then \
+		echo "mutant_$(1): the name is longer than the nine characters that the bench's level leaves"; false; \
+	elif ! [ -s $$expect ] || [ $$(grep -c '' $$expect) -ne 1 ] || ! grep -q . $$expect; then \
+		echo "mutant_$(1): $$expect holds no one-line finding"; false; \
+	elif ! { rm -rf $$root && mkdir -p $$root/src && cp -r $(DUPLICATE_ACK_SRC)/. $$root/src/; } \
+		|| ! patch -s -p1 -d $$root/src --no-backup-if-mismatch < $(2)/$(1).patch > $$out 2>&1; then \
+		echo "mutant_$(1): $(2)/$(1).patch does not apply (see $$out)"; false; \
+	elif diff -rq $(DUPLICATE_ACK_SRC)/rtl $$root/src/rtl > /dev/null; then \
+		echo "mutant_$(1): $(2)/$(1).patch changes no RTL file"; false; \
+	else \
+		start=$$SECONDS; \
+		if $(call duplicate_ack_run,mutant_$(1),$(CHECKS)/cells/kit_R.v $(DUPLICATE_ACK_MODELS) \
+			$(call duplicate_ack_rtl,$$root/src)) > $$out 2>&1; then \
+			echo "mutant_$(1): the bench passed the mutant in $$((SECONDS - start)) s (see $$out)"; false; \
+		elif ! grep -q '^CHECK FAILED: mutant_$(1), [0-9]* of [0-9]* cases failed' $$root/run.log; then \
+			echo "mutant_$(1): no summary from the bench in $$((SECONDS - start)) s (see $$out)"; false; \
+		elif ! grep '^FAIL case ' $$root/run.log | grep -qE -- "$$(cat $$expect)"; then \
+			echo "mutant_$(1): no FAIL line matches '$$(cat $$expect)' (see $$root/run.log)"; false; \
+		else \
+			echo "mutant_$(1): failed as expected in $$((SECONDS - start)) s, $$(sed -n 's/^CHECK FAILED: [^,]*, \([0-9]* of [0-9]*\) cases failed.*/\1/p' $$root/run.log) cases failed ($$(sed -n 's/^FAIL case \([0-9a-z]*\) (.*/\1/p' $$root/run.log | paste -sd ',' - | sed 's/,/, /g')), $$(grep '^FAIL case ' $$root/run.log | grep -E -m 1 -- "$$(cat $$expect)")"; \
+		fi; \
+	fi; }
+
+# $(call duplicate_ack_mutants,FOLDER) runs every mutant of FOLDER, which must hold at least one.
+duplicate_ack_mutants = { failed=0; \
+	if ! [ -d $(1) ]; then \
+		echo "mutants: no folder $(1)"; failed=1; \
+	elif [ -z "$(call duplicate_ack_mutant_names,$(1))" ]; then \
+		echo "mutants: no patch in $(1)"; failed=1; \
+	fi; \
+	for finding in $(wildcard $(1)/*.expect); do \
+		[ -f $${finding%.expect}.patch ] || { echo "mutants: $$finding has no patch"; failed=1; }; \
+	done; \
+	$(foreach name,$(call duplicate_ack_mutant_names,$(1)),$(call duplicate_ack_mutant,$(name),$(1)) || failed=1;) \
+	test $$failed -eq 0; }
+
+duplicate-ack-bench-mutants: $(CHECKS)/cells/kit_R.v duplicate-ack-source
+	@$(call duplicate_ack_mutants,$(DUPLICATE_ACK_MUTANT_CASES))
+
+# a patch that changes a comment alone must pass the bench, and so fail the mutant recipe
+duplicate-ack-bench-mutants-fails: $(CHECKS)/cells/kit_R.v duplicate-ack-source
+	@mkdir -p $(DUPLICATE_ACK_BENCH)
+	@if $(call duplicate_ack_mutants,tests/cases/duplicate_ack_mutant_comment_only) \
+		> $(DUPLICATE_ACK_BENCH)/mutant_comment_only.line 2>&1; then \
+		cat $(DUPLICATE_ACK_BENCH)/mutant_comment_only.line; echo "the mutant recipe passed a patch that changes no logic"; false; \
+	elif grep -q 'the bench passed the mutant' $(DUPLICATE_ACK_BENCH)/mutant_comment_only.line; then \
+		cat $(DUPLICATE_ACK_BENCH)/mutant_comment_only.line; echo "the mutant recipe failed as expected"; \
+	else \
+		cat $(DUPLICATE_ACK_BENCH)/mutant_comment_only.line; echo "the mutant recipe failed without running the bench"; false; \
 	fi
