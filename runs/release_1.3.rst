@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3, path duplicates acknowledged as metal revision 0x03 of release 1.2, is not released yet. Its release run, from a fresh clone of commit 1488d6e with ``build`` pointing at an empty folder, on 15 cores with ``THREADS=8``, passed every step but one: ``make signoff`` compared the 1.3 top's bump sources with a bump table in the 1.3 top's build folder, where the metal stage writes none, and so failed. The comparison was a fault of the recipe, not of the layouts. Commit 29f30e1 compares them with the 1.2 top's table, which 1.3 keeps, and that step passed when it was run again on the same release build with the fixed recipe. A whole release run of the fixed commit was not made in this session, so release 1.3 stays open until one passes.
+Release 1.3, path duplicates acknowledged as metal revision 0x03 of release 1.2, is released at commit de19ce5. Its release run started from a fresh clone of that commit with ``build`` pointing at an empty folder, on 15 cores with ``THREADS=8``, and every step passed.
 
 .. list-table::
    :header-rows: 1
@@ -10,14 +10,11 @@ Release 1.3, path duplicates acknowledged as metal revision 0x03 of release 1.2,
      - result
      - time
    * - ``make signoff SIGNOFF_FLAGS=--release``
-     - failed in one step: every product built, sixteen SIGNOFF PASS with the release bars, the proof, the deposit testbench on the 1.1, 2.0, 2.1 and 1.2 bank netlists and with its 1.3 patch on 1.3, the 1.3 paths through the used spares, the dead-end case, the directed bench of 1.3 on its RTL, synthesis and final netlists and on 1.2, its bound case, the duplicates run, the pin-order and pin-table comparisons, ``checks-eco``, ``checks-compact``, ``checks-2.1``, ``checks-metal-trial``, ``checks-1.2``, ``checks-full-metal-trial``, ``checks-1.3``, the clock-slew cases and the reset-bypass bench all passed; the bump-source comparison of 1.3 failed (``No such file or directory: 'build/duplicate_ack/rob_top/reports/bumps.csv'``), and those of 2.0, 2.1 and 1.2 passed
-     - 129 min 2 s
-   * - ``make bump-sources-check TOP=build/full/rob_top CONFIG=signoff/rob_top_duplicate_ack.toml``, the recipe of 29f30e1, on the same build
-     - passed: the four sources lines of the configuration are those of the 1.2 top's bump table
-     - 1 s
+     - passed: every product built, sixteen SIGNOFF PASS with the release bars, the proof and its failing case, the deposit testbench on the 1.1, 2.0, 2.1 and 1.2 bank netlists and with its 1.3 patch on 1.3, with both counter mutants caught, the 1.3 paths through the used spares, the dead-end case, the directed bench of 1.3 on its RTL, synthesis and final netlists (12 cases, least margin 19 cycles) and on the 1.2 RTL and final netlists (9 of 12 cases failed as expected), its bound case (18 bound findings), the duplicates run, the bump-source comparisons of 2.0, 2.1, 1.2 and 1.3, the pin-order and pin-table comparisons, ``checks-eco``, ``checks-compact``, ``checks-2.1``, ``checks-metal-trial``, ``checks-1.2``, ``checks-full-metal-trial``, ``checks-1.3``, the clock-slew cases and the reset-bypass bench with its mutant
+     - 139 min 19 s
    * - ``make handoff``
-     - passed: 38, 38, 41, 43 and 43 files in build/handoff, build/handoff_2.0, build/handoff_2.1, build/handoff_1.2 and build/handoff_1.3
-     - 37 s, the views having been written by ``make signoff``
+     - passed: 38, 38, 41, 43 and 43 files in the manifests of build/handoff, build/handoff_2.0, build/handoff_2.1, build/handoff_1.2 and build/handoff_1.3, every row naming de19ce5
+     - 38 s, the views having been written by ``make signoff``
    * - ``make checks-spares-fails checks-spares-good checks-fails-1.2``
      - passed: every spare case and the three utilization cases failed as expected, and the good cases passed
      - 1 s
@@ -41,14 +38,21 @@ The release pass of ``make signoff`` ran each configuration once with ``--releas
     SIGNOFF PASS rob_bank_duplicate_ack: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS rob_top_duplicate_ack: 32 passed; not applicable: antenna, faults
 
-Nothing was open: ``signoff/pending`` is empty.
+Nothing was open: ``signoff/pending`` is empty. The 1.3 bump-source comparison, the step that failed the first release run, read the 1.2 top's table::
+
+    bump sources: the 4 sources lines of signoff/rob_top_duplicate_ack.toml are those of build/full/rob_top/reports/bumps.csv
+
+First release run
+-----------------
+
+The first release run, of commit 1488d6e, passed every step of the run above but one. ``make signoff`` compared the 1.3 top's bump sources with a bump table in the 1.3 top's build folder, where the metal stage writes none, and so failed with ``No such file or directory: 'build/duplicate_ack/rob_top/reports/bumps.csv'`` after 129 min 2 s. The comparison was a fault of the recipe, not of the layouts. Commit 29f30e1 compares the 1.3 configuration with the 1.2 top's table, which 1.3 keeps, and the run of de19ce5 above is the whole release run of that fix.
 
 Layouts rebuilt
 ---------------
 
-The 1.3 DEFs and netlists equal those of the working build that made the figures of runs/duplicate_ack.rst, byte for byte. Every frozen product, the 2.1 and 1.2 trials included, came out with the DEFs and netlists of the 1.2 release build, and the netlists have the SHA-256 of their release records (1.0 d4951ab9..., 1.1 6978c619..., 2.0 a0afd0aa..., 2.1 9803f5f4... for ``rob_bank.v``, and the other three files of each as recorded). The 1.2 hand-off netlists have the SHA-256 of runs/release_1.2.rst. Its two GDS files differ from that record only in the time stamps of their library and structure headers: with those fields cleared, both equal the GDS of the 1.2 release build.
+Every DEF and netlist of the run, of the frozen products, both trials and 1.3, equals that of the first release run byte for byte, which in turn equalled the 1.2 release build, and the 1.3 DEFs and netlists equal those of the working build that made the figures of runs/duplicate_ack.rst. The netlists of 1.0, 1.1, 2.0 and 2.1 have the SHA-256 of their release records (1.0 d4951ab9..., 1.1 6978c619..., 2.0 a0afd0aa..., 2.1 9803f5f4... for ``rob_bank.v``, and the other three files of each as recorded), and the 1.2 hand-off netlists those of runs/release_1.2.rst. The GDS files of 1.2 and 1.3 differ from the earlier runs only in the time stamps of their library and structure headers: with those fields cleared, each equals the GDS of the first release run.
 
-The manifest of ``build/handoff_1.3`` names release ``1.3 (full-size product with spare islands, metal revision 0x03)`` and commit 1488d6e on every row. It lists 43 files: those of the 1.2 hand-off without its two moved-pin tables, and the used-spare and changed-mask tables. The island and metal tables equal the copies in doc/islands/duplicate_ack and doc/metal/duplicate_ack, as sign-off's ``rebuilt`` check of ``rob_top_duplicate_ack`` compared. ``make pin-tables-1.3`` found every edge's table equal to 1.2's.
+The manifest of ``build/handoff_1.3`` names release ``1.3 (full-size product with spare islands, metal revision 0x03)`` and commit de19ce5 on every row. It lists 43 files: those of the 1.2 hand-off without its two moved-pin tables, and the used-spare and changed-mask tables. The island and metal tables equal the copies in doc/islands/duplicate_ack and doc/metal/duplicate_ack, as sign-off's ``rebuilt`` check of ``rob_top_duplicate_ack`` compared. ``make pin-tables-1.3`` found every edge's table equal to 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +61,8 @@ The manifest of ``build/handoff_1.3`` names release ``1.3 (full-size product wit
      - kind
      - SHA-256
    * - ``rob_bank/rob_bank.gds``
-     - GDS
-     - ``7c9976b40fa9e669fd1ea393e8836b404072a3cdd54dc336c05c95e8ce0adebe``
+     - GDS, with the time stamps of this run
+     - ``1f3984f6cb50c4e61275a99efe65ab8d483d47c889507a31e63a3c6b77bf5de0``
    * - ``rob_bank/rob_bank.logic.v``
      - netlist without fill, tap and decap cells
      - ``69067bfb3594d3ea1e6e5dfc1328b27bfe28d80f5df324b795758ebf0958f246``
@@ -66,8 +70,8 @@ The manifest of ``build/handoff_1.3`` names release ``1.3 (full-size product wit
      - netlist
      - ``bd058f8900d0eeab74c27877171b2b6e862b4ce54a66d75edd80f88b1efa35c9``
    * - ``rob_top/rob_top.gds``
-     - GDS
-     - ``b2ea89e5cbdff2d580d93fdcedc7ca52b67f6284a55d0714514e6dbaaa0ea441``
+     - GDS, with the time stamps of this run
+     - ``18f115ad2fa71e38bb04506fbfb69f29ea959d722bc56b8e6cd2f393e72904de``
    * - ``rob_top/rob_top.logic.v``
      - netlist without fill, tap and decap cells
      - ``9537279eb38f36bfeb89ccd7d470d153b98a93252c0d72c27b5d47f11f981874``
@@ -75,15 +79,20 @@ The manifest of ``build/handoff_1.3`` names release ``1.3 (full-size product wit
      - netlist
      - ``672539ed9943fe41074b0bbb63e36b7e9dbb98ec5bc080145e57f8ba0ac7f4bb``
 
+After the release
+-----------------
+
+Commit 3c0b296 changed the directed bench after the release commit: case 5 opens its closed connection again, and ``make duplicate-ack-bench-mutants`` runs the bench on five RTL mutants. On the release build, with the checkout moved to 3c0b296, the bench passed on the 1.3 RTL, synthesis and final netlists with the figures above, failed on the 1.2 RTL and final netlists in the same nine cases, failed its bound case with the same 18 findings, caught all five mutants and failed the comment-only case as it must, in 33 s. The products are unchanged by it.
+
 Not run
 -------
 
-A whole release run of 29f30e1 was not made. ``make model`` is not part of ``make signoff`` and ran apart (runs/duplicate_ack.rst). ``make checks-fails`` and ``make checks-fails-compact`` were not run; the 1.1 and compact layouts are those of their releases, where they ran.
+``make model`` is not part of ``make signoff`` and ran apart (runs/duplicate_ack.rst). ``make checks-fails`` and ``make checks-fails-compact`` were not run; the 1.1 and compact layouts are those of their releases, where they ran.
 
 Targets against measured figures
 --------------------------------
 
-The figures in this section are those of release 1.3, made on the layouts of commit f0e9b03 by the runs in the last column, with the sign-off rows recorded at ed8320f (runs/duplicate_ack.rst), and the release run of 1488d6e rebuilt the same layouts byte for byte. Release 1.3 is release 1.2 with metal revision 0x03, so most of its figures are 1.2's, and the 1.2 column gives them from runs/release_1.2.rst.
+The figures in this section are those of release 1.3, made on the layouts of commit f0e9b03 by the runs in the last column, with the sign-off rows recorded at ed8320f (runs/duplicate_ack.rst). Both release runs, of 1488d6e and of de19ce5, rebuilt the same layouts byte for byte. Release 1.3 is release 1.2 with metal revision 0x03, so most of its figures are 1.2's, and the 1.2 column gives them from runs/release_1.2.rst.
 
 .. list-table::
    :header-rows: 1
