@@ -606,3 +606,48 @@ Requests that meet
      - round-robin
    * - a mailbox write while ``busy``
      - ignored with ``pslverr``
+
+Release 3.0: the deep window
+----------------------------
+
+Release 3.0 is a second product for networks whose paths differ more in delay. Its window depth W is 512 segments, and everything else in this document holds as written, with the changes below. The throughput and latency of the section above are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.x
+     - release 3.0
+   * - window bit of segment ``s``
+     - ``s mod 256``
+     - ``s mod 512``
+   * - delivered head
+     - ``base mod 256``
+     - ``base mod 512``
+   * - above the window, ``s - base`` (modulo 2^32)
+     - 256 to 2^31 - 1
+     - 512 to 2^31 - 1
+   * - run of set bits from the head
+     - 0 to 256, wrapping at bit 255
+     - 0 to 512, wrapping at bit 511
+   * - ``read_window`` word k
+     - ``arg0[1:0]``, k = 0 to 3
+     - ``arg0[2:0]``, k = 0 to 7
+   * - ``ID``
+     - 0x524F42, revisions 0x01 to 0x03
+     - 0x524F44, revision from 0x01 (0x524F4401)
+   * - ``WINDOW`` at 0x024
+     - unlisted: 0 with ``pslverr``
+     - read-only, reads 512
+   * - ``scan_in``, ``scan_out`` of ``rob_top``
+     - 75 (64 of the banks)
+     - 83 (72 of the banks, bank n on 18n+17 to 18n, the top's core chains on 81 to 72, its APB chain on 82)
+   * - ``scan_in``, ``scan_out`` of ``rob_bank``
+     - 16
+     - 18
+
+The upper three bytes of ``ID`` name the function, so 0x524F44 is the deep-window function, and its low byte counts that function's metal revisions upward from 0x01. Every revision of the deep-window function has 48-bit counters and acknowledges path duplicates as revision 0x03 of 0x524F42 does. The rules for the low byte in the section on APB registers apply only within the function 0x524F42.
+
+``WINDOW`` reads W. A write to it is ignored with ``pslverr``. Every other address that the section on APB registers leaves unlisted stays unlisted.
+
+A driver reads ``ID`` first. With 0x524F42 in the upper bytes, W is 256 and the driver must not read ``WINDOW``, because those releases answer 0x024 as an unlisted address, with ``pslverr``. With 0x524F44, it may read W from ``WINDOW``. Any other function is unknown to the driver.
