@@ -232,6 +232,8 @@ include flow/metal/metal.mk
 include flow/full/full.mk
 include flow/full/metal.mk
 include flow/duplicate_ack/duplicate_ack.mk
+include flow/deep/deep.mk
+include flow/deep/loop.mk
 include flow/trace/trace.mk
 
 # the project's own checks
