@@ -243,6 +243,7 @@ include checks/spares.mk
 include checks/reset_bypass.mk
 include checks/full.mk
 include checks/duplicate_ack.mk
+include checks/deep.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources
