@@ -641,10 +641,10 @@ Release 3.0 is a second product for networks whose paths differ more in delay. I
      - read-only, reads 512
    * - ``scan_in``, ``scan_out`` of ``rob_top``
      - 75 (64 of the banks)
-     - 83 (72 of the banks, bank n on 18n+17 to 18n, the top's core chains on 81 to 72, its APB chain on 82)
+     - 91 (80 of the banks, bank n on 20n+19 to 20n, the top's core chains on 89 to 80, its APB chain on 90)
    * - ``scan_in``, ``scan_out`` of ``rob_bank``
      - 16
-     - 18
+     - 20
 
 The upper three bytes of ``ID`` name the function, so 0x524F44 is the deep-window function, and its low byte counts that function's metal revisions upward from 0x01. Every revision of the deep-window function has 48-bit counters and acknowledges path duplicates as revision 0x03 of 0x524F42 does. The rules for the low byte in the section on APB registers apply only within the function 0x524F42.
 
