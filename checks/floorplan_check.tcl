@@ -17,7 +17,9 @@ set targets [dict create \
     rob_bank [dict create utilization 0.56 sram_count 7 pin_edge east pin_layer M4 \
                   top_layer M6 chain_count 16 chain_limit 400] \
     rob_bank_compact [dict create utilization 0.645 sram_count 7 pin_edge east pin_layer M4 \
-                  top_layer M6 chain_count 16 chain_limit 400]]
+                  top_layer M6 chain_count 16 chain_limit 400] \
+    rob_bank_deep [dict create utilization 0.56 sram_count 11 pin_edge east pin_layer M4 \
+                  top_layer M6 chain_count 20 chain_limit 400]]
 if {![dict exists $targets $design]} {
     error "no floorplan targets for $design"
 }

@@ -56,6 +56,25 @@ rob_bank_counters48,setup_slack_ns,0.028844
 rob_bank_counters48,synth_cells,20698
 rob_bank_counters48,timed_endpoints,23972
 rob_bank_counters48,wire_length_um,182052
+rob_bank_deep,bench_cycles,19543
+rob_bank_deep,bench_max_idle_latency_cycles,11
+rob_bank_deep,bench_random_records_per_cycle,2.613
+rob_bank_deep,bench_records_per_cycle,4
+rob_bank_deep,bench_single_records_per_cycle,0.998
+rob_bank_deep,bench_steady_end_ns,9303
+rob_bank_deep,bench_steady_start_ns,4303
+rob_bank_deep,cell_area_um2,5846.48
+rob_bank_deep,core_area_um2,12330.5
+rob_bank_deep,die_area_um2,14347.7
+rob_bank_deep,excepted_endpoints,0
+rob_bank_deep,exceptions,4
+rob_bank_deep,hold_slack_ns,0.014108
+rob_bank_deep,period_ns,1.25
+rob_bank_deep,power_mw,42.8066
+rob_bank_deep,setup_slack_ns,0.113565
+rob_bank_deep,synth_cells,31308
+rob_bank_deep,timed_endpoints,34130
+rob_bank_deep,wire_length_um,299072
 rob_bank_duplicate_ack,bench_cycles,17239
 rob_bank_duplicate_ack,bench_max_idle_latency_cycles,11
 rob_bank_duplicate_ack,bench_random_records_per_cycle,2.613

@@ -23,10 +23,12 @@ set opened [scan_clock_gates test_mode]
 puts "scan: $swapped flops swapped, $opened clock gates opened by test_mode"
 
 # SRAMs
-# Window SRAMs 0 and 1 and the context SRAM stand on the west edge with their pins to the east.
-# Window SRAMs 2 and 3 face them across the window datapath, and the path SRAMs stand back to
-# back with them, facing the port logic. The SRAM pins are on M4 at 0.048 um steps from the
-# macro's origin, so every macro sits on a multiple of 0.048 um in y to keep them on track.
+# Column 0 stands on the west edge with its pins to the east, column 1 faces it across the window
+# datapath, and column 2 stands back to back with column 1, facing the port logic. Unless a product
+# sets sram_places (role, column, row, orientation), window SRAMs 0 and 1 and the context SRAM form
+# column 0, window SRAMs 2 and 3 column 1, and the path SRAMs column 2. The SRAM pins are on M4 at
+# 0.048 um steps from the macro's origin, so every macro sits on a multiple of 0.048 um in y to keep
+# them on track.
 set sram_width 8.36
 set sram_height 33.6
 set sram_pin_width 0.024
@@ -46,14 +48,16 @@ set pin_offset [expr {$sram_width - $sram_pin_width}]
 set column_x [list [clear_of_tracks $left $pin_offset]]
 lappend column_x [clear_of_tracks [expr {$left + $sram_width + $window_channel}] 0]
 lappend column_x [clear_of_tracks [expr {[lindex $column_x 1] + $sram_width + 0.1}] $pin_offset]
-set sram_places {
-    context 0 0 MY
-    window0 0 1 MY
-    window1 0 2 MY
-    window2 1 1 R0
-    window3 1 2 R0
-    path0   2 1 MY
-    path1   2 2 MY
+if {![info exists sram_places]} {
+    set sram_places {
+        context 0 0 MY
+        window0 0 1 MY
+        window1 0 2 MY
+        window2 1 1 R0
+        window3 1 2 R0
+        path0   2 1 MY
+        path1   2 2 MY
+    }
 }
 set srams [dict create]
 foreach inst [$block getInsts] {
@@ -74,6 +78,37 @@ foreach {role column row orientation} $sram_places {
 }
 if {[dict size $srams] != [llength $sram_places] / 4} {
     error "[dict size $srams] SRAMs found, the floorplan places [expr {[llength $sram_places] / 4}]"
+}
+
+# X block fence
+# A product may hold the registers that x_block_registers names in a fence of x_block_fence (width
+# and height) in the middle of the window channel. No other cell may stand in a fence, so it holds
+# these registers alone.
+if {[info exists x_block_registers]} {
+    set window_rows [lmap {role column row orientation} $sram_places { expr {[string match window* $role] ? $row : [continue]} }]
+    set centre_x [expr {([lindex $column_x 0] + $sram_width + [lindex $column_x 1]) / 2}]
+    set centre_y [expr {$base_y + ([tcl::mathfunc::min {*}$window_rows] + [tcl::mathfunc::max {*}$window_rows] + 1) * $sram_height / 2}]
+    lassign $x_block_fence fence_width fence_height
+    set x0 [expr {$left + round(($centre_x - $fence_width / 2 - $left) / $site_width) * $site_width}]
+    set y0 [expr {$bottom + round(($centre_y - $fence_height / 2 - $bottom) / $row_height) * $row_height}]
+    set fence [list $x0 $y0 [expr {$x0 + $fence_width}] [expr {$y0 + $fence_height}]]
+    set region [odb::dbRegion_create $block x_block]
+    odb::dbBox_create $region {*}[lmap value $fence { $block micronsToDbu $value }]
+    set group [odb::dbGroup_create $region x_block]
+    set fenced 0
+    foreach inst [$block getInsts] {
+        foreach pattern $x_block_registers {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr fenced
+                break
+            }
+        }
+    }
+    if {$fenced == 0} {
+        error "no register matches x_block_registers"
+    }
+    puts "x block: $fenced registers fenced in [lmap value $fence { format %.3f $value }]"
 }
 
 # pins
@@ -110,7 +145,7 @@ source flow/rob_bank/pdn.tcl
 # reports
 report_design_area
 set core_area [expr {($core_right - $left) * ($core_top - $bottom)}]
-set macro_area [expr {7 * $sram_width * $sram_height}]
+set macro_area [expr {[llength $sram_places] / 4 * $sram_width * $sram_height}]
 puts [format "floorplan: die %.3f x %.3f um, core %.1f um2, SRAMs %.1f um2, first synthesis %.1f um2, utilization %.1f%%" \
           $die_width $die_height $core_area $macro_area $first_synthesis_cell_area \
           [expr {100.0 * ($macro_area + $first_synthesis_cell_area) / $core_area}]]

@@ -4,17 +4,18 @@ source flow/rob_bank/setup.tcl
 source flow/common/scan.tcl
 
 # window channel
-# The channel between the window SRAMs holds the R1, X and W registers beside the pins of four
-# SRAMs, so the placer is held to a lower density there. The blockage serves global placement
-# only, because the legalizer refuses the taps that stand under it.
+# The channel between the window SRAMs holds the R1, X and W registers beside the pins of the
+# window SRAMs, so the placer is held to a lower density there. The blockage serves global placement
+# only, because the legalizer refuses the taps that stand under it. The window SRAMs that face east
+# (MY) form its west side, those that face west its east side.
 set block [ord::get_db_block]
 set west {}
 set east {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    if {[regexp {window[^0-9.]*[01]} [$inst getName]]} {
+    if {[[$inst getMaster] getName] ne $sram_master || ![regexp {window} [$inst getName]]} continue
+    if {[$inst getOrient] eq "MY"} {
         lappend west [$inst getBBox]
-    } elseif {[regexp {window[^0-9.]*[23]} [$inst getName]]} {
+    } else {
         lappend east [$inst getBBox]
     }
 }
@@ -100,6 +101,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 check_setup -verbose > $build/reports/3_place_check_setup.rpt
 if {[file size $build/reports/3_place_check_setup.rpt] > 0} {
     error "the constraints leave paths untimed, see $build/reports/3_place_check_setup.rpt"
+}
+if {[info exists loop_endpoints]} {
+    # the X loop's own ends, apart from the level's worst
+    set loop_pins [get_pins [lmap pattern $loop_endpoints { string cat $pattern /D }]]
+    set loop_path [lindex [find_timing_paths -path_delay max -to $loop_pins -group_path_count 1] 0]
+    puts [format "loop: worst slack %.1f ps at %s, %d ends" [get_property $loop_path slack] \
+              [get_full_name [get_property $loop_path endpoint]] [llength $loop_pins]]
+    report_checks -path_delay max -to $loop_pins -group_path_count 10 -format end > $build/reports/3_place_loop_ends.rpt
+    report_checks -path_delay max -to $loop_pins -fields {slew capacitance fanout} > $build/reports/3_place_loop_paths.rpt
 }
 
 write_db $build/3_place.odb
