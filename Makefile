@@ -234,6 +234,7 @@ include flow/full/metal.mk
 include flow/duplicate_ack/duplicate_ack.mk
 include flow/deep/deep.mk
 include flow/deep/loop.mk
+include flow/deep/top.mk
 include flow/trace/trace.mk
 
 # the project's own checks

@@ -49,10 +49,12 @@ set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # scan, south edge
-# Chains 0 to 73 are clocked by core_clk and chain 74 by apb_clk, so each port is timed on its own chain's clock.
+# The APB chain has the last scan port and every other chain is clocked by core_clk, so each port is
+# timed on its own chain's clock. The count follows the ports, because it differs between releases.
+set apb_chain [expr {[llength [get_ports scan_in]] - 1}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 74} {incr chain} {
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -60,7 +62,7 @@ set_input_delay {*}$core -max 625 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 625 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$apb -max 5000 [get_ports {scan_in[74]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[74]}]
-set_output_delay {*}$apb -max 5000 [get_ports {scan_out[74]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[74]}]
+set_input_delay {*}$apb -max 5000 [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay {*}$apb -min 0 [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb -max 5000 [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb -min 0 [get_ports "scan_out\[$apb_chain\]"]

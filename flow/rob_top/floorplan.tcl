@@ -227,8 +227,18 @@ proc chain_pins {from count} {
     }
     return $pins
 }
-pin_row [concat [chain_pins 64 11] [chain_pins 16 16] [chain_pins 48 16] [chain_pins 0 16] [chain_pins 32 16]] \
-    M5 south [expr {$spine_x0 - 1.0}] -$south_pitch
+
+# scan pins
+set top_chains [expr {$core_scan_chains + $apb_scan_chains}]
+set scan_ports [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
+if {$scan_first_port != 4 * $bank_scan_chains || $scan_ports != $scan_first_port + $top_chains} {
+    error "$scan_ports scan ports, against four banks of $bank_scan_chains chains and $top_chains top chains from port $scan_first_port"
+}
+set scan_pins [chain_pins $scan_first_port $top_chains]
+foreach bank $scan_bank_order {
+    lappend scan_pins {*}[chain_pins [expr {$bank * $bank_scan_chains}] $bank_scan_chains]
+}
+pin_row $scan_pins M5 south [expr {$spine_x0 - 1.0}] -$south_pitch
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -78,8 +78,34 @@ foreach line [lrange $lines 1 end] {
     if {$cell eq $bank_master} continue
     if {$cell eq $sram_master || $cell eq $pll_master} {
         dict set instance_w $name $watts
+        dict set instance_cell $name $cell
     } else {
         set logic_w [expr {$logic_w + $watts}]
+    }
+}
+
+# IR_TOTAL_MW gives the whole top with its banks before the top has a run of its own. The top's own
+# cells then draw what the banks, SRAMs and PLL leave of it.
+if {[info exists ::env(IR_TOTAL_MW)] && $::env(IR_TOTAL_MW) ne ""} {
+    set total_mw $::env(IR_TOTAL_MW)
+    if {![string is double -strict $total_mw]} {
+        error "IR_TOTAL_MW is no power in mW: $total_mw"
+    }
+    set bank_count 0
+    foreach inst [$block getInsts] {
+        incr bank_count [expr {[[$inst getMaster] getName] eq $bank_master}]
+    }
+    set macro_w 0.0
+    dict for {name watts} $instance_w {
+        set macro_w [expr {$macro_w + $watts}]
+        if {[dict get $instance_cell $name] eq $sram_master} {
+            set macro_w [expr {$macro_w + $sram_extra_mw / 1000.0}]
+        }
+    }
+    set logic_w [expr {$total_mw / 1000.0 - $bank_count * $bank_mw / 1000.0 - $macro_w}]
+    if {$logic_w <= 0} {
+        error [format "IR_TOTAL_MW of %s mW leaves nothing for the top's cells beside %d banks of %s mW and %.3f mW of macros" \
+                   $total_mw $bank_count $bank_mw [expr {1000.0 * $macro_w}]]
     }
 }
 

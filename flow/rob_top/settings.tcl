@@ -54,10 +54,14 @@ set test_tree_buffer BUFx6f_ASAP7_75t_L
 set test_root_buffer BUFx12f_ASAP7_75t_L
 
 # scan
-# The banks own scan_in and scan_out 0 to 63, so the top's chains start at 64.
-set scan_first_port 64
+# Bank k owns scan_in and scan_out from k times its chain count on, so the top's chains start after
+# the four banks' ports. A product with another bank chain count sets both lines again.
+set bank_scan_chains 16
+set scan_first_port [expr {4 * $bank_scan_chains}]
 set core_scan_chains 10
 set apb_scan_chains 1
+# the banks whose chains follow the top's own along the south edge, from the spine westward
+set scan_bank_order {1 3 0 2}
 set scan_chain_limit 400
 set sync_first_stage *sync.stage1*
 
