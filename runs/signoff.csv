@@ -230,6 +230,26 @@ rob_top_counters48,setup_slack_ns,0.067366
 rob_top_counters48,synth_cells,7311
 rob_top_counters48,timed_endpoints,10001
 rob_top_counters48,wire_length_um,208985
+rob_top_deep,bench_cycles,19543
+rob_top_deep,bench_max_idle_latency_cycles,11
+rob_top_deep,bench_random_records_per_cycle,2.613
+rob_top_deep,bench_records_per_cycle,4
+rob_top_deep,bench_single_records_per_cycle,0.998
+rob_top_deep,bench_steady_end_ns,9303
+rob_top_deep,bench_steady_start_ns,4303
+rob_top_deep,cell_area_um2,1799.99
+rob_top_deep,core_area_um2,86677
+rob_top_deep,die_area_um2,87974.6
+rob_top_deep,excepted_endpoints,689
+rob_top_deep,exceptions,14
+rob_top_deep,hold_slack_ns,0.013891
+rob_top_deep,max_delays_ns,1.25
+rob_top_deep,period_ns,10
+rob_top_deep,power_mw,187.848
+rob_top_deep,setup_slack_ns,0.075007
+rob_top_deep,synth_cells,7170
+rob_top_deep,timed_endpoints,10217
+rob_top_deep,wire_length_um,241542
 rob_top_duplicate_ack,bench_cycles,17239
 rob_top_duplicate_ack,bench_max_idle_latency_cycles,11
 rob_top_duplicate_ack,bench_random_records_per_cycle,2.613

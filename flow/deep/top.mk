@@ -81,3 +81,14 @@ ir-floorplan-top-deep:
 # sources of the 3.0 top's sign-off configuration from its floorplan's bumps
 bump-sources-top-deep:
 	@python3 flow/rob_top/bump_sources.py $(DEEP_TOP)/reports/bumps.csv
+
+# pictures of the run records: the placed 3.0 bank and top, and the routed top with its banks and the
+# islands of both levels marked
+.PHONY: picture-deep
+picture-deep:
+	klayout -zz -rd def_file=$(DEEP_BANK)/3_place.def -rd png_file=runs/bank_deep_placed.png -rd image_width=360 \
+		-r flow/spares/picture.py
+	klayout -zz -rd def_file=$(DEEP_TOP)/3_place.def -rd bank_def=$(DEEP_BANK)/3_place.def -rd png_file=runs/top_deep_placed.png \
+		-rd image_width=480 -r flow/rob_top/picture.py
+	$(MAKE) --no-print-directory -o $(DEEP_TOP)/6_final.odb picture-top TOP=$(DEEP_TOP) \
+		ROB_BANK_DEF=$(DEEP_BANK)/6_final.def PICTURE=runs/layout_deep.png PICTURE_OPTIONS="-rd islands=1"
