@@ -208,7 +208,9 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 	early-bank-spares early-top-spares-ci checks-spares-good checks-spares-fails \
 	early-bank-full early-top-full-ci checks-fails-1.2 reset-bypass reset-bypass-mutant \
 	early-bank-duplicate-ack early-top-duplicate-ack-ci duplicate-ack-bench duplicate-ack-bench-bound-fails \
-	duplicate-ack-bench-mutants duplicate-ack-bench-mutants-fails
+	duplicate-ack-bench-mutants duplicate-ack-bench-mutants-fails \
+	early-bank-deep check-floorplan-bank-deep early-top-deep-ci check-scan-ports-top-deep-fails deep-bench deep-directed-bench deep-bench-1.3-fails \
+	deep-bench-mutants deep-bench-mutants-fails deep-signoff-mutants
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

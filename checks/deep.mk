@@ -226,3 +226,12 @@ deep-counters-deposit: $(CHECKS)/cells/kit_R.v deep-source
 	fi; \
 	$(foreach name,$(basename $(notdir $(wildcard $(DEEP_COUNTERS_MUTANT_CASES)/*.patch))),$(call deep_counters_mutant,$(name)) || failed=1;) \
 	test $$failed -eq 0
+
+# sign-off's checks of the bench, its coverage and its mutants on the 3.0 RTL of both levels, each in a
+# folder of its own, because a run empties its folder
+.PHONY: deep-signoff-mutants
+DEEP_SIGNOFF_RTL := build/signoff_rtl
+
+deep-signoff-mutants: deep-source
+	signoff run signoff/rob_bank_deep.toml --only lock,design,bench,coverage,mutants --out $(DEEP_SIGNOFF_RTL)/rob_bank_deep
+	signoff run signoff/rob_top_deep.toml --only lock,design,bench,coverage,mutants --out $(DEEP_SIGNOFF_RTL)/rob_top_deep
