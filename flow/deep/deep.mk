@@ -95,3 +95,10 @@ ir-floorplan-bank-deep: floorplan-bank-deep
 	grep "^ir " $(DEEP_IR)/openroad/floorplan_ir.log
 	$(DEEP_IR_SETTINGS) IR_OUT=$(DEEP_IR)/router $(call layout,flow/rob_bank/floorplan_ir.tcl,$(DEEP_IR)/router/floorplan_ir.log)
 	grep "^ir " $(DEEP_IR)/router/floorplan_ir.log
+
+# the X loop's own worst slack on the final bank, with its extracted wires, at SS
+.PHONY: loop-slack-bank-deep
+loop-slack-bank-deep: final-bank-deep
+	BANK=$(DEEP_BANK) BANK_EXTRA_SETTINGS="$(DEEP_BANK_SETTINGS)" \
+		$(call layout,flow/rob_bank/loop_slack.tcl,$(DEEP_BANK)/logs/6_final_loop.log)
+	@grep "^loop:" $(DEEP_BANK)/logs/6_final_loop.log
