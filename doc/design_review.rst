@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The plan of release 2.1, the compact product with spare cells, was worked through against the 2.0 layouts and the flow (rows 39 to 43), and that of release 1.2, the full-size product with spare cells, against the 1.0, 1.1 and 2.1 records and the flow (rows 44 to 48). The change of release 1.3, which acknowledges path duplicates, was worked through against the interface, the bank's event logic, the message model and the 1.2 records (rows 49 to 51). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The plan of release 2.1, the compact product with spare cells, was worked through against the 2.0 layouts and the flow (rows 39 to 43), and that of release 1.2, the full-size product with spare cells, against the 1.0, 1.1 and 2.1 records and the flow (rows 44 to 48). The change of release 1.3, which acknowledges path duplicates, was worked through against the interface, the bank's event logic, the message model and the 1.2 records (rows 49 to 51). The plan of release 3.0, the deep-window derivative, was worked through against the bank's pipeline, the benches, the constraints and the 2.0 and 2.1 traces (rows 52 to 55). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - The interface requires a path's records to follow its ``set_path`` unless the path starts at 0, and states the outcome of a record taken between the two.
      - ``make duplicate-ack-bench`` case 7 (a record between ``open`` and ``set_path``, against the outcome that the interface states)
+   * - 52
+     - The 256-bit loop took about 660 ps in synthesis, and placement then used 266 to 286 ps of the 293 ps left. A 512-bit loop planned at about 800 ps in synthesis would be 113 to 133 ps short once placed, and the context SRAM moved beside the port side would put its write copy beyond two SRAM widths, across a column with no gap for buffers.
+     - serious
+     - The loop is shortened before its first placement: both 256-bit halves are searched at once and joined by the lower half's carry and all-ones flag, the head is kept one-hot beside its binary form, and each half's head is encoded before the join. It is judged on the placed and globally routed 3.0 bank, and the context's write copy and the event registers are fenced in the X block.
+     - placed timing of the 3.0 bank (``make place-bank-deep``, the loop's own slack in its log), calibrated by the 1.2 bank at the same stage; sign-off of ``rob_bank_deep``; ``make deep-loop`` for the structure alone
+   * - 53
+     - Five window-wide registers add 1,280 flops, not 1,024, and 17 chains would average 399. With 18 chains the top has 83 scan ports, but the 1.x top constraints time ports 0 to 73 on ``core_clk`` and port 74 on ``apb_clk``, so a core chain at port 74 would be held to the APB clock and later ports would have no delay, and the top floorplan script places 75 pairs and stops.
+     - moderate
+     - The chain counts are settings of each release, from which the top's first chain port and south pin rows follow, and the constraints take the APB chain as the last scan port. The first synthesis counts 7,753 bank flops with the one-hot heads, which the plan's 6,800 left out, so 3.0 has 20 bank chains and 91 top scan ports. The 1.x values stay the defaults.
+     - early checks of both 3.0 levels (``make early-bank-deep``, ``make early-top-deep-ci``), ``make check-scan-ports-top-deep-fails``, the own scan-chain, scan-shift and pin checks (``make checks-3.0``), and the 1.x DEFs and netlists rebuilt byte for byte
+   * - 54
+     - The 1.3 directed bench sends a record that must set no pending bit at ``segment_next`` + 256 + ``random_below(1024)``, which lies inside a window of 512 in about 90% of seeds. The locked bench lists 0x024 as unlisted, and the model indexes by ``segment[7:0]``, ``base[7:0]`` and ``arg0[1:0]``.
+     - moderate
+     - The 3.0 bench patch derives the model's bit, head and word field from W, moves every above-window offset to 512 or more in every bench that 3.0 runs, and reads and writes ``WINDOW`` in place of the unlisted 0x024.
+     - ``make deep-bench``, ``make deep-directed-bench`` on the RTL and ``deep-directed-bench-synth`` and ``-netlist`` on the netlists, ``make deep-bench-1.3-fails``
+   * - 55
+     - With ``ID`` 0x524F4203 on both products, a driver must read 0x024 to learn W, which ends in ``pslverr`` on every earlier release, and a 3.0 revision 0x04 would meet the rule written for 1.3's next fix. ``read_window`` words 4 to 7 cannot be addressed through ``arg0[1:0]``.
+     - moderate
+     - The deep-window function has its own code (0x524F44) with revisions from 0x01, ``WINDOW`` is read only where ``ID`` names that function, and ``read_window`` takes ``arg0[2:0]``.
+     - ``make deep-bench``: cases ``registers`` (in ``mailbox``) and ``words`` (in ``edges``)

@@ -683,3 +683,71 @@ The bench patch gives the reference model the new rule and the bench the expecte
 ``make duplicate-ack-bench`` runs it on the 1.3 RTL and netlists, and ``make duplicate-ack-bench-1.2`` runs it on the 1.2 netlists, where it must fail. The message model of ``make model`` gets an acknowledgment network that can lose one word and a sender with a window of one. Its retransmission is a timeout, enabled only while nothing of its key is in flight (no record in the pipeline, no merge buffer entry or pending bit and no word queued), and the model counts retransmissions since the last acknowledgment that the sender took. The count must exceed its bound under the 1.2 rule and stay within it under the 1.3 rule.
 
 The sign-off configurations ``rob_bank_duplicate_ack`` and ``rob_top_duplicate_ack`` take the locked 1.0 limits. Their ``[frozen]`` table starts from the 1.2 final DEF and keeps the base layers, placement, clock tree, ports, pins, pin order and outline, and their goals allow no cell added, removed, moved or resized. Both require equivalence with the patched RTL in build/duplicate_ack/src. The bank's configuration runs first, and the top's is built on the bank's 1.3 views, with ``levels`` on the bank's report.
+
+Release 3.0: the deep-window derivative
+---------------------------------------
+
+Release 3.0 is a second full-size product for networks whose paths differ more in delay. The window depth W is 512 segments, the top of the 128 to 512 that the requirements accept, so a connection holds twice the reorder span. The function is otherwise that of release 1.3: 48-bit counters, path duplicates acknowledged, the revision byte of tie pairs, spare islands and the metal-only stage. ``ID`` names the deep-window function with a code of its own (0x524F44) and reads 0x524F4401, and ``WINDOW`` reads 512 (interface document, section Release 3.0: the deep window). The sources are 1.3's patched copy with a further RTL patch (deep/rtl.patch), and the bench is 1.3's patched copy with a bench patch (deep/bench.patch), both applied by ``make deep-source``. It is built by the whole flow from synthesis, in outlines of its own, into build/deep. The sign-off configurations are ``rob_bank_deep`` and ``rob_top_deep``, and the modules keep their names. Releases 1.0, 1.1, 2.0, 2.1, 1.2 and 1.3 and both trials stay frozen and rebuild byte for byte.
+
+Memories and pipeline
+~~~~~~~~~~~~~~~~~~~~~
+
+A bank holds eight window SRAMs, the context SRAM and two path SRAMs, eleven ``fakeregfile_128x64`` in all, so the product places 49 macros (44 in the banks, the four queues and the PLL). The stages are those of 1.x, and every window-wide register is 512 bits wide: the segment bit, the R1 window, the previous row, the write register and its copy by the SRAMs. ``read_window`` selects one of eight words of the copy.
+
+X loop
+~~~~~~
+
+The loop keeps its single cycle: the 2:1 row select, the bit set, the first zero from the head with wrap at bit 511, the clear and the base update. Neither an interlock nor a second cycle for one connection is used, because one connection must still retire one record per cycle. Its budget is the 953 ps of logic and wire derived above.
+
+At 256 bits the loop took about 660 ps in synthesis, and placement used most of what was left. A plain widening to 512 adds a prefix level, a buffer level on the select and a span of four SRAMs in place of two, which would leave it about 120 ps short once placed. So the loop is shortened before its first placement:
+
+- both 256-bit halves are searched at once, each from the head and from bit 0, and joined by the lower half's carry and all-ones flag, so no carry runs through 512 bits;
+- the head is kept one-hot beside its binary form, in the write register and in the X register (decoded in R1 from the merged context), so the head decode and the first zero's encode are no longer in series. The new one-hot head is the first zero itself, which the search gives without an encoder, and an ``open`` takes it from the segment-bit decode of its base;
+- each half's binary head is encoded before the join, so the encode is off the carry's path.
+
+The one-hot heads cost 1,024 flops. The loop alone, synthesized at 650 ps at SS so that synthesis builds its fastest structure (``make deep-loop``), takes 479.3 ps from register to register and 542.7 ps from the row select, against 474.5 and 518.0 ps for the 256-bit loop of 1.3 by the same recipe and 634.4 and 713.7 ps for the plain widening. These figures hold no wire and no span and serve the structure only. The loop is judged placed.
+
+Placed with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, at the slow corner and with ideal clocks, the 3.0 bank has +61.9 ps of setup slack, and the loop's own worst slack is +69.6 ps at the context copy (``u_execute.copy_context[0]``), from the row select through the merge, the lower half's search, the head encode and the context. The 256-bit bank of 1.2 had +57.5 ps at the same stage, with +62.1 ps at the context copy. The gate for the rest of the flow was placed slack within 5% of the period (-62 ps), so no change of the RTL or the floorplan was needed.
+
+Sizes
+~~~~~
+
+The first synthesis of the 3.0 bank gives 31,319 cells and 7,753 flops, with 7,749.7 um2 of which the SRAMs take 3,089.9 um2. The five window-wide registers add 1,280 flops to 1.3's 5,452, and the one-hot heads 1,024 more. The bank's 25 spare islands add 500 cells with 50 flops, so the bank holds 7,803 scan flops. Chains of at most 400 then need 20 chains (390 or 391 flops), not the 18 first planned, whose count of about 6,800 flops left out the one-hot heads. The top then has 4 x 20 + 11 = 91 scan ports. The top's first synthesis gives 7,179 cells and 1,980 flops, with 82 spare islands (1,156 cells) added at placement. The limits' cell ceilings, 60,000 for the bank and 16,000 for the top, hold these with room.
+
+Chains and scan ports
+~~~~~~~~~~~~~~~~~~~~~
+
+The chain counts are settings of each release: ``scan_chain_count`` of the bank and ``bank_scan_chains`` of the top, 16 by default and 20 in 3.0 (flow/rob_bank/deep.tcl, flow/rob_top/deep.tcl). The top's first chain port, its south pin rows and the floorplan check follow from them. The top's constraints take the APB chain as the last scan port and time every other one on ``core_clk``, so the 1.x constraints serve 3.0 unchanged in meaning. A top floorplan whose chain settings disagree with the netlist's scan ports stops (``make check-scan-ports-top-deep-fails``).
+
+Bank floorplan
+~~~~~~~~~~~~~~
+
+The bank is four SRAMs high: 504 rows (136.08 um of core) over the 134.4 um of a column. Window SRAMs 0 to 3 stand on the west edge from the south and window SRAMs 4 to 7 face them from the north, so the 512 bits come from two columns of four, and the wrap from bit 511 to bit 0 crosses the channel at its south end. The X block sits in the 48 um channel between the columns. The context SRAM and both path SRAMs stand back to back with window SRAMs 6, 5 and 4 and face the port-side logic, and the south end of their column is left to the port logic by the pins. The context's write copy, the event registers and the merge and row-select registers are held in a fence of 10.8 x 8.64 um in the middle of the channel, so that their wires over the SRAM columns are whole-cycle paths. A fence over the whole channel cannot be placed, because the placer closes a fence to every other cell. The channel's density cap for global placement is 85%, against 60% in 1.2, because at 60% the placer pushed about 600 registers of the upper window half behind the east column, and 768 rather than about 1,250 nets then crossed it.
+
+The width follows from the first synthesis at 56% starting utilization: 1,882 sites (101.628 um of core) and a die of 103.788 x 138.240 um (14,347.7 um2), 56.0% by the floorplan and by the project's own check. Pins stay on the spine edge on M4, on the top's tracks. The grid is that of 1.2, and the static drop at floorplan, with each SRAM charged its largest 1.2 Liberty power and 2 mW on top and the logic at 1.2's power scaled by cell area (43.95 mW in all), is 0.334% on VDD and 0.289% on VSS against 0.5% (``make ir-floorplan-bank-deep``).
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The arrangement is 1.2's with the taller and wider 3.0 banks: channels of at most 12 um, the 50 um spine, lanes entering at the mouths of the north, middle and south channels, the PLL with its keep-out and rail, the bump grid at 1.2's pitch and spare islands by the 1.2 rules. The die is 281.580 x 312.432 um (87,974 um2, aspect ratio 1.11 against 1.3). The east banks' origin snaps to the M4 grid and the die ends 12 um past the snapped east bank.
+
+RTL freeze of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 3.0 RTL is frozen at the sources of deep/rtl.patch as placed, routed and signed off in runs/deep.rst. Both levels signed off with their first layouts, the loop has +107.1 ps on the final bank, and both detailed routes ended with no violation, so the runs called for no further RTL change. The result select still draws some upper-half window registers east of the east window column, and moving the word select into the channel would relieve that column's pin edge, but the route closed without it and it was not made. Any later 3.0 RTL change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - area
+     - at freeze
+   * - ``rob_bank``
+     - 103.788 x 138.240 um (core 101.628 x 136.080 um, 1,882 sites by 504 rows, margins of 1.08 um)
+     - 14,347.65 um2
+     - 56.0% starting utilization (first synthesis 4,659.8 um2 of cells and 3,089.9 um2 of SRAMs over 13,829.5 um2 of core)
+   * - ``rob_top``
+     - 281.580 x 312.432 um
+     - 87,974.60 um2
+     - aspect ratio 1.11
