@@ -391,5 +391,49 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 9,466 and 62,477
      - release_1.3.rst
+   * - 3.0 first synthesis
+     - a97ddbf
+     - bank, top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - bank 7,750 of cells and SRAMs; 31,319 bank cells, 7,179 top cells
+     - deep.rst
+   * - 3.0 bank placement, eight floorplan trials
+     - dfb80f8
+     - bank
+     - placement and global route
+     - +61.9 (loop +69.6)
+     - 0
+     -
+     - 0, 6.0% of the die over 100%
+     -
+     - 14,348 (103.8 x 138.2)
+     - deep.rst
+   * - 3.0 top placement, scan pin order by bank
+     - 40ab9c0
+     - top
+     - placement and global route
+     - +29.5 (-5.7 before)
+     - 0
+     -
+     - 1 track
+     -
+     - 87,975 (281.6 x 312.4)
+     - deep.rst
+   * - 3.0 sign-off
+     - 40ab9c0 (recorded at 6d92cd7)
+     - both
+     - SIGNOFF PASS at rob_bank_deep and rob_top_deep
+     - +113.6 bank, +75.0 top
+     - 0
+     - +14.1 bank, +13.9 top
+     - 108 tracks over the adjusted capacity at the bank's route stage, all with free tracks
+     - 0
+     - 14,348 and 87,975
+     - deep.rst
 
 runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.
