@@ -247,6 +247,7 @@ include checks/reset_bypass.mk
 include checks/full.mk
 include checks/duplicate_ack.mk
 include checks/deep.mk
+include checks/deep_layout.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources
@@ -267,7 +268,7 @@ signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) --no-print-directory clean-bank clean-top clean-eco clean-compact clean-spares clean-metal clean-full clean-full-metal \
-		clean-duplicate-ack
+		clean-duplicate-ack clean-deep
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory views-pll
@@ -279,6 +280,7 @@ signoff:
 	$(MAKE) --no-print-directory gds-top-full
 	$(MAKE) --no-print-directory final-bank-full-metal
 	$(MAKE) --no-print-directory final-bank-duplicate-ack
+	$(MAKE) --no-print-directory gds-top-deep
 	$(MAKE) --no-print-directory handoff-views-release
 	$(MAKE) --no-print-directory handoff-views-compact
 	$(MAKE) --no-print-directory handoff-views-spares
@@ -304,6 +306,8 @@ signoff:
 	$(MAKE) --no-print-directory duplicate-ack || status=1; \
 	$(MAKE) --no-print-directory handoff-views-duplicate-ack || status=1; \
 	$(call signoff_run,rob_top_duplicate_ack) || status=1; \
+	$(call signoff_run,rob_bank_deep) || status=1; \
+	$(call signoff_run,rob_top_deep) || status=1; \
 	$(MAKE) --no-print-directory counters-proof counters-proof-fails || status=1; \
 	$(MAKE) --no-print-directory counters-deposit counters-deposit-fails counters-deposit-mutants \
 		COUNTERS_BANK_NETLIST=$(ECO_BANK)/6_final.v || status=1; \
@@ -334,6 +338,11 @@ signoff:
 	$(MAKE) --no-print-directory checks-1.2 || status=1; \
 	$(MAKE) --no-print-directory checks-full-metal-trial || status=1; \
 	$(MAKE) --no-print-directory checks-1.3 || status=1; \
+	$(MAKE) --no-print-directory checks-3.0 checks-fails-3.0 pin-tables-3.0 || status=1; \
+	$(MAKE) --no-print-directory deep-bench deep-directed-bench deep-directed-bench-synth deep-directed-bench-netlist \
+		deep-bench-1.3-fails deep-bench-mutants deep-bench-mutants-fails deep-counters-deposit \
+		check-scan-ports-top-deep-fails || status=1; \
+	$(MAKE) --no-print-directory bump-sources-check TOP=$(DEEP_TOP) CONFIG=signoff/rob_top_deep.toml || status=1; \
 	$(MAKE) --no-print-directory check-clock-slew-fails || status=1; \
 	$(MAKE) --no-print-directory reset-bypass reset-bypass-mutant reset-bypass-mutant-fails || status=1; \
 	test $$status -eq 0

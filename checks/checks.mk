@@ -69,15 +69,24 @@ $(CHECKS)/cells/kit_%.v: $(CHECKS)/cells/kit_R.v
 	@awk '/^primitive / { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $< \
 		| sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
+# scan ports
+# $(call scan_ports,NETLIST,MODULE) is a shell command that prints the number of the module's scan_in
+# ports in the netlist, or nothing where it declares no such bus.
+scan_ports = awk -v module=$(2) '$$1 == "module" { name = $$2; sub(/\(.*/, "", name); inside = (name == module) } \
+	inside && $$1 == "input" && $$3 == "scan_in;" && $$2 ~ /^\[[0-9]+:0\]$$/ { print substr($$2, 2, index($$2, ":") - 2) + 1; exit }' $(1)
+
 # chain lists
-# The bank's list is the one that its flow wrote. u_bankN takes the top's scan ports 16N to 16N + 15,
-# so the top's list holds the bank's chains at those ports and then the top's own chains.
+# The bank's list is the one that its flow wrote. u_bankN takes the top's scan ports PN to PN + P - 1,
+# where P is the width of the bank's scan_in, so the top's list holds the bank's chains at those ports
+# and then the top's own chains.
 define chain_lists
 	@mkdir -p $(CHECKS)/chains
-	@$(call need,$(CHECK_BANK)/reports/scan_chains.txt $(CHECK_TOP)/reports/scan_chains.txt)
+	@$(call need,$(CHECK_BANK)/reports/scan_chains.txt $(CHECK_TOP)/reports/scan_chains.txt $(CHECK_BANK)/6_final.logic.v)
 	@cp $(CHECK_BANK)/reports/scan_chains.txt $(CHECKS)/chains/rob_bank.list
-	@for bank in 0 1 2 3; do \
-		awk -v offset=$$((16 * bank)) 'BEGIN { FS = OFS = "\t" } \
+	@ports=$$($(call scan_ports,$(CHECK_BANK)/6_final.logic.v,rob_bank)); \
+	test -n "$$ports" || { echo "CHECK FAILED: no scan_in bus of rob_bank in $(CHECK_BANK)/6_final.logic.v"; exit 1; }; \
+	for bank in 0 1 2 3; do \
+		awk -v offset=$$((ports * bank)) 'BEGIN { FS = OFS = "\t" } \
 			{ split($$1, in_port, /[][]/); split($$2, out_port, /[][]/); \
 			  print "scan_in[" in_port[2] + offset "]", "scan_out[" out_port[2] + offset "]", $$3, $$4 }' \
 			$(CHECKS)/chains/rob_bank.list; \
@@ -86,22 +95,25 @@ define chain_lists
 endef
 
 # scan shift
-# $(call scan_shift,NAME,CHAIN_LIST,NETLISTS,DEFINES)
+# $(call scan_shift,NAME,CHAIN_LIST,NETLISTS,DEFINES,MODULE) runs the bench on the module of the last
+# netlist, with as many scan ports as that netlist gives it.
 define scan_shift
 	@mkdir -p $(CHECKS)/scan_$(1)
 	@printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(PLL_MODEL) $(3) checks/scan_shift_tb.sv > $(CHECKS)/scan_$(1)/files.f
-	@$(call checked,$(call simulate_check,$(CHECKS)/scan_$(1)/files.f,scan_shift_tb,$(4),+chains=$(2),$(CHECKS)/scan_$(1)/run.log),$(CHECKS)/scan_$(1)/run.log)
+	@ports=$$($(call scan_ports,$(lastword $(3)),$(5))); \
+	test -n "$$ports" || { echo "CHECK FAILED: no scan_in bus of $(5) in $(lastword $(3))"; exit 1; }; \
+	$(call checked,$(call simulate_check,$(CHECKS)/scan_$(1)/files.f,scan_shift_tb,$(4) SCAN_PORTS=$$ports,+chains=$(2),$(CHECKS)/scan_$(1)/run.log),$(CHECKS)/scan_$(1)/run.log)
 endef
 
 check-scan-shift-bank: $(CELL_MODELS)
 	$(chain_lists)
 	@$(call need,$(CHECK_BANK)/6_final.logic.v)
-	$(call scan_shift,bank,$(CHECKS)/chains/rob_bank.list,$(CHECK_BANK)/6_final.logic.v,)
+	$(call scan_shift,bank,$(CHECKS)/chains/rob_bank.list,$(CHECK_BANK)/6_final.logic.v,,rob_bank)
 
 check-scan-shift-top: $(CELL_MODELS)
 	$(chain_lists)
 	@$(call need,$(CHECK_BANK)/6_final.logic.v $(CHECK_TOP)/6_final.logic.v)
-	$(call scan_shift,top,$(CHECKS)/chains/rob_top.list,$(CHECK_BANK)/6_final.logic.v $(CHECK_TOP)/6_final.logic.v,ROB_TOP)
+	$(call scan_shift,top,$(CHECKS)/chains/rob_top.list,$(CHECK_BANK)/6_final.logic.v $(CHECK_TOP)/6_final.logic.v,ROB_TOP,rob_top)
 
 # control outputs after reset
 # $(call reset_outputs,LEVEL,DESIGN_FILES) runs the bench in every scenario.
@@ -315,7 +327,7 @@ case-scan_shift_longer_chain: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/cases
 	@awk -f tests/cases/scan_shift_longer_chain/chains.awk $(CHECKS)/chains/rob_bank.list \
 		> $(CHECKS)/cases/scan_shift_longer_chain.list
-	$(call scan_shift,case,$(CHECKS)/cases/scan_shift_longer_chain.list,$(CHECK_BANK)/6_final.logic.v,)
+	$(call scan_shift,case,$(CHECKS)/cases/scan_shift_longer_chain.list,$(CHECK_BANK)/6_final.logic.v,,rob_bank)
 
 case-reset_outputs_unforced: $(CELL_MODELS)
 	@rm -rf $(CHECKS)/cases/reset_outputs_unforced

@@ -91,11 +91,17 @@ if {$side eq "flat"} {
 # Inputs arrive and outputs are captured on the edge of core_clk at core_clk_out or of apb_clk at
 # apb_pclk, so each port's slack reads its arc. Flat timing starts core_clk at the PLL, and its
 # delays carry the arrival of core_clk at core_clk_out, the latest for setup and the earliest for hold.
+# The APB chain has the last scan port and every other chain runs on core_clk.
+set apb_chain [expr {[llength [get_ports scan_in]] - 1}]
+if {$apb_chain < 0 || [llength [get_ports scan_out]] != $apb_chain + 1} {
+    finding "the design has [llength [get_ports scan_in]] scan_in and [llength [get_ports scan_out]] scan_out ports"
+    result "the scan ports cannot be told apart"
+}
 set core_inputs [get_ports {ing_valid* ing_data* cpl_ready ack_ready}]
 set core_outputs [get_ports {ing_ready* cpl_valid cpl_data* ack_valid ack_data*}]
-set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[74]}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[74]}]
-for {set chain 0} {$chain < 74} {incr chain} {
+set apb_inputs [get_ports [list apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* "scan_in\[$apb_chain\]"]]
+set apb_outputs [get_ports [list apb_prdata* apb_pready apb_pslverr "scan_out\[$apb_chain\]"]]
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
     lappend core_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }

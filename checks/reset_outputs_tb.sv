@@ -36,9 +36,9 @@ module reset_outputs_tb;
     wire        ack_valid;
     wire [63:0] ack_data;
     wire        core_clk_out;
-    wire [74:0] scan_out;
 
     // no traffic and outputs always ready. scan_en stays low, and test_mode rises only in the PLL steps of locked.
+    // The scan ports are left to the design's own width, which differs between releases.
     rob_top dut (
         .ing_valid    (4'd0),
         .ing_ready    (ing_ready),
@@ -64,8 +64,8 @@ module reset_outputs_tb;
         .core_rst_n   (core_rst_n),
         .test_mode    (test_mode),
         .scan_en      (1'b0),
-        .scan_in      (75'd0),
-        .scan_out     (scan_out)
+        .scan_in      ('0),
+        .scan_out     ()
     );
 
     // clocks

@@ -2,11 +2,8 @@
 
 module scan_shift_tb;
 
-`ifdef ROB_TOP
-    localparam integer PORTS = 75;
-`else
-    localparam integer PORTS = 16;
-`endif
+    // scan ports of the level, from its netlist
+    localparam integer PORTS = `SCAN_PORTS;
     localparam integer CORE = 0;
     localparam integer APB = 1;
     localparam integer COMPARED = 64;

@@ -724,7 +724,7 @@ Bank floorplan
 
 The bank is four SRAMs high: 504 rows (136.08 um of core) over the 134.4 um of a column. Window SRAMs 0 to 3 stand on the west edge from the south and window SRAMs 4 to 7 face them from the north, so the 512 bits come from two columns of four, and the wrap from bit 511 to bit 0 crosses the channel at its south end. The X block sits in the 48 um channel between the columns. The context SRAM and both path SRAMs stand back to back with window SRAMs 6, 5 and 4 and face the port-side logic, and the south end of their column is left to the port logic by the pins. The context's write copy, the event registers and the merge and row-select registers are held in a fence of 10.8 x 8.64 um in the middle of the channel, so that their wires over the SRAM columns are whole-cycle paths. A fence over the whole channel cannot be placed, because the placer closes a fence to every other cell. The channel's density cap for global placement is 85%, against 60% in 1.2, because at 60% the placer pushed about 600 registers of the upper window half behind the east column, and 768 rather than about 1,250 nets then crossed it.
 
-The width follows from the first synthesis at 56% starting utilization: 1,882 sites (101.628 um of core) and a die of 103.788 x 138.240 um (14,347.7 um2), 56.0% by the floorplan and by the project's own check. Pins stay on the spine edge on M4, on the top's tracks. The grid is that of 1.2, and the static drop at floorplan, with each SRAM charged its largest 1.2 Liberty power and 2 mW on top and the logic at 1.2's power scaled by cell area (43.95 mW in all), is 0.334% on VDD and 0.289% on VSS against 0.5% (``make ir-floorplan-bank-deep``).
+The width follows from the first synthesis at 56% starting utilization: 1,882 sites (101.628 um of core) and a die of 103.788 x 138.240 um (14,347.7 um2), 56.0% by the floorplan's figures. The project's own check reads 56.5%, because it takes the cells' area from their LEF sizes and the core as the box around the rows and SRAMs, and holds it to 56% within one point. Pins stay on the spine edge on M4, on the top's tracks. The grid is that of 1.2, and the static drop at floorplan, with each SRAM charged its largest 1.2 Liberty power and 2 mW on top and the logic at 1.2's power scaled by cell area (43.95 mW in all), is 0.334% on VDD and 0.289% on VSS against 0.5% (``make ir-floorplan-bank-deep``).
 
 Top floorplan
 ~~~~~~~~~~~~~

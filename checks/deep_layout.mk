@@ -1,0 +1,62 @@
+.PHONY: checks-3.0 checks-fails-3.0 pin-tables-3.0 deep-directed-bench-synth deep-directed-bench-netlist
+
+# pin tables of release 3.0
+# Release 3.0 has no hand-off yet, so its tables are written from the final layouts by the hand-off's own
+# generator and must equal the committed ones in doc/pins/deep line by line.
+DEEP_PINS := $(DEEP)/pins
+DEEP_PIN_TABLES := doc/pins/deep
+DEEP_PINS_PRODUCT := deep-window derivative
+
+pin-tables-3.0:
+	@$(call need,$(DEEP_TOP)/6_final.def $(DEEP_BANK)/6_final.def)
+	@rm -rf $(DEEP_PINS) && mkdir -p $(DEEP_PINS)
+	python3 flow/handoff/pins.py $(DEEP_TOP)/6_final.def rob_top $(DEEP_PINS) pin-tables-3.0 "$(DEEP_PINS_PRODUCT)"
+	python3 flow/handoff/pins.py $(DEEP_BANK)/6_final.def rob_bank $(DEEP_PINS) pin-tables-3.0 "$(DEEP_PINS_PRODUCT)"
+	@status=0; \
+	names=$$(cd $(DEEP_PINS) && ls *.rst); \
+	for name in $$(ls $(DEEP_PIN_TABLES) $(DEEP_PINS) 2> /dev/null | grep '\.rst$$' | sort -u); do \
+		table=$(DEEP_PIN_TABLES)/$$name; built=$(DEEP_PINS)/$$name; \
+		if [ ! -f $$table ]; then echo "$$table is missing"; status=1; \
+		elif [ ! -f $$built ]; then echo "$$built was not written"; status=1; \
+		elif cmp -s $$table $$built; then echo "$$name: equal to the layout"; \
+		else echo "$$name: differs from the layout"; diff $$table $$built | head -5; status=1; fi; \
+	done; \
+	test -n "$$names" && test $$status -eq 0
+
+# the own checks of release 3.0
+# The merged 3.0 layouts are checked with their own sign-off runs, the bank's 20 chains and the top's 91,
+# the top's limits of 3.0, the 3.0 pin tables and the 3.0 sources in the reset bench. The bank's outline
+# was set for its own first synthesis, so that netlist is judged at 56%. handoff-sdc is left out, because
+# 3.0 has no hand-off yet to compare with sign-off. The spare checks follow with the region rule and no
+# used spares, since no metal revision has been made.
+CHECKS_DEEP = $(CHECKS)/deep
+
+deep_checks = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS=$(CHECKS_DEEP) \
+	CHECK_BANK=$(DEEP_BANK) CHECK_TOP=$(DEEP_TOP) \
+	SIGNOFF_BANK=build/signoff/rob_bank_deep SIGNOFF_TOP=build/signoff/rob_top_deep \
+	CHECK_TOP_LIMITS=signoff/rob_top_deep.limits.toml CHECK_START_UTILIZATION=56 BANK_SYNTH=$(DEEP_BANK)/synth/rob_bank.v \
+	CHECK_CHAIN_COUNT_rob_bank=20 CHECK_CHAIN_COUNT_rob_top=91 CHECK_PIN_TABLES=$(DEEP_PIN_TABLES) \
+	RESET_RTL="$(DEEP_BANK_RTL) $(DEEP_TOP_RTL) $(PLL_MODEL) $(SRAM_MODEL) $(CHECKS_DEEP)/cells/kit_R.v"
+
+checks-3.0: deep-source
+	@status=0; \
+	$(deep_checks) checks CHECK_NAMES="$(filter-out handoff-sdc,$(CHECK_NAMES)) $(CHECK_OUTLINE_NAMES) clock-slew" || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-spares CHECKS=$(CHECKS_DEEP) \
+		CHECK_BANK=$(DEEP_BANK) CHECK_TOP=$(DEEP_TOP) CHECK_SPARE_REGIONS=1 || status=1; \
+	test $$status -eq 0
+
+# the directed bench of release 1.3 with the 3.0 patch, on the 3.0 netlists of both levels
+# The final netlists are taken without fill, tap and decap cells, as for 1.3.
+deep-directed-bench-synth: $(CELL_MODELS) deep-source
+	@$(call deep_directed_run,synth_3.0,$(CELL_MODELS) $(DUPLICATE_ACK_MODELS) \
+		$(DEEP_BANK)/synth/rob_bank.v $(DEEP_TOP)/synth/rob_top.v)
+
+deep-directed-bench-netlist: $(CELL_MODELS) deep-source
+	@$(call deep_directed_run,final_3.0,$(CELL_MODELS) $(DUPLICATE_ACK_MODELS) \
+		$(DEEP_BANK)/6_final.logic.v $(DEEP_TOP)/6_final.logic.v)
+
+# failing cases with the 3.0 targets
+# The cases of make checks-fails and the outline cases run on the 3.0 layouts where a case changes a layout
+# of the build, and on their own inputs otherwise. The hand-off cases are left out with handoff-sdc.
+checks-fails-3.0: deep-source
+	@$(deep_checks) checks-fails CHECK_CASES="$(filter-out handoff_sdc_%,$(CHECK_CASES)) $(CHECK_OUTLINE_CASES)"
