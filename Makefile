@@ -255,7 +255,8 @@ include tb/tb.mk
 # ECOs of release 1.1 follow on the routed 1.0 databases, and the compact derivative of release 2.0,
 # the compact product with spare islands of release 2.1 and the full-size product of release 1.2 are
 # built by the whole flow at each level. Each metal-only trial, and release 1.3, the metal revision of
-# 1.2, follows on its routed bank, whose run goes before its top is built on its views. The PLL and
+# 1.2, follows on its routed bank, whose run goes before its top is built on its views. Release 3.0, the
+# deep-window derivative, is built by the whole flow at each level after the frozen products. The PLL and
 # hand-off views follow the builds, which sign-off compares with the committed ones. The sign-off runs
 # go one at a time, because a run takes most of the cores, and each bank's run goes before its top's.
 # The proof, the deposit testbench and the own checks then run on every product. Release 1.3 keeps the
