@@ -170,6 +170,34 @@ The loop's own slack on the final bank comes from ``make loop-slack-bank-deep``,
 
 The top's first placement on the 20-chain bank had -5.7 ps, on ``u_bank2`` chain 14 out to ``scan_out[54]``: 373 ps inside the bank and about 217 ps across the die, because with 1.x's pin order the north-east bank's chains had the farthest pins. The 3.0 top orders the south pin row by bank (``scan_bank_order``), with the north-east bank's chains nearest the spine, which gave +29.8 ps.
 
+Flat timing and own checks
+--------------------------
+
+``make checks-3.0`` (commit 55ae318) ran on the same layouts and sign-off runs: 15 of 15 checks and 8 of 8 spare checks passed, with ``handoff-sdc`` left out because 3.0 has no hand-off yet. Flat timing reads both final netlists and their parasitics across the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, SS
+     - +53.1 ps, ``u_bank2/u_read.x_head_bit[353]`` to ``scan_out[53]``
+     - +42.5 ps, ``u_bank0/u_read.r1_arg1[0]`` to ``u_bank0/u_read.x_arg1_next[0]``
+   * - func, FF
+     - +303.9 ps, ``u_bank2/u_execute.copy_window[334]`` to ``scan_out[54]``
+     - +14.5 ps, ``u_cpl_merge.spare_word[0]`` to ``spare60_flop_0``
+   * - shift, SS
+     - +690.8 ps, ``apb_presetn`` to ``apb_pready``
+     - +42.5 ps, as in func
+   * - shift, FF
+     - +830.6 ps, ``apb_presetn`` to ``apb_pready``
+     - +14.5 ps, as in func
+
+The worst flat setup path is a bank chain's last flop out to its top scan port in function mode, which the bank's view and the top's sign-off also time (1.2 had +72.4 ps flat). The other checks read: chains of 390 or 391 flops in the bank (20) and 183 to 391 at the top (91 traced), each shifting 64 bits; 56.5% start utilization by the check's own count; SLVT 3.1% in the bank and 5.3% at the top; channels 11.976 to 12.000 um and a spine of 50.004 um; the clock at the bank boundary within +10.5 to +16.6 ps of the top's port registers; the clock-path slew at most 161.3 ps at SS (1.2: 85.2 ps), with the least margin 148.7 ps at an SRAM clock pin; the PLL rail 0.165%; the Liberty view within 3.3 ps of flat timing; every control output known after reset on the RTL and both netlists; the farthest cell 16.48 um from a bank island and 16.90 um from a top island.
+
+The 1.3 directed bench with the 3.0 patch passed all 12 cases on the synthesized and final netlists as on the RTL (``make deep-directed-bench-synth``, ``deep-directed-bench-netlist``), with 61 path duplicates answered and a least margin of 19 cycles.
+
 Drops at floorplan
 ------------------
 
