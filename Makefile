@@ -210,7 +210,7 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 	early-bank-duplicate-ack early-top-duplicate-ack-ci duplicate-ack-bench duplicate-ack-bench-bound-fails \
 	duplicate-ack-bench-mutants duplicate-ack-bench-mutants-fails \
 	early-bank-deep check-floorplan-bank-deep early-top-deep-ci check-scan-ports-top-deep-fails deep-bench deep-directed-bench deep-bench-1.3-fails \
-	deep-bench-mutants deep-bench-mutants-fails deep-signoff-mutants
+	deep-bench-mutants deep-bench-mutants-fails deep-signoff-mutants reset-bypass-3.0 reset-bypass-mutant-3.0
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -341,7 +341,8 @@ signoff:
 	$(MAKE) --no-print-directory checks-1.3 || status=1; \
 	$(MAKE) --no-print-directory checks-3.0 checks-fails-3.0 pin-tables-3.0 || status=1; \
 	$(MAKE) --no-print-directory deep-bench deep-directed-bench deep-directed-bench-synth deep-directed-bench-netlist \
-		deep-bench-1.3-fails deep-bench-mutants deep-bench-mutants-fails deep-counters-deposit \
+		deep-bench-1.3-fails deep-bench-mutants deep-bench-mutants-fails deep-counters-deposit deep-counters-deposit-netlist \
+		reset-bypass-3.0 reset-bypass-mutant-3.0 \
 		check-scan-ports-top-deep-fails || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(DEEP_TOP) CONFIG=signoff/rob_top_deep.toml || status=1; \
 	$(MAKE) --no-print-directory check-clock-slew-fails || status=1; \

@@ -1,5 +1,5 @@
 .PHONY: deep-bench deep-directed-bench deep-bench-1.3-fails deep-bench-mutants deep-bench-mutants-fails \
-	deep-counters-deposit
+	deep-counters-deposit deep-counters-deposit-netlist
 
 # testbench runs of release 3.0, the window of 512 segments
 # Each run is judged by the bench's own last words: BENCH PASS passes, and BENCH FAIL, a run without a
@@ -226,6 +226,32 @@ deep-counters-deposit: $(CHECKS)/cells/kit_R.v deep-source
 	fi; \
 	$(foreach name,$(basename $(notdir $(wildcard $(DEEP_COUNTERS_MUTANT_CASES)/*.patch))),$(call deep_counters_mutant,$(name)) || failed=1;) \
 	test $$failed -eq 0
+
+# The same bench on the final 3.0 bank netlist with the top's RTL. Tap, fill and decap cells have no
+# model, so they are left out of the copy, and the deposit module is written from the copy.
+DEEP_COUNTERS_NETLIST ?= $(DEEP_BANK)/6_final.v
+
+deep-counters-deposit-netlist: $(CELL_MODELS) deep-source
+	@folder=$(DEEP_BENCH)/counters_netlist_3.0; rm -rf $$folder; mkdir -p $$folder; \
+	if ! { $(call need,$(DEEP_COUNTERS_NETLIST)); }; then \
+		echo "netlist_3.0: no run"; false; \
+	elif ! grep -vE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL) [^ ]+ \(\);$$' $(DEEP_COUNTERS_NETLIST) \
+			> $$folder/rob_bank.v \
+		|| ! awk -f $(DEEP_SRC)/tb/rob_counters_deposit.awk $$folder/rob_bank.v > $$folder/deposit.sv 2> $$folder/deposit.out; then \
+		echo "netlist_3.0: no deposit module for $(DEEP_COUNTERS_NETLIST) (see $$folder/deposit.out)"; false; \
+	else \
+		printf '%s\n' $(CELL_MODELS) $(PLL_MODEL) $(SRAM_MODEL) $(DEEP_TOP_RTL) $$folder/rob_bank.v $$folder/deposit.sv \
+			$(DEEP_SRC)/model/rob_ref.sv $(DEEP_SRC)/tb/rob_counters_tb.sv > $$folder/files.f; \
+		timeout $(DEEP_BENCH_TIMEOUT) $(call simulate_check,$$folder/files.f,rob_counters_tb,COUNTERS_NETLIST,,$$folder/run.log); \
+		status=$$?; \
+		if [ $$status -eq 0 ] && tail -n 1 $$folder/run.log | grep -q '^COUNTERS PASS'; then \
+			echo "netlist_3.0: $$(tail -n 1 $$folder/run.log)"; \
+		elif [ $$status -eq 124 ]; then \
+			echo "netlist_3.0: no verdict, timed out after $(DEEP_BENCH_TIMEOUT) s (see $$folder/run.log)"; false; \
+		else \
+			echo "netlist_3.0: no COUNTERS PASS, exit $$status, $$(tail -n 1 $$folder/run.log) (see $$folder/run.log)"; false; \
+		fi; \
+	fi
 
 # sign-off's checks of the bench, its coverage and its mutants on the 3.0 RTL of both levels, each in a
 # folder of its own, because a run empties its folder

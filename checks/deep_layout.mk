@@ -1,4 +1,5 @@
-.PHONY: checks-3.0 checks-fails-3.0 pin-tables-3.0 deep-directed-bench-synth deep-directed-bench-netlist
+.PHONY: checks-3.0 checks-fails-3.0 pin-tables-3.0 deep-directed-bench-synth deep-directed-bench-netlist \
+	reset-bypass-3.0 reset-bypass-mutant-3.0 case-scan_shift_bank_split_bus case-liberty_scan_out_short
 
 # pin tables of release 3.0
 # Release 3.0 has no hand-off yet, so its tables are written from the final layouts by the hand-off's own
@@ -57,6 +58,40 @@ deep-directed-bench-netlist: $(CELL_MODELS) deep-source
 
 # failing cases with the 3.0 targets
 # The cases of make checks-fails and the outline cases run on the 3.0 layouts where a case changes a layout
-# of the build, and on their own inputs otherwise. The hand-off cases are left out with handoff-sdc.
+# of the build, and on their own inputs otherwise. The hand-off cases are left out with handoff-sdc. The
+# cases of the scan port count follow.
+DEEP_SCAN_PORT_CASES := scan_shift_bank_split_bus liberty_scan_out_short
+
 checks-fails-3.0: deep-source
-	@$(deep_checks) checks-fails CHECK_CASES="$(filter-out handoff_sdc_%,$(CHECK_CASES)) $(CHECK_OUTLINE_CASES)"
+	@$(deep_checks) checks-fails \
+		CHECK_CASES="$(filter-out handoff_sdc_%,$(CHECK_CASES)) $(CHECK_OUTLINE_CASES) $(DEEP_SCAN_PORT_CASES)"
+
+# The bank case copies the bank's final netlist with its scan_in bus split into single-bit ports, and its
+# chain list, into a bank folder of its own, and runs scan-shift-bank on that folder with logs of its own.
+SPLIT_BUS_CASE = $(CHECKS)/cases/scan_shift_bank_split_bus
+
+case-scan_shift_bank_split_bus:
+	@$(call need,$(CHECK_BANK)/6_final.logic.v $(CHECK_BANK)/reports/scan_chains.txt)
+	@rm -rf $(SPLIT_BUS_CASE) && mkdir -p $(SPLIT_BUS_CASE)/bank/reports
+	@awk -f tests/cases/scan_shift_bank_split_bus/split.awk $(CHECK_BANK)/6_final.logic.v $(CHECK_BANK)/6_final.logic.v \
+		> $(SPLIT_BUS_CASE)/bank/6_final.logic.v
+	@cp $(CHECK_BANK)/reports/scan_chains.txt $(SPLIT_BUS_CASE)/bank/reports/
+	@$(CHECK_MAKE) check-scan-shift-bank CHECK_BANK=$(SPLIT_BUS_CASE)/bank CHECKS=$(SPLIT_BUS_CASE)/checks
+
+# The Liberty case leaves the last scan_out port out of the top's SS view, so that the view has one
+# scan_out port fewer than scan_in ports.
+case-liberty_scan_out_short:
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/cases
+	@$(call liberty_views,ss)
+	@awk -f tests/cases/liberty_scan_out_short/short.awk $(CHECK_HANDOFF)/rob_top/rob_top_ss.lib \
+		> $(CHECKS)/cases/liberty_scan_out_short.lib
+	@$(call liberty_true,ss,$(CHECKS)/cases/liberty_scan_out_short.lib,case_liberty_scan_out_short)
+
+# core reset synchronizer bench on the 3.0 sources
+# The bench's 75-bit scan ports meet the 91-bit ports of the 3.0 top. It drives no scan, so the simulator
+# takes the widths as they are.
+reset-bypass-3.0: $(CHECKS)/cells/kit_R.v deep-source
+	@$(call reset_bypass,3.0,$(DEEP_SRC),rtl/lib/rob_revision_bit.v)
+
+reset-bypass-mutant-3.0: $(CHECKS)/cells/kit_R.v deep-source
+	@$(call reset_bypass_mutant,mutant_3.0,$(DEEP_SRC),rtl/lib/rob_revision_bit.v,tests/cases/reset_bypass_mutant)
