@@ -202,6 +202,8 @@ early-top-ci: $(BANK)/placed/rob_bank_ss.lib
 	signoff run signoff/rob_top.toml --early $(TOP)/synth/rob_top.v
 
 # the test command: every step runs, and the last line counts them
+# The 3.0 bench runs in CI as sign-off's bench check (deep-signoff-mutants), whose twelve runs carry
+# the window cases in edges and mailbox, so make deep-bench, which runs them again, is left to make signoff.
 CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-bank-eco function-top-eco \
 	counters-proof counters-proof-fails counters-deposit-rtl counters-deposit-fails counters-deposit-mutants \
 	ci-bank-compact early-bank-compact early-top-compact-ci pin-order-compact pin-order-compact-fails \
@@ -209,7 +211,7 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 	early-bank-full early-top-full-ci checks-fails-1.2 reset-bypass reset-bypass-mutant \
 	early-bank-duplicate-ack early-top-duplicate-ack-ci duplicate-ack-bench duplicate-ack-bench-bound-fails \
 	duplicate-ack-bench-mutants duplicate-ack-bench-mutants-fails \
-	early-bank-deep check-floorplan-bank-deep early-top-deep-ci check-scan-ports-top-deep-fails deep-bench deep-directed-bench deep-bench-1.3-fails \
+	early-bank-deep check-floorplan-bank-deep early-top-deep-ci check-scan-ports-top-deep-fails deep-directed-bench deep-bench-1.3-fails \
 	deep-bench-mutants deep-bench-mutants-fails deep-signoff-mutants reset-bypass-3.0 reset-bypass-mutant-3.0
 ci:
 	@passed=0; failed=0; \
