@@ -227,6 +227,11 @@ Frozen releases
 
 The 3.0 changes to shared scripts and constraints (the SRAM places and X-block fence of the bank floorplan, the channel sides found by SRAM facing, the top's chain settings and pin row, the scan port ranges of the top's constraints, the drop rule's total power) were built in a clone with an empty build folder: every product of releases 1.0 to 1.3 and both trials through ``make final-bank gds-top eco-bank eco-top gds-top-compact gds-top-spares final-bank-metal gds-top-full final-bank-full-metal final-bank-duplicate-ack metal-trial full-metal-trial duplicate-ack``. All 64 final DEFs, final netlists and synthesized netlists equal those of the 1.3 release run byte for byte. The sign-off runs of the frozen products were not repeated there.
 
+make signoff with eighteen configurations
+-----------------------------------------
+
+``make signoff`` of commit 00f03dd ran in a fresh clone with an empty build folder at eight threads, from 11:47. It rebuilt every product, 3.0 with them, and all eighteen configurations gave SIGNOFF PASS: the sixteen of releases 1.0 to 1.3 and both trials, then ``rob_bank_deep`` and ``rob_top_deep``. The clone has no lock to compare, so ``lock`` was not applicable there. The figures that ``--record`` wrote equal the committed rows of runs/signoff.csv for all eighteen, the 3.0 DEFs and netlists equal those of the layouts above, and 65 DEFs and netlists of the frozen releases equal the 1.3 release run. At 14:27, when this record was written, the run had passed the proof and had reached the deposit testbenches. The benches, comparisons and own checks after them, ``checks-3.0`` and the 3.0 benches among them, had not yet run in it, and the stop ended the run before they did. They passed in the working build (``make checks-3.0``, ``checks-fails-3.0``, ``deep-bench``, ``deep-directed-bench`` with its netlist runs, ``deep-bench-1.3-fails``, ``deep-bench-mutants``, ``deep-counters-deposit``, ``deep-counters-deposit-netlist``, ``reset-bypass-3.0``), on the same layouts.
+
 Open
 ----
 
