@@ -51,6 +51,24 @@ proc clock_buffer_driver {net} {
     return NULL
 }
 
+# long SRAM branches
+# Where the gates stand farther from the tapped buffer than sram_branch_length, the whole wire
+# hangs on the branch buffer and the gates' clock pins see a slow edge. The buffer then moves to
+# the midpoint, so that the tapped net and the branch each take half of the wire.
+proc branch_midpoint {buffer gates} {
+    if {![info exists ::sram_branch_length]} {
+        return
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set gate_x [expr {[tcl::mathop::+ {*}[lmap gate $gates { [$gate getBBox] xCenter }]] / [llength $gates]}]
+    set gate_y [expr {[tcl::mathop::+ {*}[lmap gate $gates { [$gate getBBox] yCenter }]] / [llength $gates]}]
+    set length [expr {double(abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)) / $dbu}]
+    if {$length > $::sram_branch_length} {
+        $buffer setLocation [expr {($buffer_x + $gate_x) / 2}] [expr {($buffer_y + $gate_y) / 2}]
+    }
+}
+
 # propagated clocks
 set clock_tree_built 1
 read_sdc sdc/$design.sdc
@@ -87,6 +105,7 @@ foreach {rclk rclk_net wclk wclk_net} $sram_clocks {
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $branch
         $buffer setLocation {*}[[$driver getInst] getLocation]
+        branch_midpoint $buffer $gates
         $buffer setPlacementStatus PLACED
         foreach {pin leaf} $clock_pins {
             $pin disconnect

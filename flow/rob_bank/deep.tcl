@@ -42,6 +42,11 @@ set sram_places {
 set x_block_registers {u_execute.copy_context* u_execute.event_* u_read.r1_from_* u_read.x_from_result*}
 set x_block_fence {10.8 8.64}
 
+# clock
+# The clock enters at the south-east corner, and the gates of the north window SRAMs stand up to
+# 215 um from the root. A branch longer than this gets its buffer at the midpoint.
+set sram_branch_length 120.0
+
 # scan
 set scan_chain_count 20
 
