@@ -250,6 +250,7 @@ include checks/full.mk
 include checks/duplicate_ack.mk
 include checks/deep.mk
 include checks/deep_layout.mk
+include checks/deep_netlist.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources
@@ -343,6 +344,7 @@ signoff:
 	$(MAKE) --no-print-directory checks-1.3 || status=1; \
 	$(MAKE) --no-print-directory checks-3.0 checks-fails-3.0 pin-tables-3.0 || status=1; \
 	$(MAKE) --no-print-directory deep-bench deep-directed-bench deep-directed-bench-synth deep-directed-bench-netlist \
+		deep-bench-netlist deep-bench-netlist-1.3-fails \
 		deep-bench-1.3-fails deep-bench-mutants deep-bench-mutants-fails deep-counters-deposit deep-counters-deposit-netlist \
 		reset-bypass-3.0 reset-bypass-mutant-3.0 \
 		check-scan-ports-top-deep-fails || status=1; \
