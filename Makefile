@@ -211,7 +211,7 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 	early-bank-full early-top-full-ci checks-fails-1.2 reset-bypass reset-bypass-mutant \
 	early-bank-duplicate-ack early-top-duplicate-ack-ci duplicate-ack-bench duplicate-ack-bench-bound-fails \
 	duplicate-ack-bench-mutants duplicate-ack-bench-mutants-fails \
-	early-bank-deep check-floorplan-bank-deep early-top-deep-ci check-scan-ports-top-deep-fails deep-directed-bench deep-bench-1.3-fails \
+	early-bank-deep check-floorplan-bank-deep check-floorplan-fails-deep early-top-deep-ci check-scan-ports-top-deep-fails deep-directed-bench deep-bench-1.3-fails \
 	deep-bench-mutants deep-bench-mutants-fails deep-signoff-mutants reset-bypass-3.0 reset-bypass-mutant-3.0
 ci:
 	@passed=0; failed=0; \
@@ -251,6 +251,7 @@ include checks/duplicate_ack.mk
 include checks/deep.mk
 include checks/deep_layout.mk
 include checks/deep_netlist.mk
+include checks/floorplan_deep.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources
@@ -343,6 +344,7 @@ signoff:
 	$(MAKE) --no-print-directory checks-full-metal-trial || status=1; \
 	$(MAKE) --no-print-directory checks-1.3 || status=1; \
 	$(MAKE) --no-print-directory checks-3.0 checks-fails-3.0 pin-tables-3.0 || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-bank-deep check-floorplan-fails-deep || status=1; \
 	$(MAKE) --no-print-directory deep-bench deep-directed-bench deep-directed-bench-synth deep-directed-bench-netlist \
 		deep-bench-netlist deep-bench-netlist-1.3-fails \
 		deep-bench-1.3-fails deep-bench-mutants deep-bench-mutants-fails deep-counters-deposit deep-counters-deposit-netlist \

@@ -49,6 +49,9 @@ set die [$block getDieArea]
 proc um {value} {
     $::block dbuToMicrons $value
 }
+proc is_flop {inst} {
+    regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]
+}
 
 # settings against the targets
 if {[setting core_utilization] != [dict get $target utilization]} {
@@ -167,6 +170,193 @@ if {$design in {rob_bank rob_bank_compact}} {
     }
 }
 
+# window columns of the 3.0 bank
+set arranged 0
+if {$design eq "rob_bank_deep"} {
+    set by_role [dict create]
+    foreach inst $macros {
+        dict set by_role [role [$inst getName]] $inst
+    }
+    set missing 0
+    foreach {role side} {window0 east window1 east window2 east window3 east window4 west window5 west
+                         window6 west window7 west context east path0 east path1 east} {
+        if {![dict exists $by_role $role]} {
+            finding "no SRAM in the role $role"
+            incr missing
+            continue
+        }
+        set name [[dict get $by_role $role] getName]
+        if {[dict exists $pin_side $name] && [dict get $pin_side $name] ne $side} {
+            finding "SRAM $role ($name) faces [dict get $pin_side $name], the floorplan has it face $side"
+        }
+    }
+    set channel_width [setting window_channel]
+    set margins [setting core_margin]
+    if {[llength $margins] != 4} {
+        finding "core_margin is {$margins}, not four margins"
+    } elseif {$missing == 0 && $channel_width ne ""} {
+        set arranged 1
+    }
+}
+if {$arranged} {
+    lassign $margins bottom top left right
+    set sram_width [[[dict get $by_role window0] getMaster] getWidth]
+    set sram_height [[[dict get $by_role window0] getMaster] getHeight]
+
+    # The floorplan moves each column right by less than 0.144 um, until its pins lie between the
+    # M3 and M5 tracks, so every column and the channel may differ from the plan by that much.
+    set track_shift [$block micronsToDbu 0.144]
+    set core_west [expr {[$die xMin] + [$block micronsToDbu $left]}]
+    set west_x [lmap index {0 1 2 3} { [[dict get $by_role window$index] getBBox] xMin }]
+    set east_x [lmap index {4 5 6 7} { [[dict get $by_role window$index] getBBox] xMin }]
+    if {[llength [lsort -unique $west_x]] > 1 || [lindex $west_x 0] < $core_west || [lindex $west_x 0] >= $core_west + $track_shift} {
+        finding [format "window SRAMs 0 to 3 stand at x %s um, not in one column at the west core edge (%.3f um)" \
+                     [join [lmap x $west_x { format %.3f [um $x] }] ", "] [um $core_west]]
+    }
+    if {[llength [lsort -unique $east_x]] > 1} {
+        finding [format "window SRAMs 4 to 7 stand at x %s um, not in one column" \
+                     [join [lmap x $east_x { format %.3f [um $x] }] ", "]]
+    }
+    set channel_west [expr {[tcl::mathfunc::max {*}$west_x] + $sram_width}]
+    set channel_east [tcl::mathfunc::min {*}$east_x]
+    set channel [expr {$channel_east - $channel_west}]
+    if {abs($channel - [$block micronsToDbu $channel_width]) >= $track_shift} {
+        finding [format "window channel is %.3f um wide, the floorplan plans %s um" [um $channel] $channel_width]
+    }
+
+    # rows
+    set grid [$block micronsToDbu 0.048]
+    set core_south [expr {[$die yMin] + [$block micronsToDbu $bottom]}]
+    set south [expr {($core_south + $grid - 1) / $grid * $grid}]
+    foreach index {0 1 2 3 4 5 6 7} {
+        set column [expr {$index < 4 ? "west" : "east"}]
+        set row [expr {$index < 4 ? $index : 7 - $index}]
+        set offset [expr {[[[dict get $by_role window$index] getBBox] yMin] - $south}]
+        if {$offset < 0 || $offset % $sram_height != 0} {
+            finding [format "window SRAM %d stands at y %.3f um, off the SRAM rows from %.3f um" $index [um [expr {$south + $offset}]] [um $south]]
+        } elseif {$offset / $sram_height != $row} {
+            finding "window SRAM $index stands in row [expr {$offset / $sram_height}] of the $column column, the floorplan has it in row $row"
+        }
+    }
+    set channel_south $south
+    set channel_north [expr {$south + 4 * $sram_height}]
+    note [format "window columns at x %.3f and %.3f um from y %.3f um, channel %.3f um" \
+              [um [lindex $west_x 0]] [um [lindex $east_x 0]] [um $south] [um $channel]]
+
+    # The context and path SRAMs stand 0.1 um off the window column, the least gap that keeps
+    # their obstructions apart, plus the track shift. Abutting SRAMs also pass.
+    set back_gap [$block micronsToDbu 0.1]
+    set gaps {}
+    foreach role {context path0 path1} window {6 5 4} {
+        set back [[dict get $by_role $role] getBBox]
+        set front [[dict get $by_role window$window] getBBox]
+        set gap [expr {[$back xMin] - [$front xMax]}]
+        set rise [expr {[$back yMin] - [$front yMin]}]
+        if {$rise != 0 || ($gap != 0 && ($gap < $back_gap || $gap >= $back_gap + $track_shift))} {
+            finding [format "SRAM %s is not back to back with window SRAM %d: %.3f um behind it and %.3f um above it" \
+                         $role $window [um $gap] [um $rise]]
+        }
+        lappend gaps [format %.3f [um $gap]]
+    }
+    note "context and path SRAMs [join $gaps {, }] um behind window SRAMs 6, 5 and 4"
+}
+
+# X block fence of the 3.0 bank
+set fence_kinds [dict create \
+    named "cells match x_block_registers but are no registers" \
+    unfenced "registers match x_block_registers but are not in the X block fence" \
+    unnamed "registers are in the X block fence, but x_block_registers does not name them" \
+    foreign "cells other than registers and buffers are in the X block fence" \
+    outside "cells of the X block fence stand outside it" \
+    intruder "cells stand in the X block fence but are not in it"]
+set fence_faults [dict create]
+proc fence_finding {kind text} {
+    dict incr ::fence_faults $kind
+    if {[dict get $::fence_faults $kind] <= 5} {
+        finding $text
+    }
+}
+if {$arranged} {
+    set fence_size [setting x_block_fence]
+    set patterns [setting x_block_registers]
+    set regions [lmap region [$block getRegions] { expr {[$region getName] eq "x_block" ? $region : [continue]} }]
+    set region [lindex $regions 0]
+    if {[llength $regions] != 1} {
+        finding "[llength $regions] regions named x_block, the floorplan holds one X block fence"
+    } elseif {[llength [$region getBoundaries]] != 1 || [llength [$region getGroups]] != 1} {
+        finding "X block fence has [llength [$region getBoundaries]] boxes and [llength [$region getGroups]] groups, not one of each"
+    } elseif {[llength $fence_size] == 2 && [llength $patterns] > 0} {
+        set fence [lindex [$region getBoundaries] 0]
+        set group [lindex [$region getGroups] 0]
+        lassign $fence_size fence_width fence_height
+        if {[$fence getDX] != [$block micronsToDbu $fence_width] || [$fence getDY] != [$block micronsToDbu $fence_height]} {
+            finding [format "X block fence is %.3f x %.3f um, the floorplan plans %s x %s um" \
+                         [um [$fence getDX]] [um [$fence getDY]] $fence_width $fence_height]
+        }
+        set fence_text [format "(%.3f %.3f %.3f %.3f)" [um [$fence xMin]] [um [$fence yMin]] [um [$fence xMax]] [um [$fence yMax]]]
+        if {[$fence xMin] < $channel_west || [$fence xMax] > $channel_east
+            || [$fence yMin] < $channel_south || [$fence yMax] > $channel_north} {
+            finding [format "X block fence %s um is not inside the window channel (%.3f %.3f %.3f %.3f) um" $fence_text \
+                         [um $channel_west] [um $channel_south] [um $channel_east] [um $channel_north]]
+        }
+
+        # The floorplan snaps the fence to sites and rows, so its centre may lie half a site and half
+        # a row off the middle of the channel.
+        set site [[lindex [$block getRows] 0] getSite]
+        set off_x [expr {[$fence xMin] + [$fence xMax] - $channel_west - $channel_east}]
+        set off_y [expr {[$fence yMin] + [$fence yMax] - $channel_south - $channel_north}]
+        if {abs($off_x) > [$site getWidth] || abs($off_y) > [$site getHeight]} {
+            finding [format "X block fence centre is %.3f um in x and %.3f um in y off the middle of the channel" \
+                         [um [expr {$off_x / 2.0}]] [um [expr {$off_y / 2.0}]]]
+        }
+
+        # Buffers that placement inserts on the nets of fenced registers join the fence, so the fence
+        # holds buffers and inverters besides its registers.
+        set registers 0
+        set buffers 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            set named 0
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set named 1
+                    break
+                }
+            }
+            set fenced [expr {[$inst getGroup] eq $group}]
+            set box [$inst getBBox]
+            if {$named && ![is_flop $inst]} {
+                fence_finding named "cell $name ($master) matches x_block_registers but is no register"
+            } elseif {$named && !$fenced} {
+                fence_finding unfenced "register $name matches x_block_registers but is not in the X block fence"
+            } elseif {$fenced && [is_flop $inst] && !$named} {
+                fence_finding unnamed "register $name is in the X block fence, but x_block_registers does not name it"
+            } elseif {$fenced && ![is_flop $inst] && ![regexp {^(BUF|INV|HB)} $master]} {
+                fence_finding foreign "cell $name ($master) is in the X block fence, which holds registers and their buffers"
+            }
+            if {$fenced} {
+                if {[is_flop $inst]} { incr registers } else { incr buffers }
+                if {[$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] || [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
+                    fence_finding outside "cell $name of the X block fence stands outside it"
+                }
+            } elseif {[$inst getPlacementStatus] eq "PLACED" && [$box xMin] < [$fence xMax] && [$fence xMin] < [$box xMax]
+                      && [$box yMin] < [$fence yMax] && [$fence yMin] < [$box yMax]} {
+                fence_finding intruder "cell $name stands in the X block fence but is not in it"
+            }
+        }
+        dict for {kind count} $fence_faults {
+            if {$count > 5} {
+                finding "[expr {$count - 5}] more [dict get $fence_kinds $kind]"
+            }
+        }
+        note [format "X block fence %.3f x %.3f um at %s um, %.3f um in x and %.3f um in y off the middle of the channel, %d registers and %d buffers" \
+                  [um [$fence getDX]] [um [$fence getDY]] $fence_text [um [expr {$off_x / 2.0}]] [um [expr {$off_y / 2.0}]] $registers $buffers]
+    } else {
+        finding "x_block_fence is {$fence_size} and x_block_registers {$patterns}, not a width and height and a list of patterns"
+    }
+}
+
 # keep-outs
 set halo_x [$block micronsToDbu [setting sram_pin_keepout]]
 set halo_y [$block micronsToDbu [setting sram_halo]]
@@ -236,9 +426,6 @@ foreach net [$block getNets] {
 }
 
 # scan chains
-proc is_flop {inst} {
-    regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [[$inst getMaster] getName]
-}
 # the SI pins and output ports that a net reaches through buffers and inverters, as {pins ports}
 proc chain_ends {net} {
     set pins {}
