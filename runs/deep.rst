@@ -238,3 +238,16 @@ Open
 - The shortened loop and the one-hot head are checked by the 3.0 bench, its mutant case and the bank's equivalence with the patched RTL. The carry-select join was proved equal to the plain 512-bit search in development, and that proof is not part of the repository.
 - ``u_input.take`` stuck at 1 on the R0 op register survived a second mutant draw of the bank. By reading the RTL no port can show it, and no proof was run (tb/README.rst, Release 3.0).
 - The floorplan check holds the 3.0 bank to its SRAM count, utilization, pins, layers and chains; it does not judge the SRAM arrangement.
+
+Release status
+--------------
+
+Release 3.0 is not released. On the layouts of commit 40ab9c0 both levels sign off, every own check passes on the merged layout (``make checks-3.0`` of commit 55ae318), the bench and the directed bench pass on the RTL and the directed bench on both netlists, and the RTL is frozen with both outlines stated in the plan. ``make signoff`` of commit 00f03dd from a fresh clone signed off all eighteen configurations, 3.0 among them, and the stop ended it before its later benches and checks (section make signoff with eighteen configurations). Commit 7fe9ead put both outlines into the locked limits as die-area goals (bank 14,347.5 to 14,347.8 um2, top 87,974.4 to 87,974.8 um2). The sign-off runs of this record all came before it, so none of them judged those goals.
+
+Besides the items of the section Open, these stand open:
+
+- Release 3.0 has no hand-off yet, so ``handoff-sdc`` is not run on it and the integration notes do not cover it.
+- The placed bank has 6.0% of its die above 100% of the routing that detailed routing can fill, along the pin edge of the east window column, against 0.8% for 1.2, and its route stage's global route ended 108 tracks over the adjusted capacity on M6, each edge with free tracks. The detailed route closed with no violation. The result select draws some upper-half window registers east of that column.
+- The clock-path slew reaches 161.3 ps at SS, against 85.2 ps in 1.2, at the write gate of a window SRAM, with 148.7 ps of margin at an SRAM clock pin.
+- The chain and port derivation in the project's checks fails on a bank netlist without a ``scan_in`` bus and on a view with unequal scan port counts (cases in ``make checks-fails-3.0``). The same finding inside the shift bench itself, for a top netlist without the bus, and ``liberty-true``'s finding for a view with no ``scan_in`` port have no case.
+- The directed bench of 1.3 with the 3.0 patch does not tell the bank's window depth on a netlist: the final 1.3 bank netlist with the final 3.0 top netlist passed all its cases, and so does the deposit testbench. The window cases of the 3.0 bench run on both levels' netlists only within sign-off's ``gatesim``.

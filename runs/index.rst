@@ -436,4 +436,4 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 14,348 and 87,975
      - deep.rst
 
-runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.
+runs/releases.rst gives every release with its commit, sign-off configurations and record. runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

@@ -242,3 +242,28 @@ The figures in this section are those of release 1.3, made on the layouts of com
      - bank 27.82 mW, top 128.0 mW with the banks
      - the same
      - sign-off
+
+Open and weak
+-------------
+
+The items below stand at the release commit de19ce5 (layouts of f0e9b03, sign-off rows of ed8320f), with the directed bench of commit 3c0b296, which came after it.
+
+- The bound of a duplicate's word, 16m + w + 24 cycles, limits only the cycles in which ``ack_data`` moves no word, because w counts every other word that leaves. While the port is busy in every cycle, as in case 8c of the directed bench (330 of 370 cycles), no latency can miss it, and the interface states no order between the answer and other keys' words.
+- At the ports the bench cannot tell which word answers a duplicate: it takes the first word of the key with the owed state or a newer one, and accepts repeats of a key over a window that grows with the other words. Cases 5 and 10 of the bench and its findings for an unknown or falling ``deferred`` fail only on the RTL mutants of ``make duplicate-ack-bench-mutants`` (3c0b296, run on the release build as given in the section After the release), and its bound case fails on the RTL only. No case makes ``deferred`` step by two; that step is proved by ``make counters-proof`` and deposited by the deposit testbench.
+- The duplicate's term in the RTL is masked by the event flag, which never meets it in a reachable state; the mask is there so that set and clear stay apart in every state, which the 1.2 netlist's merged pending logic and sign-off's register-by-register equivalence need (runs/duplicate_ack.rst).
+- The bank's patch takes the duplicate flag from ``hold6227``, a hold buffer that copies the flag into a scan chain, so that the long wire does not load the flag's own output. A later metal fix must keep that buffer's input and output as they are.
+- The 1.3 stage lists the wire ends that a change leaves without a pin, and ``make duplicate-ack`` fails on one; the 1.3 patch avoids the one that moving loads off an M5 net would leave by giving the net a new driver. The 1.2 trial's stage prints the list but does not judge it, and where a lost pin's branch runs above M4 and no new driver can take the net, the stub stays (seen on the 2.1 top in development).
+- The deposit testbench on 1.3 sends its duplicates only between ``open`` and ``set_path``, so every word it checks carries ``next_seq`` 0; other values are checked by the sign-off bench's ``edges`` run and the directed bench. The ``duplicates`` run of the 1.3 bench is not among the sign-off runs, whose list is full at twelve, and runs by ``make duplicate-ack-cost``.
+- The 1.2 and 2.1 metal trials read ``ID`` 0x524F4203 without the 1.3 rule. They were trials and were never released.
+- A retransmission above the window reaches no path step, so under 1.3 too it makes no word, as the interface specifies; a sender whose window runs ahead of the block's can still stall.
+- The message model's sender runs are small (one connection, the sender sends only sequence 0, no resets), because fuller ones did not finish within the time limit, and the pipeline model's pending run has one row. The unchanged ``messages`` run takes 213 s at the default eight threads against its 300 s limit. The model rejects words of an earlier session by a field of its own, because the 2-bit generation restarts after a core reset, so a sender that keeps a connection over a core reset could take a stale word; that is a weakness of the system, not of the block.
+- The north and south channels of the 1.0 and 1.1 tops are 12.012 um, 12 nm over the 12 um limit, because the banks' y origins were rounded to the nearest point of the M4 grid. Those layouts are frozen, so ``make checks`` and ``make checks-eco`` leave ``channels`` and ``pin-order`` out, and ``make check-channels`` on them fails with that finding. Releases 1.2 and 1.3 meet the limit.
+- The top's drop at floorplan is judged by OpenROAD's solver, because the router's read about half of it on the same inputs, and its cause was not found (tools/README.rst). Sign-off's drops are the figures of record.
+- The top's spares are 7.54% of its cells in 1.2 and 1.3 and 9.95% in 2.1, far over the 2% expected of a level, because the rule covers every channel row and the top's 12,111 cells are spread over 62,477 um2.
+- The 1.2 top's first detailed route stopped on 22 end-of-line violations at the pins of two queue SRAMs, which the same SRAM places did not give in 1.0. A scripted round that routes the nets in a violation again with every other wire standing cleared them (runs/full.rst); why the router stopped there was not found.
+- The 1.2 bank's route stage keeps 60 ps of setup in hand, which took its SLVT cells from 2.5% to 5.0%. The leakage of the two builds was not compared.
+- runs/spares.rst names the ``dropped_count`` increment as the 2.1 bank's worst path at sign-off. It is ``ack_ready`` into ``u_acknowledge_buffer.count[4]`` (+30.2 ps), with ``dropped_count`` next at +33.5 ps (runs/trace_2.1.rst).
+- The clock-path slew check has never seen a clock inverter or mux, because the design has none, and it judges the late slew only.
+- The lane fences of the real top lie inside the spine, so the region rule's fence test is exercised only by its hand-written case.
+
+The two bank mutants that survive the sign-off bench are in the counters (bit 20 of the ``path_gaps`` sum and ``path_duplicates[36]`` stuck at 0): no bench run can count that far, and the deposit testbench catches both (``make counters-deposit-mutants``, and on the 1.3 RTL with its patch). One top mutant (the core reset synchronizer's test bypass) still survives the sign-off bench, as in 1.0. With it the core reset is asserted one ``core_clk`` edge earlier in function, which changes no output that the interface defines, only ``cpl_data`` and ``ack_data`` while their valids are low. A directed bench of the project's own reads the synchronizer inside the top and catches it on the 1.1 and 2.1 sources, whose reset control 1.2 and 1.3 share (``make reset-bypass-mutant``, tb/README.rst, section Core reset synchronizer). It runs on RTL only, so sign-off keeps listing the mutant. Timing and power through the SRAMs rest on the kit's typical-only views, and those of the PLL on its data-sheet estimates.

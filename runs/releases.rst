@@ -1,0 +1,50 @@
+Releases
+========
+
+The repository holds six released products, each rebuilt by ``make signoff`` from its commit, and release 3.0 in development. Release 1.3 is the current product in the specification's outline, and release 3.0 the deep-window derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - product
+     - commit
+     - sign-off configurations
+     - record
+   * - 1.0
+     - the reorder buffer, 32-bit counters
+     - 767acc2
+     - ``rob_bank``, ``rob_top``
+     - runs/release.rst
+   * - 1.1
+     - 48-bit counters and ``ID`` 0x524F4202, as ECOs on the routed 1.0 layouts
+     - 7c3a54b
+     - ``rob_bank_counters48``, ``rob_top_counters48``
+     - runs/release_1.1.rst
+   * - 2.0
+     - the compact derivative: release 1.1's function in a bank of at most 8,400 um2 and a top of at most 58,000 um2, built by the whole flow
+     - 167094b
+     - ``rob_bank_compact``, ``rob_top_compact``
+     - runs/release_2.0.rst
+   * - 2.1
+     - the compact product with spare islands, a metal-programmable revision byte and a metal-only ECO stage, with a signed-off metal trial
+     - b4a5f2e
+     - ``rob_bank_spares``, ``rob_top_spares``; trial ``rob_bank_metal_trial``, ``rob_top_metal_trial``
+     - runs/release_2.1.rst
+   * - 1.2
+     - the full-size product: release 2.1's function, spare islands, revision byte and metal-only stage in the specification's outline, every channel at most 12 um, with a signed-off metal trial
+     - c888614
+     - ``rob_bank_full``, ``rob_top_full``; trial ``rob_bank_full_metal_trial``, ``rob_top_full_metal_trial``
+     - runs/release_1.2.rst
+   * - 1.3
+     - path duplicates acknowledged, as a metal-only fix of the routed 1.2 layouts, ``ID`` 0x524F4203, signed off at both levels
+     - de19ce5
+     - ``rob_bank_duplicate_ack``, ``rob_top_duplicate_ack``
+     - runs/release_1.3.rst
+   * - 3.0
+     - the deep-window derivative: a window of 512 segments, eleven SRAMs a bank, ``ID`` 0x524F4401 and ``WINDOW``, built by the whole flow in outlines of its own; not released, its RTL frozen with both outlines (plan, section RTL freeze of release 3.0)
+     - 40ab9c0 (layouts), 6d92cd7 (sign-off rows)
+     - ``rob_bank_deep``, ``rob_top_deep``
+     - runs/deep.rst
+
+Each release record gives the release run, and those from 1.1 on also the product's targets against its measured figures. runs/deep.rst gives the 3.0 runs and what stands open before its release.
