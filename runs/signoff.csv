@@ -63,18 +63,18 @@ rob_bank_deep,bench_records_per_cycle,4
 rob_bank_deep,bench_single_records_per_cycle,0.998
 rob_bank_deep,bench_steady_end_ns,9303
 rob_bank_deep,bench_steady_start_ns,4303
-rob_bank_deep,cell_area_um2,5846.48
+rob_bank_deep,cell_area_um2,5781.51
 rob_bank_deep,core_area_um2,12330.5
 rob_bank_deep,die_area_um2,14347.7
 rob_bank_deep,excepted_endpoints,0
 rob_bank_deep,exceptions,4
-rob_bank_deep,hold_slack_ns,0.014108
+rob_bank_deep,hold_slack_ns,0.014173
 rob_bank_deep,period_ns,1.25
-rob_bank_deep,power_mw,42.8066
-rob_bank_deep,setup_slack_ns,0.113565
+rob_bank_deep,power_mw,42.7922
+rob_bank_deep,setup_slack_ns,0.111346
 rob_bank_deep,synth_cells,31308
 rob_bank_deep,timed_endpoints,34130
-rob_bank_deep,wire_length_um,299072
+rob_bank_deep,wire_length_um,299715
 rob_bank_duplicate_ack,bench_cycles,17239
 rob_bank_duplicate_ack,bench_max_idle_latency_cycles,11
 rob_bank_duplicate_ack,bench_random_records_per_cycle,2.613
@@ -237,19 +237,19 @@ rob_top_deep,bench_records_per_cycle,4
 rob_top_deep,bench_single_records_per_cycle,0.998
 rob_top_deep,bench_steady_end_ns,9303
 rob_top_deep,bench_steady_start_ns,4303
-rob_top_deep,cell_area_um2,1799.99
+rob_top_deep,cell_area_um2,1807.89
 rob_top_deep,core_area_um2,86677
 rob_top_deep,die_area_um2,87974.6
 rob_top_deep,excepted_endpoints,689
 rob_top_deep,exceptions,14
-rob_top_deep,hold_slack_ns,0.013891
+rob_top_deep,hold_slack_ns,0.013437
 rob_top_deep,max_delays_ns,1.25
 rob_top_deep,period_ns,10
-rob_top_deep,power_mw,187.848
-rob_top_deep,setup_slack_ns,0.075007
-rob_top_deep,synth_cells,7170
+rob_top_deep,power_mw,187.776
+rob_top_deep,setup_slack_ns,0.083745
+rob_top_deep,synth_cells,7129
 rob_top_deep,timed_endpoints,10217
-rob_top_deep,wire_length_um,241542
+rob_top_deep,wire_length_um,241420
 rob_top_duplicate_ack,bench_cycles,17239
 rob_top_duplicate_ack,bench_max_idle_latency_cycles,11
 rob_top_duplicate_ack,bench_random_records_per_cycle,2.613
