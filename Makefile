@@ -313,6 +313,7 @@ signoff:
 	$(call signoff_run,rob_top_duplicate_ack) || status=1; \
 	$(call signoff_run,rob_bank_deep) || status=1; \
 	$(call signoff_run,rob_top_deep) || status=1; \
+	$(MAKE) --no-print-directory handoff-views-deep || status=1; \
 	$(MAKE) --no-print-directory counters-proof counters-proof-fails || status=1; \
 	$(MAKE) --no-print-directory counters-deposit counters-deposit-fails counters-deposit-mutants \
 		COUNTERS_BANK_NETLIST=$(ECO_BANK)/6_final.v || status=1; \

@@ -26,22 +26,21 @@ pin-tables-3.0:
 
 # the own checks of release 3.0
 # The merged 3.0 layouts are checked with their own sign-off runs, the bank's 20 chains and the top's 91,
-# the top's limits of 3.0, the 3.0 pin tables and the 3.0 sources in the reset bench. The bank's outline
-# was set for its own first synthesis, so that netlist is judged at 56%. handoff-sdc is left out, because
-# 3.0 has no hand-off yet to compare with sign-off. The spare checks follow with the region rule and no
-# used spares, since no metal revision has been made.
+# the top's limits of 3.0, the 3.0 pin tables, the 3.0 hand-off and the 3.0 sources in the reset bench.
+# The bank's outline was set for its own first synthesis, so that netlist is judged at 56%. The spare checks
+# follow with the region rule and no used spares, since no metal revision has been made.
 CHECKS_DEEP = $(CHECKS)/deep
 
 deep_checks = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS=$(CHECKS_DEEP) \
 	CHECK_BANK=$(DEEP_BANK) CHECK_TOP=$(DEEP_TOP) \
-	SIGNOFF_BANK=build/signoff/rob_bank_deep SIGNOFF_TOP=build/signoff/rob_top_deep \
+	SIGNOFF_BANK=build/signoff/rob_bank_deep SIGNOFF_TOP=build/signoff/rob_top_deep HANDOFF_CHECKED=$(HANDOFF_DEEP) \
 	CHECK_TOP_LIMITS=signoff/rob_top_deep.limits.toml CHECK_START_UTILIZATION=56 BANK_SYNTH=$(DEEP_BANK)/synth/rob_bank.v \
 	CHECK_CHAIN_COUNT_rob_bank=20 CHECK_CHAIN_COUNT_rob_top=91 CHECK_PIN_TABLES=$(DEEP_PIN_TABLES) \
 	RESET_RTL="$(DEEP_BANK_RTL) $(DEEP_TOP_RTL) $(PLL_MODEL) $(SRAM_MODEL) $(CHECKS_DEEP)/cells/kit_R.v"
 
 checks-3.0: deep-source
 	@status=0; \
-	$(deep_checks) checks CHECK_NAMES="$(filter-out handoff-sdc,$(CHECK_NAMES)) $(CHECK_OUTLINE_NAMES) clock-slew" || status=1; \
+	$(deep_checks) checks CHECK_NAMES="$(CHECK_NAMES) $(CHECK_OUTLINE_NAMES) clock-slew" || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-spares CHECKS=$(CHECKS_DEEP) \
 		CHECK_BANK=$(DEEP_BANK) CHECK_TOP=$(DEEP_TOP) CHECK_SPARE_REGIONS=1 || status=1; \
 	test $$status -eq 0
@@ -58,13 +57,13 @@ deep-directed-bench-netlist: $(CELL_MODELS) deep-source
 
 # failing cases with the 3.0 targets
 # The cases of make checks-fails and the outline cases run on the 3.0 layouts where a case changes a layout
-# of the build, and on their own inputs otherwise. The hand-off cases are left out with handoff-sdc. The
-# cases of the scan port count follow.
-DEEP_SCAN_PORT_CASES := scan_shift_bank_split_bus liberty_scan_out_short
+# of the build, and on their own inputs otherwise. The hand-off cases change the standalone constraints of
+# the 3.0 hand-off. The cases of the scan port count follow.
+DEEP_SCAN_PORT_CASES := scan_shift_bank_split_bus liberty_scan_out_short scan_shift_top_split_bus liberty_scan_in_missing
 
 checks-fails-3.0: deep-source
 	@$(deep_checks) checks-fails \
-		CHECK_CASES="$(filter-out handoff_sdc_%,$(CHECK_CASES)) $(CHECK_OUTLINE_CASES) $(DEEP_SCAN_PORT_CASES)"
+		CHECK_CASES="$(CHECK_CASES) $(CHECK_OUTLINE_CASES) $(DEEP_SCAN_PORT_CASES)"
 
 # The bank case copies the bank's final netlist with its scan_in bus split into single-bit ports, and its
 # chain list, into a bank folder of its own, and runs scan-shift-bank on that folder with logs of its own.
@@ -95,3 +94,27 @@ reset-bypass-3.0: $(CHECKS)/cells/kit_R.v deep-source
 
 reset-bypass-mutant-3.0: $(CHECKS)/cells/kit_R.v deep-source
 	@$(call reset_bypass_mutant,mutant_3.0,$(DEEP_SRC),rtl/lib/rob_revision_bit.v,tests/cases/reset_bypass_mutant)
+
+# cases of the scan port count on the top's netlist and view
+.PHONY: case-scan_shift_top_split_bus case-liberty_scan_in_missing
+
+# The top case applies the bank case's edit to the top's final netlist, so that the top's scan_in bus
+# becomes single-bit ports, and runs scan-shift-top on a top folder of its own with the bank as built.
+TOP_SPLIT_BUS_CASE = $(CHECKS)/cases/scan_shift_top_split_bus
+
+case-scan_shift_top_split_bus:
+	@$(call need,$(CHECK_TOP)/6_final.logic.v $(CHECK_TOP)/reports/scan_chains.txt)
+	@rm -rf $(TOP_SPLIT_BUS_CASE) && mkdir -p $(TOP_SPLIT_BUS_CASE)/top/reports
+	@awk -f tests/cases/scan_shift_bank_split_bus/split.awk $(CHECK_TOP)/6_final.logic.v $(CHECK_TOP)/6_final.logic.v \
+		> $(TOP_SPLIT_BUS_CASE)/top/6_final.logic.v
+	@cp $(CHECK_TOP)/reports/scan_chains.txt $(TOP_SPLIT_BUS_CASE)/top/reports/
+	@$(CHECK_MAKE) check-scan-shift-top CHECK_TOP=$(TOP_SPLIT_BUS_CASE)/top CHECKS=$(TOP_SPLIT_BUS_CASE)/checks
+
+# The Liberty case leaves the scan_in bus and its type out of the top's SS view, so that the view has
+# scan_out ports and no scan_in port.
+case-liberty_scan_in_missing:
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/cases
+	@$(call liberty_views,ss)
+	@awk -f tests/cases/liberty_scan_in_missing/drop.awk $(CHECK_HANDOFF)/rob_top/rob_top_ss.lib \
+		> $(CHECKS)/cases/liberty_scan_in_missing.lib
+	@$(call liberty_true,ss,$(CHECKS)/cases/liberty_scan_in_missing.lib,case_liberty_scan_in_missing)

@@ -712,3 +712,296 @@ The bank's patch takes two spares of one island. The top's revision move takes n
 .. include:: islands/duplicate_ack/rob_top.rst
 
 A later fix of 1.3 takes the steps of a 1.2 fix (section Metal fixes of release 1.2) on the routed 1.3 databases, with the unused spares of these tables, and reads 0x524F4204 or more.
+
+Release 3.0
+-----------
+
+Release 3.0 is the deep-window derivative, a second full-size product whose connections hold a window of W = 512 segments. A connection therefore takes records up to 511 segments ahead of its delivered head into its window, where releases 1.x take them up to 255 ahead, so its paths may differ twice as much in delay. The plan derives it (section Release 3.0: the deep-window derivative), and the interface document gives every change at the ports and registers (section Release 3.0: the deep window). The function is otherwise that of release 1.3, with 48-bit counters, path duplicates acknowledged, spare islands, the revision byte and the metal-only stage. Port names, port budgets, clocks, modes and the reset and test sequences are those of release 1.3, and only the scan buses are wider. Release 3.0 is built by the whole flow from synthesis in outlines of its own, so its outlines, placements, pins, bumps and clock delays differ from those of 1.3, and its views do not stand in for those of any 1.x release.
+
+The figures of release 3.0 come from its sign-off runs ``build/signoff/rob_bank_deep`` and ``build/signoff/rob_top_deep`` (their ``report.json``) on the layouts of commit 81403fa, which carry the bank's clock-tree fix, and from ``make handoff-views-deep`` and ``make checks-3.0`` on the same layouts where they are named.
+
+``make handoff-3.0`` builds the 3.0 layouts where they are out of date and writes their views into ``build/handoff_3.0``, and ``make handoff-views-deep`` writes them from the layouts in the build as they stand. ``make handoff`` writes release 3.0 last. The folder holds the files and names of the other hand-offs, the island tables of both levels, a bump table and each level's final DEF (``rob_top/rob_top.def``, ``rob_bank/rob_bank.def``), which the earlier hand-offs do not hold. No metal revision of 3.0 has been made, so it has no tables of used spares or changed masks. Its ``MANIFEST`` gives the release as ``3.0 (deep-window derivative)``, and it listed 44 files after ``make handoff-views-deep`` on the signed-off layouts. The pin tables are written under the name of ``make pin-tables-3.0``, and the recipe fails unless each equals its copy in doc/pins/deep byte for byte. The bump table ``bumps/rob_top.rst`` gives the feed points of every row of bumps as the top's floorplan reported them, and the recipe writes it only where they are the ``[power]`` sources of ``signoff/rob_top_deep.toml``.
+
+Telling the products apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x524F4401 in release 3.0. Its upper three bytes name the function, 0x524F42 for releases 1.x and 2.x and 0x524F44 for the deep window, and its low byte counts the metal revisions of that function from 0x01, so a metal fix of 3.0 reads 0x524F4402 or more. The release has bit 0 of the byte on its tie-high and the other seven on their tie-lows in the hand-off netlist. Every revision of 0x524F44 has 48-bit counters and acknowledges path duplicates, and the rules for the low byte of 0x524F42 do not apply to it.
+
+A driver reads ``ID`` first. With 0x524F44 it reads W from ``WINDOW`` at 0x024, which is read-only and reads 512. With 0x524F42, W is 256 and the driver must not read ``WINDOW``, because those releases answer 0x024 as an unlisted address, with ``pslverr``. Any other function is unknown to the driver. The window bit of segment ``s`` is ``s mod 512``, a record is above the window from ``s - base`` = 512, and ``read_window`` takes the word number k = 0 to 7 from ``arg0[2:0]``. Throughput and latency are those of release 1.3.
+
+Outline and placement of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The product places 49 macros, against 33 in release 1.3: eleven SRAMs in each bank, the four queue SRAMs and the PLL. Coordinates are the lower left corners in um from the final DEFs of the signed-off layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin
+     - orientation
+   * - top die
+     - 281.580 x 312.432 um (87,974.6 um2), aspect ratio 1.11
+     -
+   * - ``u_bank0`` (north-west)
+     - (12.000, 162.192)
+     - N
+   * - ``u_bank1`` (south-west)
+     - (12.000, 11.976)
+     - FS
+   * - ``u_bank2`` (north-east)
+     - (165.792, 162.192)
+     - FN
+   * - ``u_bank3`` (south-east)
+     - (165.792, 11.976)
+     - S
+   * - ``u_cpl_queue0.u_sram.u_macro``
+     - (133.392, 164.640)
+     - FN
+   * - ``u_cpl_queue1.u_sram.u_macro``
+     - (151.760, 164.640)
+     - N
+   * - ``u_ack_queue0.u_sram.u_macro``
+     - (133.392, 114.240)
+     - FN
+   * - ``u_ack_queue1.u_sram.u_macro``
+     - (151.760, 114.240)
+     - N
+   * - ``u_pll``
+     - (129.408, 4.992)
+     - N
+
+The spine runs from x = 115.788 to 165.792 um, and no channel is wider than 12 um. The PLL keep-out reaches from (124.408, 0) to (164.408, 39.992), and the own check ``keepout`` found no foreign shape or cell inside it, only the 44 shapes and vias of the PLL's own nets. The top's LEF carries it as obstructions on M1 to M8.
+
+The bank die is 103.788 x 138.240 um (14,347.7 um2), four SRAMs high, with its core started at 56% utilization from the first synthesis. Its eleven SRAMs stand as follows, in the bank's own coordinates. Banks route on M1 to M6, and the top routes signals on M1 to M7 and carries power on M8 and M9, as in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - origin
+     - orientation
+   * - ``g_window[0].u_window.u_macro`` to ``g_window[3].u_window.u_macro``
+     - (1.184, 1.104), (1.184, 34.704), (1.184, 68.304), (1.184, 101.904)
+     - FN
+   * - ``g_window[4].u_window.u_macro`` to ``g_window[7].u_window.u_macro``
+     - (57.472, 101.904), (57.472, 68.304), (57.472, 34.704), (57.472, 1.104)
+     - N
+   * - ``u_context.u_macro``
+     - (65.984, 34.704)
+     - FN
+   * - ``g_path[0].u_path.u_macro``, ``g_path[1].u_path.u_macro``
+     - (65.984, 68.304), (65.984, 101.904)
+     - FN
+
+Pins of release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+The tables in doc/pins/deep are generated by ``flow/handoff/pins.py`` from the final DEFs, and ``make pin-tables-3.0`` and the hand-off recipe compare them with the layouts. Against the tables of release 1.3 (doc/pins/full), ``flow/handoff/pin_order.py`` and the positions in the tables give the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - against release 1.3
+   * - ``rob_top`` west
+     - 520
+     - M4
+     - same order, 130 pins in place and 390 moved north by up to 68.064 um with the lanes at the taller channels' mouths
+   * - ``rob_top`` east
+     - 132
+     - M4
+     - same order, every pin moved 33.984 to 34.032 um north
+   * - ``rob_top`` north
+     - 83
+     - M5
+     - same order, every pin moved 12.960 um east
+   * - ``rob_top`` south
+     - 187
+     - M5
+     - 32 scan pins more, ordered by bank as below
+   * - ``rob_bank`` spine edge
+     - 275
+     - M4
+     - the 267 pins of 1.3 in place, and ``scan_in`` and ``scan_out`` 16 to 19 added
+
+The south edge holds the scan ports in pairs, each chain's ``scan_out`` west of its ``scan_in``. From the west they are the ports of ``u_bank1`` (39 down to 20), ``u_bank3`` (79 to 60), ``u_bank0`` (19 to 0) and ``u_bank2`` (59 to 40), so that the chains of the north-east bank come nearest the spine, then the APB chain (90) and the top's core chains (89 to 80). ``ref_clk``, ``core_clk_out``, ``core_rst_n``, ``test_mode`` and ``scan_en`` follow, all west of the PLL keep-out.
+
+Scan ports and chains
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 91 chains holds one clock domain. Bank n has 20 chains on the bank's ``scan_in`` and ``scan_out`` 0 to 19, which reach the top's ports 20n to 20n + 19. The top's ten core chains are on 80 to 89 and its APB chain on 90. The chain lengths come from the layouts' chain reports (``build/deep/*/reports/scan_chains.txt``), and the own checks ``scan-chains`` and ``scan-shift`` traced every chain and shifted 64 bits through each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports of ``rob_top``
+     - clock
+     - flops
+   * - 80 bank chains, 20 a bank
+     - ``scan_in``, ``scan_out`` 0 to 79
+     - ``core_clk`` (``ref_clk`` through the bypass in shift)
+     - 390 (17 of each bank) or 391 (3)
+   * - 10 core chains of the top
+     - 80 to 89
+     - ``core_clk``
+     - 183 or 184
+   * - APB chain
+     - 90
+     - ``apb_clk``
+     - 207
+
+Ports 0 to 89 are budgeted on ``core_clk`` and port 90 on ``apb_clk``, each at half the period, as 0 to 73 and 74 were in release 1.3. The project's constraints take the APB chain as the last scan port of the netlist, and so do the standalone files of the hand-off.
+
+Clocking of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbours' tree must be matched to the 3.0 delays below, which come from the own check ``clock`` of ``make checks-3.0``, flat with both final netlists and parasitics in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``CLKOUT`` to the top's 707 port registers, mean (range)
+     - ``CLKOUT`` to ``core_clk_out``
+     - to be added by the neighbours' tree
+   * - SS
+     - 389.0 ps (381.8 to 395.4)
+     - 62.6 ps
+     - 326.4 ps
+   * - TT
+     - 291.7 ps (285.7 to 296.6)
+     - 47.6 ps
+     - 244.1 ps
+   * - FF
+     - 236.0 ps (230.1 to 241.3)
+     - 39.1 ps
+     - 196.9 ps
+
+The port registers of each bank are clocked 0.9 to 3.1 ps before the top's registers that face them at SS, and 5.3 to 7.4 ps after them at TT and 10.5 to 12.5 ps after them at FF. Sign-off gives the top a skew of 13.5 ps and a skew of 6.3 ps at the port registers, and the bank 22.7 ps and 10.2 ps. The own check ``liberty-true`` found the top's Liberty within 1.9 ps of flat timing at the scan ports and within 1.0 ps elsewhere, at SS and FF.
+
+Supplies of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bump map follows 1.2's rule on the larger die. ``VDD`` and ``VSS`` bumps of 16 um stand on M9 at a 50 um pitch, with centres at x = 12.5 + 50k um for ``VDD`` and 37.5 + 50k um for ``VSS``, in six rows at y = 25 to 275 um. The first row leaves out the ``VDD`` bump at x = 162.5 um and the ``VSS`` bump at x = 137.5 um over the PLL keep-out, which leaves 35 ``VDD`` and 29 ``VSS`` bumps with 59 and 46 feed points on the straps under them. The hand-off's bump table and the ``[power]`` sources of ``signoff/rob_top_deep.toml`` list the feed points. ``VDD_PLL`` and ``VSS_PLL`` come from one bump each above the PLL, fed at (146.408, 11.992) and (143.408, 19.992). The grids, straps, limits and shares are those of release 1.3, and the drops were computed as for 1.x, with each SRAM charged 2 mW more than its Liberty gives and the PLL at its 3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - power
+     - drop
+     - share
+   * - bank ``VDD`` and ``VSS`` (one bank)
+     - 42.8 mW, of which 33.3 mW in its eleven SRAMs
+     - 0.343% and 0.389%
+     - 0.5%
+   * - top ``VDD`` and ``VSS``
+     - 187.8 mW with the four banks
+     - 0.986% and 1.250%
+     - 1.5%
+   * - bank and top, summed
+     -
+     - 1.64%
+     - 2%
+   * - ``VDD_PLL`` and ``VSS_PLL``
+     - 3.0 mW
+     - 0.165% and 0.043%
+     - 1.5%
+
+Constraints of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The standalone files of the 3.0 hand-off are written as for the other releases, from the 3.0 layouts and the port budgets of ``signoff/rob_bank_deep.toml`` and ``signoff/rob_top_deep.toml``, and each names the register and arrival that its port delays count from. ``make checks-3.0`` runs ``handoff-sdc`` on ``build/handoff_3.0`` against the 3.0 sign-off runs, and ``make checks-fails-3.0`` runs its two failing cases on the 3.0 files. On the signed-off layouts every figure came within 0.110 ps of sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - corner
+     - setup, files
+     - setup, sign-off
+     - hold, files
+     - hold, sign-off
+   * - ``rob_bank`` func
+     - SS
+     - 111.295 ps
+     - 111.346 ps
+     - 41.611 ps
+     - 41.625 ps
+   * - ``rob_bank`` func
+     - TT
+     - 261.277 ps
+     - 261.237 ps
+     - 27.490 ps
+     - 27.481 ps
+   * - ``rob_bank`` func
+     - FF
+     - 333.359 ps
+     - 333.316 ps
+     - 14.189 ps
+     - 14.173 ps
+   * - ``rob_bank`` shift
+     - SS
+     - 4499.016 ps
+     - 4499.038 ps
+     - 41.611 ps
+     - 41.625 ps
+   * - ``rob_bank`` shift
+     - TT
+     - 4636.278 ps
+     - 4636.238 ps
+     - 27.490 ps
+     - 27.481 ps
+   * - ``rob_bank`` shift
+     - FF
+     - 4708.358 ps
+     - 4708.316 ps
+     - 14.189 ps
+     - 14.173 ps
+   * - ``rob_top`` func
+     - SS
+     - 83.708 ps
+     - 83.745 ps
+     - 52.454 ps
+     - 52.452 ps
+   * - ``rob_top`` func
+     - TT
+     - 238.602 ps
+     - 238.712 ps
+     - 28.996 ps
+     - 29.012 ps
+   * - ``rob_top`` func
+     - FF
+     - 315.108 ps
+     - 315.211 ps
+     - 13.444 ps
+     - 13.437 ps
+   * - ``rob_top`` shift
+     - SS
+     - 676.591 ps
+     - 676.529 ps
+     - 52.454 ps
+     - 52.452 ps
+   * - ``rob_top`` shift
+     - TT
+     - 774.538 ps
+     - 774.542 ps
+     - 28.996 ps
+     - 29.012 ps
+   * - ``rob_top`` shift
+     - FF
+     - 828.636 ps
+     - 828.696 ps
+     - 13.444 ps
+     - 13.437 ps
+
+Spares and metal fixes of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The islands follow the names, wiring and mixes of release 1.2 (section Spare islands of release 1.2). The bank has 25 islands of the full mix (500 spare cells, 50 of them flops), and the top has 38 of the full mix and 44 of the channel mix (1,156 cells, 76 flops). ``flow/spares/islands.py`` writes their centres and boxes, and the places of the revision pairs, into ``build/handoff_3.0/islands``. The notes hold no copy of these tables, and no sign-off configuration compares them.
+
+No metal revision and no trial of the metal-only stage has been made on the 3.0 layouts, and no make target runs the stage on 3.0. A fix of 3.0 would take the steps of a 1.2 fix (section Metal fixes of release 1.2) on the routed 3.0 databases, with targets and sign-off configurations of its own that are not yet written, and the mask comparison would show which metal masks it changes. Until a trial has been run, that a 3.0 fix keeps every mask above M4 is expected from the 1.2 stage and has not been shown.

@@ -1,12 +1,12 @@
 .PHONY: handoff handoff-1.0 handoff-2.0 handoff-views handoff-views-release handoff-views-compact \
 	handoff-liberty-top handoff-constraints pin-order-compact pin-order-compact-fails \
-	handoff-2.1 handoff-views-spares pin-tables-2.1
+	handoff-2.1 handoff-views-spares pin-tables-2.1 handoff-3.0 handoff-views-deep
 
 # hand-off views of both levels
 # make handoff builds release 1.1 (the 1.0 layouts and their ECOs) where it is out of date and ships it,
 # then does the same for release 2.0, the compact derivative, release 2.1, the compact product with
-# spare islands, release 1.2, the full-size product with spare islands, and release 1.3, its metal
-# revision 0x03, each into a folder of its own. make handoff-1.0
+# spare islands, release 1.2, the full-size product with spare islands, release 1.3, its metal
+# revision 0x03, and release 3.0, the deep-window derivative, each into a folder of its own. make handoff-1.0
 # ships the frozen release 1.0, and make handoff-2.0 the compact derivative alone. make handoff-views
 # takes the layouts in the build as they stand, and another build is named with HANDOFF_TOP and
 # HANDOFF_BANK.
@@ -30,6 +30,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-2.1
 	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory handoff-1.3
+	$(MAKE) --no-print-directory handoff-3.0
 
 handoff-views-release:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_TOP=$(ECO_TOP) HANDOFF_BANK=$(ECO_BANK) HANDOFF_RELEASE=1.1
@@ -81,6 +82,39 @@ handoff-views-compact:
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_COMPACT) HANDOFF_TOP=$(COMPACT_TOP) \
 		HANDOFF_BANK=$(COMPACT_BANK) HANDOFF_RELEASE=2.0 HANDOFF_PRODUCT="compact derivative" \
 		HANDOFF_CONFIG_SUFFIX=_compact HANDOFF_PINS_TARGET=handoff-2.0
+
+# Release 3.0 has outlines, bumps, scan ports and sign-off configurations of its own. Its hand-off also
+# holds each level's final DEF, which the frozen hand-offs do not. The DEFs and the island and bump tables
+# are copied and written first, so that the manifest lists them. The bump table is written only from a
+# floorplan report whose feed points are those of the top's sign-off configuration. The pin tables are
+# written under the name of pin-tables-3.0, because they must equal those of doc/pins/deep byte for byte.
+# No metal revision of 3.0 has been made, so it has no tables of used spares or changed masks.
+HANDOFF_DEEP ?= build/handoff_3.0
+
+handoff-3.0:
+	$(MAKE) --no-print-directory gds-top-deep
+	$(MAKE) --no-print-directory handoff-views-deep
+
+handoff-views-deep:
+	@mkdir -p $(HANDOFF_DEEP)/islands $(HANDOFF_DEEP)/bumps $(HANDOFF_DEEP)/rob_bank $(HANDOFF_DEEP)/rob_top
+	@for level in rob_bank rob_top; do \
+		echo $(CELL_LEFS) | python3 flow/spares/islands.py $(DEEP)/$$level/6_final.def $$level \
+			$(DEEP)/$$level/reports/spare_islands.txt $(HANDOFF_DEEP)/islands 3.0 handoff-3.0 || exit 1; \
+	done
+	cp $(DEEP_BANK)/6_final.def $(HANDOFF_DEEP)/rob_bank/rob_bank.def
+	cp $(DEEP_TOP)/6_final.def $(HANDOFF_DEEP)/rob_top/rob_top.def
+	python3 flow/rob_top/bump_sources.py --check signoff/rob_top_deep.toml $(DEEP_TOP)/reports/bumps.csv
+	python3 flow/handoff/bumps.py $(DEEP_TOP)/reports/bumps.csv 3.0 handoff-3.0 $(HANDOFF_DEEP)/bumps/rob_top.rst
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_DEEP) HANDOFF_TOP=$(DEEP_TOP) \
+		HANDOFF_BANK=$(DEEP_BANK) HANDOFF_RELEASE=3.0 HANDOFF_PRODUCT="deep-window derivative" \
+		HANDOFF_CONFIG_SUFFIX=_deep HANDOFF_LIMITS_SUFFIX=_deep HANDOFF_PINS_TARGET=pin-tables-3.0
+	@status=0; \
+	names=$$(ls $(DEEP_PIN_TABLES) $(HANDOFF_DEEP)/pins 2> /dev/null | grep '\.rst$$' | sort -u); \
+	for name in $$names; do \
+		if cmp -s $(DEEP_PIN_TABLES)/$$name $(HANDOFF_DEEP)/pins/$$name; then echo "$$name: equal to $(DEEP_PIN_TABLES)"; \
+		else echo "$$name: missing from or different in $(DEEP_PIN_TABLES) or $(HANDOFF_DEEP)/pins"; status=1; fi; \
+	done; \
+	test -n "$$names" && test $$status -eq 0
 
 # views that the top's layout sessions write
 # The stamp follows the contents of the final layout, the bank's and PLL's views and the scripts, and

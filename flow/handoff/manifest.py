@@ -11,6 +11,7 @@ FILES = [
     (r"rob_pll/rob_pll_model\.v", "behavioral model", "", "data-sheet estimate"),
     (r"rob_top/rob_top\.gds", "GDS", "", "with the banks' and the kit's cells, and empty SRAM and PLL cells"),
     (r"rob_bank/rob_bank\.gds", "GDS", "", "with the kit's cells, and empty SRAM cells"),
+    (r"rob_\w+/rob_\w+\.def", "DEF", "", "final layout of the level, as its flow wrote it"),
     (r"rob_top/rob_top\.lef", "abstract LEF", "", "supply pins and PLL keep-out added by flow/handoff/abstract_lef.py"),
     (r"rob_bank/rob_bank\.lef", "abstract LEF", "", "as the bank's flow wrote it"),
     (r"rob_top/rob_top_(ss|tt|ff)\.lib", "Liberty", r"\1",
@@ -28,6 +29,7 @@ FILES = [
     (r"moved/rob_\w+\.rst", "moved pins", "", "against release 1.1 (flow/handoff/pins_moved.py)"),
     (r"metal/used_spares\.rst", "used spares", "", "the metal stage's record of each level (flow/handoff/metal_tables.py)"),
     (r"metal/masks\.rst", "changed masks", "", "layers against the base layouts (flow/handoff/metal_tables.py)"),
+    (r"bumps/rob_top\.rst", "bump table", "", "feed points of the floorplan's bumps (flow/handoff/bumps.py)"),
 ]
 
 
@@ -76,6 +78,8 @@ def main():
                 level = os.path.splitext(os.path.basename(path))[0]
             elif level == "metal":
                 level = "rob_bank rob_top"
+            elif level == "bumps":
+                level = "rob_top"
             kind, corner, note = describe(path)
             rows.append((path, level, kind, corner, digest(os.path.join(root, path)), release, commit, note))
     if not rows:
