@@ -252,6 +252,7 @@ include checks/deep.mk
 include checks/deep_layout.mk
 include checks/deep_netlist.mk
 include checks/floorplan_deep.mk
+include checks/deep_proof.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources
@@ -346,6 +347,7 @@ signoff:
 	$(MAKE) --no-print-directory checks-1.3 || status=1; \
 	$(MAKE) --no-print-directory checks-3.0 checks-fails-3.0 pin-tables-3.0 || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-bank-deep check-floorplan-fails-deep || status=1; \
+	$(MAKE) --no-print-directory deep-join-proof deep-join-proof-fails deep-take-proof deep-take-proof-fails || status=1; \
 	$(MAKE) --no-print-directory deep-bench deep-directed-bench deep-directed-bench-synth deep-directed-bench-netlist \
 		deep-bench-netlist deep-bench-netlist-1.3-fails \
 		deep-bench-1.3-fails deep-bench-mutants deep-bench-mutants-fails deep-counters-deposit deep-counters-deposit-netlist \
