@@ -214,7 +214,7 @@ check-keepout:
 	@mkdir -p $(CHECKS)/logs
 	@$(CHECK_MAKE) -o $(CHECK_TOP)/6_final.odb check-keepout-top TOP=$(CHECK_TOP) ROB_BANK_LEF=$(CHECK_BANK)/final/rob_bank.lef \
 		> $(CHECKS)/logs/keepout.out 2>&1; status=$$?; \
-	grep '^keep-out' $(CHECKS)/logs/keepout.out | head -20 | sed 's/^/FAIL: /'; \
+	grep '^keep-out: ' $(CHECKS)/logs/keepout.out | head -20 | sed 's/^/FAIL: /'; \
 	summary=$$(grep '^keep-out (' $(CHECKS)/logs/keepout.out | tail -1); \
 	if [ $$status -eq 0 ] && [ -n "$$summary" ]; then \
 		echo "CHECK PASSED: $$summary"; \

@@ -2,8 +2,8 @@
 	reset-bypass-3.0 reset-bypass-mutant-3.0 case-scan_shift_bank_split_bus case-liberty_scan_out_short
 
 # pin tables of release 3.0
-# Release 3.0 has no hand-off yet, so its tables are written from the final layouts by the hand-off's own
-# generator and must equal the committed ones in doc/pins/deep line by line.
+# The tables are written from the final layouts by the hand-off's own generator and must equal the
+# committed ones in doc/pins/deep line by line.
 DEEP_PINS := $(DEEP)/pins
 DEEP_PIN_TABLES := doc/pins/deep
 DEEP_PINS_PRODUCT := deep-window derivative

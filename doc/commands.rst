@@ -109,7 +109,7 @@ Release 3.0
    * - ``make ir-floorplan-bank-deep``, ``make ir-floorplan-top-deep``, ``make loop-slack-bank-deep``
      - the static drop at floorplan of each level, and the X loop's own worst slack on the final bank with its extracted wires at SS
    * - ``make checks-3.0``, ``make checks-fails-3.0``, ``make pin-tables-3.0``
-     - the project's own checks on the merged 3.0 layout with its own targets and without ``handoff-sdc``, the failing cases with the 3.0 targets and the scan port cases, and the 3.0 pin tables against doc/pins/deep
+     - the project's own checks on the merged 3.0 layout with its own targets and ``handoff-sdc`` on the 3.0 hand-off, the failing cases with the 3.0 targets, the hand-off cases and the scan port cases, and the 3.0 pin tables against doc/pins/deep
    * - ``make deep-bench``, ``make deep-bench-1.3-fails``
      - the twelve runs of the sign-off list and the window cases on the 3.0 RTL, and each window case alone on the 1.3 RTL, where it must fail with its finding
    * - ``make deep-bench-mutants``, ``make deep-bench-mutants-fails``
@@ -122,6 +122,16 @@ Release 3.0
      - sign-off's bench, coverage and mutant checks of both 3.0 configurations on the RTL, each in a folder of its own
    * - ``make reset-bypass-3.0``, ``make reset-bypass-mutant-3.0``
      - the core reset synchronizer bench and its mutant on the 3.0 sources
+   * - ``make check-floorplan-fails-deep``
+     - the floorplan check on ten edits of the placed 3.0 bank's DEF, each of which must fail with its finding
+   * - ``make deep-join-proof``, ``make deep-join-proof-fails``
+     - the proof of the 3.0 first-zero unit against a plain 512-bit search, and the same proof on a wrong join, which must fail
+   * - ``make deep-take-proof``, ``make deep-take-proof-fails``
+     - the reader check and cone proof that ``u_input.take`` stuck at 1 changes nothing outside the op registers' cone, and both on their failing cases
+   * - ``make deep-bench-netlist``, ``make deep-bench-netlist-1.3-fails``
+     - the window cases of the 3.0 bench on the final 3.0 bank netlist and on the flat final top with its banks, and on the final 1.3 bank under the 3.0 top, where they must fail
+   * - ``make handoff-3.0``, ``make handoff-views-deep``
+     - the hand-off of release 3.0 in ``build/handoff_3.0``, building the layouts where they are out of date, or from the layouts as they stand
    * - ``make picture-deep``, ``make bump-sources-top-deep``
      - the pictures of the placed 3.0 bank and top and of the routed top in runs/, and the sources of the top's sign-off configuration from its floorplan's bumps
 

@@ -1,7 +1,7 @@
 Release 3.0: the deep-window derivative
 =======================================
 
-Both 3.0 levels were built by ``make gds-top-deep`` (flow/deep/deep.mk, flow/deep/top.mk), which synthesizes the 1.3 sources with deep/rtl.patch into build/deep and runs the whole flow at each level, at eight threads. ``signoff run signoff/rob_bank_deep.toml --record`` and then ``signoff run signoff/rob_top_deep.toml --record`` signed them off on the layouts of commit 40ab9c0, whose DEFs and netlists the commits up to this record leave unchanged, and the rows were recorded in commit 6d92cd7.
+Both 3.0 levels were built by ``make gds-top-deep`` (flow/deep/deep.mk, flow/deep/top.mk), which synthesizes the 1.3 sources with deep/rtl.patch into build/deep and runs the whole flow at each level, at eight threads. ``signoff run signoff/rob_bank_deep.toml --record`` and then ``signoff run signoff/rob_top_deep.toml --record`` signed them off on the layouts of commit 40ab9c0, whose DEFs and netlists the commits up to this record leave unchanged, and the rows were recorded in commit 6d92cd7. The sections up to Drops at floorplan describe those first layouts. Commit 81403fa changed the bank's clock tree, and the section Closure after the freeze gives the layouts built from it, whose sign-off rows were recorded in commit 3e7c10d and stand in runs/signoff.csv.
 
 X loop alone
 ------------
@@ -232,22 +232,102 @@ make signoff with eighteen configurations
 
 ``make signoff`` of commit 00f03dd ran in a fresh clone with an empty build folder at eight threads, from 11:47. It rebuilt every product, 3.0 with them, and all eighteen configurations gave SIGNOFF PASS: the sixteen of releases 1.0 to 1.3 and both trials, then ``rob_bank_deep`` and ``rob_top_deep``. The clone has no lock to compare, so ``lock`` was not applicable there. The figures that ``--record`` wrote equal the committed rows of runs/signoff.csv for all eighteen, the 3.0 DEFs and netlists equal those of the layouts above, and 65 DEFs and netlists of the frozen releases equal the 1.3 release run. At 14:27, when this record was written, the run had passed the proof and had reached the deposit testbenches. The benches, comparisons and own checks after them, ``checks-3.0`` and the 3.0 benches among them, had not yet run in it, and the stop ended the run before they did. They passed in the working build (``make checks-3.0``, ``checks-fails-3.0``, ``deep-bench``, ``deep-directed-bench`` with its netlist runs, ``deep-bench-1.3-fails``, ``deep-bench-mutants``, ``deep-counters-deposit``, ``deep-counters-deposit-netlist``, ``reset-bypass-3.0``), on the same layouts.
 
+Closure after the freeze
+------------------------
+
+The layouts of commit 3e7c10d differ from those above from the clock tree on. The bank's floorplan and placement are the same files byte for byte, and the top was built again on the bank's new views. Both levels were signed off with ``--record`` on them, and the rows of runs/signoff.csv are theirs.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The worst clock pins of the frozen bank were the clock gates of window SRAM 3, at 161.3 ps at SS (``g_window[3].u_window.u_write_gate.u_cell/CLK``, the read gate 161.2 ps), with those of windows 4 and 2 at 124.8 ps. The clock enters the bank at its south-east corner, and the tree builder's root buffer stands there at (98, 2) um. The clock-tree script hangs each SRAM's two gates on a buffer of their own that taps the tree where the SRAM clock leads the registers by 30 ps, and windows 0, 2, 3 and 4 found no such level below the root. Their buffers stood beside the root buffer, so each carried the whole wire to its gates: 213 um to window 3's gates at (12, 133) um, 180 um to window 2's and 172 um to window 4's.
+
+A branch longer than ``sram_branch_length`` (120 um, set only for 3.0 in flow/rob_bank/deep.tcl) now gets its buffer at the midpoint between the tapped buffer and its gates, so that the tapped net and the branch each carry half of the wire. Windows 2 to 5 moved; with the root's longer wires the level below it came later, so windows 5 to 7 and the context now tap the root as well. The 1.0 bank, which does not set the length, rebuilt byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen layouts (40ab9c0)
+     - midpoint buffers (3e7c10d)
+   * - worst clock pin, bank, SS
+     - 161.3 ps, window 3's write gate
+     - 78.5 ps, ``g_path[0].u_path.u_macro/wclk``
+   * - worst clock pin, both levels flat, SS (``make checks-3.0``)
+     - 161.3 ps
+     - 99.7 ps, ``g_window[5].u_window.u_read_gate.u_cell/GCLK`` of each bank
+   * - SRAM clock arrivals at SS against the registers' mean of 259.4 ps
+     - 165.4 to 229.2 ps
+     - 157.0 to 224.7 ps
+   * - bank: sign-off setup, hold, skew
+     - +113.6 ps, +14.1 ps, 19.9 ps
+     - +111.3 ps, +14.2 ps, 22.7 ps
+   * - top: sign-off setup, hold, skew
+     - +75.0 ps, +13.9 ps, 19.0 ps
+     - +83.7 ps, +13.4 ps, 13.5 ps
+   * - bank drop
+     - 0.297%
+     - 0.389%, at window 3's branch buffer
+   * - bank route stage: global route over the adjusted capacity
+     - 108 tracks
+     - 47 tracks on 47 edges, each with free tracks
+
+The bank's slew figures come from a timing session on the final bank with its extracted wires (every clock input pin, SS); the flat figures from the project's clock-slew check. The drop rose because the buffer of window 3, a BUFx12 driving 107 um of clock wire, now stands in the channel at (54.2, 67.2) um between two M5 straps, where the worst VDD and VSS readings of sign-off lie (2.4 and 2.7 mV). It stays under the bank's 0.5%, and the top's 1.25% with it under 2%.
+
+Congestion along the east window column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage's trial global route was repeated on the frozen placement with a congestion report at every round. Every gcell edge over its capacity on the first routes is horizontal and lies at x 55 to 75 um, over the east window column and the context and path SRAMs behind it, most of it between y 40 and 90 um. Over those 17 um the SRAMs block M1 to M4, so M6 is the only horizontal layer, and 566 nets run from the channel to east of x 74 um. In the hottest gcells the nets are the context's write copy (27), the event registers (52), the window SRAMs' pins (26) and window registers placed east of the column (25). Each attempt below changed one setting of the 3.0 bank on a stated cause and was judged at the placement stage's global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change and cause
+     - placed WNS / loop
+     - die over 100% / tightest
+   * - frozen
+     - X-block fence 10.8 x 8.64 um in the middle of the channel
+     - +61.9 / +69.6 ps
+     - 6.0% / 119%
+   * - 1
+     - routability-driven global placement, in case the placer left the routes out of its spreading
+     - the same placement: the placer already swells cells by its route estimate (GPL-0047, GPL-0079)
+     - 6.0% / 119%
+   * - 2
+     - the fence funnels the context copy and the event registers, about 130 nets that cross the column, into an 8.64 um band: fence 5.4 x 17.28 um, then 2.7 x 34.56 um
+     - +77.0 / +81.6 ps, then +71.9 / +104.0 ps
+     - 5.7% / 120%, then 5.5% / 120%
+   * - 3
+     - the 386 counter registers sit in the channel and are read over the column by the response: fenced in 16 x 16 um beside the response pins
+     - +68.7 / +68.7 ps
+     - 6.0% / 120%
+
+None reached the 2% that was asked, so the frozen placement was kept, and the counter fence's script was not kept. The best figure, 5.5% with a fence one SRAM high, is limited by the floorplan: the context and path SRAMs stand back to back with the east window column, so nothing but M6 crosses 17 um of the die's width, and the outline, which the locked limits now hold, leaves 1.68 um of the core's height over the four SRAMs of a column, too little for a gap of M2 and M4 tracks. The context's write copy, the event registers and the context's read data must cross there whatever the placement. Routing closed with no violation in every run, and the route stage's global route ended 47 tracks over the adjusted capacity, each edge with free tracks, against 108 before the clock change. Moving the word select, or the context SRAM, is an RTL or floorplan change beyond the freeze and was not made.
+
+Own checks and hand-off on the new layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make checks-3.0``, now with ``handoff-sdc`` on the 3.0 hand-off of ``make handoff-views-deep``, ran on the layouts and sign-off runs of this section: 16 of 16 checks and 8 of 8 spare checks passed. Flat timing reads +44.7 ps of setup (func, SS) and +14.0 ps of hold (func and shift, FF), against +53.1 and +14.5 ps on the frozen layouts. The clock reaches the bank's port registers within -3.1 to +12.5 ps of the top's over SS, TT and FF, the worst clock pin is 99.7 ps at SS, the top's Liberty view is within 1.9 ps of flat timing, the 24 figures of the standalone hand-off constraints are within 0.110 ps of sign-off, SLVT takes 3.5% of the bank's cells and 4.0% of the top's, and the farthest cell stands 16.48 um from a bank island and 16.71 um from a top island. The summed drop is 1.64% (the top's 1.25% and the bank's 0.389%).
+
+Proofs and tests
+~~~~~~~~~~~~~~~~
+
+``make deep-join-proof`` proves, for every 512-bit window and every head with its one-hot form, that the carry-select join of the first-zero unit gives the outputs of a plain 512-bit search with wrap at bit 511 (checks/first_zero_reference.v, a doubled window and one add). SAT sweeping followed by PDR and PDR alone both passed, in 70 s, and ``make deep-join-proof-fails`` sees both fail with a counterexample on a join by the lower half's all-ones flag in place of its carry. That the bank keeps the one-hot head equal to the binary head is assumed by the proof and checked by the bench.
+
+``make deep-take-proof`` answers the survivor ``u_input.take`` stuck at 1, taken as ``r0_op`` loading on every cycle while the rest of R0 loads on a take. A reader check of the flattened bank finds that the four op registers reach, in one cycle, only each other, the record and command decodes and the response's ``rsp_data``, ``rsp_valid`` and ``close_wait``. A proof of both banks side by side from any common state, with the twelve signals from outside that cone cut to inputs that both banks share, then finds those registers and decodes equal wherever a stage holds a valid record or command (k-induction and PDR, 6 s). That no port of the bank can differ follows from the two results by induction over cycles, which is argued and not run by a tool, and no miter of the whole bank at its ports was run. Both parts fail on committed cases: ``r0_op`` holding its start value, and ``w_was_open`` reading ``x_op``.
+
+``make deep-bench-netlist`` runs the window cases of the 3.0 bench on the final 3.0 bank netlist under the top's RTL and on the flat final top with its four banks (0 of 10 runs failed at each level, 72 s), and ``make deep-bench-netlist-1.3-fails`` sees eight of them fail with their findings on the final 1.3 bank netlist under the 3.0 top. The ninth, ``registers``, passes there, because the top answers ``ID`` and ``WINDOW``. The simulator joins the 1.3 bank's 16-bit scan buses to the 3.0 top's 20-bit ones without a warning, which is harmless with scan held off. The shift bench on a top netlist without a ``scan_in`` bus and ``liberty-true`` on a view without ``scan_in`` now fail on cases of their own in ``make checks-fails-3.0``, and the floorplan check judges the 3.0 arrangement (both window columns, their facing, the context and path SRAMs back to back with windows 6 to 4, and the X-block fence) and fails on ten committed edits of the placed DEF (``make check-floorplan-fails-deep``).
+
 Open
 ----
 
-- The shortened loop and the one-hot head are checked by the 3.0 bench, its mutant case and the bank's equivalence with the patched RTL. The carry-select join was proved equal to the plain 512-bit search in development, and that proof is not part of the repository.
-- ``u_input.take`` stuck at 1 on the R0 op register survived a second mutant draw of the bank. By reading the RTL no port can show it, and no proof was run (tb/README.rst, Release 3.0).
-- The floorplan check holds the 3.0 bank to its SRAM count, utilization, pins, layers and chains; it does not judge the SRAM arrangement.
+- The placed bank has 6.0% of its die above 100% of what detailed routing can fill, against the 2% asked, and the route stage's global route ends 47 tracks over the adjusted capacity. Three attempts reached 5.5% at best (section Congestion along the east window column), and the frozen placement was kept.
+- ``u_input.take`` stuck at 1 is shown unobservable outside its cone by a tool, and at the ports only by an argument over cycles (section Proofs and tests).
+- The drop of the bank rose from 0.297% to 0.389% at the buffer of window 3's clock branch in the channel.
+- No metal revision of 3.0 has been made, so the metal-only stage and its spares have no trial on 3.0.
 
 Release status
 --------------
 
-Release 3.0 is not released. On the layouts of commit 40ab9c0 both levels sign off, every own check passes on the merged layout (``make checks-3.0`` of commit 55ae318), the bench and the directed bench pass on the RTL and the directed bench on both netlists, and the RTL is frozen with both outlines stated in the plan. ``make signoff`` of commit 00f03dd from a fresh clone signed off all eighteen configurations, 3.0 among them, and the stop ended it before its later benches and checks (section make signoff with eighteen configurations). Commit 7fe9ead put both outlines into the locked limits as die-area goals (bank 14,347.5 to 14,347.8 um2, top 87,974.4 to 87,974.8 um2). The sign-off runs of this record all came before it, so none of them judged those goals.
-
-Besides the items of the section Open, these stand open:
-
-- Release 3.0 has no hand-off yet, so ``handoff-sdc`` is not run on it and the integration notes do not cover it.
-- The placed bank has 6.0% of its die above 100% of the routing that detailed routing can fill, along the pin edge of the east window column, against 0.8% for 1.2, and its route stage's global route ended 108 tracks over the adjusted capacity on M6, each edge with free tracks. The detailed route closed with no violation. The result select draws some upper-half window registers east of that column.
-- The clock-path slew reaches 161.3 ps at SS, against 85.2 ps in 1.2, at the write gate of a window SRAM, with 148.7 ps of margin at an SRAM clock pin.
-- The chain and port derivation in the project's checks fails on a bank netlist without a ``scan_in`` bus and on a view with unequal scan port counts (cases in ``make checks-fails-3.0``). The same finding inside the shift bench itself, for a top netlist without the bus, and ``liberty-true``'s finding for a view with no ``scan_in`` port have no case.
-- The directed bench of 1.3 with the 3.0 patch does not tell the bank's window depth on a netlist: the final 1.3 bank netlist with the final 3.0 top netlist passed all its cases, and so does the deposit testbench. The window cases of the 3.0 bench run on both levels' netlists only within sign-off's ``gatesim``.
+On the layouts of commit 81403fa both levels sign off with the die-area goals of the locked limits judged (rows of 3e7c10d), every own check passes on the merged layout with ``handoff-sdc`` on the 3.0 hand-off, and the proofs, the netlist runs of the window cases and the floorplan cases above pass. The release run is recorded in runs/release_3.0.rst. The sign-off runs of the sections before Closure after the freeze came before commit 7fe9ead, which put both outlines into the locked limits, so none of them judged those goals.
