@@ -212,17 +212,72 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 	early-bank-duplicate-ack early-top-duplicate-ack-ci duplicate-ack-bench duplicate-ack-bench-bound-fails \
 	duplicate-ack-bench-mutants duplicate-ack-bench-mutants-fails \
 	early-bank-deep check-floorplan-bank-deep check-floorplan-fails-deep early-top-deep-ci check-scan-ports-top-deep-fails deep-directed-bench deep-bench-1.3-fails \
-	deep-bench-mutants deep-bench-mutants-fails deep-signoff-mutants reset-bypass-3.0 reset-bypass-mutant-3.0
+	deep-bench-mutants deep-bench-mutants-fails deep-signoff-mutants-bank deep-signoff-mutants-top reset-bypass-3.0 reset-bypass-mutant-3.0 \
+	deep-join-proof deep-join-proof-fails deep-take-proof deep-take-proof-fails
+
+# lanes of the test command
+# The steps of a lane run one after another, and up to CI_JOBS lanes run at once, in the order given,
+# which puts the longest first. Steps that read or build one build folder share a lane, because each of
+# them renews that folder's stamps. Each step of CI_STEPS is in exactly one lane. Six lanes keep the 15
+# cores of the CI machine busy, since most steps use two to six cores.
+CI_JOBS ?= 6
+CI_LOGS := build/ci_logs
+CI_LANES := deep-signoff-mutants-top deep-signoff-mutants-bank function-top \
+	deep-join-proof,deep-join-proof-fails,deep-take-proof,deep-take-proof-fails \
+	early-bank-deep,check-floorplan-bank-deep,check-floorplan-fails-deep,early-top-deep-ci,check-scan-ports-top-deep-fails \
+	early-bank-full,early-top-full-ci,early-top-duplicate-ack-ci \
+	ci-bank-compact,early-bank-compact,early-top-compact-ci \
+	ci-bank,early-bank,early-top-ci \
+	early-bank-spares,early-top-spares-ci \
+	function-bank early-bank-duplicate-ack function-bank-eco,function-top-eco \
+	duplicate-ack-bench,duplicate-ack-bench-bound-fails,duplicate-ack-bench-mutants,duplicate-ack-bench-mutants-fails \
+	deep-directed-bench,deep-bench-1.3-fails,deep-bench-mutants,deep-bench-mutants-fails \
+	counters-proof,counters-proof-fails,counters-deposit-rtl,counters-deposit-fails,counters-deposit-mutants \
+	reset-bypass,reset-bypass-mutant,reset-bypass-3.0,reset-bypass-mutant-3.0 \
+	pin-order-compact,pin-order-compact-fails,checks-spares-good,checks-spares-fails,checks-fails-1.2
+
+# The source copies and cell models that many steps read are made once before the lanes, and the steps
+# then take the copies' stamps as they are (--assume-old), because two makes that renew one stamp at once
+# can leave it half written. If they cannot be made, the lanes run one at a time and each step makes its own.
+CI_SHARED = deep-source counters-cells $(CELL_MODELS)
+CI_SHARED_STAMPS = $(foreach folder,$(ECO) $(SPARES) $(DUPLICATE_ACK) $(DEEP),$(folder)/stamps/source)
+
 ci:
-	@passed=0; failed=0; \
+	@test "$(sort $(CI_STEPS))" = "$(sort $(subst $(comma), ,$(CI_LANES)))" \
+		&& test $(words $(CI_STEPS)) -eq $(words $(subst $(comma), ,$(CI_LANES))) \
+		|| { echo "ci: CI_LANES must hold each step of CI_STEPS exactly once"; false; }
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$SECONDS; lanes=$(CI_JOBS); assume_old="$(addprefix --assume-old=,$(CI_SHARED_STAMPS))"; \
+	$(MAKE) --no-print-directory $(CI_SHARED) > $(CI_LOGS)/shared.log 2>&1 \
+		|| { echo "ci: the shared sources failed, so the lanes run one at a time"; lanes=1; assume_old=""; }; \
+	shared_seconds=$$((SECONDS - start)); \
+	echo "ci: $(words $(CI_LANES)) lanes, $$lanes at a time"; \
+	for lane in $(CI_LANES); do \
+		while [ $$(jobs -rp | wc -l) -ge $$lanes ]; do wait -n; done; \
+		for step in $${lane//,/ }; do \
+			step_start=$$SECONDS; \
+			$(MAKE) --no-print-directory $$assume_old $$step > $(CI_LOGS)/$$step.log 2>&1; \
+			status=$$?; \
+			echo "$$status $$((SECONDS - step_start))" > $(CI_LOGS)/$$step.status; \
+			echo "ci: $$step $$(test $$status -eq 0 && echo passed || echo failed) in $$((SECONDS - step_start)) s"; \
+		done & \
+	done; \
+	wait; \
+	echo "== shared sources, $$shared_seconds s"; \
+	cat $(CI_LOGS)/shared.log; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
+		status=1; seconds=0; \
+		test -f $(CI_LOGS)/$$step.status && read status seconds < $(CI_LOGS)/$$step.status; \
+		echo "== $$step, $$seconds s"; \
+		cat $(CI_LOGS)/$$step.log 2> /dev/null || echo "ci: $$step did not run"; \
+		if [ "$$status" = 0 ]; then \
 			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); echo "ci: $$step failed"; \
 		fi; \
 	done; \
+	echo "ci: $$((SECONDS - start)) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

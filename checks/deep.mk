@@ -255,9 +255,13 @@ deep-counters-deposit-netlist: $(CELL_MODELS) deep-source
 
 # sign-off's checks of the bench, its coverage and its mutants on the 3.0 RTL of both levels, each in a
 # folder of its own, because a run empties its folder
-.PHONY: deep-signoff-mutants
+.PHONY: deep-signoff-mutants deep-signoff-mutants-bank deep-signoff-mutants-top
 DEEP_SIGNOFF_RTL := build/signoff_rtl
 
-deep-signoff-mutants: deep-source
+deep-signoff-mutants: deep-signoff-mutants-bank deep-signoff-mutants-top
+
+deep-signoff-mutants-bank: deep-source
 	signoff run signoff/rob_bank_deep.toml --only lock,design,bench,coverage,mutants --out $(DEEP_SIGNOFF_RTL)/rob_bank_deep
+
+deep-signoff-mutants-top: deep-source
 	signoff run signoff/rob_top_deep.toml --only lock,design,bench,coverage,mutants --out $(DEEP_SIGNOFF_RTL)/rob_top_deep

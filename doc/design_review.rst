@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The plan of release 2.1, the compact product with spare cells, was worked through against the 2.0 layouts and the flow (rows 39 to 43), and that of release 1.2, the full-size product with spare cells, against the 1.0, 1.1 and 2.1 records and the flow (rows 44 to 48). The change of release 1.3, which acknowledges path duplicates, was worked through against the interface, the bank's event logic, the message model and the 1.2 records (rows 49 to 51). The plan of release 3.0, the deep-window derivative, was worked through against the bank's pipeline, the benches, the constraints and the 2.0 and 2.1 traces (rows 52 to 55). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The plan of release 2.1, the compact product with spare cells, was worked through against the 2.0 layouts and the flow (rows 39 to 43), and that of release 1.2, the full-size product with spare cells, against the 1.0, 1.1 and 2.1 records and the flow (rows 44 to 48). The change of release 1.3, which acknowledges path duplicates, was worked through against the interface, the bank's event logic, the message model and the 1.2 records (rows 49 to 51). The plan of release 3.0, the deep-window derivative, was worked through against the bank's pipeline, the benches, the constraints and the 2.0 and 2.1 traces (rows 52 to 55). The points of the first 3.0 pass that an integrator of the block would still reject were worked through against its record and layouts (rows 56 to 64). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +287,48 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - The deep-window function has its own code (0x524F44) with revisions from 0x01, ``WINDOW`` is read only where ``ID`` names that function, and ``read_window`` takes ``arg0[2:0]``.
      - ``make deep-bench``: cases ``registers`` (in ``mailbox``) and ``words`` (in ``edges``)
+   * - 56
+     - The gates of window SRAMs 2 to 4 hung on branch buffers beside the root buffer at the bank's south-east corner, up to 213 um of clock wire from their gates, so their clock pins saw 161.3 ps at SS against 85.2 ps in 1.2.
+     - moderate
+     - A branch longer than 120 um gets its buffer at the midpoint between the tapped buffer and its gates (3.0 only). The worst clock pin of both levels is 99.7 ps at SS, under the 125 ps asked.
+     - ``make checks-3.0`` (clock-slew) on the layouts of 81403fa; sign-off of both 3.0 levels (runs/deep.rst, section Clock-path slew)
+   * - 57
+     - The placed 3.0 bank had 6.0% of its die above 100% of what detailed routing can fill, against 0.8% in 1.2, all of it horizontal over the east window column and the SRAMs behind it, where only M6 crosses 17 um.
+     - moderate
+     - Not met. Routability-driven placement, a taller X-block fence and a fence for the counters reached 5.5% at best, against the 2% asked, so the frozen placement was kept. The routes close with no violation.
+     - the placement stage's global route of each attempt (runs/deep.rst, section Congestion along the east window column)
+   * - 58
+     - The carry-select join of the 3.0 first-zero unit was proved equal to a plain 512-bit search only in development, so nothing in the repository would catch a wrong join at a head or window the bench does not draw.
+     - moderate
+     - A committed proof of the unit against a plain reference for every head and window.
+     - ``make deep-join-proof``, and ``make deep-join-proof-fails`` on a join by the wrong flag (in CI)
+   * - 59
+     - ``u_input.take`` stuck at 1 survived a second mutant draw of the 3.0 bank, with no test or proof.
+     - minor
+     - A reader check and a cone proof from any common state show the op registers equal wherever a stage holds a valid record or command. The step from there to the ports is argued, not proved by a tool.
+     - ``make deep-take-proof``, and ``make deep-take-proof-fails`` on two committed cases (in CI)
+   * - 60
+     - A 1.3 bank netlist under the 3.0 top netlist passed the directed and deposit benches, so no run outside sign-off's gatesim told the bank's window depth on a netlist.
+     - moderate
+     - The window cases of the 3.0 bench run on the final bank netlist and on the flat final top with its banks, and must fail on the final 1.3 bank under the 3.0 top.
+     - ``make deep-bench-netlist``, ``make deep-bench-netlist-1.3-fails`` (in make signoff)
+   * - 61
+     - The shift bench on a top netlist without a ``scan_in`` bus and ``liberty-true`` on a view without ``scan_in`` had no failing case.
+     - minor
+     - Cases that derive the bad input from the 3.0 build.
+     - ``make checks-fails-3.0``, cases ``scan_shift_top_split_bus`` and ``liberty_scan_in_missing``
+   * - 62
+     - The floorplan check held the 3.0 bank to its SRAM count, utilization, pins, layers and chains only, so a swapped or turned window SRAM, a moved fence or an open gap behind the east column would pass.
+     - moderate
+     - Rules for both window columns, their facing across the channel, the context and path SRAMs back to back with windows 6 to 4, and the X-block fence's size, place and members.
+     - ``make check-floorplan-bank-deep``, and ``make check-floorplan-fails-deep`` on ten committed edits (in CI)
+   * - 63
+     - Release 3.0 had no hand-off, so its standalone constraints were never compared with sign-off and the integration notes did not cover it.
+     - serious
+     - ``make handoff-3.0`` writes build/handoff_3.0, ``handoff-sdc`` runs on it in ``make checks-3.0``, and the integration notes have a section Release 3.0.
+     - ``make checks-3.0`` (handoff-sdc, 24 figures within 0.110 ps), ``make checks-fails-3.0`` (the two hand-off cases), ``make handoff``
+   * - 64
+     - ``make ci`` took 1,255 s on an idle machine, over the 20 minutes asked, and more with the 3.0 checks.
+     - minor
+     - The steps run in lanes, up to six at once, with the source copies and cell models made once before them. Steps that share a build folder share a lane, and sign-off's RTL checks of the two 3.0 levels run in lanes of their own.
+     - ``make ci`` (its last lines give each step's time and the total)
