@@ -12,7 +12,7 @@ Test and sign-off
    * - command
      - what it does
    * - ``make ci``
-     - the test command, which ``.ci/run`` calls: testbench, coverage and mutants at both levels, the bank through global placement with equivalence and the floorplan check, early constraint checks at both levels, the testbench on the 1.1 sources, the counters proof and the deposit testbench, the compact bank through global placement with equivalence and the floorplan check, the early checks of both compact levels, the pin-order comparison, the early checks of both 2.1, both 1.2 and both 1.3 levels, the spare checks and the 1.2 utilization check on their good and failing cases, the reset-bypass bench with its mutant, the directed bench of 1.3 on its RTL with its bound case and its RTL mutants, and for release 3.0 the early checks of the placed bank and of the top on the placed bank's views, the bank's floorplan check, the scan-port case of the top's floorplan, the directed bench, the window cases failing on 1.3, the mutant cases, sign-off's bench, coverage and mutant checks of both configurations on the RTL, and the reset-bypass bench with its mutant. Every step runs, and the last line counts the steps passed and failed. ``make deep-bench`` is left to ``make signoff``, because sign-off's bench check in ``deep-signoff-mutants`` runs the same twelve runs with every window case.
+     - the test command, which ``.ci/run`` calls: testbench, coverage and mutants at both levels, the bank through global placement with equivalence and the floorplan check, early constraint checks at both levels, the testbench on the 1.1 sources, the counters proof and the deposit testbench, the compact bank through global placement with equivalence and the floorplan check, the early checks of both compact levels, the pin-order comparison, the early checks of both 2.1, both 1.2 and both 1.3 levels, the spare checks and the 1.2 utilization check on their good and failing cases, the reset-bypass bench with its mutant, the directed bench of 1.3 on its RTL with its bound case and its RTL mutants, and for release 3.0 the early checks of the placed bank and of the top on the placed bank's views, the bank's floorplan check, the scan-port case of the top's floorplan, the directed bench, the window cases failing on 1.3, the mutant cases, sign-off's bench, coverage and mutant checks of both configurations on the RTL, the reset-bypass bench with its mutant, the floorplan cases of the 3.0 bank and the proofs of its first-zero join and of the take mutant. The steps run in lanes, up to ``CI_JOBS`` (6) at once, each with its log in ``build/ci_logs``. Every step runs, and the last line counts the steps passed and failed. ``make deep-bench`` is left to ``make signoff``, because sign-off's bench check in ``deep-signoff-mutants`` runs the same twelve runs with every window case.
    * - ``make signoff``
      - release 1.0 from a clean build to GDS, both ECOs, the compact derivative, releases 2.1 and 1.2 with their metal trials, release 1.3 on the routed 1.2 layouts, release 3.0 by the whole flow, the PLL and hand-off views, the eighteen sign-off runs with ``--record`` (``SIGNOFF_FLAGS=--release`` for a release run), the proof, the deposit testbench, the paths through the spares that the 1.3 bank uses, the dead-end case, the directed bench of 1.3, the bump-source, pin-order and pin-table comparisons, the project's own checks on the 1.1, the compact, the 2.1, the 1.2, both merged trial, the 1.3 and the 3.0 layouts, and the 3.0 benches
    * - ``make model``
