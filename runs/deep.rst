@@ -330,4 +330,4 @@ Open
 Release status
 --------------
 
-On the layouts of commit 81403fa both levels sign off with the die-area goals of the locked limits judged (rows of 3e7c10d), every own check passes on the merged layout with ``handoff-sdc`` on the 3.0 hand-off, and the proofs, the netlist runs of the window cases and the floorplan cases above pass. The release run is recorded in runs/release_3.0.rst. The sign-off runs of the sections before Closure after the freeze came before commit 7fe9ead, which put both outlines into the locked limits, so none of them judged those goals.
+On the layouts of commit 81403fa both levels sign off with the die-area goals of the locked limits judged (rows of 3e7c10d), every own check passes on the merged layout with ``handoff-sdc`` on the 3.0 hand-off, and the proofs, the netlist runs of the window cases and the floorplan cases above pass. The release run of commit 09cde94 rebuilt these layouts byte for byte and passed every step (runs/release_3.0.rst). The sign-off runs of the sections before Closure after the freeze came before commit 7fe9ead, which put both outlines into the locked limits, so none of them judged those goals.

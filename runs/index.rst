@@ -435,5 +435,38 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 14,348 and 87,975
      - deep.rst
+   * - 3.0 bank congestion, three placement attempts
+     - 3e7c10d
+     - bank
+     - placement and global route
+     - +61.9 to +77.0 (loop +68.7 to +104.0)
+     - 0
+     -
+     - 0, 5.5 to 6.0% of the die over 100% (2% asked); frozen placement kept
+     -
+     - 14,348
+     - deep.rst
+   * - 3.0 clock branches at the midpoint, sign-off
+     - 81403fa (recorded at 3e7c10d)
+     - both
+     - SIGNOFF PASS at rob_bank_deep and rob_top_deep, die-area goals met
+     - +111.3 bank, +83.7 top, +44.7 flat
+     - 0
+     - +14.2 bank, +13.4 top, +14.0 flat
+     - 47 tracks over the adjusted capacity at the bank's route stage, all with free tracks
+     - 0
+     - 14,348 and 87,975
+     - deep.rst
+   * - release run of 3.0
+     - 09cde94
+     - both
+     - eighteen SIGNOFF PASS with the release bars, LOCK PASS
+     - +111.3 bank, +83.7 top, +44.7 flat
+     - 0
+     - +14.2 bank, +13.4 top, +14.0 flat
+     -
+     - 0
+     - 14,348 and 87,975
+     - release_3.0.rst
 
 runs/releases.rst gives every release with its commit, sign-off configurations and record. runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

@@ -1,7 +1,7 @@
 Releases
 ========
 
-The repository holds six released products, each rebuilt by ``make signoff`` from its commit, and release 3.0 in development. Release 1.3 is the current product in the specification's outline, and release 3.0 the deep-window derivative.
+The repository holds seven released products, each rebuilt by ``make signoff`` from its commit. Release 1.3 is the current product in the specification's outline, and release 3.0 the deep-window derivative.
 
 .. list-table::
    :header-rows: 1
@@ -42,9 +42,9 @@ The repository holds six released products, each rebuilt by ``make signoff`` fro
      - ``rob_bank_duplicate_ack``, ``rob_top_duplicate_ack``
      - runs/release_1.3.rst
    * - 3.0
-     - the deep-window derivative: a window of 512 segments, eleven SRAMs a bank, ``ID`` 0x524F4401 and ``WINDOW``, built by the whole flow in outlines of its own; not released, its RTL frozen with both outlines (plan, section RTL freeze of release 3.0)
-     - 40ab9c0 (layouts), 6d92cd7 (sign-off rows)
+     - the deep-window derivative: a window of 512 segments, eleven SRAMs a bank, ``ID`` 0x524F4401 and ``WINDOW``, built by the whole flow in outlines of its own, with its own hand-off
+     - 09cde94
      - ``rob_bank_deep``, ``rob_top_deep``
-     - runs/deep.rst
+     - runs/release_3.0.rst, runs/deep.rst
 
-Each release record gives the release run, and those from 1.1 on also the product's targets against its measured figures. runs/deep.rst gives the 3.0 runs and what stands open before its release.
+Each release record gives the release run, and those from 1.1 on also the product's targets against its measured figures. runs/deep.rst gives the runs of 3.0 before its release.
