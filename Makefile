@@ -294,6 +294,7 @@ include flow/duplicate_ack/duplicate_ack.mk
 include flow/deep/deep.mk
 include flow/deep/loop.mk
 include flow/deep/top.mk
+include flow/low_power/low_power.mk
 include flow/trace/trace.mk
 
 # the project's own checks

@@ -56,7 +56,13 @@ if {$limit eq ""} {
 # power of the parts
 # A bank draws what its own sign-off run measured. The SRAMs and the PLL draw what the top's run gave
 # each instance, and every SRAM the extra power that the top's configuration charges it.
-if {![regexp {"power_mw":\s*([0-9.eE+-]+)} [read_text $::env(IR_BANK_RUN)/report.json] -> bank_mw]} {
+# IR_BANK_MW gives a bank's power where the bank has no run of its own yet.
+if {[info exists ::env(IR_BANK_MW)] && $::env(IR_BANK_MW) ne ""} {
+    set bank_mw $::env(IR_BANK_MW)
+    if {![string is double -strict $bank_mw]} {
+        error "IR_BANK_MW is no power in mW: $bank_mw"
+    }
+} elseif {![regexp {"power_mw":\s*([0-9.eE+-]+)} [read_text $::env(IR_BANK_RUN)/report.json] -> bank_mw]} {
     error "no power_mw in $::env(IR_BANK_RUN)/report.json"
 }
 if {![regexp -line "^\\s*macro_mw\\.$sram_master\\s*=\\s*(\[0-9.\]+)\\s*$" [read_text $::env(IR_TOP_CONFIG)] -> sram_extra_mw]} {

@@ -16,10 +16,11 @@ IR_TOP_CONFIG ?= signoff/rob_top_counters48.toml
 # Before the top has a sign-off run of its own, a product gives the power of the whole top with its
 # banks in mW.
 IR_TOTAL_MW ?=
+IR_BANK_MW ?=
 
 IR_SETTINGS = IR_DEF=$(IR_DEF) IR_BUMPS=$(IR_BUMPS) IR_LIMITS=$(IR_LIMITS) \
 	IR_BANK_RUN=$(IR_BANK_RUN) IR_TOP_RUN=$(IR_TOP_RUN) IR_TOP_CONFIG=$(IR_TOP_CONFIG) \
-	IR_TOTAL_MW=$(IR_TOTAL_MW)
+	IR_TOTAL_MW=$(IR_TOTAL_MW) IR_BANK_MW=$(IR_BANK_MW)
 
 ir-floorplan-top:
 	@mkdir -p $(IR_OUT)/router

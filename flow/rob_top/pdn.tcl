@@ -19,7 +19,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch $bank_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing [expr {$bank_strap_pitch / 2 - $m7_strap_width}] \
+    -pitch $bank_strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
     -pitch $m8_strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] \

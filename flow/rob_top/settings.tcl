@@ -91,6 +91,7 @@ foreach vt {L R SL} {
 # power grid
 set core_strap_pitch 5.4
 set bank_strap_pitch 5.4
+set m7_strap_width 0.544
 set m8_strap_width 2.0
 set m8_strap_pitch 8.0
 set m9_strap_width 4.0
