@@ -309,6 +309,7 @@ include checks/deep_layout.mk
 include checks/deep_netlist.mk
 include checks/floorplan_deep.mk
 include checks/deep_proof.mk
+include checks/low_power.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources
