@@ -48,9 +48,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan, the clock gates' test enables are moved to test_mode there, and chains are stitched by location after global placement"
+# feed points under the 1.3 bumps on the 1.4 M9 straps (make bump-sources-top-low-power)
 [power]
-sources.VDD = [["M9", 19.29, 25.0], ["M9", 8.08, 25.0], ["M9", 68.08, 25.0], ["M9", 56.29, 25.0], ["M9", 164.08, 25.0], ["M9", 212.08, 25.0], ["M9", 19.29, 75.0], ["M9", 8.08, 75.0], ["M9", 68.08, 75.0], ["M9", 56.29, 75.0], ["M9", 116.08, 75.0], ["M9", 105.29, 75.0], ["M9", 164.08, 75.0], ["M9", 212.08, 75.0], ["M9", 19.29, 125.0], ["M9", 8.08, 125.0], ["M9", 68.08, 125.0], ["M9", 56.29, 125.0], ["M9", 116.08, 125.0], ["M9", 105.29, 125.0], ["M9", 164.08, 125.0], ["M9", 212.08, 125.0], ["M9", 19.29, 175.0], ["M9", 8.08, 175.0], ["M9", 68.08, 175.0], ["M9", 56.29, 175.0], ["M9", 116.08, 175.0], ["M9", 105.29, 175.0], ["M9", 164.08, 175.0], ["M9", 212.08, 175.0], ["M9", 19.29, 225.0], ["M9", 8.08, 225.0], ["M9", 68.08, 225.0], ["M9", 56.29, 225.0], ["M9", 116.08, 225.0], ["M9", 105.29, 225.0], ["M9", 164.08, 225.0], ["M9", 212.08, 225.0]]
-sources.VSS = [["M9", 38.08, 25.0], ["M9", 86.08, 25.0], ["M9", 193.79, 25.0], ["M9", 182.08, 25.0], ["M9", 242.08, 25.0], ["M9", 230.79, 25.0], ["M9", 38.08, 75.0], ["M9", 86.08, 75.0], ["M9", 144.79, 75.0], ["M9", 134.08, 75.0], ["M9", 193.79, 75.0], ["M9", 182.08, 75.0], ["M9", 242.08, 75.0], ["M9", 230.79, 75.0], ["M9", 38.08, 125.0], ["M9", 86.08, 125.0], ["M9", 144.79, 125.0], ["M9", 134.08, 125.0], ["M9", 193.79, 125.0], ["M9", 182.08, 125.0], ["M9", 242.08, 125.0], ["M9", 230.79, 125.0], ["M9", 38.08, 175.0], ["M9", 86.08, 175.0], ["M9", 144.79, 175.0], ["M9", 134.08, 175.0], ["M9", 193.79, 175.0], ["M9", 182.08, 175.0], ["M9", 242.08, 175.0], ["M9", 230.79, 175.0], ["M9", 38.08, 225.0], ["M9", 86.08, 225.0], ["M9", 144.79, 225.0], ["M9", 134.08, 225.0], ["M9", 193.79, 225.0], ["M9", 182.08, 225.0], ["M9", 242.08, 225.0], ["M9", 230.79, 225.0]]
+sources.VDD = [["M9", 17.08, 25.0], ["M9", 7.08, 25.0], ["M9", 67.08, 25.0], ["M9", 57.08, 25.0], ["M9", 167.08, 25.0], ["M9", 157.08, 25.0], ["M9", 217.08, 25.0], ["M9", 207.08, 25.0], ["M9", 17.08, 75.0], ["M9", 7.08, 75.0], ["M9", 67.08, 75.0], ["M9", 57.08, 75.0], ["M9", 117.08, 75.0], ["M9", 107.08, 75.0], ["M9", 167.08, 75.0], ["M9", 157.08, 75.0], ["M9", 217.08, 75.0], ["M9", 207.08, 75.0], ["M9", 17.08, 125.0], ["M9", 7.08, 125.0], ["M9", 67.08, 125.0], ["M9", 57.08, 125.0], ["M9", 117.08, 125.0], ["M9", 107.08, 125.0], ["M9", 167.08, 125.0], ["M9", 157.08, 125.0], ["M9", 217.08, 125.0], ["M9", 207.08, 125.0], ["M9", 17.08, 175.0], ["M9", 7.08, 175.0], ["M9", 67.08, 175.0], ["M9", 57.08, 175.0], ["M9", 117.08, 175.0], ["M9", 107.08, 175.0], ["M9", 167.08, 175.0], ["M9", 157.08, 175.0], ["M9", 217.08, 175.0], ["M9", 207.08, 175.0], ["M9", 17.08, 225.0], ["M9", 7.08, 225.0], ["M9", 67.08, 225.0], ["M9", 57.08, 225.0], ["M9", 117.08, 225.0], ["M9", 107.08, 225.0], ["M9", 167.08, 225.0], ["M9", 157.08, 225.0], ["M9", 217.08, 225.0], ["M9", 207.08, 225.0]]
+sources.VSS = [["M9", 42.08, 25.0], ["M9", 32.08, 25.0], ["M9", 92.08, 25.0], ["M9", 82.08, 25.0], ["M9", 192.08, 25.0], ["M9", 182.08, 25.0], ["M9", 242.08, 25.0], ["M9", 232.08, 25.0], ["M9", 42.08, 75.0], ["M9", 32.08, 75.0], ["M9", 92.08, 75.0], ["M9", 82.08, 75.0], ["M9", 142.08, 75.0], ["M9", 132.08, 75.0], ["M9", 192.08, 75.0], ["M9", 182.08, 75.0], ["M9", 242.08, 75.0], ["M9", 232.08, 75.0], ["M9", 42.08, 125.0], ["M9", 32.08, 125.0], ["M9", 92.08, 125.0], ["M9", 82.08, 125.0], ["M9", 142.08, 125.0], ["M9", 132.08, 125.0], ["M9", 192.08, 125.0], ["M9", 182.08, 125.0], ["M9", 242.08, 125.0], ["M9", 232.08, 125.0], ["M9", 42.08, 175.0], ["M9", 32.08, 175.0], ["M9", 92.08, 175.0], ["M9", 82.08, 175.0], ["M9", 142.08, 175.0], ["M9", 132.08, 175.0], ["M9", 192.08, 175.0], ["M9", 182.08, 175.0], ["M9", 242.08, 175.0], ["M9", 232.08, 175.0], ["M9", 42.08, 225.0], ["M9", 32.08, 225.0], ["M9", 92.08, 225.0], ["M9", 82.08, 225.0], ["M9", 142.08, 225.0], ["M9", 132.08, 225.0], ["M9", 192.08, 225.0], ["M9", 182.08, 225.0], ["M9", 242.08, 225.0], ["M9", 232.08, 225.0]]
 sources.VDD_PLL = [["M9", 133.448, 11.992]]
 sources.VSS_PLL = [["M9", 130.448, 19.992]]
 # reset synchronizers
@@ -413,3 +414,17 @@ names = [
     "ack_data[63]",
 ]
 reason = "the upper bits of the completion and acknowledgment words are zero by the interface document"
+
+# power goals of release 1.4
+# The controlled power is power_mw less the banks' 56 mW, the queue SRAMs' 8 mW and the PLL's 3 mW, and
+# its goal is 80% of the 158.58 mW of the 1.3 top over the steady window on its banks' steady-window run
+# (rob_top_duplicate_ack_sustained). Without the read skip each bank would draw 8.65 mW more.
+[[goal]]
+figure = "controlled_power_mw"
+value = "power_mw - 67.0"
+max = 126.86
+
+[[goal]]
+figure = "controlled_power_without_skip_mw"
+value = "power_mw - 67.0 + 34.6"
+max = 126.86

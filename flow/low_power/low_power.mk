@@ -153,3 +153,16 @@ ir-floorplan-top-low-power:
 # sources of the 1.4 top's sign-off configuration from its floorplan's bumps
 bump-sources-top-low-power:
 	@python3 flow/rob_top/bump_sources.py $(LOW_POWER_TOP)/reports/bumps.csv
+
+# power of the placed 1.4 bank and of the placed 1.2 bank that 1.3 keeps, each with the steady-window
+# activity of its release's sign-off run, at TT and without the charge that the limits add to each SRAM
+.PHONY: placed-power-bank-low-power
+placed-power-bank-low-power: place-bank-low-power
+	@$(call need,build/signoff/rob_bank_low_power/activity/activity.tcl build/signoff/rob_bank_duplicate_ack_sustained/activity/activity.tcl)
+	@for pair in $(LOW_POWER_BANK):rob_bank_low_power $(FULL_BANK):rob_bank_duplicate_ack_sustained; do \
+		level=$${pair%%:*}; run=$${pair##*:}; \
+		BANK=$$level PLACED_POWER_ACTIVITY=build/signoff/$$run/activity/activity.tcl openroad -threads $(THREADS) \
+			-no_splash -exit -log $$level/logs/3_place_power.log flow/low_power/placed_power.tcl > /dev/null 2>&1 \
+			|| { tail -5 $$level/logs/3_place_power.log; exit 1; }; \
+		echo "$$level with the activity of $$run:"; grep -E "^(Group|Sequential|Combinational|Clock|Macro|Pad|Total)" $$level/logs/3_place_power.log; \
+	done
