@@ -213,7 +213,10 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 	duplicate-ack-bench-mutants duplicate-ack-bench-mutants-fails \
 	early-bank-deep check-floorplan-bank-deep check-floorplan-fails-deep early-top-deep-ci check-scan-ports-top-deep-fails deep-directed-bench deep-bench-1.3-fails \
 	deep-bench-mutants deep-bench-mutants-fails deep-signoff-mutants-bank deep-signoff-mutants-top reset-bypass-3.0 reset-bypass-mutant-3.0 \
-	deep-join-proof deep-join-proof-fails deep-take-proof deep-take-proof-fails
+	deep-join-proof deep-join-proof-fails deep-take-proof deep-take-proof-fails \
+	low-power-signoff-function-bank low-power-signoff-function-top early-bank-low-power equiv-placed-bank-low-power \
+	check-floorplan-bank-low-power early-top-low-power-ci low-power-power-bench low-power-power-bench-1.3 \
+	low-power-power-bench-mutants low-power-bench-unread low-power-bench-unread-fails
 
 # lanes of the test command
 # The steps of a lane run one after another, and up to CI_JOBS lanes run at once, in the order given,
@@ -223,6 +226,9 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 CI_JOBS ?= 6
 CI_LOGS := build/ci_logs
 CI_LANES := deep-signoff-mutants-top deep-signoff-mutants-bank function-top \
+	low-power-signoff-function-top low-power-signoff-function-bank \
+	early-bank-low-power,equiv-placed-bank-low-power,check-floorplan-bank-low-power,early-top-low-power-ci \
+	low-power-power-bench,low-power-power-bench-1.3,low-power-power-bench-mutants,low-power-bench-unread,low-power-bench-unread-fails \
 	deep-join-proof,deep-join-proof-fails,deep-take-proof,deep-take-proof-fails \
 	early-bank-deep,check-floorplan-bank-deep,check-floorplan-fails-deep,early-top-deep-ci,check-scan-ports-top-deep-fails \
 	early-bank-full,early-top-full-ci,early-top-duplicate-ack-ci \
@@ -239,8 +245,8 @@ CI_LANES := deep-signoff-mutants-top deep-signoff-mutants-bank function-top \
 # The source copies and cell models that many steps read are made once before the lanes, and the steps
 # then take the copies' stamps as they are (--assume-old), because two makes that renew one stamp at once
 # can leave it half written. If they cannot be made, the lanes run one at a time and each step makes its own.
-CI_SHARED = deep-source counters-cells $(CELL_MODELS)
-CI_SHARED_STAMPS = $(foreach folder,$(ECO) $(SPARES) $(DUPLICATE_ACK) $(DEEP),$(folder)/stamps/source)
+CI_SHARED = deep-source low-power-source counters-cells $(CELL_MODELS)
+CI_SHARED_STAMPS = $(foreach folder,$(ECO) $(SPARES) $(DUPLICATE_ACK) $(DEEP) $(LOW_POWER),$(folder)/stamps/source)
 
 ci:
 	@test "$(sort $(CI_STEPS))" = "$(sort $(subst $(comma), ,$(CI_LANES)))" \
@@ -310,6 +316,7 @@ include checks/deep_netlist.mk
 include checks/floorplan_deep.mk
 include checks/deep_proof.mk
 include checks/low_power.mk
+include checks/low_power_layout.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources
@@ -331,7 +338,7 @@ signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) --no-print-directory clean-bank clean-top clean-eco clean-compact clean-spares clean-metal clean-full clean-full-metal \
-		clean-duplicate-ack clean-deep
+		clean-duplicate-ack clean-deep clean-low-power
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory views-pll
@@ -344,6 +351,7 @@ signoff:
 	$(MAKE) --no-print-directory final-bank-full-metal
 	$(MAKE) --no-print-directory final-bank-duplicate-ack
 	$(MAKE) --no-print-directory gds-top-deep
+	$(MAKE) --no-print-directory gds-top-low-power
 	$(MAKE) --no-print-directory handoff-views-release
 	$(MAKE) --no-print-directory handoff-views-compact
 	$(MAKE) --no-print-directory handoff-views-spares
@@ -371,6 +379,8 @@ signoff:
 	$(call signoff_run,rob_top_duplicate_ack) || status=1; \
 	$(call signoff_run,rob_bank_deep) || status=1; \
 	$(call signoff_run,rob_top_deep) || status=1; \
+	$(call signoff_run,rob_bank_low_power) || status=1; \
+	$(call signoff_run,rob_top_low_power) || status=1; \
 	$(MAKE) --no-print-directory handoff-views-deep || status=1; \
 	$(MAKE) --no-print-directory counters-proof counters-proof-fails || status=1; \
 	$(MAKE) --no-print-directory counters-deposit counters-deposit-fails counters-deposit-mutants \
@@ -411,6 +421,12 @@ signoff:
 		reset-bypass-3.0 reset-bypass-mutant-3.0 \
 		check-scan-ports-top-deep-fails || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(DEEP_TOP) CONFIG=signoff/rob_top_deep.toml || status=1; \
+	$(MAKE) --no-print-directory checks-1.4 check-floorplan-bank-low-power || status=1; \
+	$(MAKE) --no-print-directory low-power-power-bench low-power-power-bench-1.3 low-power-power-bench-mutants \
+		low-power-bench-unread low-power-bench-unread-fails low-power-directed-bench low-power-directed-bench-synth \
+		low-power-directed-bench-netlist || status=1; \
+	$(MAKE) --no-print-directory bump-sources-check TOP=$(LOW_POWER_TOP) CONFIG=signoff/rob_top_low_power.toml \
+		|| status=1; \
 	$(MAKE) --no-print-directory check-clock-slew-fails || status=1; \
 	$(MAKE) --no-print-directory reset-bypass reset-bypass-mutant reset-bypass-mutant-fails || status=1; \
 	test $$status -eq 0
