@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The plan of release 2.1, the compact product with spare cells, was worked through against the 2.0 layouts and the flow (rows 39 to 43), and that of release 1.2, the full-size product with spare cells, against the 1.0, 1.1 and 2.1 records and the flow (rows 44 to 48). The change of release 1.3, which acknowledges path duplicates, was worked through against the interface, the bank's event logic, the message model and the 1.2 records (rows 49 to 51). The plan of release 3.0, the deep-window derivative, was worked through against the bank's pipeline, the benches, the constraints and the 2.0 and 2.1 traces (rows 52 to 55). The points of the first 3.0 pass that an integrator of the block would still reject were worked through against its record and layouts (rows 56 to 64). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case. A second round of cases on the same plan followed (rows 15 to 19). A third review, of the change that drives the PLL control pins from registers on ``ref_clk``, was given only the requirements, the plan and the proposed change (rows 20 to 29). Release 1.1 had the same kind of review (rows 30 to 35): its first proposal, a ``read_counter`` that clears the counter it reads, was dropped after three findings, and the 48-bit counters that replaced it were reviewed in turn. The plan of the compact derivative, release 2.0, was worked through against the figures of the released layouts (rows 36 to 38). The plan of release 2.1, the compact product with spare cells, was worked through against the 2.0 layouts and the flow (rows 39 to 43), and that of release 1.2, the full-size product with spare cells, against the 1.0, 1.1 and 2.1 records and the flow (rows 44 to 48). The change of release 1.3, which acknowledges path duplicates, was worked through against the interface, the bank's event logic, the message model and the 1.2 records (rows 49 to 51). The plan of release 3.0, the deep-window derivative, was worked through against the bank's pipeline, the benches, the constraints and the 2.0 and 2.1 traces (rows 52 to 55). The points of the first 3.0 pass that an integrator of the block would still reject were worked through against its record and layouts (rows 56 to 64). The plan of release 1.4, power at sustained load, was worked through against the bank's execute stage, the locked workload, the 1.3 power and drop figures and the draft limits (rows 65 to 69). The last column names the bench run (``+test=NAME``), model or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +332,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The steps run in lanes, up to six at once, with the source copies and cell models made once before them. Steps that share a build folder share a lane, and sign-off's RTL checks of the two 3.0 levels run in lanes of their own.
      - ``make ci`` (its last lines give each step's time and the total)
+   * - 65
+     - The row clear after ``rst_n`` runs through the write copy while no record is in X. With the copy loading only on a valid record, a core reset in mid-traffic leaves the last row of an open connection in it, and the clear writes that row into all 128 rows of every SRAM; records for other connections then read open and are accepted. A report operation is not a record either, so it would take ``next_seq`` from a stale R1 register.
+     - serious
+     - No register clock gating is added for the steady window, where every stage is busy in every cycle. A gate group that a run with idle cycles justifies must load on every kind of operation in its stage and on the row clear.
+     - ``resets`` (both seeds) of the locked bench; the power bench's case d (every row of every SRAM written to zero once, a held record dropped, a later ``open`` working)
+   * - 66
+     - Bits 70 and 200 of a connection are set out of order, then it is closed and reopened at base 5000. With word enables only for a set bit and a head advance, no word is written on the open, segment 5064 reads as set and is dropped as a duplicate, and a segment that never arrived is later reported delivered.
+     - moderate
+     - Word k is written for the set bit's word, each word the head passes, ``open`` and the row clear, from the registered bit index and per-word flags of the first-zero unit. The case of a read meeting a write of its own row is dropped, because with the read skip the only write in a cycle is from the operation three ahead.
+     - the power bench's case c (reopen clears every word; segments 5064 and 5190 are new bits) and case d; ``reopen`` of the locked bench
+   * - 67
+     - At four records per cycle every bank holds an operation in each of the 4,000 cycles of the steady window, so register gates never close, and the locked workload's aligned traffic gives each bank four rows, so a record meets its row among the three ahead in 58% of cycles. The read skip then saves about 8.7 mW a bank on the workload and nothing on traffic spread over 128 rows; the saving that the product keeps is the word enables' and the path writes'.
+     - serious
+     - Register gating is dropped for the steady window. The read skip's share is reported apart, from the power bench's run spread over 128 rows, and the power goal must hold without it.
+     - the power bench's cases h1 (128 rows, no read skipped) and h3 (four rows as the workload, 57.4% skipped); runs/low_power.rst, section Saving by change
+   * - 68
+     - The bank at sustained load draws about 48 mW and the top about 208 mW, so the 1.3 grids would read about 0.53% and 1.78%, over both limits, and a 1.4 that meets its power goal still about 1.54% at the top.
+     - moderate
+     - The top's M8 and M9 straps are sized again for the sustained-load current with no read skipped, over the 1.3 bumps, with the drop run at floorplan at both levels before placement. The bump map is kept. The baseline's drops on 1.3 and 3.0 are recorded, and each miss is an open item of its release.
+     - ``make ir-floorplan-bank-low-power`` (0.23%) and ``make ir-floorplan-top-low-power`` (1.12% and 1.09%, against 1.79% on the 1.2 grid); the drop at sign-off of both 1.4 levels; the 1.3 and 3.0 baselines (runs/low_power.rst)
+   * - 69
+     - The 2 mW charged to each SRAM on top of its Liberty power is the project's margin, not the requirements' basis. It is 14 of about 48 mW in a bank, and 67 mW of the top is fixed, so 20% of the total is about 27% of what the design controls, and the top's goal mostly judges the banks again. A baseline top built on the bank's whole-run sign-off would take 27.82 mW for each bank.
+     - moderate
+     - The goals are on the controlled power (``power_mw`` less 14 mW in a bank and 67 mW at the top) at 80% of the baseline's, and the baseline top is run on a steady-window bank run.
+     - ``rob_top_duplicate_ack_sustained``, whose run counts each bank with the 51.05 mW of ``rob_bank_duplicate_ack_sustained``; the goals of runs/low_power.rst

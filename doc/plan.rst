@@ -753,3 +753,186 @@ After the freeze the RTL stayed as it was. The clock tree of the bank changed: e
      - 281.580 x 312.432 um
      - 87,974.60 um2
      - aspect ratio 1.11
+
+Release 1.4: power at sustained load
+------------------------------------
+
+Every earlier release takes its power and its drop over the whole workload run, most of which is bring-up, isolated records and drain. Only the run's steady window (4,000 cycles at four records per cycle, between the bench's ``steady_start_ns`` and ``steady_end_ns``) carries sustained traffic, so the released figures are averages well below the block under load. Release 1.4 is the full-size product as a drop-in replacement for 1.3: the same function, outline, pins and bump map, with ``ID`` 0x524F4204, its power measured and its drop judged over the steady window. The power that its design controls is at least 20% below 1.3's at each level. The sources are 1.3's patched copy with a further RTL patch (low_power/rtl.patch), and the bench is 1.3's patched bench with a patch that changes only the expected ``ID`` (low_power/bench.patch), both applied by ``make low-power-source``. It is built by the whole flow from synthesis on the 1.2 floorplans into build/low_power. The sign-off configurations are ``rob_bank_low_power`` and ``rob_top_low_power``, on the 1.4 limits, and the modules keep their names. Releases 1.0 to 1.3, 2.0, 2.1, 3.0 and both trials stay frozen.
+
+Measurement
+~~~~~~~~~~~
+
+Sign-off's power of 1.4 is the workload run over its steady window, in ``func`` at TT, with 2 mW charged to each SRAM on top of its Liberty power. The charge is the project's margin over the requirements' basis of 2 mW per SRAM, kept for the drop. The 1.4 limits hold the window, corner, mode and charge, and no 1.4 configuration sets them. The controlled power is ``power_mw`` less the fixed charges: 14 mW in a bank (seven SRAMs) and 67 mW at the top (the banks' 56 mW, the queue SRAMs' 8 mW and the PLL's 3 mW).
+
+The baseline is the same measurement of the frozen 1.3 layouts: the bank first, then the top on that steady-window bank run, so that each bank counts with its sustained power (configurations ``rob_bank_duplicate_ack_sustained`` and ``rob_top_duplicate_ack_sustained``, run for power, drop and the GDS check that ties the bank's run to its layout). The 3.0 layouts are measured the same way. The record is runs/low_power.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - 1.3 over the whole run
+     - 1.3 over the steady window
+     - controlled
+     - goal of 1.4 (80%)
+   * - ``rob_bank``
+     - 27.82 mW
+     - 51.05 mW
+     - 37.05 mW
+     - 29.64 mW (``power_mw`` at most 43.64)
+   * - ``rob_top``
+     - 128.0 mW
+     - 225.58 mW
+     - 158.58 mW
+     - 126.86 mW (``power_mw`` at most 193.86)
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty charges 1.345 pJ on each edge of a clocked SRAM port, 2.152 mW for a port clocked in every cycle. In the steady window each 1.3 bank takes one record a cycle, and for each record it reads all seven SRAMs, writes all four window SRAMs and both path SRAMs, and writes the context SRAM on 0.069 of them: 13.07 port cycles, 28.1 mW of the bank's 37.05 mW of controlled power. The bank's registers, clock and logic take the other 9 mW, and the top's own cells about 5.5 mW of its 158.6 mW, so the changes are made in the bank's SRAM ports and the top changes only its ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - port cycles per record, 1.3
+     - 1.4 on the workload
+     - 1.4 spread over 128 rows
+     - saving on the workload
+   * - a window SRAM written only when its word changes
+     - 4 writes
+     - 1.015
+     - 1.000
+     - 6.4 mW
+   * - a path SRAM written only when its word changes
+     - 2 writes
+     - 1.000
+     - 1.000
+     - 2.2 mW
+   * - reads skipped where one of the three operations ahead forwards the row
+     - 7 reads
+     - 2.98
+     - 7
+     - 8.7 mW
+
+The window SRAM k is written for the word of a newly set bit, each word whose delivered bits are cleared as the head passes, all four words on ``open`` and all four for each row of the row clear after reset. The enables come from the bit index registered at R1, the test of whether the bit was already set, and four flags of the first-zero unit made from whole-word reductions beside its search, so they end at the enable registers and add nothing to the X loop. A path SRAM is written for the path that advances, ``set_path`` of a path in its word, ``open`` and the row clear. The context SRAM was already written only on a head advance, ``open`` and ``close``.
+
+A read is skipped when the operation one, two or three ahead has the same row, because the newest row then comes from the W register (one ahead), the write copy (two ahead) or the copy held for the read that met its write (three ahead). The compares are made when the operation enters R0, so the read enable is a register. A skipped read leaves the R1 data unused, since the forward selects take every consumer of it. Its gain depends on the traffic: 57% of reads on the locked workload, whose aligned traffic gives each bank four rows, none on records spread over a bank's 128 rows, and nearly all reads for one connection alone. Its share is reported apart, and the 20% must hold without it.
+
+No register clock gating is added for the steady window, because every stage holds an operation in every cycle there, so a gate would never close. A gate group that a run with idle cycles justifies must load on every kind of operation in its stage (record, command and report) and on the row clear, because the row clear writes through the write copy and a report takes its state from R1.
+
+Bounds of the power bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power bench (checks/low_power/power_tb.sv) drives one bank at its ports and counts the clocked cycles of each SRAM port per operation. Reads must equal the rule, and writes lie between the number of words whose content changed and the rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - reads of each SRAM
+     - window words written
+     - path words written
+     - context written
+   * - record, command or report whose row is not among the three operations ahead
+     - 1
+     - see below
+     - see below
+     - see below
+   * - the same with the row among the three ahead
+     - 0
+     - see below
+     - see below
+     - see below
+   * - record that sets a new bit
+     -
+     - the bit's word and each word the head passes
+     - 1 where its path advances
+     - 1 where the head advances
+   * - duplicate, out of window, dropped, path duplicate or gap
+     -
+     - 0
+     - 0
+     - 0
+   * - ``open``
+     -
+     - 4
+     - 2
+     - 1
+   * - ``close`` of an open connection
+     -
+     - 0
+     - 0
+     - 1
+   * - ``set_path``
+     -
+     - 0
+     - 1
+     - 0
+   * - ``read_window``, ``read_path``, ``read_context``, ``read_counter``, report
+     -
+     - 0
+     - 0
+     - 0
+   * - row clear after reset
+     - 0
+     - 4 in each of the 128 rows
+     - 2 in each row
+     - 1 in each row
+
+Per record this gives 5.07 port cycles on traffic like the locked workload's (four rows in random order), 9.09 on four rows in strict rotation, which meet exactly four apart, and 10.0 on records spread over 128 rows in order, each of which advances its head and writes the context. Release 1.3 gives 13.07 to 14.0 on the same runs.
+
+Grid
+~~~~
+
+The drop limits (0.5% in the bank, 1.5% on the top's grid, 2% summed, 1.5% on the PLL rail) are judged at the sustained-load power. At that load the 1.3 top reads 1.99% on VDD and 1.88% on VSS, and the summed drop 2.30%. The 1.4 grid is sized for the sustained power with no read skipped, about 42.5 mW a bank and 191 mW at the top, because traffic spread over many rows gets no skip. The bank's grid is kept: at floorplan, with each SRAM charged the most that one 1.3 SRAM drew in the steady window and 2 mW on top (53.2 mW in all), it reads 0.23% (``make ir-floorplan-bank-low-power``). At the top the 1.2 grid read 1.79% at floorplan. Its M8 and M9 straps are already the widest that the deck takes (2 and 4 um), so their pitches close to the least that keeps 1 um between the nets: M8 from 8 to 6 um and M9 from 12 to 10 um. The drop at floorplan is then 1.12% on VDD and 1.09% on VSS (``make ir-floorplan-top-low-power``), with the 1.3 bumps and bump map. The M7 straps stay 0.544 um wide, since a wider M7 takes tracks from the top's highest signal layer.
+
+Timing
+~~~~~~
+
+Every 1.3 timing target holds: setup at SS and hold at FF in both modes, the port budgets and clock-path slew at most 125 ps. The write enables and the read skip add logic ahead of the SRAM pins. Placed at SS with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, the 1.4 bank has +67.8 ps against +57.5 ps for the 1.2 bank that 1.3 keeps, and its worst path is the X loop's, from ``x_from_result`` to the event base. The new paths keep more than 120 ps (``make placed-paths-bank-low-power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ends at placement, SS
+     - 1.3 (1.2 placement)
+     - 1.4
+   * - window write enables
+     - +517.1 ps
+     - +121.2 ps
+   * - path write enables
+     - +309.4 ps
+     - +240.7 ps
+   * - read enable (``r0_valid`` in 1.3, ``r0_read`` in 1.4)
+     - +286.6 ps
+     - +121.2 ps
+   * - X loop
+     - +62.1 ps
+     - +73.6 ps
+   * - bank
+     - +57.5 ps
+     - +67.8 ps
+
+Sizes
+~~~~~
+
+The first synthesis of the 1.4 bank gives 21,171 cells and 5,457 flops, against 20,767 and 5,452 for 1.3's sources, and the top 7,271 cells and 1,980 flops. With the 34 spare flops the bank's 5,491 scan flops stand on 16 chains of 343 or 344, so the chain settings and scan ports of 1.2 hold: 16 chains a bank and 75 scan ports at the top. The first synthesis fills the 1.2 core (9,038.8 um2) to 56.1% by the floorplan check's count and 57.4% by the utilization check's, which judges the 1.0 freeze netlist at 56.2% as for 1.2 and 1.3, because the outline was fixed for it. The placed bank fills 64.4%. The cell ceilings of the limits, 44,000 and 28,000, hold these with room.
+
+RTL freeze of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.4 RTL is frozen at the sources of low_power/rtl.patch as committed in 517a76b, placed, routed and signed off in runs/low_power.rst. Both levels signed off with their first layouts, the controlled power is 76.8% of 1.3's in the bank and 78.3% at the top without the read skip's share, every drop is within its limit at sustained load, and the four bank survivors of sign-off's mutant draw are caught by the power bench or, for the counters, by a count that no bench run reaches, so the reports called for no further RTL change. Coverage is judged from this pass on. Any later 1.4 RTL change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - at freeze
+   * - ``rob_bank``
+     - 90.828 x 104.220 um, 9,466.1 um2 (1.2's)
+     - first synthesis 21,171 cells, 5,457 flops; 56.2% start for the 1.0 freeze netlist
+   * - ``rob_top``
+     - 255.656 x 244.380 um, 62,477.2 um2 (1.3's)
+     - first synthesis 7,271 cells, 1,980 flops; aspect ratio 1.05
+

@@ -326,6 +326,7 @@ Open
 - ``u_input.take`` stuck at 1 is shown unobservable outside its cone by a tool, and at the ports only by an argument over cycles (section Proofs and tests).
 - The drop of the bank rose from 0.297% to 0.389% at the buffer of window 3's clock branch in the channel.
 - No metal revision of 3.0 has been made, so the metal-only stage and its spares have no trial on 3.0.
+- At sustained load, over the workload's steady window, the 3.0 top's drop is 1.86% on VDD and 2.36% on VSS against 1.5%, and 2.85% summed with the bank's 0.485% against 2%, at 80.89 mW a bank and 345.13 mW at the top (runs/low_power.rst). The bank's own drop stays within 0.5%. Found after the release; the release stays released.
 
 Release status
 --------------

@@ -468,5 +468,49 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 14,348 and 87,975
      - release_3.0.rst
+   * - 1.3 and 3.0 at sustained load (baseline of 1.4)
+     - e9e6917
+     - both
+     - power, drop and GDS check of the frozen layouts over the steady window
+     -
+     -
+     -
+     -
+     -
+     - 1.3 bank 51.05 mW, top 225.58 mW, top drop 1.99% (over 1.5%); 3.0 bank 80.89 mW, top 345.13 mW, top drop 2.36%
+     - low_power.rst
+   * - 1.4 trial netlist, placement
+     - 517a76b
+     - both
+     - placement and global route, drops at floorplan
+     - +67.8 bank, +75.9 top (1.2: +57.5, +66.4)
+     - 0
+     -
+     - 0, 0.1% of the die over 100%
+     -
+     - 9,466 and 62,477; top drop at floorplan 1.12% (1.79% on the 1.2 grid)
+     - low_power.rst
+   * - 1.4 first top with 5 um M9 straps
+     - 517a76b
+     - top
+     - sign-off
+     - +91.7
+     - 0
+     - +13.3
+     - 0
+     - 41 markers of M9.W.5; straps back to 4 um at a 10 um pitch
+     - 62,477
+     - low_power.rst
+   * - 1.4 sign-off
+     - 607d0fd (recorded in this record's commit)
+     - both
+     - SIGNOFF PASS at rob_bank_low_power and rob_top_low_power, power goals met
+     - +99.3 bank, +91.7 top, +80.5 flat
+     - 0
+     - +14.6 bank, +13.3 top, +13.4 flat
+     - 0
+     - 0
+     - 9,466 and 62,477; bank 33.81 mW, top 156.59 mW, top drop 0.85%
+     - low_power.rst
 
 runs/releases.rst gives every release with its commit, sign-off configurations and record. runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

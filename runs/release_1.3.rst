@@ -258,6 +258,7 @@ The items below stand at the release commit de19ce5 (layouts of f0e9b03, sign-of
 - A retransmission above the window reaches no path step, so under 1.3 too it makes no word, as the interface specifies; a sender whose window runs ahead of the block's can still stall.
 - The message model's sender runs are small (one connection, the sender sends only sequence 0, no resets), because fuller ones did not finish within the time limit, and the pipeline model's pending run has one row. The unchanged ``messages`` run takes 213 s at the default eight threads against its 300 s limit. The model rejects words of an earlier session by a field of its own, because the 2-bit generation restarts after a core reset, so a sender that keeps a connection over a core reset could take a stale word; that is a weakness of the system, not of the block.
 - The north and south channels of the 1.0 and 1.1 tops are 12.012 um, 12 nm over the 12 um limit, because the banks' y origins were rounded to the nearest point of the M4 grid. Those layouts are frozen, so ``make checks`` and ``make checks-eco`` leave ``channels`` and ``pin-order`` out, and ``make check-channels`` on them fails with that finding. Releases 1.2 and 1.3 meet the limit.
+- At sustained load, over the workload's steady window, the 1.3 top's drop is 1.99% on VDD and 1.88% on VSS against 1.5%, and 2.30% summed with the bank's 0.31% against 2%, at 51.05 mW a bank and 225.58 mW at the top. The released figures are whole-run averages (27.82 and 128.0 mW). Found after the release by the 1.4 baseline (runs/low_power.rst); the release stays released, and release 1.4 is its replacement at that load.
 - The top's drop at floorplan is judged by OpenROAD's solver, because the router's read about half of it on the same inputs, and its cause was not found (tools/README.rst). Sign-off's drops are the figures of record.
 - The top's spares are 7.54% of its cells in 1.2 and 1.3 and 9.95% in 2.1, far over the 2% expected of a level, because the rule covers every channel row and the top's 12,111 cells are spread over 62,477 um2.
 - The 1.2 top's first detailed route stopped on 22 end-of-line violations at the pins of two queue SRAMs, which the same SRAM places did not give in 1.0. A scripted round that routes the nets in a violation again with every other wire standing cleared them (runs/full.rst); why the router stopped there was not found.

@@ -48,3 +48,5 @@ The repository holds seven released products, each rebuilt by ``make signoff`` f
      - runs/release_3.0.rst, runs/deep.rst
 
 Each release record gives the release run, and those from 1.1 on also the product's targets against its measured figures. runs/deep.rst gives the runs of 3.0 before its release.
+
+Release 1.4, power at sustained load (``rob_bank_low_power``, ``rob_top_low_power``, ``ID`` 0x524F4204), is being built as the replacement of 1.3 and is not released. Both levels signed off on their first layouts and the RTL is frozen (runs/low_power.rst). The configurations ``rob_bank_duplicate_ack_sustained``, ``rob_top_duplicate_ack_sustained``, ``rob_bank_deep_sustained`` and ``rob_top_deep_sustained`` measure the frozen 1.3 and 3.0 layouts at sustained load and are no products.

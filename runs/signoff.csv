@@ -132,6 +132,27 @@ rob_bank_full_metal_trial,setup_slack_ns,0.110679
 rob_bank_full_metal_trial,synth_cells,20804
 rob_bank_full_metal_trial,timed_endpoints,24116
 rob_bank_full_metal_trial,wire_length_um,183063
+rob_bank_low_power,bench_cycles,17239
+rob_bank_low_power,bench_max_idle_latency_cycles,11
+rob_bank_low_power,bench_random_records_per_cycle,2.613
+rob_bank_low_power,bench_records_per_cycle,4
+rob_bank_low_power,bench_single_records_per_cycle,0.998
+rob_bank_low_power,bench_steady_end_ns,9303
+rob_bank_low_power,bench_steady_start_ns,4303
+rob_bank_low_power,cell_area_um2,3981.7
+rob_bank_low_power,controlled_power_mw,19.8088
+rob_bank_low_power,controlled_power_without_skip_mw,28.4588
+rob_bank_low_power,core_area_um2,7925.16
+rob_bank_low_power,die_area_um2,9466.09
+rob_bank_low_power,excepted_endpoints,0
+rob_bank_low_power,exceptions,4
+rob_bank_low_power,hold_slack_ns,0.01458
+rob_bank_low_power,period_ns,1.25
+rob_bank_low_power,power_mw,33.8088
+rob_bank_low_power,setup_slack_ns,0.099276
+rob_bank_low_power,synth_cells,21164
+rob_bank_low_power,timed_endpoints,24114
+rob_bank_low_power,wire_length_um,184784
 rob_bank_metal_trial,bench_cycles,17239
 rob_bank_metal_trial,bench_max_idle_latency_cycles,11
 rob_bank_metal_trial,bench_random_records_per_cycle,2.613
@@ -310,6 +331,28 @@ rob_top_full_metal_trial,setup_slack_ns,0.062403
 rob_top_full_metal_trial,synth_cells,7236
 rob_top_full_metal_trial,timed_endpoints,10119
 rob_top_full_metal_trial,wire_length_um,213471
+rob_top_low_power,bench_cycles,17239
+rob_top_low_power,bench_max_idle_latency_cycles,11
+rob_top_low_power,bench_random_records_per_cycle,2.613
+rob_top_low_power,bench_records_per_cycle,4
+rob_top_low_power,bench_single_records_per_cycle,0.998
+rob_top_low_power,bench_steady_end_ns,9303
+rob_top_low_power,bench_steady_start_ns,4303
+rob_top_low_power,cell_area_um2,1724.64
+rob_top_low_power,controlled_power_mw,89.5922
+rob_top_low_power,controlled_power_without_skip_mw,124.192
+rob_top_low_power,core_area_um2,61389.4
+rob_top_low_power,die_area_um2,62477.2
+rob_top_low_power,excepted_endpoints,689
+rob_top_low_power,exceptions,14
+rob_top_low_power,hold_slack_ns,0.01327
+rob_top_low_power,max_delays_ns,1.25
+rob_top_low_power,period_ns,10
+rob_top_low_power,power_mw,156.592
+rob_top_low_power,setup_slack_ns,0.091737
+rob_top_low_power,synth_cells,7178
+rob_top_low_power,timed_endpoints,10117
+rob_top_low_power,wire_length_um,211910
 rob_top_metal_trial,bench_cycles,17239
 rob_top_metal_trial,bench_max_idle_latency_cycles,11
 rob_top_metal_trial,bench_random_records_per_cycle,2.613

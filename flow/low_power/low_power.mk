@@ -166,3 +166,12 @@ placed-power-bank-low-power: place-bank-low-power
 			|| { tail -5 $$level/logs/3_place_power.log; exit 1; }; \
 		echo "$$level with the activity of $$run:"; grep -E "^(Group|Sequential|Combinational|Clock|Macro|Pad|Total)" $$level/logs/3_place_power.log; \
 	done
+
+# pictures of the run record: the routed 1.4 top with its banks and the islands of both levels marked,
+# and the routed 1.4 bank
+.PHONY: picture-low-power
+picture-low-power:
+	$(MAKE) --no-print-directory -o $(LOW_POWER_TOP)/6_final.odb picture-top TOP=$(LOW_POWER_TOP) \
+		ROB_BANK_DEF=$(LOW_POWER_BANK)/6_final.def PICTURE=runs/layout_low_power.png PICTURE_OPTIONS="-rd islands=1"
+	klayout -zz -rd def_file=$(LOW_POWER_BANK)/6_final.def -rd png_file=runs/bank_low_power.png \
+		-rd image_width=360 -r flow/spares/picture.py
