@@ -12,9 +12,9 @@ Test and sign-off
    * - command
      - what it does
    * - ``make ci``
-     - the test command, which ``.ci/run`` calls: testbench, coverage and mutants at both levels, the bank through global placement with equivalence and the floorplan check, early constraint checks at both levels, the testbench on the 1.1 sources, the counters proof and the deposit testbench, the compact bank through global placement with equivalence and the floorplan check, the early checks of both compact levels, the pin-order comparison, the early checks of both 2.1, both 1.2 and both 1.3 levels, the spare checks and the 1.2 utilization check on their good and failing cases, the reset-bypass bench with its mutant, the directed bench of 1.3 on its RTL with its bound case and its RTL mutants, and for release 3.0 the early checks of the placed bank and of the top on the placed bank's views, the bank's floorplan check, the scan-port case of the top's floorplan, the directed bench, the window cases failing on 1.3, the mutant cases, sign-off's bench, coverage and mutant checks of both configurations on the RTL, the reset-bypass bench with its mutant, the floorplan cases of the 3.0 bank and the proofs of its first-zero join and of the take mutant. The steps run in lanes, up to ``CI_JOBS`` (6) at once, each with its log in ``build/ci_logs``. Every step runs, and the last line counts the steps passed and failed. ``make deep-bench`` is left to ``make signoff``, because sign-off's bench check in ``deep-signoff-mutants`` runs the same twelve runs with every window case.
+     - the test command, which ``.ci/run`` calls: testbench, coverage and mutants at both levels, the bank through global placement with equivalence and the floorplan check, early constraint checks at both levels, the testbench on the 1.1 sources, the counters proof and the deposit testbench, the compact bank through global placement with equivalence and the floorplan check, the early checks of both compact levels, the pin-order comparison, the early checks of both 2.1, both 1.2 and both 1.3 levels, the spare checks and the 1.2 utilization check on their good and failing cases, the reset-bypass bench with its mutant, the directed bench of 1.3 on its RTL with its bound case and its RTL mutants, and for release 3.0 the early checks of the placed bank and of the top on the placed bank's views, the bank's floorplan check, the scan-port case of the top's floorplan, the directed bench, the window cases failing on 1.3, the mutant cases, sign-off's bench, coverage and mutant checks of both configurations on the RTL, the reset-bypass bench with its mutant, the floorplan cases of the 3.0 bank and the proofs of its first-zero join and of the take mutant, and for release 1.4 sign-off's bench, coverage and mutant checks of both configurations on the RTL, the bank through placement with equivalence and its floorplan check, the early checks of both levels, and the power bench with its 1.3 case, its mutants and the unread-data runs. The steps run in lanes, up to ``CI_JOBS`` (6) at once, each with its log in ``build/ci_logs``. Every step runs, and the last line counts the steps passed and failed. ``make deep-bench`` is left to ``make signoff``, because sign-off's bench check in ``deep-signoff-mutants`` runs the same twelve runs with every window case.
    * - ``make signoff``
-     - release 1.0 from a clean build to GDS, both ECOs, the compact derivative, releases 2.1 and 1.2 with their metal trials, release 1.3 on the routed 1.2 layouts, release 3.0 by the whole flow, the PLL and hand-off views, the eighteen sign-off runs with ``--record`` (``SIGNOFF_FLAGS=--release`` for a release run), the proof, the deposit testbench, the paths through the spares that the 1.3 bank uses, the dead-end case, the directed bench of 1.3, the bump-source, pin-order and pin-table comparisons, the project's own checks on the 1.1, the compact, the 2.1, the 1.2, both merged trial, the 1.3 and the 3.0 layouts, and the 3.0 benches
+     - release 1.0 from a clean build to GDS, both ECOs, the compact derivative, releases 2.1 and 1.2 with their metal trials, release 1.3 on the routed 1.2 layouts, release 3.0 and release 1.4 by the whole flow, the PLL and hand-off views, the twenty sign-off runs with ``--record`` (``SIGNOFF_FLAGS=--release`` for a release run), the proof, the deposit testbench, the paths through the spares that the 1.3 bank uses, the dead-end case, the directed bench of 1.3, the bump-source, pin-order and pin-table comparisons, the project's own checks on the 1.1, the compact, the 2.1, the 1.2, both merged trial, the 1.3 and the 3.0 layouts, and the 3.0 benches
    * - ``make model``
      - the Murphi models of the message protocol and the bank pipeline, the message model under both rules of the acknowledgment, where it must fail under that of release 1.2 and pass under that of release 1.3
    * - ``make counters-proof``, ``make counters-deposit``
@@ -135,6 +135,41 @@ Release 3.0
    * - ``make picture-deep``, ``make bump-sources-top-deep``
      - the pictures of the placed 3.0 bank and top and of the routed top in runs/, and the sources of the top's sign-off configuration from its floorplan's bumps
 
+Release 1.4
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make low-power-source``
+     - the 1.4 sources in ``build/low_power/src``: the 1.3 sources with low_power/rtl.patch, and the bench and the 1.3 directed bench with low_power/bench.patch
+   * - ``make place-bank-low-power``, ``make final-bank-low-power``, ``make gds-top-low-power``
+     - the 1.4 bank through placement or to its views, and then the top around four of them, by the whole flow in ``build/low_power`` on the 1.2 floorplans
+   * - ``make equiv-bank-low-power``, ``make equiv-placed-bank-low-power``
+     - equivalence of the first synthesis with the 1.4 RTL, and of the placed netlist with the first synthesis
+   * - ``make early-bank-low-power``, ``make early-top-low-power-ci``, ``make check-floorplan-bank-low-power``
+     - the early checks of the placed bank and of the top synthesized on the placed bank's views, and the bank's floorplan check
+   * - ``make place-top-low-power-early``, ``make placed-paths-bank-low-power``, ``make placed-power-bank-low-power``
+     - the top placed on the placed bank's views, the placed slack of the write enables, the read enable and the X loop beside 1.3's, and the placed bank's power with the steady-window activity beside 1.3's
+   * - ``make ir-floorplan-bank-low-power``, ``make ir-floorplan-top-low-power``
+     - the drops at floorplan at the sustained-load power that the plan expects with no read skipped
+   * - ``make checks-1.4``
+     - the project's own checks on the merged 1.4 layout with 1.2's targets, and the spare checks
+   * - ``make low-power-power-bench``, ``make low-power-power-bench-1.3``, ``make low-power-power-bench-mutants``
+     - the power bench on the 1.4 RTL, on the 1.3 RTL, where it must fail in the listed cases, and on the RTL mutants of tests/cases/low_power
+   * - ``make low-power-bench-unread``, ``make low-power-bench-unread-fails``
+     - the twelve locked bench runs with an SRAM model that returns random data from a port that was not read, on the 1.4 RTL and on a mutant that skips a read without forwarding
+   * - ``make low-power-directed-bench``, ``-synth``, ``-netlist``
+     - the 1.3 directed bench with the 1.4 ID on the 1.4 RTL, on the synthesized and on the final netlists
+   * - ``make low-power-signoff-function-bank``, ``make low-power-signoff-function-top``
+     - sign-off's bench, coverage and mutant checks of both 1.4 configurations on the RTL, each in a folder of its own
+   * - ``make picture-low-power``, ``make bump-sources-top-low-power``
+     - the pictures of the routed 1.4 top and bank in runs/, and the sources of the top's sign-off configuration from its floorplan's bumps
+   * - ``signoff run signoff/rob_bank_duplicate_ack_sustained.toml --only power,ir,lvs``, then ``signoff run signoff/rob_top_duplicate_ack_sustained.toml --only power,ir``
+     - the 1.3 layouts measured with the 1.4 power setting (the same with ``deep`` for 3.0); ``python3 flow/low_power/port_cycles.py build/signoff/NAME`` reads the power split and SRAM port cycles of a bank's run
+
 Hand-off
 --------
 
@@ -157,3 +192,4 @@ Sources of each build
 - flow/full/, flow/rob_bank/full.tcl and flow/rob_top/full.tcl: the build of release 1.2 and its metal trial (metal/full/); flow/trace/: the trace of 2.1's open points
 - duplicate_ack/ and flow/duplicate_ack/: the build of release 1.3, with its RTL, bench and gate-level patches
 - deep/ and flow/deep/, flow/rob_bank/deep.tcl and flow/rob_top/deep.tcl: the build of release 3.0, with its RTL and bench patches
+- low_power/, flow/low_power/ and flow/rob_top/low_power.tcl: the build of release 1.4, with its RTL and bench patches

@@ -502,7 +502,7 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 62,477
      - low_power.rst
    * - 1.4 sign-off
-     - 607d0fd (recorded in this record's commit)
+     - 607d0fd (recorded at 8cba698)
      - both
      - SIGNOFF PASS at rob_bank_low_power and rob_top_low_power, power goals met
      - +99.3 bank, +91.7 top, +80.5 flat

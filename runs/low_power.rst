@@ -231,7 +231,7 @@ The first 1.4 top took 5 um M9 straps, and sign-off's DRC found 41 markers of ``
 First full pass
 ---------------
 
-``make gds-top-low-power`` built both levels through scan, clock trees, routing, the route-stage ECO, fill and GDS, the top on the bank's final views, in 31 s for the bank and 53 s for the top at eight threads. Global routing ended with no edge over capacity before detailed routing at both levels, and detailed routing with no violation. ``signoff run signoff/rob_bank_low_power.toml --record`` and then ``signoff run signoff/rob_top_low_power.toml --record`` gave SIGNOFF PASS for both, in ``func`` and ``shift`` at SS, TT and FF, and recorded their rows in runs/signoff.csv. The first top run, with the 5 um M9 straps, failed DRC on ``M9.W.5`` (section Drops at floorplan) and, because the bank's first run had no rows to compare, levels and record. The bank's layouts did not change between its two runs.
+``make gds-top-low-power`` built both levels through scan, clock trees, routing, the route-stage ECO, fill and GDS, the top on the bank's final views, in 31 s for the bank and 53 s for the top at eight threads. Global routing ended with no edge over capacity before detailed routing at both levels, and detailed routing with no violation. ``signoff run signoff/rob_bank_low_power.toml --record`` and then ``signoff run signoff/rob_top_low_power.toml --record`` gave SIGNOFF PASS for both, in ``func`` and ``shift`` at SS, TT and FF, and recorded their rows in runs/signoff.csv (commit 8cba698). The first top run, with the 5 um M9 straps, failed DRC on ``M9.W.5`` (section Drops at floorplan) and, because the bank's first run had no rows to compare, levels and record. The bank's layouts did not change between its two runs.
 
 .. list-table::
    :header-rows: 1
