@@ -292,6 +292,30 @@ First full pass
      - 29 of 30, 20 of 20
      - 29 of 30, 19 of 20
 
+Excerpts of the two runs:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+           drop/VDD 0.25686 % (at most 0.5), 1.8 mV at g_path1_u_path_u_macro_clock_buffer (79.218, 38.61)
+           drop/VSS 0.26314 % (at most 0.5), 1.84 mV at clkbuf_leaf_1_core_clk (40.23, 11.34)
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS rob_bank_low_power: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  slack        48 of 48 items passed
+   PASS  power        4 of 4 items passed
+           note: each rob_bank counts with the 33.81 mW of its own run
+   PASS  ir           4 of 4 items passed
+           drop/VDD 0.73171 % (at most 1.5), 5.12 mV at u_bank3 (198.246, 64.257)
+           drop/VSS 0.85357 % (at most 1.5), 5.98 mV at u_bank1 (57.414, 64.641)
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        8 of 8 items passed
+   figures: ... power_mw=156.59 ... controlled_power_mw=89.592 controlled_power_without_skip_mw=124.19
+   SIGNOFF PASS rob_top_low_power: 30 passed; not applicable: frozen, antenna, faults
+
 The bank lost 13.5 ps of setup against 1.3, whose placement is 1.2's, and its worst path is now a 48-bit counter's increment. At placement the window write enables lost the most, from +517.1 to +121.2 ps, and they end the flow with room. The top gained 29.3 ps. It is a new placement and route of an unchanged netlist but for the revision ties, and its worst path is still a lane's input.
 
 ``make checks-1.4`` ran the project's own checks on the merged 1.4 layouts with 1.2's targets: 15 of 15 checks and 8 of 8 spare checks passed (handoff-sdc is left out until the 1.4 hand-off exists). Flat timing reads +80.5 ps of setup (func, SS) and +13.4 ps of hold (func and shift, FF). The bank's port registers are within +7.7 to +12.9 ps of the top's over SS, TT and FF, the worst clock pin is 93.0 ps at SS against the 125 ps of the plan, the top's Liberty view is within 2.6 ps of flat timing, SLVT takes 5.1% of the bank's cells and 3.6% of the top's, the bank's 16 chains hold 343 or 344 flops and the top's 75 chains 181 to 344, each shifting 64 bits, the channels are 11.964 to 12.000 um, the pins equal the 1.2 tables (which 1.3 keeps) on every edge, and the farthest cell stands 16.809 um from a bank island and 17.323 um from a top island. The start utilization judges the 1.0 freeze netlist in the 1.2 core, 56.2%, and prints the 1.4 synthesis beside it, 57.4% by the check's own count (56.1% by the floorplan check's). ``make low-power-directed-bench``, ``-synth`` and ``-netlist`` ran the 1.3 directed bench on the 1.4 RTL, synthesis and final netlists, 12 of 12 cases each, least margin 19 cycles.
