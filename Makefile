@@ -216,7 +216,8 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 	deep-join-proof deep-join-proof-fails deep-take-proof deep-take-proof-fails \
 	low-power-signoff-function-bank low-power-signoff-function-top early-bank-low-power equiv-placed-bank-low-power \
 	check-floorplan-bank-low-power early-top-low-power-ci low-power-power-bench low-power-power-bench-1.3 \
-	low-power-power-bench-mutants low-power-bench-unread low-power-bench-unread-fails
+	low-power-power-bench-mutants low-power-bench-unread low-power-bench-unread-fails low-power-counters-deposit \
+	low-power-mailbox-idle low-power-mailbox-idle-fails low-power-mailbox-idle-survivor
 
 # lanes of the test command
 # The steps of a lane run one after another, and up to CI_JOBS lanes run at once, in the order given,
@@ -229,6 +230,7 @@ CI_LANES := deep-signoff-mutants-top deep-signoff-mutants-bank function-top \
 	low-power-signoff-function-top low-power-signoff-function-bank \
 	early-bank-low-power,equiv-placed-bank-low-power,check-floorplan-bank-low-power,early-top-low-power-ci \
 	low-power-power-bench,low-power-power-bench-1.3,low-power-power-bench-mutants,low-power-bench-unread,low-power-bench-unread-fails \
+	low-power-counters-deposit,low-power-mailbox-idle,low-power-mailbox-idle-fails,low-power-mailbox-idle-survivor \
 	deep-join-proof,deep-join-proof-fails,deep-take-proof,deep-take-proof-fails \
 	early-bank-deep,check-floorplan-bank-deep,check-floorplan-fails-deep,early-top-deep-ci,check-scan-ports-top-deep-fails \
 	early-bank-full,early-top-full-ci,early-top-duplicate-ack-ci \
@@ -317,6 +319,7 @@ include checks/floorplan_deep.mk
 include checks/deep_proof.mk
 include checks/low_power.mk
 include checks/low_power_layout.mk
+include checks/low_power_counters.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources
@@ -424,7 +427,8 @@ signoff:
 	$(MAKE) --no-print-directory checks-1.4 check-floorplan-bank-low-power || status=1; \
 	$(MAKE) --no-print-directory low-power-power-bench low-power-power-bench-1.3 low-power-power-bench-mutants \
 		low-power-bench-unread low-power-bench-unread-fails low-power-directed-bench low-power-directed-bench-synth \
-		low-power-directed-bench-netlist || status=1; \
+		low-power-directed-bench-netlist low-power-counters-deposit low-power-counters-deposit-netlist \
+		low-power-mailbox-idle low-power-mailbox-idle-fails low-power-mailbox-idle-survivor || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(LOW_POWER_TOP) CONFIG=signoff/rob_top_low_power.toml \
 		|| status=1; \
 	$(MAKE) --no-print-directory check-clock-slew-fails || status=1; \

@@ -921,7 +921,7 @@ The first synthesis of the 1.4 bank gives 21,171 cells and 5,457 flops, against 
 RTL freeze of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1.4 RTL is frozen at the sources of low_power/rtl.patch as committed in 517a76b, placed, routed and signed off in runs/low_power.rst. Both levels signed off with their first layouts, the controlled power is 76.8% of 1.3's in the bank and 78.3% at the top without the read skip's share, every drop is within its limit at sustained load, and the four bank survivors of sign-off's mutant draw are caught by the power bench or, for the counters, by a count that no bench run reaches, so the reports called for no further RTL change. Coverage is judged from this pass on. Any later 1.4 RTL change needs a reason from a report, a review or a failing test.
+The 1.4 RTL is frozen at the sources of low_power/rtl.patch as committed in 517a76b, placed, routed and signed off in runs/low_power.rst. Both levels signed off with their first layouts, the controlled power is 76.8% of 1.3's in the bank and 78.3% at the top without the read skip's share, every drop is within its limit at sustained load, and the four bank survivors of sign-off's mutant draw are caught by the power bench and the counters' deposit testbench, and the top's new survivor changes nothing at the ports, so the reports called for no further RTL change. Coverage is judged from this pass on. Any later 1.4 RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1

@@ -397,7 +397,9 @@ The goals hold at both levels without the read skip's share, by 1.2 mW in the ba
 Survivors
 ~~~~~~~~~
 
-The bank's mutant draw leaves four survivors. ``u_input.r0_read`` stuck at 1 and the carry term of ``u_first_zero`` through two full words change only which SRAM ports are clocked, or a word that the locked bench's traffic never clears that way; the power bench catches both (``make low-power-power-bench-mutants``, cases i1 and i2 and every case for the read). The two counter mutants are 1.3's and need a count that no bench run reaches. The top's draw leaves the reset synchronizer's test bypass, as in every release (``make reset-bypass-mutant``), and the mailbox's idle flag with ``|pending_next`` stuck at 0, which the 1.3 draw did not take.
+The bank's mutant draw leaves four survivors. ``u_input.r0_read`` stuck at 1 and the carry term of ``u_first_zero`` through two full words change only which SRAM ports are clocked, or a word that the locked bench's traffic never clears that way; the power bench catches both (``make low-power-power-bench-mutants``, cases i1 and i2 and every case for the read). The two counter mutants are 1.3's and need a count that no bench run reaches; the deposit testbench on the 1.4 RTL catches both (``make low-power-counters-deposit``: 117 of 117 reads on the RTL, 4 and 8 failed reads on the mutants) and reads 117 of 117 on the final 1.4 bank netlist (``make low-power-counters-deposit-netlist``).
+
+The top's draw leaves the reset synchronizer's test bypass, as in every release (``make reset-bypass-mutant``), and the mailbox's idle flag with ``|pending_next`` stuck at 0, which the 1.3 draw did not take. That mutant keeps the idle flag high for one or two core cycles after a command is taken. The APB side already holds ``busy`` by its request flag for the whole command, and its abort needs the flag to fall and rise again, so no port or register that the interface defines can differ. A directed bench of the project's own (checks/low_power/mailbox_idle_tb.sv) drives a command under APB and core resets at swept offsets, with the APB clock drifting through every phase of the core clock at 800 to 400 MHz, and judges ``busy``, ``aborted``, the results and the counters. It passes on the 1.4 RTL (``make low-power-mailbox-idle``, 13 cases), fails on two other changes of the same line (``make low-power-mailbox-idle-fails``), and with the survivor gives the same 15,586 lines of port and register traces as without it, although the mutant's flag differs in 1,606 core cycles and reaches the APB domain's synchronizer 8 times (``make low-power-mailbox-idle-survivor``). That is shown by simulation and by the argument above, not by a proof.
 
 RTL freeze
 ~~~~~~~~~~
@@ -410,4 +412,4 @@ Open
 - The 1.4 hand-off (build/handoff_1.4) and its integration notes are not written yet, so handoff-sdc has not run on 1.4.
 - The read skip's share is a constant of the goals, 8.65 mW a bank from the power bench's cases h1 and h3, not a figure of each sign-off run.
 - The drops at floorplan were taken at the power with no read skipped (191.3 mW at the top, 1.12% and 1.09%), which no sign-off run measures: sign-off's 0.73% and 0.85% are at the workload's 156.6 mW, with the skip. A sign-off run on traffic spread over many rows would need a workload that the locked bench does not have.
-- The mailbox survivor at the top is listed in section Survivors until a test catches it.
+- The mailbox survivor at the top is shown unobservable at the ports by simulation and an argument, not by a proof (section Survivors).
