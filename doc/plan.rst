@@ -853,11 +853,16 @@ The power bench (checks/low_power/power_tb.sv) drives one bank at its ports and 
      - 0
      - 0
      - 0
-   * - ``open``
+   * - ``open`` of a closed connection
      -
      - 4
      - 2
      - 1
+   * - ``open`` of an open connection, ``close`` of a closed one
+     -
+     - 0
+     - 0
+     - 0
    * - ``close`` of an open connection
      -
      - 0
