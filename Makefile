@@ -303,6 +303,7 @@ include flow/deep/deep.mk
 include flow/deep/loop.mk
 include flow/deep/top.mk
 include flow/low_power/low_power.mk
+include flow/low_power/handoff.mk
 include flow/trace/trace.mk
 
 # the project's own checks
@@ -384,6 +385,7 @@ signoff:
 	$(call signoff_run,rob_top_deep) || status=1; \
 	$(call signoff_run,rob_bank_low_power) || status=1; \
 	$(call signoff_run,rob_top_low_power) || status=1; \
+	$(MAKE) --no-print-directory handoff-views-low-power || status=1; \
 	$(MAKE) --no-print-directory handoff-views-deep || status=1; \
 	$(MAKE) --no-print-directory counters-proof counters-proof-fails || status=1; \
 	$(MAKE) --no-print-directory counters-deposit counters-deposit-fails counters-deposit-mutants \

@@ -5,19 +5,19 @@
 # pins they keep: the top's 1.4 limits, the 1.2 pin tables (which 1.3 keeps) and the 1.4 sources in the
 # reset bench. The bank's outline was fixed at the 1.0 freeze, so the start utilization judges the 1.0
 # synthesis in the 1.2 core and prints the start of the 1.4 synthesis beside it, as for 1.2 and 1.3.
-# handoff-sdc waits for the 1.4 hand-off. The spare checks follow with the region rule and no used spares.
+# handoff-sdc times the 1.4 hand-off. The spare checks follow with the region rule and no used spares.
 CHECKS_LOW_POWER = $(CHECKS)/low_power
 
 low_power_checks = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECKS=$(CHECKS_LOW_POWER) \
 	CHECK_BANK=$(LOW_POWER_BANK) CHECK_TOP=$(LOW_POWER_TOP) \
-	SIGNOFF_BANK=build/signoff/rob_bank_low_power SIGNOFF_TOP=build/signoff/rob_top_low_power \
+	SIGNOFF_BANK=build/signoff/rob_bank_low_power SIGNOFF_TOP=build/signoff/rob_top_low_power HANDOFF_CHECKED=$(HANDOFF_LOW_POWER) \
 	CHECK_TOP_LIMITS=signoff/rob_top_low_power.limits.toml CHECK_START_UTILIZATION=56 \
 	BANK_SYNTH=$(FULL_FREEZE_SYNTH) CHECK_OWN_SYNTH=$(LOW_POWER_BANK)/synth/rob_bank.v CHECK_PIN_TABLES=doc/pins/full \
 	RESET_RTL="$(LOW_POWER_BANK_RTL) $(LOW_POWER_TOP_RTL) $(PLL_MODEL) $(SRAM_MODEL) $(CHECKS_LOW_POWER)/cells/kit_R.v"
 
 checks-1.4: low-power-source
 	@status=0; \
-	$(low_power_checks) checks CHECK_NAMES="$(filter-out handoff-sdc,$(CHECK_NAMES)) $(CHECK_OUTLINE_NAMES) clock-slew" \
+	$(low_power_checks) checks CHECK_NAMES="$(CHECK_NAMES) $(CHECK_OUTLINE_NAMES) clock-slew" \
 		|| status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-spares CHECKS=$(CHECKS_LOW_POWER) \
 		CHECK_BANK=$(LOW_POWER_BANK) CHECK_TOP=$(LOW_POWER_TOP) CHECK_SPARE_REGIONS=1 || status=1; \

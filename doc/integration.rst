@@ -711,7 +711,7 @@ The bank's patch takes two spares of one island. The top's revision move takes n
 
 .. include:: islands/duplicate_ack/rob_top.rst
 
-A later fix of 1.3 takes the steps of a 1.2 fix (section Metal fixes of release 1.2) on the routed 1.3 databases, with the unused spares of these tables, and reads 0x524F4204 or more.
+A later fix of 1.3 takes the steps of a 1.2 fix (section Metal fixes of release 1.2) on the routed 1.3 databases, with the unused spares of these tables, and reads 0x524F4205 or more, because 0x04 is release 1.4's.
 
 Release 3.0
 -----------
@@ -1005,3 +1005,299 @@ Spares and metal fixes of release 3.0
 The islands follow the names, wiring and mixes of release 1.2 (section Spare islands of release 1.2). The bank has 25 islands of the full mix (500 spare cells, 50 of them flops), and the top has 38 of the full mix and 44 of the channel mix (1,156 cells, 76 flops). ``flow/spares/islands.py`` writes their centres and boxes, and the places of the revision pairs, into ``build/handoff_3.0/islands``. The notes hold no copy of these tables, and no sign-off configuration compares them.
 
 No metal revision and no trial of the metal-only stage has been made on the 3.0 layouts, and no make target runs the stage on 3.0. A fix of 3.0 would take the steps of a 1.2 fix (section Metal fixes of release 1.2) on the routed 3.0 databases, with targets and sign-off configurations of its own that are not yet written, and the mask comparison would show which metal masks it changes. Until a trial has been run, that a 3.0 fix keeps every mask above M4 is expected from the 1.2 stage and has not been shown.
+
+Release 1.4
+-----------
+
+Release 1.4 is the full-size product with lower power at sustained load, and it replaces release 1.3 in place. Its function is that of release 1.3, with the window and path SRAMs written only where a word changes and SRAM reads skipped where one of the three operations ahead forwards the row. The plan derives it (section Release 1.4: power at sustained load). Port names, port budgets, clocks, modes, the reset and test sequences, the outlines, the places of the banks, SRAMs and PLL, the PLL keep-out, every signal pin and the bump map are those of release 1.3, so the connections, constraints and bumps around the block that serve 1.3 serve 1.4. The block is built again by the whole flow from synthesis on the 1.2 floorplans, so its cells, clock trees, wires and scan chains are new. Every view of 1.3 must therefore be replaced by the 1.4 view of the same name, and no view of 1.3 can be used with those of 1.4.
+
+The figures of release 1.4 come from its sign-off runs ``build/signoff/rob_bank_low_power`` and ``build/signoff/rob_top_low_power`` (their ``report.json``, recorded in commit 8cba698) on the layouts of commit 607d0fd, and from ``make handoff-views-low-power``, ``make checks-1.4`` and ``handoff-sdc`` on the same layouts where they are named. The figures of 1.3 at sustained load come from the runs ``build/signoff/rob_bank_duplicate_ack_sustained`` and ``build/signoff/rob_top_duplicate_ack_sustained`` on the frozen 1.3 layouts (run record Release 1.4: power at sustained load, section Baseline at sustained load).
+
+Hand-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-1.4`` builds the 1.4 layouts where they are out of date and writes their views into ``build/handoff_1.4``, and ``make handoff-views-low-power`` writes them from the layouts in the build as they stand. ``make handoff`` writes release 1.4 last. The folder holds the views of the 1.3 hand-off under the same names. As in the 3.0 hand-off, it also holds each level's final DEF and a bump table. It has no tables of used spares or changed masks, because 1.4 is no metal revision. Its ``MANIFEST`` gives the release as ``1.4 (full-size product, power at sustained load)``, and it listed 44 files after ``make handoff-views-low-power`` on the signed-off layouts, against 43 in the 1.3 hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - files
+     - count
+     - against release 1.3
+   * - ``rob_top``
+     - GDS, abstract LEF, Liberty at SS, TT and FF, netlist with and without fill, tap and decap cells, SPEF, standalone constraints of both modes at each corner, final DEF
+     - 15
+     - the DEF added
+   * - ``rob_bank``
+     - the same views of the bank
+     - 15
+     - the DEF added
+   * - ``rob_pll``
+     - abstract LEF, Liberty at SS, TT and FF, behavioral model
+     - 5
+     - unchanged
+   * - ``pins``
+     - ``rob_top_{west,east,north,south}.rst``, ``rob_bank_east.rst``
+     - 5
+     - equal byte for byte
+   * - ``islands``
+     - ``rob_bank.rst``, ``rob_top.rst``, ``revision_bits.rst``
+     - 3
+     - new places
+   * - ``bumps``
+     - ``rob_top.rst``
+     - 1
+     - added
+   * - ``metal``
+     -
+     - 0
+     - ``used_spares.rst`` and ``masks.rst`` left out
+
+The pin tables are written under the name and product of the 1.2 hand-off, as those of 1.3 are, and the recipe fails unless each equals its copy in doc/pins/full byte for byte. ``flow/handoff/pin_order.py`` then compares each edge with the 1.1 tables in doc/pins for order, layers and positions. On the signed-off layouts all five tables were equal to doc/pins/full, and all five edges kept the order, layers and positions of 520, 132, 83 and 155 top pins and 267 bank pins. The bump table gives the feed points of every row of bumps as the top's floorplan reported them, and the recipe writes it only where they are the ``[power]`` sources of ``signoff/rob_top_low_power.toml``.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 0x524F4204 in release 1.4 and 0x524F4203 in release 1.3. The upper three bytes name the function of releases 1.x and 2.x. The low byte takes the next value after 1.3's, although 1.4 is a new layout and not a metal revision. Release 1.4 has every feature of revision 0x03, so a driver that tests the low byte for 0x02 or more, or 0x03 or more, runs on 1.4 without change. The revision pairs stand at new places in the 1.4 top (``islands/revision_bits.rst``), with bit 2 on its tie-high and the other seven on their tie-lows in the hand-off netlist.
+
+Power and drop at sustained load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power of release 1.4 is measured over the workload's steady window (4,303 to 9,303 ns, 4,000 cycles at four records per cycle) in ``func`` at TT, with 2 mW charged to each SRAM on top of its Liberty power, and the static drops are judged at that power. The power that the design controls is ``power_mw`` less 14 mW in a bank and 67 mW at the top, which are the charges of the SRAMs, the banks' charges and the PLL's 3 mW. Release 1.3 is measured in the same way on its frozen layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3 bank
+     - 1.4 bank
+     - 1.3 top
+     - 1.4 top
+   * - ``power_mw``
+     - 51.05 mW
+     - 33.81 mW
+     - 225.58 mW
+     - 156.59 mW
+   * - controlled
+     - 37.05 mW
+     - 19.81 mW (53.5%)
+     - 158.58 mW
+     - 89.59 mW (56.5%)
+   * - controlled without the read skip's share
+     -
+     - 28.46 mW (76.8%)
+     -
+     - 124.19 mW (78.3%)
+   * - drop on ``VDD``
+     - 0.236%
+     - 0.257%
+     - 1.991%
+     - 0.732%
+   * - drop on ``VSS``
+     - 0.309%
+     - 0.263%
+     - 1.875%
+     - 0.854%
+   * - top drop summed with the bank's worst
+     -
+     -
+     - 2.30%
+     - 1.12%
+   * - drop on ``VDD_PLL`` and ``VSS_PLL``
+     -
+     -
+     - 0.165% and 0.043%
+     - 0.165% and 0.043%
+
+The limits are those of release 1.3: 0.5% in the bank, 1.5% on the top grid, 2% summed and 1.5% on the PLL rail. Release 1.4 meets every one at sustained load, and release 1.3 misses the top's 1.5% on both supplies and the summed 2% there, which stays an open item of 1.3. The 1.4 runs measure the steady window alone, so 1.4 has no figure over the whole workload run to set beside the released 1.3 figures of 27.82 and 128.00 mW.
+
+The read skip's share depends on the traffic. On the workload it takes 57% of the SRAM reads, but records spread over a bank's 128 rows skip no read, and the bank then draws about 8.65 mW more, a figure of the power bench and not of a sign-off run. With no read skipped, the block draws about 42.5 mW a bank and 191 mW at the top. At that power the top's grid read 1.12% on ``VDD`` and 1.09% on ``VSS`` at floorplan in OpenROAD's solver (``make ir-floorplan-top-low-power``), which no sign-off run has measured. A chip's supply should be planned for that power.
+
+Grid and bumps of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's grid keeps the strap widths of release 1.3, 2 um on M8 and 4 um on M9, and closes their pitches from 8 to 6 um on M8 and from 12 to 10 um on M9. The M7 straps and the bank's grid are those of 1.3. The grid lies inside the block, and the bumps, their nets and their places are those of 1.3. Under each ``VDD`` and ``VSS`` bump the denser M9 straps give two feed points, 48 for each net against 38 in 1.3, which the bump table and the ``[power]`` sources of ``signoff/rob_top_low_power.toml`` list. ``VDD_PLL`` and ``VSS_PLL`` keep their bumps and straps, fed at (133.448, 11.992) and (130.448, 19.992).
+
+The top's abstract LEF gives the M9 straps as the pins of ``VDD`` and ``VSS``, so ``rob_top.lef`` has 25 ``VDD`` and 26 ``VSS`` straps on M9 where that of 1.3 has 21 of each. Compared pin by pin with the 1.3 hand-off, every other pin of ``rob_top.lef``, its obstructions and its size, and the whole of ``rob_bank.lef``, are unchanged. A chip-level connection to the block's M9 straps must be checked against the 1.4 LEF.
+
+Clocking of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees are new, so the neighbours' tree must be matched to the 1.4 delays below, which come from the own check ``clock`` of ``make checks-1.4``, flat with both final netlists and parasitics in ``func``. The 1.3 delays come from the same check of ``make checks-1.3``. A tree matched to 1.3 adds 12.3 to 22.2 ps more than 1.4 needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``CLKOUT`` to the top's 707 port registers, mean (range)
+     - ``CLKOUT`` to ``core_clk_out``
+     - to be added by the neighbours' tree
+     - the same in release 1.3
+   * - SS
+     - 276.5 ps (269.4 to 283.0)
+     - 59.9 ps
+     - 216.6 ps
+     - 238.8 ps
+   * - TT
+     - 207.5 ps (201.1 to 211.8)
+     - 45.4 ps
+     - 162.1 ps
+     - 178.0 ps
+   * - FF
+     - 168.4 ps (161.9 to 173.6)
+     - 37.1 ps
+     - 131.3 ps
+     - 143.6 ps
+
+The port registers of each bank are clocked 11.0 to 12.9 ps after the top's registers that face them at SS, 8.6 to 10.5 ps after them at TT and 7.7 to 9.6 ps after them at FF, where 1.3 had -4.1 to +1.3 ps. Sign-off gives the top a skew of 15.5 ps and a skew of 7.7 ps at the port registers, and the bank 10.8 ps and 4.8 ps, against 16.9 and 8.1 ps at the 1.3 top and 14.4 and 6.3 ps in the 1.3 bank. The own check ``liberty-true`` found the top's Liberty within 2.6 ps of flat timing at the scan ports and within 1.4 ps elsewhere, at SS and FF, on files equal to those of the hand-off.
+
+The scan ports, chains and clock domains are those of 1.3. The bank's 16 chains hold 343 or 344 flops (342 or 343 in 1.3), the top's ten core chains 181 or 182 and its APB chain 207, as the layouts' chain reports give them. The chains are stitched again on the new placement, so test patterns must be generated from the 1.4 netlists.
+
+Constraints of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The standalone files of the 1.4 hand-off are written as for the other releases, from the 1.4 layouts and the port budgets of ``signoff/rob_bank_low_power.toml`` and ``signoff/rob_top_low_power.toml``, which equal those of 1.3. Each port delay is its budget plus or minus the clock arrival at the register nearest the mean, and those arrivals moved with the new clock trees, so the files of 1.3 must not be used with the 1.4 netlists. ``make handoff-views-low-power`` chose the following registers, the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and clock
+     - corner
+     - register nearest the mean arrival
+     - late arrival
+     - early arrival
+   * - ``rob_bank``, ``core_clk``
+     - SS
+     - ``u_acknowledge_buffer.entry_data[13][8]$_DFFE_PP_``
+     - 197.872 ps
+     - 163.260 ps
+   * -
+     - TT
+     - ``u_read.previous_context[32]$_DFF_P_``
+     - 143.007 ps
+     - 122.113 ps
+   * -
+     - FF
+     - ``u_completion_buffer.entry_data[3][32]$_DFFE_PP_``
+     - 115.803 ps
+     - 96.339 ps
+   * - ``rob_top``, ``core_clk``
+     - SS
+     - ``u_mailbox.argument1[6]$_DFFE_PP_``
+     - 276.971 ps
+     - 233.585 ps
+   * -
+     - TT
+     - ``u_lane1.head_word[38]$_DFFE_PP_``
+     - 207.438 ps
+     - 176.766 ps
+   * -
+     - FF
+     - ``u_crossbar.g_bank[2].u_port.after_last[2]$_SDFFE_PP0P_``
+     - 166.876 ps
+     - 145.256 ps
+   * - ``rob_top``, ``apb_clk``
+     - SS
+     - ``u_apb_regs.command_path[1]$_SDFFE_PP0P_``
+     - 119.020 ps
+     - 102.872 ps
+   * -
+     - TT
+     - ``u_apb_regs.argument0[31]$_SDFFE_PP0P_``
+     - 85.255 ps
+     - 73.857 ps
+   * -
+     - FF
+     - ``u_apb_regs.argument0[22]$_SDFFE_PP0P_``
+     - 66.507 ps
+     - 57.774 ps
+
+The own check ``handoff-sdc`` timed ``build/handoff_1.4`` against the 1.4 sign-off runs, and every figure came within 0.253 ps of sign-off's. Its two failing cases, run on the 1.4 files, failed as expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - corner
+     - setup, files
+     - setup, sign-off
+     - hold, files
+     - hold, sign-off
+   * - ``rob_bank`` func
+     - SS
+     - 99.199 ps
+     - 99.276 ps
+     - 36.476 ps
+     - 36.415 ps
+   * - ``rob_bank`` func
+     - TT
+     - 248.835 ps
+     - 248.948 ps
+     - 24.215 ps
+     - 24.211 ps
+   * - ``rob_bank`` func
+     - FF
+     - 318.804 ps
+     - 318.827 ps
+     - 14.584 ps
+     - 14.580 ps
+   * - ``rob_bank`` shift
+     - SS
+     - 4478.711 ps
+     - 4478.773 ps
+     - 36.476 ps
+     - 36.415 ps
+   * - ``rob_bank`` shift
+     - TT
+     - 4623.835 ps
+     - 4623.947 ps
+     - 24.215 ps
+     - 24.211 ps
+   * - ``rob_bank`` shift
+     - FF
+     - 4693.805 ps
+     - 4693.826 ps
+     - 14.584 ps
+     - 14.580 ps
+   * - ``rob_top`` func
+     - SS
+     - 91.484 ps
+     - 91.737 ps
+     - 45.790 ps
+     - 45.785 ps
+   * - ``rob_top`` func
+     - TT
+     - 250.328 ps
+     - 250.284 ps
+     - 26.448 ps
+     - 26.465 ps
+   * - ``rob_top`` func
+     - FF
+     - 332.008 ps
+     - 331.959 ps
+     - 13.285 ps
+     - 13.270 ps
+   * - ``rob_top`` shift
+     - SS
+     - 724.179 ps
+     - 724.064 ps
+     - 45.790 ps
+     - 45.785 ps
+   * - ``rob_top`` shift
+     - TT
+     - 805.266 ps
+     - 805.173 ps
+     - 26.448 ps
+     - 26.465 ps
+   * - ``rob_top`` shift
+     - FF
+     - 849.310 ps
+     - 849.253 ps
+     - 13.285 ps
+     - 13.270 ps
+
+Spares of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+The islands follow the names, wiring and mixes of release 1.2 (section Spare islands of release 1.2), at places of the 1.4 placement. The bank has 17 islands of the full mix, and the top 29 of the full mix and 37 of the channel mix, as in 1.2. ``flow/spares/islands.py`` writes their centres and boxes, and the places of the revision pairs, into ``build/handoff_1.4/islands``. The notes hold no copy of these tables, and no sign-off configuration compares them. No metal revision and no trial of the metal-only stage has been made on the 1.4 layouts, and no make target runs the stage on them.

@@ -362,7 +362,7 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
    * - 0x000
      - ``ID``
      - RO
-     - 0x524F4203
+     - 0x524F4204 (release 1.4), 0x524F4203 (release 1.3)
      - 31:8 function, 7:0 revision
    * - 0x004
      - ``STATUS``
@@ -405,7 +405,7 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
      - 0
      - result bits 63:32
 
-``ID`` names the function in its upper three bytes (0x524F42), and its low byte counts the metal revisions of the block upward from 0x02. Release 1.0 reads 0x524F4201 and has 32-bit counters. Releases 1.1, 2.0, 2.1 and 1.2 read 0x524F4202, and release 1.3 reads 0x524F4203. Every revision from 0x02 up has 48-bit counters, and every revision from 0x03 up acknowledges path duplicates (see Window and path state). A driver therefore tests for a feature by comparing the low byte against 0x02 or more, or 0x03 or more, not for equality.
+``ID`` names the function in its upper three bytes (0x524F42), and its low byte counts the metal revisions of the block upward from 0x02. Release 1.0 reads 0x524F4201 and has 32-bit counters. Releases 1.1, 2.0, 2.1 and 1.2 read 0x524F4202, release 1.3 reads 0x524F4203, and release 1.4, a new layout with 1.3's function, reads 0x524F4204. Every revision from 0x02 up has 48-bit counters, and every revision from 0x03 up acknowledges path duplicates (see Window and path state). A driver therefore tests for a feature by comparing the low byte against 0x02 or more, or 0x03 or more, not for equality.
 
 ``pll_lock`` and ``core_ready`` are synchronized into ``apb_clk``. ``core_ready`` is high when the core domain is out of reset and every bank has finished clearing its rows.
 
@@ -634,7 +634,7 @@ Release 3.0 is a second product for networks whose paths differ more in delay. I
      - ``arg0[1:0]``, k = 0 to 3
      - ``arg0[2:0]``, k = 0 to 7
    * - ``ID``
-     - 0x524F42, revisions 0x01 to 0x03
+     - 0x524F42, revisions 0x01 to 0x04
      - 0x524F44, revision from 0x01 (0x524F4401)
    * - ``WINDOW`` at 0x024
      - unlisted: 0 with ``pslverr``

@@ -31,6 +31,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory handoff-1.3
 	$(MAKE) --no-print-directory handoff-3.0
+	$(MAKE) --no-print-directory handoff-1.4
 
 handoff-views-release:
 	$(MAKE) --no-print-directory handoff-views HANDOFF_TOP=$(ECO_TOP) HANDOFF_BANK=$(ECO_BANK) HANDOFF_RELEASE=1.1
