@@ -318,7 +318,7 @@ Excerpts of the two runs:
 
 The bank lost 13.5 ps of setup against 1.3, whose placement is 1.2's, and its worst path is now a 48-bit counter's increment. At placement the window write enables lost the most, from +517.1 to +121.2 ps, and they end the flow with room. The top gained 29.3 ps. It is a new placement and route of an unchanged netlist but for the revision ties, and its worst path is still a lane's input.
 
-``make checks-1.4`` ran the project's own checks on the merged 1.4 layouts with 1.2's targets: 15 of 15 checks and 8 of 8 spare checks passed (handoff-sdc is left out until the 1.4 hand-off exists). Flat timing reads +80.5 ps of setup (func, SS) and +13.4 ps of hold (func and shift, FF). The bank's port registers are within +7.7 to +12.9 ps of the top's over SS, TT and FF, the worst clock pin is 93.0 ps at SS against the 125 ps of the plan, the top's Liberty view is within 2.6 ps of flat timing, SLVT takes 5.1% of the bank's cells and 3.6% of the top's, the bank's 16 chains hold 343 or 344 flops and the top's 75 chains 181 to 344, each shifting 64 bits, the channels are 11.964 to 12.000 um, the pins equal the 1.2 tables (which 1.3 keeps) on every edge, and the farthest cell stands 16.809 um from a bank island and 17.323 um from a top island. The start utilization judges the 1.0 freeze netlist in the 1.2 core, 56.2%, and prints the 1.4 synthesis beside it, 57.4% by the check's own count (56.1% by the floorplan check's). ``make low-power-directed-bench``, ``-synth`` and ``-netlist`` ran the 1.3 directed bench on the 1.4 RTL, synthesis and final netlists, 12 of 12 cases each, least margin 19 cycles.
+``make checks-1.4`` ran the project's own checks on the merged 1.4 layouts with 1.2's targets: 15 of 15 checks and 8 of 8 spare checks passed, and with the hand-off of commit b5582f4 16 of 16, ``handoff-sdc`` giving 24 figures within 0.253 ps of sign-off. Flat timing reads +80.5 ps of setup (func, SS) and +13.4 ps of hold (func and shift, FF). The bank's port registers are within +7.7 to +12.9 ps of the top's over SS, TT and FF, the worst clock pin is 93.0 ps at SS against the 125 ps of the plan, the top's Liberty view is within 2.6 ps of flat timing, SLVT takes 5.1% of the bank's cells and 3.6% of the top's, the bank's 16 chains hold 343 or 344 flops and the top's 75 chains 181 to 344, each shifting 64 bits, the channels are 11.964 to 12.000 um, the pins equal the 1.2 tables (which 1.3 keeps) on every edge, and the farthest cell stands 16.809 um from a bank island and 17.323 um from a top island. The start utilization judges the 1.0 freeze netlist in the 1.2 core, 56.2%, and prints the 1.4 synthesis beside it, 57.4% by the check's own count (56.1% by the floorplan check's). ``make low-power-directed-bench``, ``-synth`` and ``-netlist`` ran the 1.3 directed bench on the 1.4 RTL, synthesis and final netlists, 12 of 12 cases each, least margin 19 cycles.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -409,7 +409,7 @@ Both levels signed off with their first layouts, the goals and drops hold with m
 Open
 ~~~~
 
-- The 1.4 hand-off (build/handoff_1.4) and its integration notes are not written yet, so handoff-sdc has not run on 1.4.
+- No release run of 1.4 has been made.
 - The read skip's share is a constant of the goals, 8.65 mW a bank from the power bench's cases h1 and h3, not a figure of each sign-off run.
 - The drops at floorplan were taken at the power with no read skipped (191.3 mW at the top, 1.12% and 1.09%), which no sign-off run measures: sign-off's 0.73% and 0.85% are at the workload's 156.6 mW, with the skip. A sign-off run on traffic spread over many rows would need a workload that the locked bench does not have.
 - The mailbox survivor at the top is shown unobservable at the ports by simulation and an argument, not by a proof (section Survivors).
