@@ -513,4 +513,15 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 9,466 and 62,477; bank 33.81 mW, top 156.59 mW, top drop 0.85%
      - low_power.rst
 
+   * - make signoff with 1.4
+     - a2647d0
+     - all
+     - twenty SIGNOFF PASS from a fresh clone, every later step passed, LOCK PASS
+     - +99.3 bank, +91.7 top (1.4)
+     - 0
+     - +14.6 bank, +13.3 top (1.4)
+     -
+     - 0
+     - frozen DEFs and netlists equal the 3.0 release run (1,754 files)
+     - low_power.rst
 runs/releases.rst gives every release with its commit, sign-off configurations and record. runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

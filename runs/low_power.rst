@@ -406,10 +406,15 @@ RTL freeze
 
 Both levels signed off with their first layouts, the goals and drops hold with margin, and no report calls for a further RTL change, so the 1.4 RTL is frozen at low_power/rtl.patch as committed in 517a76b (doc/plan.rst, section RTL freeze of release 1.4).
 
+make signoff with release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran on a fresh clone of commit a2647d0 beside the locked files, with an empty build folder, at eight threads, from 21:32 to 00:45 (193.7 min). It rebuilt every product, gave SIGNOFF PASS for all twenty configurations with ``--record``, and passed every later step, among them ``checks-1.4`` (16 of 16 and 8 of 8), the power bench with its 1.3 case and mutants, the unread-data runs and the 1.3 directed bench on the 1.4 RTL and netlists. The rows that it wrote to runs/signoff.csv equal the committed ones (394 rows, none changed), ``signoff lock`` passed and the clone stayed clean. The 1.4 DEFs and netlists equal those of the working build that gave the figures above, and every DEF and netlist of the frozen releases, 1,754 files, equals the 3.0 release run's byte for byte (SHA-256). The mailbox and counters benches of commit 57478a5 came after a2647d0 and ran on the working build (section Survivors).
+
 Open
 ~~~~
 
-- No release run of 1.4 has been made.
+- No release run of 1.4 has been made, so no run has judged it with the release bars.
 - The read skip's share is a constant of the goals, 8.65 mW a bank from the power bench's cases h1 and h3, not a figure of each sign-off run.
 - The drops at floorplan were taken at the power with no read skipped (191.3 mW at the top, 1.12% and 1.09%), which no sign-off run measures: sign-off's 0.73% and 0.85% are at the workload's 156.6 mW, with the skip. A sign-off run on traffic spread over many rows would need a workload that the locked bench does not have.
 - The mailbox survivor at the top is shown unobservable at the ports by simulation and an argument, not by a proof (section Survivors).
