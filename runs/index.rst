@@ -512,7 +512,6 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 9,466 and 62,477; bank 33.81 mW, top 156.59 mW, top drop 0.85%
      - low_power.rst
-
    * - make signoff with 1.4
      - a2647d0
      - all
