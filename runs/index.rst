@@ -523,4 +523,5 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - frozen DEFs and netlists equal the 3.0 release run (1,754 files)
      - low_power.rst
+
 runs/releases.rst gives every release with its commit, sign-off configurations and record. runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.
