@@ -28,7 +28,7 @@ Clocks and resets
      - 10 ns
      - PLL reference and the PLL control registers
 
-``core_clk`` and ``apb_clk`` are asynchronous. The PLL multiplies ``ref_clk`` by the value of ``PLL_CONFIG.multiplier`` (reset value 8). Every port of the ingress and output interfaces is synchronous to ``core_clk``. Because no copy of ``core_clk`` leaves the block on a data port, ``core_clk_out`` carries it to the neighbours (see below).
+``core_clk`` and ``apb_clk`` are asynchronous. ``apb_pclk`` may stop while no APB access or mailbox command is in progress, and the core domain runs on. The PLL multiplies ``ref_clk`` by the value of ``PLL_CONFIG.multiplier`` (reset value 8). Every port of the ingress and output interfaces is synchronous to ``core_clk``. Because no copy of ``core_clk`` leaves the block on a data port, ``core_clk_out`` carries it to the neighbours (see below).
 
 Ports of ``rob_top``
 --------------------
@@ -149,7 +149,7 @@ Ingress record
      - reserved
      - ignored by the reorder buffer; the receive pipelines may use them
 
-All records of one path arrive on one lane, in path-sequence order. Sequence arithmetic is modulo 2^32. Records carry no generation, so the receive pipelines must send records for a connection only between its open and its close. A path whose sequence is lost expects it until it arrives or until ``set_path`` moves it on, because later sequences count as gaps. The order of records of one connection that arrive on different lanes in one cycle is free: the crossbar takes them in round-robin order.
+All records of one path arrive on one lane, in path-sequence order. Sequence arithmetic is modulo 2^32. Records carry no generation, so the receive pipelines must send records for a connection only between its open and its close. A path whose sequence is lost expects it until it arrives or until ``set_path`` moves it on, because later sequences count as gaps. Records of one lane reach their bank in the order in which they are taken. Records of one connection on different lanes reach the bank in a free order, also when they are taken in different cycles, because a record can wait behind its lane's head while a later record on another lane goes ahead.
 
 Completion word
 ~~~~~~~~~~~~~~~
@@ -235,7 +235,7 @@ Events and merging
 
 Each bank holds its events in a completion merge buffer of 12 entries keyed by connection and an acknowledgment merge buffer of 24 entries keyed by connection and path. An event whose key already has an entry replaces that entry's word and keeps its place. An event with no entry takes a free entry, as the newest. Entries leave oldest first. A key has at most one entry, so the words of one key leave in the order in which they were made. A word replaced in the cycle in which its entry leaves goes out with the newer state, and an entry that leaves in a cycle does not count as free in that cycle.
 
-When an event finds neither an entry of its key nor a free entry, it is not lost: the bank sets a pending bit for the key (one bit for the completion of each connection, one for the acknowledgment of each path). From revision 0x03 a path duplicate sets the pending bit of its acknowledgment key in the same way, although it makes no event and takes no entry. While any pending bit is set, the bank inserts report operations into its pipeline, in every cycle in which it takes no record and at least once in every 16 cycles, lowering ``req_ready`` for that cycle if needed. A report operation picks the next connection with a pending bit in round-robin order, reads its state like a record and makes a completion (if its completion is pending) and one acknowledgment (for the lowest pending path) from the current state. At most one report operation is in flight, and one enters no more than 15 cycles after the previous one while a bit is set. The round-robin search starts at the row after the last report. While a report operation is in R0, R1 or X, a record's event may not take the last free entry of a buffer. Any event that takes or replaces an entry clears the pending bit of its key. That includes a bit set by a path duplicate, because the event's word carries a state no older than the duplicate's. A report for a closed connection makes no word. Because a report decides what to make from pending bits read a few cycles earlier, it may repeat a word that is already queued, with the current state.
+When an event finds neither an entry of its key nor a free entry, it is not lost: the bank sets a pending bit for the key (one bit for the completion of each connection, one for the acknowledgment of each path). From revision 0x03 a path duplicate sets the pending bit of its acknowledgment key in the same way, although it makes no event and takes no entry. While any pending bit is set, the bank inserts report operations into its pipeline, in every cycle in which it takes no record and at least once in every 16 cycles, lowering ``req_ready`` for that cycle if needed. A report operation picks the next connection with a pending bit in round-robin order, reads its state like a record and makes a completion (if its completion is pending) and one acknowledgment (for the lowest pending path) from the current state. At most one report operation is in flight, and one enters no more than 15 cycles after the previous one while a bit is set. A bank that is offered a record in every cycle gives one cycle in 15 to report operations while a bit is set, and retires 14 records in 15 cycles. The round-robin search starts at the row after the last report. While a report operation is in R0, R1 or X, a record's event may not take the last free entry of a buffer. Any event that takes or replaces an entry clears the pending bit of its key. That includes a bit set by a path duplicate, because the event's word carries a state no older than the duplicate's. A report for a closed connection makes no word. Because a report decides what to make from pending bits read a few cycles earlier, it may repeat a word that is already queued, with the current state.
 
 So every completion and acknowledgment that the consumer receives carries the state of its connection at some moment, the words of one key arrive in the order of that state, and the last state of every key is always reported. Intermediate states may be merged away. A consumer must treat ``base`` and ``next_seq`` as cumulative. The word that answers a path duplicate is made in the same way, so it repeats the last state of its key or a newer one, never an older one.
 
@@ -323,7 +323,7 @@ Release 1.0 kept 32-bit counters, returned bits 63:32 as zero and read ``ID`` as
      - counts
    * - 0
      - ``records``
-     - records taken by the bank
+     - records taken by the bank, dropped ones included
    * - 1
      - ``duplicates``
      - segments below the window or already set
@@ -349,7 +349,7 @@ Release 1.0 kept 32-bit counters, returned bits 63:32 as zero and read ``ID`` as
 APB registers
 -------------
 
-APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addresses are byte addresses of 32-bit registers. A read of an unlisted address returns 0 with ``pslverr``. A write to an unlisted address or a read-only register is ignored with ``pslverr``.
+APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addresses are byte addresses of 32-bit registers, and an address whose bits 1:0 are not zero is unlisted. Bits that a register's fields do not name read 0 and are ignored on write (a write of 0x105 to ``PLL_CONFIG`` sets the multiplier to 5). A read of an unlisted address returns 0 with ``pslverr``. A write to an unlisted address or a read-only register is ignored with ``pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -409,9 +409,9 @@ APB3 at 100 MHz, with no wait states once the APB domain is out of reset. Addres
 
 ``pll_lock`` and ``core_ready`` are synchronized into ``apb_clk``. ``core_ready`` is high when the core domain is out of reset and every bank has finished clearing its rows.
 
-A write to ``MBX_COMMAND`` with a nonzero op starts a command and sets ``busy``. ``busy`` stays set until the result is in ``MBX_RESULT_LO`` and ``MBX_RESULT_HI`` and the core's acknowledge has returned low, so that a stale acknowledge can never answer the next command. After a reset of either domain, ``busy`` falls only once the core side is out of reset and idle with its acknowledge low. A write to any mailbox register while ``busy`` is set, or with op 0, is ignored with ``pslverr``. ``aborted`` is set when a core reset cuts off a command, is cleared by the next command write, and the result registers then read 0.
+A write to ``MBX_COMMAND`` with a nonzero op starts a command and sets ``busy``. ``busy`` stays set until the result is in ``MBX_RESULT_LO`` and ``MBX_RESULT_HI`` and the core's acknowledge has returned low, so that a stale acknowledge can never answer the next command. After a reset of either domain, ``busy`` falls only once the core side is out of reset and idle with its acknowledge low. A write to any mailbox register while ``busy`` is set, or with op 0, is ignored with ``pslverr``. A command that a core reset meets before ``busy`` falls never runs twice. It ends either with its result and ``aborted`` clear, or with both result registers at 0 and ``aborted`` set. ``aborted`` is cleared by the next command write.
 
-``PLL_CONTROL`` and ``PLL_CONFIG`` are reset by ``core_rst_n`` alone, synchronized into ``apb_clk``, and not by ``apb_presetn`` or by loss of lock. ``PLL_CONFIG`` takes a write only while ``pll_reset`` is set (see PLL control pins). Setting ``pll_reset`` holds the PLL in reset, so lock falls and the core domain is reset. The registers keep their values, and clearing ``pll_reset`` restarts the PLL with the new multiplier. A write to these registers while the core reset is seen in the APB domain is ignored with ``pslverr``. The APB domain sees the core reset from the first ``apb_clk`` edge after ``core_rst_n`` falls until two edges after it rises. A write that completes at that first edge meets the reset: it may be taken, and is then cleared by the reset one edge later.
+``PLL_CONTROL`` and ``PLL_CONFIG`` are reset by ``core_rst_n`` alone, synchronized into ``apb_clk``, and not by ``apb_presetn`` or by loss of lock. ``PLL_CONFIG`` takes a write only while ``pll_reset`` is set (see PLL control pins). Setting ``pll_reset`` holds the PLL in reset, so lock falls and the core domain is reset. The registers keep their values, and clearing ``pll_reset`` restarts the PLL with the new multiplier. A write to these registers that completes at any ``apb_clk`` edge from the second after ``core_rst_n`` falls to the third after it rises is ignored with ``pslverr``. One that completes at the first edge after the fall may be taken, and is then cleared one edge later. Each edge may be one later where ``core_rst_n`` changes within a setup time of an edge.
 
 PLL control pins
 ----------------
@@ -462,7 +462,7 @@ Resets
    * - ``core_rst_n`` low
      - 40 ns (four ``apb_clk`` cycles) with ``apb_clk`` and ``ref_clk`` running
      - every core register: all connections closed, merge buffers, queues and counters empty, ``PLL_CONTROL`` and ``PLL_CONFIG`` to their reset values, a mailbox command cut off, and the PLL, which is held in reset and relocks (see PLL control pins)
-     - APB keeps answering; ``core_ready`` low, ``busy`` set until the core is idle, then ``aborted`` set
+     - APB keeps answering; ``core_ready`` low, ``busy`` set until the core is idle, then ``aborted`` set if a command was cut off (see APB registers)
    * - ``apb_presetn`` low
      - 40 ns (four ``apb_clk`` cycles)
      - APB registers but ``PLL_CONTROL`` and ``PLL_CONFIG``; a mailbox command's result is discarded
@@ -475,11 +475,11 @@ Resets
 Both resets are asserted asynchronously and released synchronously in their own domains, two cycles after the input rises. No port takes a transfer while the logic behind it is in reset:
 
 - ``ing_ready``, ``cpl_valid`` and ``ack_valid`` fall as soon as the core reset is asserted, even with ``core_clk`` stopped, and stay low until the core is out of reset. ``ing_ready`` then stays low for about 130 cycles while every bank writes its 128 rows to zero (closed), so a read of a connection that was never opened returns 0.
-- ``apb_pready`` is low while the APB domain is in reset and for two ``apb_clk`` cycles after ``apb_presetn`` rises. An access started in the first cycle after the reset ends completes once ``apb_pready`` rises. An access cut off by the assertion of ``apb_presetn`` never completes, and a mailbox command written in that cycle is never started, because the request reaches the core one ``apb_clk`` cycle after the write.
+- ``apb_pready`` is low while the APB domain is in reset and for two ``apb_clk`` cycles after ``apb_presetn`` rises. An access started in the first cycle after the reset ends completes once ``apb_pready`` rises. An access cut off by the assertion of ``apb_presetn`` never completes, and a mailbox command whose ``MBX_COMMAND`` write is cut off never starts. A command whose write completed runs even if ``apb_presetn`` falls in the next cycle, because its request leaves for the core at the next edge, one edge before the APB reset clears the mailbox registers.
 
-After an APB reset alone, the mailbox reads ``busy`` until the core side reports idle, so a command cut off in any cycle of its transfer neither returns a stale result nor takes the acknowledgment of the next command. After a core reset alone, a cut-off command is abandoned and reported through ``aborted``. A command is never executed twice.
+After an APB reset alone, the mailbox reads ``busy`` until the core side reports idle, so a command cut off in any cycle of its transfer runs at most once, and neither returns a stale result nor takes the acknowledgment of the next command.
 
-The core domain also enters reset while the PLL is unlocked. The PLL runs ``CLKOUT`` through its lock time of 32 reference cycles before ``LOCK`` rises, so the synchronous resets of the core domain act for at least 256 core cycles after the PLL starts. Because ``core_clk`` may not run then, the port outputs above and the core-to-APB handshake and status are forced inactive by the asynchronously asserted reset itself.
+The core domain also enters reset while the PLL is unlocked. The PLL runs ``CLKOUT`` through its lock time of 32 reference cycles before ``LOCK`` rises, so the synchronous resets of the core domain act for at least 32 reference cycles after the PLL starts, which is 128 core cycles at multiplier 4. Because ``core_clk`` may not run then, the port outputs above and the core-to-APB handshake and status are forced inactive by the asynchronously asserted reset itself.
 
 Test mode
 ---------
@@ -582,8 +582,8 @@ Requests that meet
 
    * - case
      - outcome
-   * - records of one connection on two lanes in one cycle
-     - both are handled; their order is free (round-robin at the crossbar)
+   * - records of one connection on two lanes, in one cycle or in different cycles
+     - both are handled, in a free order at the bank
    * - a command and a record for one bank in one cycle
      - the command goes first
    * - a command and records for one connection in flight

@@ -99,7 +99,7 @@ The X logic, the R1 register and the W register are therefore placed as one comp
 Events and merging
 ------------------
 
-A completion is made when ``base`` advances and an acknowledgment when a path's next expected sequence advances. Each bank merges them by key in a completion buffer of 12 entries and an acknowledgment buffer of 24. The throughput workload (four connections and 16 path keys a bank) fits those keys, so it never defers an event. With more keys than entries, an event that finds no entry sets a pending bit for its key, and report operations read the connection's current state later. This keeps the bank retiring a record per cycle when the output ports, which carry one word per cycle each, are the bottleneck, and it loses no final state. The cost is one pipeline slot per report when the bank input is busy, at most one in 16 cycles.
+A completion is made when ``base`` advances and an acknowledgment when a path's next expected sequence advances. Each bank merges them by key in a completion buffer of 12 entries and an acknowledgment buffer of 24. The throughput workload (four connections and 16 path keys a bank) fits those keys, so it never defers an event. With more keys than entries, an event that finds no entry sets a pending bit for its key, and report operations read the connection's current state later. This keeps the bank retiring a record per cycle when the output ports, which carry one word per cycle each, are the bottleneck, and it loses no final state. The cost is one pipeline slot per report when the bank input is busy, one in 15 cycles while a pending bit is set, so four busy banks still retire 3.73 records per cycle (4 x 14/15).
 
 Top
 ---
