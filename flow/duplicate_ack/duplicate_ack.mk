@@ -4,19 +4,24 @@
 
 # release 1.3: path duplicates acknowledged, as a metal-only change of the routed 1.2 layouts by the
 # metal stage with the 1.2 settings, which keep the standing wires of the changed nets
-DUPLICATE_ACK := build/duplicate_ack
+DUPLICATE_ACK ?= build/duplicate_ack
 DUPLICATE_ACK_SRC := $(DUPLICATE_ACK)/src
 DUPLICATE_ACK_BANK := $(DUPLICATE_ACK)/rob_bank
 DUPLICATE_ACK_TOP := $(DUPLICATE_ACK)/rob_top
 
+# fixes/rtl.patch gives every report a path of its row in turn and takes an APB write only at the edge
+# at which apb_pready is high. Releases 3.0 and 1.4 take it with the 1.3 sources.
+DUPLICATE_ACK_PATCHES ?= duplicate_ack/rtl.patch duplicate_ack/bench.patch fixes/rtl.patch
+
 $(DUPLICATE_ACK)/stamps/source: $(SPARES_SRC)/applied FORCE
-	$(call stamp,$@,$(SPARES_SRC)/applied duplicate_ack/rtl.patch duplicate_ack/bench.patch)
+	$(call stamp,$@,$(SPARES_SRC)/applied $(DUPLICATE_ACK_PATCHES))
 
 $(DUPLICATE_ACK_SRC)/applied: $(DUPLICATE_ACK)/stamps/source
 	rm -rf $(DUPLICATE_ACK_SRC) && mkdir -p $(DUPLICATE_ACK_SRC)
 	cp -r $(SPARES_SRC)/rtl $(SPARES_SRC)/tb $(SPARES_SRC)/model $(DUPLICATE_ACK_SRC)/
-	@for patch in duplicate_ack/rtl.patch duplicate_ack/bench.patch; do \
+	@for patch in $(DUPLICATE_ACK_PATCHES); do \
 		echo "patch $$patch"; \
+		test -s $$patch || { echo "$$patch is missing or empty"; exit 1; }; \
 		patch -s -p1 -d $(DUPLICATE_ACK_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	cp $(DUPLICATE_ACK)/stamps/source $@
