@@ -321,6 +321,7 @@ include checks/deep_proof.mk
 include checks/low_power.mk
 include checks/low_power_layout.mk
 include checks/low_power_counters.mk
+include checks/fixes.mk
 include tb/tb.mk
 
 # sign-off of every product from the sources
