@@ -16,3 +16,10 @@ set scan_first_port [expr {4 * $bank_scan_chains}]
 # the banks' chains stand in order of that distance: u_bank2 nearest the spine, then u_bank0,
 # u_bank3 and u_bank1, the nearest bank.
 set scan_bank_order {2 0 3 1}
+
+# clock tree
+# A pad buffer moves its side of the balance by about 25.5 ps, more than the 10 ps window on each side,
+# so a start between the window and the next step can swing from one side to the other until the pads
+# run out (around the 3.0 banks, -15.3 ps after 12 pads). A window of half a step always holds one of
+# them.
+set clock_balance_window 13

@@ -9,3 +9,10 @@
 # the bumps unchanged.
 set m8_strap_pitch 6.0
 set m9_strap_pitch 10.0
+
+# clock tree
+# A pad buffer moves its side of the balance by about 25.5 ps, more than the 10 ps window on each side,
+# so a start between the window and the next step swings from one side to the other until the pads run
+# out. Around the 1.4 banks the balance started at -15.5 ps and swung between -14.3 and +11.2 ps. A
+# window of half a step always holds one of them.
+set clock_balance_window 13
