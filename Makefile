@@ -217,7 +217,10 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 	low-power-signoff-function-bank low-power-signoff-function-top early-bank-low-power equiv-placed-bank-low-power \
 	check-floorplan-bank-low-power early-top-low-power-ci low-power-power-bench low-power-power-bench-1.3 \
 	low-power-power-bench-mutants low-power-bench-unread low-power-bench-unread-fails low-power-counters-deposit \
-	low-power-mailbox-idle low-power-mailbox-idle-fails low-power-mailbox-idle-survivor
+	low-power-mailbox-idle low-power-mailbox-idle-fails low-power-mailbox-idle-survivor \
+	equiv-bank-duplicate-ack check-floorplan-bank-duplicate-ack duplicate-ack-signoff-function-bank \
+	duplicate-ack-signoff-function-top report-cutoff-bench-1.3 report-cutoff-bench-3.0 report-cutoff-bench-1.4 \
+	report-cutoff-bench-unfixed report-cutoff-bench-uncut
 
 # lanes of the test command
 # The steps of a lane run one after another, and up to CI_JOBS lanes run at once, in the order given,
@@ -228,27 +231,30 @@ CI_JOBS ?= 6
 CI_LOGS := build/ci_logs
 CI_LANES := deep-signoff-mutants-top deep-signoff-mutants-bank function-top \
 	low-power-signoff-function-top low-power-signoff-function-bank \
+	duplicate-ack-signoff-function-top duplicate-ack-signoff-function-bank \
+	early-bank-duplicate-ack,equiv-bank-duplicate-ack,check-floorplan-bank-duplicate-ack,early-top-duplicate-ack-ci \
 	early-bank-low-power,equiv-placed-bank-low-power,check-floorplan-bank-low-power,early-top-low-power-ci \
 	low-power-power-bench,low-power-power-bench-1.3,low-power-power-bench-mutants,low-power-bench-unread,low-power-bench-unread-fails \
 	low-power-counters-deposit,low-power-mailbox-idle,low-power-mailbox-idle-fails,low-power-mailbox-idle-survivor \
 	deep-join-proof,deep-join-proof-fails,deep-take-proof,deep-take-proof-fails \
 	early-bank-deep,check-floorplan-bank-deep,check-floorplan-fails-deep,early-top-deep-ci,check-scan-ports-top-deep-fails \
-	early-bank-full,early-top-full-ci,early-top-duplicate-ack-ci \
+	early-bank-full,early-top-full-ci \
 	ci-bank-compact,early-bank-compact,early-top-compact-ci \
 	ci-bank,early-bank,early-top-ci \
 	early-bank-spares,early-top-spares-ci \
-	function-bank early-bank-duplicate-ack function-bank-eco,function-top-eco \
+	function-bank function-bank-eco,function-top-eco \
 	duplicate-ack-bench,duplicate-ack-bench-bound-fails,duplicate-ack-bench-mutants,duplicate-ack-bench-mutants-fails \
 	deep-directed-bench,deep-bench-1.3-fails,deep-bench-mutants,deep-bench-mutants-fails \
 	counters-proof,counters-proof-fails,counters-deposit-rtl,counters-deposit-fails,counters-deposit-mutants \
 	reset-bypass,reset-bypass-mutant,reset-bypass-3.0,reset-bypass-mutant-3.0 \
+	report-cutoff-bench-1.3,report-cutoff-bench-3.0,report-cutoff-bench-1.4,report-cutoff-bench-unfixed,report-cutoff-bench-uncut \
 	pin-order-compact,pin-order-compact-fails,checks-spares-good,checks-spares-fails,checks-fails-1.2
 
 # The source copies and cell models that many steps read are made once before the lanes, and the steps
 # then take the copies' stamps as they are (--assume-old), because two makes that renew one stamp at once
 # can leave it half written. If they cannot be made, the lanes run one at a time and each step makes its own.
-CI_SHARED = deep-source low-power-source counters-cells $(CELL_MODELS)
-CI_SHARED_STAMPS = $(foreach folder,$(ECO) $(SPARES) $(DUPLICATE_ACK) $(DEEP) $(LOW_POWER),$(folder)/stamps/source)
+CI_SHARED = deep-source low-power-source sources-unfixed counters-cells $(CELL_MODELS)
+CI_SHARED_STAMPS = $(foreach folder,$(ECO) $(SPARES) $(DUPLICATE_ACK) $(DEEP) $(LOW_POWER) $(addprefix $(UNFIXED)/,duplicate_ack deep low_power),$(folder)/stamps/source)
 
 ci:
 	@test "$(sort $(CI_STEPS))" = "$(sort $(subst $(comma), ,$(CI_LANES)))" \
@@ -328,14 +334,12 @@ include tb/tb.mk
 # Both levels of release 1.0 are rebuilt to GDS, the bank first because the top reads its views, the
 # ECOs of release 1.1 follow on the routed 1.0 databases, and the compact derivative of release 2.0,
 # the compact product with spare islands of release 2.1 and the full-size product of release 1.2 are
-# built by the whole flow at each level. Each metal-only trial, and release 1.3, the metal revision of
-# 1.2, follows on its routed bank, whose run goes before its top is built on its views. Release 3.0, the
-# deep-window derivative, is built by the whole flow at each level after the frozen products. The PLL and
-# hand-off views follow the builds, which sign-off compares with the committed ones. The sign-off runs
-# go one at a time, because a run takes most of the cores, and each bank's run goes before its top's.
-# The proof, the deposit testbench and the own checks then run on every product. Release 1.3 keeps the
-# grid and bumps of 1.2, whose bump table its configuration is compared with, because the metal stage
-# writes none. Every step after the builds runs, and a failure of any one fails the target. A release
+# built by the whole flow at each level. Each metal-only trial follows on its routed bank, whose run goes
+# before its top is built on its views. Releases 1.3, 3.0 and 1.4 are built by the whole flow at each
+# level after the frozen products. The PLL and hand-off views follow the builds, which sign-off compares
+# with the committed ones. The sign-off runs go one at a time, because a run takes most of the cores, and
+# each bank's run goes before its top's. The proof, the deposit testbench and the own checks then run on
+# every product. Every step after the builds runs, and a failure of any one fails the target. A release
 # run gives SIGNOFF_FLAGS=--release, which judges each configuration against the release bars and the
 # committed records instead of recording.
 SIGNOFF_FLAGS ?= --record
@@ -354,7 +358,7 @@ signoff:
 	$(MAKE) --no-print-directory final-bank-metal
 	$(MAKE) --no-print-directory gds-top-full
 	$(MAKE) --no-print-directory final-bank-full-metal
-	$(MAKE) --no-print-directory final-bank-duplicate-ack
+	$(MAKE) --no-print-directory gds-top-duplicate-ack
 	$(MAKE) --no-print-directory gds-top-deep
 	$(MAKE) --no-print-directory gds-top-low-power
 	$(MAKE) --no-print-directory handoff-views-release
@@ -379,7 +383,6 @@ signoff:
 	$(MAKE) --no-print-directory full-metal-trial || status=1; \
 	$(call signoff_run,rob_top_full_metal_trial) || status=1; \
 	$(call signoff_run,rob_bank_duplicate_ack) || status=1; \
-	$(MAKE) --no-print-directory duplicate-ack || status=1; \
 	$(MAKE) --no-print-directory handoff-views-duplicate-ack || status=1; \
 	$(call signoff_run,rob_top_duplicate_ack) || status=1; \
 	$(call signoff_run,rob_bank_deep) || status=1; \
@@ -398,14 +401,15 @@ signoff:
 	$(MAKE) --no-print-directory counters-deposit-netlist COUNTERS=$(FULL)/bench \
 		COUNTERS_BANK_NETLIST=$(FULL_BANK)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory counters-deposit-1.3 || status=1; \
-	$(MAKE) --no-print-directory duplicate-ack-paths duplicate-ack-dead-ends-fails || status=1; \
 	$(MAKE) --no-print-directory duplicate-ack-bench duplicate-ack-bench-synth duplicate-ack-bench-netlist \
 		duplicate-ack-bench-1.2 duplicate-ack-bench-bound-fails duplicate-ack-bench-mutants \
 		duplicate-ack-bench-mutants-fails duplicate-ack-cost || status=1; \
+	$(MAKE) --no-print-directory report-cutoff-bench report-cutoff-bench-unfixed report-cutoff-bench-uncut \
+		report-cutoff-bench-netlist || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(COMPACT_TOP) CONFIG=signoff/rob_top_compact.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(SPARES_TOP) CONFIG=signoff/rob_top_spares.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(FULL_TOP) CONFIG=signoff/rob_top_full.toml || status=1; \
-	$(MAKE) --no-print-directory bump-sources-check TOP=$(FULL_TOP) CONFIG=signoff/rob_top_duplicate_ack.toml \
+	$(MAKE) --no-print-directory bump-sources-check TOP=$(DUPLICATE_ACK_TOP) CONFIG=signoff/rob_top_duplicate_ack.toml \
 		|| status=1; \
 	$(MAKE) --no-print-directory pin-order-compact || status=1; \
 	$(MAKE) --no-print-directory pin-tables-2.1 || status=1; \

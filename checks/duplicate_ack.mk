@@ -146,3 +146,14 @@ duplicate-ack-bench-mutants-fails: $(CHECKS)/cells/kit_R.v duplicate-ack-source
 	else \
 		cat $(DUPLICATE_ACK_BENCH)/mutant_comment_only.line; echo "the mutant recipe failed without running the bench"; false; \
 	fi
+
+# sign-off's function checks of both 1.3 levels on their RTL, each in a folder of its own
+.PHONY: duplicate-ack-signoff-function-bank duplicate-ack-signoff-function-top
+
+duplicate-ack-signoff-function-bank: duplicate-ack-source
+	signoff run signoff/rob_bank_duplicate_ack.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff_rtl/rob_bank_duplicate_ack
+
+duplicate-ack-signoff-function-top: duplicate-ack-source
+	signoff run signoff/rob_top_duplicate_ack.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff_rtl/rob_top_duplicate_ack

@@ -41,8 +41,8 @@ checks-full-metal-trial: full-metal-source
 		CHECK_SPARES_USED_rob_top=$(FULL_METAL_TOP)/reports/metal_used.txt || status=1; \
 	test $$status -eq 0
 
-# Release 1.3 is the 1.2 layouts with a metal revision, checked as a merged layout with its own
-# sign-off runs and hand-off, and the spare checks with the stage's lists of used spares.
+# Release 1.3 keeps the outlines, floorplans and pins of 1.2 and is checked as 1.2 is, with its own
+# sign-off runs and hand-off.
 CHECKS_DUPLICATE_ACK = $(CHECKS)/duplicate_ack
 
 checks-1.3: duplicate-ack-source
@@ -54,9 +54,7 @@ checks-1.3: duplicate-ack-source
 		RESET_RTL="$(DUPLICATE_ACK_BANK_RTL) $(DUPLICATE_ACK_TOP_RTL) $(PLL_MODEL) $(SRAM_MODEL) $(CHECKS_DUPLICATE_ACK)/cells/kit_R.v" \
 		checks CHECK_NAMES="$(CHECK_NAMES) $(CHECK_OUTLINE_NAMES) clock-slew" || status=1; \
 	$(MAKE) --no-print-directory checks-spares CHECKS=$(CHECKS_DUPLICATE_ACK) CHECK_BANK=$(DUPLICATE_ACK_BANK) \
-		CHECK_TOP=$(DUPLICATE_ACK_TOP) CHECK_SPARE_REGIONS=1 \
-		CHECK_SPARES_USED_rob_bank=$(DUPLICATE_ACK_BANK)/reports/metal_used.txt \
-		CHECK_SPARES_USED_rob_top=$(DUPLICATE_ACK_TOP)/reports/metal_used.txt || status=1; \
+		CHECK_TOP=$(DUPLICATE_ACK_TOP) CHECK_SPARE_REGIONS=1 || status=1; \
 	test $$status -eq 0
 
 # failing cases of the start utilization with a netlist of its own

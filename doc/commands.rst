@@ -12,9 +12,9 @@ Test and sign-off
    * - command
      - what it does
    * - ``make ci``
-     - the test command, which ``.ci/run`` calls: testbench, coverage and mutants at both levels, the bank through global placement with equivalence and the floorplan check, early constraint checks at both levels, the testbench on the 1.1 sources, the counters proof and the deposit testbench, the compact bank through global placement with equivalence and the floorplan check, the early checks of both compact levels, the pin-order comparison, the early checks of both 2.1, both 1.2 and both 1.3 levels, the spare checks and the 1.2 utilization check on their good and failing cases, the reset-bypass bench with its mutant, the directed bench of 1.3 on its RTL with its bound case and its RTL mutants, and for release 3.0 the early checks of the placed bank and of the top on the placed bank's views, the bank's floorplan check, the scan-port case of the top's floorplan, the directed bench, the window cases failing on 1.3, the mutant cases, sign-off's bench, coverage and mutant checks of both configurations on the RTL, the reset-bypass bench with its mutant, the floorplan cases of the 3.0 bank and the proofs of its first-zero join and of the take mutant, and for release 1.4 sign-off's bench, coverage and mutant checks of both configurations on the RTL, the bank through placement with equivalence and its floorplan check, the early checks of both levels, and the power bench with its 1.3 case, its mutants and the unread-data runs. The steps run in lanes, up to ``CI_JOBS`` (6) at once, each with its log in ``build/ci_logs``. Every step runs, and the last line counts the steps passed and failed. ``make deep-bench`` is left to ``make signoff``, because sign-off's bench check in ``deep-signoff-mutants`` runs the same twelve runs with every window case.
+     - the test command, which ``.ci/run`` calls: testbench, coverage and mutants at both levels, the bank through global placement with equivalence and the floorplan check, early constraint checks at both levels, the testbench on the 1.1 sources, the counters proof and the deposit testbench, the compact bank through global placement with equivalence and the floorplan check, the early checks of both compact levels, the pin-order comparison, the early checks of both 2.1 and both 1.2 levels, the spare checks and the 1.2 utilization check on their good and failing cases, the reset-bypass bench with its mutant, the directed bench of 1.3 on its RTL with its bound case and its RTL mutants, for release 1.3 sign-off's bench, coverage and mutant checks of both configurations on the RTL, the bank through placement with equivalence and its floorplan check and the early checks of both levels, the bench of report order and APB cut-off on the RTL of 1.3, 3.0 and 1.4 and on their sources without fixes/rtl.patch, and for release 3.0 the early checks of the placed bank and of the top on the placed bank's views, the bank's floorplan check, the scan-port case of the top's floorplan, the directed bench, the window cases failing on 1.3, the mutant cases, sign-off's bench, coverage and mutant checks of both configurations on the RTL, the reset-bypass bench with its mutant, the floorplan cases of the 3.0 bank and the proofs of its first-zero join and of the take mutant, and for release 1.4 sign-off's bench, coverage and mutant checks of both configurations on the RTL, the bank through placement with equivalence and its floorplan check, the early checks of both levels, and the power bench with its 1.3 case, its mutants and the unread-data runs. The steps run in lanes, up to ``CI_JOBS`` (6) at once, each with its log in ``build/ci_logs``. Every step runs, and the last line counts the steps passed and failed. ``make deep-bench`` is left to ``make signoff``, because sign-off's bench check in ``deep-signoff-mutants`` runs the same twelve runs with every window case.
    * - ``make signoff``
-     - release 1.0 from a clean build to GDS, both ECOs, the compact derivative, releases 2.1 and 1.2 with their metal trials, release 1.3 on the routed 1.2 layouts, release 3.0 and release 1.4 by the whole flow, the PLL and hand-off views, the twenty sign-off runs with ``--record`` (``SIGNOFF_FLAGS=--release`` for a release run), the proof, the deposit testbench, the paths through the spares that the 1.3 bank uses, the dead-end case, the directed bench of 1.3, the bump-source, pin-order and pin-table comparisons, the project's own checks on the 1.1, the compact, the 2.1, the 1.2, both merged trial, the 1.3 and the 3.0 layouts, and the 3.0 benches
+     - release 1.0 from a clean build to GDS, both ECOs, the compact derivative, releases 2.1 and 1.2 with their metal trials, releases 1.3, 3.0 and 1.4 by the whole flow, the PLL and hand-off views, the twenty sign-off runs with ``--record`` (``SIGNOFF_FLAGS=--release`` for a release run), the proof, the deposit testbench, the directed bench of 1.3, the bench of report order and APB cut-off on every product, the bump-source, pin-order and pin-table comparisons, the project's own checks on the 1.1, the compact, the 2.1, the 1.2, both merged trial, the 1.3 and the 3.0 layouts, and the 3.0 benches
    * - ``make model``
      - the Murphi models of the message protocol and the bank pipeline, the message model under both rules of the acknowledgment, where it must fail under that of release 1.2 and pass under that of release 1.3
    * - ``make counters-proof``, ``make counters-deposit``
@@ -69,14 +69,16 @@ Releases 1.2 and 1.3
      - the project's own checks, the clock-path slew and the spare checks with the region rule on the 1.2 layouts and on the merged 1.2 trial layout, and the failing cases of the 1.2 utilization check
    * - ``make pin-tables-1.2``
      - the 1.2 pin tables against the 1.1 ones, by order, layer and place along every edge
+   * - ``make duplicate-ack-source``
+     - the 1.3 sources in ``build/duplicate_ack/src``: the 1.2 sources with duplicate_ack/rtl.patch, duplicate_ack/bench.patch and fixes/rtl.patch
    * - ``make duplicate-ack``
-     - release 1.3 at both levels in ``build/duplicate_ack``: the metal stage on copies of the routed 1.2 databases, the mask comparison of each level, which fails where a mask above M4 changed, and the list of wire ends left without a pin, which fails where there is one
-   * - ``make duplicate-ack-dead-ends-fails``
-     - the metal stage on the routed 1.2 bank with the patch of tests/cases/metal_dead_end, whose list of wire ends must fail naming the net and layer of the case
-   * - ``make duplicate-ack-paths``
-     - the worst setup and hold path through each spare that the 1.3 bank's patch used, at SS and FF
+     - release 1.3 at both levels in ``build/duplicate_ack`` by the whole flow with the 1.2 settings, to the merged top GDS (``place-bank-duplicate-ack``, ``final-bank-duplicate-ack`` and ``final-top-duplicate-ack`` stop on the way)
+   * - ``make equiv-bank-duplicate-ack``, ``make check-floorplan-bank-duplicate-ack``, ``make early-bank-duplicate-ack``, ``make early-top-duplicate-ack-ci``
+     - the placed 1.3 bank against its RTL, its floorplan check, and the early checks of the bank on its synthesis and of the top synthesized on the placed bank's views
+   * - ``make duplicate-ack-signoff-function-bank``, ``make duplicate-ack-signoff-function-top``
+     - sign-off's bench, coverage and mutant checks of both 1.3 configurations on the RTL
    * - ``make checks-1.3``
-     - the project's own checks, the clock-path slew and the spare checks with the region rule and the used spares on the 1.3 layouts
+     - the project's own checks, the clock-path slew and the spare checks with the region rule on the 1.3 layouts
    * - ``make duplicate-ack-bench``, ``make duplicate-ack-bench-synth``, ``make duplicate-ack-bench-netlist``, ``make duplicate-ack-bench-1.2``
      - the directed bench of 1.3 on the 1.3 RTL, its synthesis and its final netlists, and on the 1.2 RTL and final netlists, where it must fail because its first case finds no acknowledgment word for the path duplicate
    * - ``make duplicate-ack-bench-bound-fails``, ``make duplicate-ack-bench-mutants``, ``make duplicate-ack-cost``, ``make counters-deposit-1.3``
@@ -85,6 +87,12 @@ Releases 1.2 and 1.3
      - the mutant recipe on a comment-only patch, which the bench passes, so the recipe must fail
    * - ``make pin-tables-1.3``, ``make picture-duplicate-ack``
      - the 1.3 pin tables against 1.2's and 1.1's, and the pictures of the 1.3 top and bank in runs/
+   * - ``make report-cutoff-bench``, ``make report-cutoff-bench-1.3``, ``-3.0``, ``-1.4``
+     - the bench of report order and APB cut-off (checks/report_cutoff_tb.sv) on the RTL of releases 1.3, 3.0 and 1.4
+   * - ``make report-cutoff-bench-unfixed``, ``make report-cutoff-bench-uncut``
+     - the same bench on the sources of the three products without fixes/rtl.patch (``make sources-unfixed``, in ``build/unfixed``), where it must fail with the word of case r1 held behind path 0 and the cut-off write of case c3 taken, and on 1.3 with ``apb_presetn`` held high, where the PLL and mailbox cases must fail
+   * - ``make report-cutoff-bench-netlist``
+     - the same bench on the synthesized 1.3 netlists and on the final netlists of 1.3, 3.0 and 1.4
 
 Release 3.0
 -----------
@@ -181,7 +189,7 @@ Hand-off
    * - ``make handoff``, ``make handoff-1.0``
      - every hand-off view of release 1.1, of release 2.0, of release 2.1, of release 1.2 and of release 1.3 (or of 1.0) for both levels and the PLL, standalone constraints, the pin, moved-pin and island tables and a manifest that names the release, in ``build/handoff``, ``build/handoff_2.0``, ``build/handoff_2.1``, ``build/handoff_1.2`` and ``build/handoff_1.3`` (or ``build/handoff_1.0``)
    * - ``make handoff-1.3``
-     - the hand-off of release 1.3 in ``build/handoff_1.3``, with the tables of the used spares, the changed masks and the islands
+     - the hand-off of release 1.3 in ``build/handoff_1.3``, with the island tables
 
 Sources of each build
 ---------------------
@@ -190,6 +198,6 @@ Sources of each build
 - flow/compact/compact.mk, flow/rob_bank/compact.tcl and flow/rob_top/compact.tcl: the build of the compact derivative
 - spares/rtl.patch, flow/spares/, flow/rob_bank/spares.tcl, flow/rob_top/spares.tcl and flow/common/spares.tcl: the build of release 2.1; metal/, flow/metal/ and flow/common/metal.tcl: the metal-only stage and its trial
 - flow/full/, flow/rob_bank/full.tcl and flow/rob_top/full.tcl: the build of release 1.2 and its metal trial (metal/full/); flow/trace/: the trace of 2.1's open points
-- duplicate_ack/ and flow/duplicate_ack/: the build of release 1.3, with its RTL, bench and gate-level patches
+- duplicate_ack/, fixes/ and flow/duplicate_ack/: the build of release 1.3, with its RTL and bench patches; the gate-level patches duplicate_ack/rob_bank.eco and rob_top.eco of metal revision 0x03 and flow/duplicate_ack/metal_revision.mk, which ran them at commit 2a4efda, are outside the build
 - deep/ and flow/deep/, flow/rob_bank/deep.tcl and flow/rob_top/deep.tcl: the build of release 3.0, with its RTL and bench patches
 - low_power/, flow/low_power/ and flow/rob_top/low_power.tcl: the build of release 1.4, with its RTL and bench patches

@@ -675,9 +675,9 @@ A fix of release 1.2 takes the steps of a 2.1 fix on the routed 1.2 databases, w
 Release 1.3
 -----------
 
-Release 1.3 is metal revision 0x03 of release 1.2, made on the routed 1.2 layouts by changing metal and via masks alone. A path duplicate now sets the pending bit of its acknowledgment key, so a report operation acknowledges the path again with its current state (doc/interface.rst, sections Window and path state and Events and merging). The plan derives it (section Release 1.3: acknowledgment of path duplicates). Cells, their places, the clock tree, ports, pins and their order, outlines, port budgets, clocks, modes, the reset and test sequences and the bump map are those of release 1.2, so the connections, constraints and bumps that serve 1.2 serve 1.3, and ``make pin-tables-1.3`` finds every edge's table equal to 1.2's. The figures of release 1.3 come from its own sign-off runs, ``build/signoff/rob_bank_duplicate_ack`` and ``build/signoff/rob_top_duplicate_ack``.
+Release 1.3 acknowledges path duplicates: a path duplicate sets the pending bit of its acknowledgment key, so a report operation acknowledges the path again with its current state (doc/interface.rst, sections Window and path state and Events and merging). The plan derives it (section Release 1.3: acknowledgment of path duplicates). It is built by the whole flow from its own sources with the settings of release 1.2, so its cells, placement, clock tree and every mask differ from 1.2's. Ports, pins and their order, outlines, port budgets, clocks, modes, the reset and test sequences, the grid and the bump map are those of release 1.2, so the connections, constraints and bumps that serve 1.2 serve 1.3, and ``make pin-tables-1.3`` finds every edge's table equal to 1.2's. The figures of release 1.3 come from its own sign-off runs, ``build/signoff/rob_bank_duplicate_ack`` and ``build/signoff/rob_top_duplicate_ack``.
 
-``make handoff-1.3`` builds the 1.3 layouts where they are out of date and writes their views into ``build/handoff_1.3``, with the files and names of the other hand-offs and the tables below. Its ``MANIFEST`` gives the release as ``1.3 (full-size product with spare islands, metal revision 0x03)``.
+``make handoff-1.3`` builds the 1.3 layouts where they are out of date and writes their views into ``build/handoff_1.3``, with the files and names of the other hand-offs and the island tables below. Its ``MANIFEST`` gives the release as ``1.3 (full-size product with spare islands, path duplicates acknowledged)``.
 
 Changes at the ports
 ~~~~~~~~~~~~~~~~~~~~
@@ -691,32 +691,23 @@ Telling the revisions apart
 
 ``ID`` reads 0x524F4203 in release 1.3 and 0x524F4202 in release 1.2. A driver tests the low byte for 0x03 or more before it relies on duplicates being acknowledged, and otherwise recovers a stalled path itself, for example by ``read_path`` and a ``set_path`` at the sender. The 1.2 and 2.1 metal trials also read 0x03, but they were trials and were never released.
 
-Masks of release 1.3
-~~~~~~~~~~~~~~~~~~~~
+Spare islands of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only these masks change against release 1.2, so the chip's mask set is cut again on them alone. ``flow/handoff/metal_tables.py`` writes the table from each level's comparison with the 1.2 layout (``reports/masks.txt``) into ``build/handoff_1.3/metal``, and the top's sign-off compares it with the copy in doc/metal/duplicate_ack.
-
-.. include:: metal/duplicate_ack/masks.rst
-
-The bank's masks change in each of the four instances, because the four are one cell.
-
-Spares used by release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The bank's patch takes two spares of one island. The top's revision move takes none: the loads of revision bit 0 move from the tie-low cell of its pair to the tie-high beside it. The island tables are those of 1.2 with the used spares marked, and the revision pairs stand where they stood in 1.2, bits 0 and 1 now on their tie-highs.
-
-.. include:: metal/duplicate_ack/used_spares.rst
+The islands stand where they stand in 1.2, and none of their spares is used. The revision pairs stand where the last table gives, bits 0 and 1 on their tie-highs.
 
 .. include:: islands/duplicate_ack/rob_bank.rst
 
 .. include:: islands/duplicate_ack/rob_top.rst
 
-A later fix of 1.3 takes the steps of a 1.2 fix (section Metal fixes of release 1.2) on the routed 1.3 databases, with the unused spares of these tables, and reads 0x524F4205 or more, because 0x04 is release 1.4's.
+.. include:: islands/duplicate_ack/revision_bits.rst
+
+A metal fix of 1.3 takes the steps of a 1.2 fix (section Metal fixes of release 1.2) on the routed 1.3 databases, with the spares of these tables, and reads 0x524F4205 or more, because 0x04 is release 1.4's.
 
 Release 3.0
 -----------
 
-Release 3.0 is the deep-window derivative, a second full-size product whose connections hold a window of W = 512 segments. A connection therefore takes records up to 511 segments ahead of its delivered head into its window, where releases 1.x take them up to 255 ahead, so its paths may differ twice as much in delay. The plan derives it (section Release 3.0: the deep-window derivative), and the interface document gives every change at the ports and registers (section Release 3.0: the deep window). The function is otherwise that of release 1.3, with 48-bit counters, path duplicates acknowledged, spare islands, the revision byte and the metal-only stage. Port names, port budgets, clocks, modes and the reset and test sequences are those of release 1.3, and only the scan buses are wider. Release 3.0 is built by the whole flow from synthesis in outlines of its own, so its outlines, placements, pins, bumps and clock delays differ from those of 1.3, and its views do not stand in for those of any 1.x release.
+Release 3.0 is the deep-window derivative, a second full-size product whose connections hold a window of W = 512 segments. A connection therefore takes records up to 511 segments ahead of its delivered head into its window, where releases 1.x take them up to 255 ahead, so its paths may differ twice as much in delay. The plan derives it (section Release 3.0: the deep-window derivative), and the interface document gives every change at the ports and registers (section Release 3.0: the deep window). The function is otherwise that of release 1.3, with 48-bit counters, path duplicates acknowledged, spare islands, the revision byte and the metal-only stage for later fixes. Port names, port budgets, clocks, modes and the reset and test sequences are those of release 1.3, and only the scan buses are wider. Release 3.0 is built by the whole flow from synthesis in outlines of its own, so its outlines, placements, pins, bumps and clock delays differ from those of 1.3, and its views do not stand in for those of any 1.x release.
 
 The figures of release 3.0 come from its sign-off runs ``build/signoff/rob_bank_deep`` and ``build/signoff/rob_top_deep`` (their ``report.json``) on the layouts of commit 81403fa, which carry the bank's clock-tree fix, and from ``make handoff-views-deep`` and ``make checks-3.0`` on the same layouts where they are named.
 

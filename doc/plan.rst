@@ -637,35 +637,29 @@ Release 1.3: acknowledgment of path duplicates
 
 Release 1.2 makes an acknowledgment word only when a path's next expected sequence ``next_seq[p]`` advances. A path duplicate is a record whose path sequence q is behind ``next_seq[p]``, that is, q - ``next_seq[p]`` modulo 2^32 is 2^31 or more. It is counted in ``path_duplicates`` and makes no word. When the network loses the word that carried a path's last advance, a sender with a full window retransmits its oldest unacknowledged sequence. Each retransmission is a path duplicate, so no word is made again and the path stalls. ``read_path`` lets software read the state, but it makes no word either.
 
-Release 1.3 changes the rule as a metal-only fix of the routed 1.2 layouts, released as metal revision 0x03, so ``ID`` reads 0x524F4203. A path duplicate sets the pending bit of its acknowledgment key, and a report operation then makes the word from the path's current state. The interface document gives the rule, its bound and the outcome of a record taken between ``open`` and ``set_path`` (sections Window and path state, Events and merging, and Throughput and latency). Outlines, pins, port budgets and limits are those of 1.2, and releases 1.0, 1.1, 2.0, 2.1 and 1.2 with their trials stay frozen.
+Release 1.3 changes the rule, and ``ID`` reads 0x524F4203. A path duplicate sets the pending bit of its acknowledgment key, and a report operation then makes the word from the path's current state. Reports take the pending keys in round-robin order by connection and then by path, so that the word keeps the interface's bound while duplicates of a lower path of the same connection keep arriving, and an APB write is taken only at the edge at which ``apb_pready`` is high. The interface document gives the rules, the bound and the outcome of a record taken between ``open`` and ``set_path`` (sections Window and path state, Events and merging, Throughput and latency, and Resets). Outlines, floorplans, pins, port budgets, limits, grid and bump map are those of 1.2, and releases 1.0, 1.1, 2.0, 2.1 and 1.2 with their trials stay frozen.
 
-``make duplicate-ack-source`` writes the sources into build/duplicate_ack/src: the 1.2 sources with duplicate_ack/rtl.patch and duplicate_ack/bench.patch applied (flow/duplicate_ack/duplicate_ack.mk). The locked 1.1 bench and the 1.2 sources stay as they are. The layouts are made in build/duplicate_ack by the 1.2 metal stage with the 1.2 settings, ``metal_keep_wires`` among them, on copies of the routed 1.2 databases, with the gate-level patches duplicate_ack/rob_bank.eco and duplicate_ack/rob_top.eco.
+``make duplicate-ack-source`` writes the sources into build/duplicate_ack/src: the 1.2 sources with duplicate_ack/rtl.patch, duplicate_ack/bench.patch and fixes/rtl.patch applied (flow/duplicate_ack/duplicate_ack.mk). The locked 1.1 bench and the 1.2 sources stay as they are. The layouts are made in build/duplicate_ack by the whole flow with the 1.2 settings.
 
 Pending bit or direct word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A path duplicate could make its word directly in the event register. The 32-bit ``next_seq`` select of that register is indexed by the row's lowest pending path, which is what a report operation needs, so a direct word would need it re-indexed to the record's path. That is more select logic than the islands within reach of the event registers hold, and the select net is shared with ``event_path`` and the report terms. The report operation already selects the right path's state, so the duplicate only sets the pending bit of its key and the existing report logic makes the word. Because a report reads the current state, a repeated word carries the last state of its key or a newer one.
+A path duplicate could make its word directly in the event register. The 32-bit ``next_seq`` select of that register is indexed by the path that a report operation answers, so a direct word would need a second select indexed by the record's path, on a net shared with ``event_path`` and the report terms. The report operation already selects the right path's state, so the duplicate only sets the pending bit of its key and the existing report logic makes the word. Because a report reads the current state, a repeated word carries the last state of its key or a newer one.
 
 RTL change
 ~~~~~~~~~~
 
-In the bank, the set of the acknowledgment pending bits takes the registered path-duplicate flag beside the merge buffer's set (an event that finds no room). The flag is registered on the same edge as the event registers, so the two terms meet without a spare flop. The ``deferred`` sum keeps the merge buffer's set alone, because a duplicate makes no event. The duplicate's term is masked by the event flag. A duplicate and an acknowledgment event never meet, because one operation leaves X in a cycle, but the mask keeps the set apart from the clear (an event that takes or replaces an entry) in every state of the registers, as they are in 1.2. The 1.2 netlist's pending logic relies on that: synthesis merged the set and the clear of each bit, and a set that could meet the clear would give another next state in the states that cannot be reached, where sign-off's equivalence compares register by register. Path state, counters and the report logic are unchanged. At the top, revision bit 0 moves from its tie-low cell to the tie-high cell beside it.
+In the bank, the set of the acknowledgment pending bits takes the registered path-duplicate flag beside the merge buffer's set (an event that finds no room). The flag is registered on the same edge as the event registers, so the two terms meet without another register. The ``deferred`` sum keeps the merge buffer's set alone, because a duplicate makes no event. The duplicate's term is masked by the event flag. A duplicate and an acknowledgment event never meet, because one operation leaves X in a cycle, but the mask keeps the set apart from the clear (an event that takes or replaces an entry) in every state of the registers. At the top, revision bit 0 is tied high.
 
-Cone of the 1.2 bank
-~~~~~~~~~~~~~~~~~~~~
+Report order
+~~~~~~~~~~~~
 
-The cone was traced in the 1.2 bank's final netlist (build/full/rob_bank/6_final.v). The 512 pending bits read the event flag and whether the event found an entry or room only through two functions of them, each made twice: the inverted set by the OR2 cells ``_25079_`` (466 bits, through the inverter ``rebuffer2993``) and ``_31144_`` (46 bits), and the clear by two AND2 cells. The ``deferred`` count reads the first set tree at two gates, ``_31184_`` and ``_31186_``. The path-duplicate flag is the register ``u_execute.count_path_duplicate``, which has only an inverted output and starts the 48-bit ``path_duplicates`` increment.
+A report answers the lowest pending path of the bits that it reads in R1. If only the rows took turns, a stream of duplicates on path 0 of a connection would set that bit again before each report of the row, and every report of the row would answer path 0 while a higher path of the row waited for the stream to end. The pending logic therefore keeps the row of the last report, the path that it answered and a flag that is set when the report read two or more pending paths. While the flag is set the next report takes the same row, and the acknowledgment bits that it reads are masked to the paths above the one answered. This is a round robin over the 512 acknowledgment keys by row and then by path, so each report ahead of a waiting key takes a different key, and a report that finds the masked bits cleared by events in the meantime answers none and passes the turn to the next row. The flag and the path are known in X, two cycles before the earliest next report can enter, so the candidate register takes the held row in time. The cost is 11 registers and a few gates beside the 128-row search, which is unchanged.
 
-The patch needs two spares, which island ``spare01`` holds: an OAI21 makes the new set from ``_25079_``'s output, the flag and the event flag, and drives the 466-bit tree, and an inverter of it takes over the root net of the 46-bit tree from ``_31144_``, whose output is left open, so that tree keeps its standing wire, which runs on M5. The two gates of the ``deferred`` count keep the old set. The flag is taken from ``hold6227``, the buffer that copies it into the scan chain beside its register, so that the wire to the island does not load the flag's own output. A first version that took the flag's output directly cost the ``path_duplicates`` increment 18 ps, from +111.9 to +94.1 ps at the stage's timing, and one that changed the clear as well missed setup, so neither was kept. The stage's ``redrive`` command, added for this patch, makes the takeover: it gives an existing net a gate of the patch as its driver and disconnects the old driver's output. Moving the 46 bits' loads to the inverter instead would cut ``_31144_``'s net back to its driver and leave its M5 branch with no pin at its far end, which the stage's list of wire ends finds (tests/cases/metal_dead_end, ``make duplicate-ack-dead-ends-fails``).
+APB completion
+~~~~~~~~~~~~~~
 
-.. include:: metal/duplicate_ack/used_spares.rst
-
-Masks
-~~~~~
-
-No cell is added, removed, moved or resized at either level. The bank's patch changes M1 to M4 and V1 to V3. The top's revision move changes M1 to M3, V1 and V2, because the two tie cells stand side by side. Every mask from M5 and V4 up is kept at both levels, and ``make duplicate-ack`` fails where one changes. The stage reports no wire end without a pin on the changed nets at either level.
-
-.. include:: metal/duplicate_ack/masks.rst
+``apb_pready`` is ``apb_presetn`` and the synchronized APB reset, so it falls as soon as ``apb_presetn`` does, while the synchronized reset reads high until the next edge. The register writes are enabled by ``apb_psel``, ``apb_penable`` and ``apb_pready`` itself, so a write is taken exactly at the edge at which the master sees the access complete. ``apb_presetn`` is timed as an APB input, so the new path from the port to the register enables has the whole APB budget.
 
 Verification
 ~~~~~~~~~~~~
@@ -682,12 +676,14 @@ The bench patch gives the reference model the new rule and the bench the expecte
 
 ``make duplicate-ack-bench`` runs it on the 1.3 RTL and netlists, and ``make duplicate-ack-bench-1.2`` runs it on the 1.2 netlists, where it must fail. The message model of ``make model`` gets an acknowledgment network that can lose one word and a sender with a window of one. Its retransmission is a timeout, enabled only while nothing of its key is in flight (no record in the pipeline, no merge buffer entry or pending bit and no word queued), and the model counts retransmissions since the last acknowledgment that the sender took. The count must exceed its bound under the 1.2 rule and stay within it under the 1.3 rule.
 
-The sign-off configurations ``rob_bank_duplicate_ack`` and ``rob_top_duplicate_ack`` take the locked 1.0 limits. Their ``[frozen]`` table starts from the 1.2 final DEF and keeps the base layers, placement, clock tree, ports, pins, pin order and outline, and their goals allow no cell added, removed, moved or resized. Both require equivalence with the patched RTL in build/duplicate_ack/src. The bank's configuration runs first, and the top's is built on the bank's 1.3 views, with ``levels`` on the bank's report.
+A second bench at the ports, checks/report_cutoff_tb.sv, judges every duplicate's word against the bound while duplicates of a lower path of the same connection arrive every 1, 2, 3 or 5 cycles, with several paths and two rows repeated, and cuts off writes of ``PLL_CONTROL``, ``PLL_CONFIG`` and ``MBX_COMMAND`` by ``apb_presetn`` at points across the access phase. ``make report-cutoff-bench`` runs it on the RTL of releases 1.3, 3.0 and 1.4, and ``make report-cutoff-bench-unfixed`` on their sources without fixes/rtl.patch, where it must fail in both groups.
+
+The sign-off configurations ``rob_bank_duplicate_ack`` and ``rob_top_duplicate_ack`` take the locked 1.0 limits, whose die goals hold the 1.2 outlines. Both require equivalence with the patched RTL in build/duplicate_ack/src. The bank's configuration runs first, and the top's is built on the bank's 1.3 views, with ``levels`` on the bank's report.
 
 Release 3.0: the deep-window derivative
 ---------------------------------------
 
-Release 3.0 is a second full-size product for networks whose paths differ more in delay. The window depth W is 512 segments, the top of the 128 to 512 that the requirements accept, so a connection holds twice the reorder span. The function is otherwise that of release 1.3: 48-bit counters, path duplicates acknowledged, the revision byte of tie pairs, spare islands and the metal-only stage. ``ID`` names the deep-window function with a code of its own (0x524F44) and reads 0x524F4401, and ``WINDOW`` reads 512 (interface document, section Release 3.0: the deep window). The sources are 1.3's patched copy with a further RTL patch (deep/rtl.patch), and the bench is 1.3's patched copy with a bench patch (deep/bench.patch), both applied by ``make deep-source``. It is built by the whole flow from synthesis, in outlines of its own, into build/deep. The sign-off configurations are ``rob_bank_deep`` and ``rob_top_deep``, and the modules keep their names. Releases 1.0, 1.1, 2.0, 2.1, 1.2 and 1.3 and both trials stay frozen and rebuild byte for byte.
+Release 3.0 is a second full-size product for networks whose paths differ more in delay. The window depth W is 512 segments, the top of the 128 to 512 that the requirements accept, so a connection holds twice the reorder span. The function is otherwise that of release 1.3: 48-bit counters, path duplicates acknowledged, the revision byte of tie pairs and spare islands. ``ID`` names the deep-window function with a code of its own (0x524F44) and reads 0x524F4401, and ``WINDOW`` reads 512 (interface document, section Release 3.0: the deep window). The sources are 1.3's patched copy with a further RTL patch (deep/rtl.patch), and the bench is 1.3's patched copy with a bench patch (deep/bench.patch), both applied by ``make deep-source``. It is built by the whole flow from synthesis, in outlines of its own, into build/deep. The sign-off configurations are ``rob_bank_deep`` and ``rob_top_deep``, and the modules keep their names. Releases 1.0, 1.1, 2.0, 2.1 and 1.2 and both trials stay frozen and rebuild byte for byte.
 
 Memories and pipeline
 ~~~~~~~~~~~~~~~~~~~~~

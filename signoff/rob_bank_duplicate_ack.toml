@@ -1,16 +1,12 @@
 include = "signoff/rob_bank.limits.toml"
 design = "designs/rob_bank_duplicate_ack.json"
 
-# release 1.3: the routed 1.2 bank with path duplicates joined to the acknowledgment pending set on its spare cells
+# release 1.3: the full-size bank with path duplicates acknowledged, the 1.3 sources built by the whole flow in
+# the 1.2 outline and floorplan
 [files]
 synth = "build/duplicate_ack/rob_bank/synth/rob_bank.v"
 def = "build/duplicate_ack/rob_bank/6_final.def"
 gds = "build/duplicate_ack/rob_bank/6_final.gds"
-
-[frozen]
-start = "build/full/rob_bank/6_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "The patch takes two spare cells off their ties and joins the path-duplicate flag to the set of the acknowledgment pending bits, so the netlist changes, and logic with it, because a path duplicate now sets the pending bit of its key. No cell is added, moved or resized."
 
 [[mode]]
 name = "func"
@@ -42,20 +38,3 @@ reason = "scan flops are swapped in after the floorplan, the clock gates' test e
 # Liberty gives an SRAM 0.7 to 1.2 mW, so each is charged 2 mW on top of that.
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
-
-# a metal-only change adds, removes, moves and resizes no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0

@@ -1,17 +1,13 @@
 include = "signoff/rob_top.limits.toml"
 design = "designs/rob_top_duplicate_ack.json"
 
-# release 1.3: the routed 1.2 top with revision 0x03, around four banks of release 1.3
+# release 1.3: the full-size top with revision 0x03, built by the whole flow with the 1.2 settings around four
+# banks of release 1.3
 
 [files]
 synth = "build/duplicate_ack/rob_top/synth/rob_top.v"
 def = "build/duplicate_ack/rob_top/6_final.def"
 gds = "build/duplicate_ack/rob_top/6_final.gds"
-
-[frozen]
-start = "build/full/rob_top/6_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "The loads of revision bit 0 move from its tie-low to its tie-high, so the netlist changes, and logic with it, because the revision reads 0x03. No cell is added, moved or resized."
 
 [[mode]]
 name = "func"
@@ -47,15 +43,11 @@ built = "build/views/pll/rob_pll_*.lib"
 committed = "views/pll/rob_pll.lef"
 built = "build/views/pll/rob_pll.lef"
 
-# the island, revision-bit, used-spare and mask tables of the integration notes, against the ones that
-# make handoff-1.3 writes
+# the island and revision-bit tables of the integration notes, against the ones that make handoff-1.3
+# writes
 [[rebuilt]]
 committed = "doc/islands/duplicate_ack/*.rst"
 built = "build/handoff_1.3/islands/*.rst"
-
-[[rebuilt]]
-committed = "doc/metal/duplicate_ack/*.rst"
-built = "build/handoff_1.3/metal/*.rst"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -430,20 +422,3 @@ names = [
     "ack_data[63]",
 ]
 reason = "the upper bits of the completion and acknowledgment words are zero by the interface document"
-
-# a metal-only change adds, removes, moves and resizes no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0

@@ -1,9 +1,10 @@
-.PHONY: duplicate-ack-source synth-bank-duplicate-ack final-bank-duplicate-ack masks-bank-duplicate-ack \
-	gds-top-duplicate-ack masks-top-duplicate-ack duplicate-ack duplicate-ack-dead-ends-fails clean-duplicate-ack \
+.PHONY: duplicate-ack-source synth-bank-duplicate-ack place-bank-duplicate-ack final-bank-duplicate-ack \
+	check-floorplan-bank-duplicate-ack equiv-bank-duplicate-ack placed-views-bank-duplicate-ack synth-top-duplicate-ack \
+	place-top-duplicate-ack final-top-duplicate-ack gds-top-duplicate-ack duplicate-ack clean-duplicate-ack \
 	early-bank-duplicate-ack early-top-duplicate-ack-ci
 
-# release 1.3: path duplicates acknowledged, as a metal-only change of the routed 1.2 layouts by the
-# metal stage with the 1.2 settings, which keep the standing wires of the changed nets
+# release 1.3: path duplicates acknowledged, the sources of 1.2 with the 1.3 patches, built by the whole
+# flow with the settings, outlines, floorplans, pins, grid and bump map of release 1.2
 DUPLICATE_ACK ?= build/duplicate_ack
 DUPLICATE_ACK_SRC := $(DUPLICATE_ACK)/src
 DUPLICATE_ACK_BANK := $(DUPLICATE_ACK)/rob_bank
@@ -30,94 +31,62 @@ duplicate-ack-source: $(DUPLICATE_ACK_SRC)/applied
 
 DUPLICATE_ACK_BANK_RTL = $(patsubst %,$(DUPLICATE_ACK_SRC)/%,$(BANK_RTL))
 
-# A changed net's wire may not end where no pin is. The stage lists such ends, and the release takes
-# none.
-# $(call metal_dead_ends,LEVEL_DIR)
-define metal_dead_ends
-	@test -s $(1)/reports/metal_nets_dead_ends.txt || { echo "dead ends: no list in $(1)/reports"; false; }
-	@awk -F'\t' 'NR > 1 { print "dead end: " $$0; found = 1 } END { exit found }' $(1)/reports/metal_nets_dead_ends.txt
-	@echo "dead ends: none on the changed nets of $(1)"
-endef
-
 duplicate_ack_bank = $(MAKE) --no-print-directory BANK=$(DUPLICATE_ACK_BANK) BANK_SYNTH_RTL="$(DUPLICATE_ACK_BANK_RTL)" \
-	BANK_EXTRA_SETTINGS="$(FULL_BANK_SETTINGS)" BANK_FINAL_FROM=5_metal \
-	METAL_BASE=$(FULL_BANK)/6_final.odb METAL_PATCH=duplicate_ack/rob_bank.eco
+	BANK_EXTRA_SETTINGS="$(FULL_BANK_SETTINGS)" BANK_FINAL_FROM=5_eco CHECK_FLOORPLAN_DESIGN=rob_bank
 
 synth-bank-duplicate-ack: duplicate-ack-source
 	$(duplicate_ack_bank) synth-bank
-final-bank-duplicate-ack: duplicate-ack-source final-bank-full
-	$(duplicate_ack_bank) synth-bank final-bank
-masks-bank-duplicate-ack: final-bank-duplicate-ack
-	$(call full_metal_masks,$(FULL_BANK)/6_final.def,$(DUPLICATE_ACK_BANK)/6_final.def,$(DUPLICATE_ACK_BANK)/reports/masks.txt)
-	$(call metal_dead_ends,$(DUPLICATE_ACK_BANK))
+place-bank-duplicate-ack: duplicate-ack-source
+	$(duplicate_ack_bank) place-bank
+final-bank-duplicate-ack: duplicate-ack-source
+	$(duplicate_ack_bank) final-bank
+check-floorplan-bank-duplicate-ack: duplicate-ack-source
+	$(duplicate_ack_bank) check-floorplan-bank
+equiv-bank-duplicate-ack: duplicate-ack-source
+	$(duplicate_ack_bank) equiv-bank
+placed-views-bank-duplicate-ack: duplicate-ack-source
+	$(duplicate_ack_bank) $(DUPLICATE_ACK_BANK)/placed/rob_bank_ss.lib
 
-# the patch that leaves a dead end must fail, naming the net and layer of its case
-DUPLICATE_ACK_DEAD_END := $(DUPLICATE_ACK)/dead_end
-duplicate-ack-dead-ends-fails: final-bank-full
-	$(MAKE) --no-print-directory BANK=$(DUPLICATE_ACK_DEAD_END) BANK_SYNTH_RTL="$(DUPLICATE_ACK_BANK_RTL)" \
-		BANK_EXTRA_SETTINGS="$(FULL_BANK_SETTINGS)" METAL_BASE=$(FULL_BANK)/6_final.odb \
-		METAL_PATCH=tests/cases/metal_dead_end/rob_bank.eco $(DUPLICATE_ACK_DEAD_END)/5_metal.odb
-	@if $(MAKE) --no-print-directory -s duplicate-ack-dead-ends-level LEVEL_DIR=$(DUPLICATE_ACK_DEAD_END) \
-		> $(DUPLICATE_ACK_DEAD_END)/dead_ends.out 2>&1; then \
-		cat $(DUPLICATE_ACK_DEAD_END)/dead_ends.out; echo "dead ends: the case passed"; false; \
-	elif grep -qF "$$(cat tests/cases/metal_dead_end/expect)" $(DUPLICATE_ACK_DEAD_END)/dead_ends.out; then \
-		cat $(DUPLICATE_ACK_DEAD_END)/dead_ends.out; echo "dead ends: the case failed as expected"; \
-	else \
-		cat $(DUPLICATE_ACK_DEAD_END)/dead_ends.out; echo "dead ends: the case failed without its finding"; false; \
-	fi
-
-.PHONY: duplicate-ack-dead-ends-level
-duplicate-ack-dead-ends-level:
-	$(call metal_dead_ends,$(LEVEL_DIR))
-
-# the worst setup and hold path through each spare that the bank's patch used, at SS and FF
-.PHONY: duplicate-ack-paths
-duplicate-ack-paths: final-bank-duplicate-ack
-	BANK=$(DUPLICATE_ACK_BANK) $(call layout,flow/duplicate_ack/patch_paths.tcl,$(DUPLICATE_ACK_BANK)/logs/patch_paths.log)
-	@grep -H -m2 "slack" $(DUPLICATE_ACK_BANK)/reports/patch_paths_*.rpt
-
-# constraints of the 1.3 levels ahead of the metal stage: the bank's on its synthesis, the top's on its
-# synthesis against the placed 1.2 bank, each in a folder of its own
+# the constraints of the bank on its synthesis
 early-bank-duplicate-ack: duplicate-ack-source
 	$(duplicate_ack_bank) synth-bank
 	signoff run signoff/rob_bank_duplicate_ack.toml --early $(DUPLICATE_ACK_BANK)/synth/rob_bank.v
 
-early-top-duplicate-ack-ci: compact-source spares-source duplicate-ack-source
-	$(full_bank) $(FULL_BANK)/placed/rob_bank_ss.lib
-	$(MAKE) --no-print-directory BANK=$(FULL_BANK) TOP=$(DUPLICATE_ACK)/rob_top_early \
-		BANK_SYNTH_RTL="$(DUPLICATE_ACK_BANK_RTL)" BANK_EXTRA_SETTINGS="$(FULL_BANK_SETTINGS)" \
-		TOP_SYNTH_RTL="$(DUPLICATE_ACK_TOP_RTL)" TOP_EXTRA_SETTINGS="$(FULL_TOP_SETTINGS)" \
-		ROB_BANK_LEF=$(FULL_BANK)/placed/rob_bank.lef ROB_BANK_LIB_SS=$(FULL_BANK)/placed/rob_bank_ss.lib synth-top
-	signoff run signoff/rob_top_duplicate_ack.toml --early $(DUPLICATE_ACK)/rob_top_early/synth/rob_top.v
-
 # the top on the views of the 1.3 bank
 DUPLICATE_ACK_TOP_RTL = $(patsubst %,$(DUPLICATE_ACK_SRC)/%,$(TOP_RTL)) $(DUPLICATE_ACK_SRC)/rtl/lib/rob_revision_bit.v
-duplicate_ack_top = $(MAKE) --no-print-directory BANK=$(DUPLICATE_ACK_BANK) TOP=$(DUPLICATE_ACK_TOP) \
+
+# $(call duplicate_ack_top_views,VIEWS,TOP) runs the top's rules on the 1.3 bank's views in VIEWS, in TOP.
+duplicate_ack_top_views = $(MAKE) --no-print-directory BANK=$(DUPLICATE_ACK_BANK) TOP=$(or $(2),$(DUPLICATE_ACK_TOP)) \
 	BANK_SYNTH_RTL="$(DUPLICATE_ACK_BANK_RTL)" BANK_EXTRA_SETTINGS="$(FULL_BANK_SETTINGS)" \
 	TOP_SYNTH_RTL="$(DUPLICATE_ACK_TOP_RTL)" TOP_EXTRA_SETTINGS="$(FULL_TOP_SETTINGS)" \
-	ROB_BANK_LEF=$(DUPLICATE_ACK_BANK)/final/rob_bank.lef ROB_BANK_GDS=$(DUPLICATE_ACK_BANK)/6_final.gds \
-	ROB_BANK_LIB_SS=$(DUPLICATE_ACK_BANK)/final/rob_bank_ss.lib ROB_BANK_LIB_TT=$(DUPLICATE_ACK_BANK)/final/rob_bank_tt.lib \
-	ROB_BANK_LIB_FF=$(DUPLICATE_ACK_BANK)/final/rob_bank_ff.lib FINAL_FROM=5_metal \
-	METAL_BASE=$(FULL_TOP)/6_final.odb METAL_PATCH=duplicate_ack/rob_top.eco
+	ROB_BANK_LEF=$(1)/rob_bank.lef ROB_BANK_GDS=$(DUPLICATE_ACK_BANK)/6_final.gds \
+	ROB_BANK_LIB_SS=$(1)/rob_bank_ss.lib ROB_BANK_LIB_TT=$(1)/rob_bank_tt.lib ROB_BANK_LIB_FF=$(1)/rob_bank_ff.lib
+duplicate_ack_top = $(call duplicate_ack_top_views,$(DUPLICATE_ACK_BANK)/final)
 
 synth-top-duplicate-ack: final-bank-duplicate-ack
 	$(duplicate_ack_top) synth-top
-gds-top-duplicate-ack: final-bank-duplicate-ack gds-top-full
-	$(duplicate_ack_top) synth-top gds-top
+place-top-duplicate-ack: final-bank-duplicate-ack
+	$(duplicate_ack_top) place-top
+final-top-duplicate-ack: final-bank-duplicate-ack
+	$(duplicate_ack_top) final-top
+gds-top-duplicate-ack: final-bank-duplicate-ack
+	$(duplicate_ack_top) gds-top
 
-masks-top-duplicate-ack: gds-top-duplicate-ack
-	$(call full_metal_masks,$(FULL_TOP)/6_final.def,$(DUPLICATE_ACK_TOP)/6_final.def,$(DUPLICATE_ACK_TOP)/reports/masks.txt)
-	$(call metal_dead_ends,$(DUPLICATE_ACK_TOP))
+duplicate-ack: gds-top-duplicate-ack
 
-duplicate-ack: masks-bank-duplicate-ack masks-top-duplicate-ack
+# the top synthesized against the placed bank's views in a folder of its own, with its constraints
+# judged on that netlist
+early-top-duplicate-ack-ci: placed-views-bank-duplicate-ack
+	$(call duplicate_ack_top_views,$(DUPLICATE_ACK_BANK)/placed,$(DUPLICATE_ACK)/rob_top_early) synth-top
+	signoff run signoff/rob_top_duplicate_ack.toml --early $(DUPLICATE_ACK)/rob_top_early/synth/rob_top.v
 
 clean-duplicate-ack:
 	rm -rf $(DUPLICATE_ACK)
 
 # hand-off of release 1.3
-# The island tables mark the spares that the revision used, and the metal tables give those spares and
-# the masks that the revision changed at each level. They are written first, so that the manifest lists
-# them. The pin tables are written under the 1.2 target's name, because they must equal those of 1.2.
+# The island tables are written first, so that the manifest lists them, and the bump table of the top's
+# floorplan must give the feed points of its sign-off configuration. The pin tables are written under the
+# 1.2 target's name, because they must equal those of 1.2.
 HANDOFF_DUPLICATE_ACK ?= build/handoff_1.3
 
 .PHONY: handoff-1.3 handoff-views-duplicate-ack pin-tables-1.3
@@ -126,17 +95,15 @@ handoff-1.3:
 	$(MAKE) --no-print-directory handoff-views-duplicate-ack
 
 handoff-views-duplicate-ack:
-	@mkdir -p $(HANDOFF_DUPLICATE_ACK)/islands $(HANDOFF_DUPLICATE_ACK)/metal
+	@mkdir -p $(HANDOFF_DUPLICATE_ACK)/islands
 	@for level in rob_bank rob_top; do \
 		echo $(CELL_LEFS) | python3 flow/spares/islands.py $(DUPLICATE_ACK)/$$level/6_final.def $$level \
-			$(FULL)/$$level/reports/spare_islands.txt $(HANDOFF_DUPLICATE_ACK)/islands 1.3 handoff-1.3 \
-			$(DUPLICATE_ACK)/$$level/reports/metal_used.txt || exit 1; \
+			$(DUPLICATE_ACK)/$$level/reports/spare_islands.txt $(HANDOFF_DUPLICATE_ACK)/islands 1.3 handoff-1.3 || exit 1; \
 	done
-	python3 flow/handoff/metal_tables.py 1.3 handoff-1.3 $(HANDOFF_DUPLICATE_ACK)/metal \
-		$(foreach level,rob_bank rob_top,$(level):$(DUPLICATE_ACK)/$(level)/reports/metal_patch.txt:$(DUPLICATE_ACK)/$(level)/reports/masks.txt)
+	python3 flow/rob_top/bump_sources.py --check signoff/rob_top_duplicate_ack.toml $(DUPLICATE_ACK_TOP)/reports/bumps.csv
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_DUPLICATE_ACK) HANDOFF_TOP=$(DUPLICATE_ACK_TOP) \
 		HANDOFF_BANK=$(DUPLICATE_ACK_BANK) HANDOFF_RELEASE=1.3 \
-		HANDOFF_PRODUCT="full-size product with spare islands, metal revision 0x03" \
+		HANDOFF_PRODUCT="full-size product with spare islands, path duplicates acknowledged" \
 		HANDOFF_PINS_PRODUCT="full-size product with spare islands" HANDOFF_CONFIG_SUFFIX=_duplicate_ack \
 		HANDOFF_LIMITS_SUFFIX= HANDOFF_PINS_TARGET=handoff-1.2
 
@@ -152,11 +119,11 @@ pin-tables-1.3:
 	test $$status -eq 0
 	python3 flow/handoff/pin_order.py doc/pins $(wildcard $(HANDOFF_DUPLICATE_ACK)/pins/*.rst)
 
-# pictures of the run records: the 1.3 top with its banks and the islands of both levels marked, and
-# the 1.3 bank with the spares that its patch used
+# pictures of the run records: the routed 1.3 top with its banks and the islands of both levels marked,
+# and the routed 1.3 bank
 .PHONY: picture-duplicate-ack
 picture-duplicate-ack:
 	$(MAKE) --no-print-directory -o $(DUPLICATE_ACK_TOP)/6_final.odb picture-top TOP=$(DUPLICATE_ACK_TOP) \
 		ROB_BANK_DEF=$(DUPLICATE_ACK_BANK)/6_final.def PICTURE=runs/layout_duplicate_ack.png PICTURE_OPTIONS="-rd islands=1"
 	klayout -zz -rd def_file=$(DUPLICATE_ACK_BANK)/6_final.def -rd png_file=runs/bank_duplicate_ack.png \
-		-rd image_width=360 -rd used_file=$(DUPLICATE_ACK_BANK)/reports/metal_used.txt -r flow/spares/picture.py
+		-rd image_width=360 -r flow/spares/picture.py
