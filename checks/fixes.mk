@@ -131,3 +131,35 @@ report-cutoff-bench-netlist-1.4: $(CELL_MODELS)
 
 report-cutoff-bench-netlist: report-cutoff-bench-synth-1.3 report-cutoff-bench-netlist-1.3 report-cutoff-bench-netlist-3.0 \
 	report-cutoff-bench-netlist-1.4
+
+# mutants of the report order on the 1.3 sources: sign-off's survivor that inverts one match of the
+# answered path, the mask left off and the row not held, each of which the bench must fail with the
+# one-line finding of its .expect file
+.PHONY: report-cutoff-bench-mutants
+REPORT_CUTOFF_MUTANT_CASES := tests/cases/report_cutoff_mutants
+
+# $(call report_cutoff_mutant,NAME) runs the bench on the mutant NAME and shows one line.
+report_cutoff_mutant = { root=$(REPORT_CUTOFF_BENCH)/mutant_$(1); out=$$root.out; expect=$(REPORT_CUTOFF_MUTANT_CASES)/$(1).expect; \
+	if ! [ -s $$expect ] || [ $$(grep -c '' $$expect) -ne 1 ]; then \
+		echo "mutant_$(1): $$expect holds no one-line finding"; false; \
+	elif ! { rm -rf $$root && mkdir -p $$root/src && cp -r $(DUPLICATE_ACK_SRC)/. $$root/src/; } \
+		|| ! patch -s -p1 -d $$root/src --no-backup-if-mismatch < $(REPORT_CUTOFF_MUTANT_CASES)/$(1).patch > $$out 2>&1; then \
+		echo "mutant_$(1): the patch does not apply (see $$out)"; false; \
+	elif diff -rq $(DUPLICATE_ACK_SRC)/rtl $$root/src/rtl > /dev/null; then \
+		echo "mutant_$(1): the patch changes no RTL file"; false; \
+	elif $(call report_cutoff_run,mutant_$(1),$(call report_cutoff_rtl,$$root/src)) > $$out 2>&1; then \
+		echo "mutant_$(1): the bench passed the mutant (see $$out)"; false; \
+	elif ! grep -q '^CHECK FAILED: mutant_$(1), [0-9]* of [0-9]* cases failed' $$root/run.log; then \
+		echo "mutant_$(1): no summary from the bench (see $$out)"; false; \
+	elif ! grep '^FAIL case ' $$root/run.log | grep -qE -- "$$(cat $$expect)"; then \
+		echo "mutant_$(1): no FAIL line matches '$$(cat $$expect)' (see $$root/run.log)"; false; \
+	else \
+		echo "mutant_$(1): failed as expected, cases $$(sed -n 's/^FAIL case \([0-9a-z]*\) (.*/\1/p' $$root/run.log | paste -sd ',' - | sed 's/,/, /g')"; \
+		grep '^FAIL case ' $$root/run.log | grep -E -m 1 -- "$$(cat $$expect)"; \
+	fi; }
+
+report-cutoff-bench-mutants: $(CHECKS)/cells/kit_R.v duplicate-ack-source
+	@failed=0; names="$(sort $(basename $(notdir $(wildcard $(REPORT_CUTOFF_MUTANT_CASES)/*.patch))))"; \
+	test -n "$$names" || { echo "mutants: no patch in $(REPORT_CUTOFF_MUTANT_CASES)"; failed=1; }; \
+	$(foreach name,$(sort $(basename $(notdir $(wildcard $(REPORT_CUTOFF_MUTANT_CASES)/*.patch)))),$(call report_cutoff_mutant,$(name)) || failed=1;) \
+	test $$failed -eq 0
