@@ -12,7 +12,7 @@ Test and sign-off
    * - command
      - what it does
    * - ``make ci``
-     - the test command, which ``.ci/run`` calls: testbench, coverage and mutants at both levels, the bank through global placement with equivalence and the floorplan check, early constraint checks at both levels, the testbench on the 1.1 sources, the counters proof and the deposit testbench, the compact bank through global placement with equivalence and the floorplan check, the early checks of both compact levels, the pin-order comparison, the early checks of both 2.1 and both 1.2 levels, the spare checks and the 1.2 utilization check on their good and failing cases, the reset-bypass bench with its mutant, the directed bench of 1.3 on its RTL with its bound case and its RTL mutants, for release 1.3 sign-off's bench, coverage and mutant checks of both configurations on the RTL, the bank through placement with equivalence and its floorplan check and the early checks of both levels, the bench of report order and APB cut-off on the RTL of 1.3, 3.0 and 1.4 and on their sources without fixes/rtl.patch, and for release 3.0 the early checks of the placed bank and of the top on the placed bank's views, the bank's floorplan check, the scan-port case of the top's floorplan, the directed bench, the window cases failing on 1.3, the mutant cases, sign-off's bench, coverage and mutant checks of both configurations on the RTL, the reset-bypass bench with its mutant, the floorplan cases of the 3.0 bank and the proofs of its first-zero join and of the take mutant, and for release 1.4 sign-off's bench, coverage and mutant checks of both configurations on the RTL, the bank through placement with equivalence and its floorplan check, the early checks of both levels, and the power bench with its 1.3 case, its mutants and the unread-data runs. The steps run in lanes, up to ``CI_JOBS`` (6) at once, each with its log in ``build/ci_logs``. Every step runs, and the last line counts the steps passed and failed. ``make deep-bench`` is left to ``make signoff``, because sign-off's bench check in ``deep-signoff-mutants`` runs the same twelve runs with every window case.
+     - the test command, which ``.ci/run`` calls: testbench, coverage and mutants at both levels, the bank through global placement with equivalence and the floorplan check, early constraint checks at both levels, the testbench on the 1.1 sources, the counters proof and the deposit testbench, the compact bank through global placement with equivalence and the floorplan check, the early checks of both compact levels, the pin-order comparison, the early checks of both 2.1 and both 1.2 levels, the spare checks and the 1.2 utilization check on their good and failing cases, the reset-bypass bench with its mutant, the directed bench of 1.3 on its RTL with its bound case and its RTL mutants, for release 1.3 sign-off's bench, coverage and mutant checks of both configurations on the RTL, the bank through placement with equivalence and its floorplan check and the early checks of both levels, the bench of report order and APB cut-off on the RTL of 1.3, 3.0 and 1.4, on their sources without fixes/rtl.patch and on its mutants, and for release 3.0 the early checks of the placed bank and of the top on the placed bank's views, the bank's floorplan check, the scan-port case of the top's floorplan, the directed bench, the window cases failing on 1.3, the mutant cases, sign-off's bench, coverage and mutant checks of both configurations on the RTL, the reset-bypass bench with its mutant, the floorplan cases of the 3.0 bank and the proofs of its first-zero join and of the take mutant, and for release 1.4 sign-off's bench, coverage and mutant checks of both configurations on the RTL, the bank through placement with equivalence and its floorplan check, the early checks of both levels, and the power bench with its 1.3 case, its mutants and the unread-data runs. The steps run in lanes, up to ``CI_JOBS`` (6) at once, each with its log in ``build/ci_logs``. Every step runs, and the last line counts the steps passed and failed. ``make deep-bench`` is left to ``make signoff``, because sign-off's bench check in ``deep-signoff-mutants`` runs the same twelve runs with every window case.
    * - ``make signoff``
      - release 1.0 from a clean build to GDS, both ECOs, the compact derivative, releases 2.1 and 1.2 with their metal trials, releases 1.3, 3.0 and 1.4 by the whole flow, the PLL and hand-off views, the twenty sign-off runs with ``--record`` (``SIGNOFF_FLAGS=--release`` for a release run), the proof, the deposit testbench, the directed bench of 1.3, the bench of report order and APB cut-off on every product, the bump-source, pin-order and pin-table comparisons, the project's own checks on the 1.1, the compact, the 2.1, the 1.2, both merged trial, the 1.3 and the 3.0 layouts, and the 3.0 benches
    * - ``make model``
@@ -91,6 +91,8 @@ Releases 1.2 and 1.3
      - the bench of report order and APB cut-off (checks/report_cutoff_tb.sv) on the RTL of releases 1.3, 3.0 and 1.4
    * - ``make report-cutoff-bench-unfixed``, ``make report-cutoff-bench-uncut``
      - the same bench on the sources of the three products without fixes/rtl.patch (``make sources-unfixed``, in ``build/unfixed``), where it must fail with the word of case r1 held behind path 0 and the cut-off write of case c3 taken, and on 1.3 with ``apb_presetn`` held high, where the PLL and mailbox cases must fail
+   * - ``make report-cutoff-bench-mutants``
+     - the same bench on the report-order mutants of tests/cases/report_cutoff_mutants on the 1.3 sources, each of which must fail with the finding of its .expect file
    * - ``make report-cutoff-bench-netlist``
      - the same bench on the synthesized 1.3 netlists and on the final netlists of 1.3, 3.0 and 1.4
 
