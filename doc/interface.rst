@@ -475,7 +475,7 @@ Resets
 Both resets are asserted asynchronously and released synchronously in their own domains, two cycles after the input rises. No port takes a transfer while the logic behind it is in reset:
 
 - ``ing_ready``, ``cpl_valid`` and ``ack_valid`` fall as soon as the core reset is asserted, even with ``core_clk`` stopped, and stay low until the core is out of reset. ``ing_ready`` then stays low for about 130 cycles while every bank writes its 128 rows to zero (closed), so a read of a connection that was never opened returns 0.
-- ``apb_pready`` is low while the APB domain is in reset and for two ``apb_clk`` cycles after ``apb_presetn`` rises. An access started in the first cycle after the reset ends completes once ``apb_pready`` rises. An access cut off by the assertion of ``apb_presetn`` never completes, and a mailbox command whose ``MBX_COMMAND`` write is cut off never starts. A command whose write completed runs even if ``apb_presetn`` falls in the next cycle, because its request leaves for the core at the next edge, one edge before the APB reset clears the mailbox registers.
+- ``apb_pready`` is low while the APB domain is in reset and for two ``apb_clk`` cycles after ``apb_presetn`` rises. An access started in the first cycle after the reset ends completes once ``apb_pready`` rises. An access cut off by the assertion of ``apb_presetn`` never completes, and its write is not taken: a write is taken only at an edge at which ``apb_pready`` is high. The access is cut off for certain where ``apb_presetn`` falls with the timing of the other APB inputs ahead of its completing edge. A mailbox command whose ``MBX_COMMAND`` write is cut off never starts. A command whose write completed runs even if ``apb_presetn`` falls in the next cycle, because its request leaves for the core at the next edge, one edge before the APB reset clears the mailbox registers.
 
 After an APB reset alone, the mailbox reads ``busy`` until the core side reports idle, so a command cut off in any cycle of its transfer runs at most once, and neither returns a stale result nor takes the acknowledgment of the next command.
 

@@ -70,6 +70,13 @@ modes = ["func"]
 reason = "core_rst_n alone resets PLL_CONTROL and PLL_CONFIG, through their own two-flop reset synchronizer of apb_clk."
 
 [[crossing]]
+scheme = "other"
+from = ["apb_presetn"]
+to = ["u_apb_regs.*"]
+modes = ["func"]
+reason = "apb_presetn completes an access with apb_psel and apb_penable, as apb_pready does, so that a write is taken exactly at the edge at which the master sees apb_pready high. The SDC times this path as an APB input, and the interface asks a fall to meet that timing for the cut-off to be certain. The APB registers are reset through the synchronizer as before. make report-cutoff-bench cuts off writes at points across the access phase."
+
+[[crossing]]
 scheme = "reset"
 from = ["apb_presetn"]
 modes = ["func"]
