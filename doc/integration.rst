@@ -675,7 +675,7 @@ A fix of release 1.2 takes the steps of a 2.1 fix on the routed 1.2 databases, w
 Release 1.3
 -----------
 
-Release 1.3 acknowledges path duplicates: a path duplicate sets the pending bit of its acknowledgment key, so a report operation acknowledges the path again with its current state (doc/interface.rst, sections Window and path state and Events and merging). The plan derives it (section Release 1.3: acknowledgment of path duplicates). It is built by the whole flow from its own sources with the settings of release 1.2, so its cells, placement, clock tree and every mask differ from 1.2's. Ports, pins and their order, outlines, port budgets, clocks, modes, the reset and test sequences, the grid and the bump map are those of release 1.2, so the connections, constraints and bumps that serve 1.2 serve 1.3, and ``make pin-tables-1.3`` finds every edge's table equal to 1.2's. The figures of release 1.3 come from its own sign-off runs, ``build/signoff/rob_bank_duplicate_ack`` and ``build/signoff/rob_top_duplicate_ack``.
+Release 1.3 acknowledges path duplicates: a path duplicate sets the pending bit of its acknowledgment key, so a report operation acknowledges the path again with its current state (doc/interface.rst, sections Window and path state and Events and merging). The plan derives it (section Release 1.3: acknowledgment of path duplicates). It is built by the whole flow from its own sources with the settings of release 1.2, so its cells, placement, clock tree and every mask differ from 1.2's. Ports, pins and their order, outlines, port budgets, clocks, modes, the reset and test sequences, the grid and the bump map are those of release 1.2, so the connections, constraints and bumps that serve 1.2 serve 1.3, and ``make pin-tables-1.3`` finds every edge's table equal to 1.2's. The figures of release 1.3 come from its own sign-off runs, ``build/signoff/rob_bank_duplicate_ack`` and ``build/signoff/rob_top_duplicate_ack`` (their ``report.json``, recorded in commit 6a50f0f), on the layouts of commit 7972f9e, and from ``make checks-1.3`` on the same layouts where it is named.
 
 ``make handoff-1.3`` builds the 1.3 layouts where they are out of date and writes their views into ``build/handoff_1.3``, with the files and names of the other hand-offs and the island tables below. Its ``MANIFEST`` gives the release as ``1.3 (full-size product with spare islands, path duplicates acknowledged)``.
 
@@ -690,6 +690,35 @@ Telling the revisions apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ID`` reads 0x524F4203 in release 1.3 and 0x524F4202 in release 1.2. A driver tests the low byte for 0x03 or more before it relies on duplicates being acknowledged, and otherwise recovers a stalled path itself, for example by ``read_path`` and a ``set_path`` at the sender. The 1.2 and 2.1 metal trials also read 0x03, but they were trials and were never released.
+
+Clocking of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees are new, so the neighbours' tree must be matched to the 1.3 delays below, which come from the own check ``clock`` of ``make checks-1.3``, flat with both final netlists and parasitics in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``CLKOUT`` to the top's 707 port registers, mean (range)
+     - ``CLKOUT`` to ``core_clk_out``
+     - to be added by the neighbours' tree
+   * - SS
+     - 313.2 ps (304.3 to 320.3)
+     - 59.2 ps
+     - 254.0 ps
+   * - TT
+     - 234.0 ps (227.6 to 241.4)
+     - 44.7 ps
+     - 189.3 ps
+   * - FF
+     - 189.1 ps (183.6 to 197.0)
+     - 36.4 ps
+     - 152.7 ps
+
+The port registers of each bank are clocked 6.7 to 8.2 ps before the top's registers that face them at SS, 4.3 to 5.8 ps before them at TT and 3.5 to 4.9 ps before them at FF. Sign-off gives the top a skew of 19.5 ps and a skew of 8.6 ps at the port registers, and the bank 18.0 ps and 9.1 ps. The own check ``liberty-true`` found the top's Liberty within 2.5 ps of flat timing at the scan ports and within 0.9 ps elsewhere, at SS and FF, on files equal to those of the hand-off.
+
+The scan ports and clock domains are those of 1.2. The bank's 16 chains hold 343 or 344 flops, the top's ten core chains 181 or 182 and its APB chain 207, as the layouts' chain reports give them. The chains are stitched again on the new placement, so test patterns must be generated from the 1.3 netlists.
 
 Spare islands of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -709,7 +738,7 @@ Release 3.0
 
 Release 3.0 is the deep-window derivative, a second full-size product whose connections hold a window of W = 512 segments. A connection therefore takes records up to 511 segments ahead of its delivered head into its window, where releases 1.x take them up to 255 ahead, so its paths may differ twice as much in delay. The plan derives it (section Release 3.0: the deep-window derivative), and the interface document gives every change at the ports and registers (section Release 3.0: the deep window). The function is otherwise that of release 1.3, with 48-bit counters, path duplicates acknowledged, spare islands, the revision byte and the metal-only stage for later fixes. Port names, port budgets, clocks, modes and the reset and test sequences are those of release 1.3, and only the scan buses are wider. Release 3.0 is built by the whole flow from synthesis in outlines of its own, so its outlines, placements, pins, bumps and clock delays differ from those of 1.3, and its views do not stand in for those of any 1.x release.
 
-The figures of release 3.0 come from its sign-off runs ``build/signoff/rob_bank_deep`` and ``build/signoff/rob_top_deep`` (their ``report.json``) on the layouts of commit 81403fa, which carry the bank's clock-tree fix, and from ``make handoff-views-deep`` and ``make checks-3.0`` on the same layouts where they are named.
+The figures of release 3.0 come from its sign-off runs ``build/signoff/rob_bank_deep`` and ``build/signoff/rob_top_deep`` (their ``report.json``, recorded in commit 6a50f0f) on the layouts of commit 7972f9e, which carry the bank's clock-tree fix, and from ``make handoff-views-deep`` and ``make checks-3.0`` on the same layouts where they are named.
 
 ``make handoff-3.0`` builds the 3.0 layouts where they are out of date and writes their views into ``build/handoff_3.0``, and ``make handoff-views-deep`` writes them from the layouts in the build as they stand. ``make handoff`` writes release 3.0 last. The folder holds the files and names of the other hand-offs, the island tables of both levels, a bump table and each level's final DEF (``rob_top/rob_top.def``, ``rob_bank/rob_bank.def``), which the earlier hand-offs do not hold. No metal revision of 3.0 has been made, so it has no tables of used spares or changed masks. Its ``MANIFEST`` gives the release as ``3.0 (deep-window derivative)``, and it listed 44 files after ``make handoff-views-deep`` on the signed-off layouts. The pin tables are written under the name of ``make pin-tables-3.0``, and the recipe fails unless each equals its copy in doc/pins/deep byte for byte. The bump table ``bumps/rob_top.rst`` gives the feed points of every row of bumps as the top's floorplan reported them, and the recipe writes it only where they are the ``[power]`` sources of ``signoff/rob_top_deep.toml``.
 
@@ -835,7 +864,7 @@ Each of the 91 chains holds one clock domain. Bank n has 20 chains on the bank's
    * - 80 bank chains, 20 a bank
      - ``scan_in``, ``scan_out`` 0 to 79
      - ``core_clk`` (``ref_clk`` through the bypass in shift)
-     - 390 (17 of each bank) or 391 (3)
+     - 390 (6 of each bank) or 391 (14)
    * - 10 core chains of the top
      - 80 to 89
      - ``core_clk``
@@ -860,19 +889,19 @@ The neighbours' tree must be matched to the 3.0 delays below, which come from th
      - ``CLKOUT`` to ``core_clk_out``
      - to be added by the neighbours' tree
    * - SS
-     - 389.0 ps (381.8 to 395.4)
-     - 62.6 ps
-     - 326.4 ps
+     - 332.9 ps (324.1 to 345.1)
+     - 61.7 ps
+     - 271.2 ps
    * - TT
-     - 291.7 ps (285.7 to 296.6)
-     - 47.6 ps
-     - 244.1 ps
+     - 249.6 ps (242.1 to 260.5)
+     - 46.8 ps
+     - 202.8 ps
    * - FF
-     - 236.0 ps (230.1 to 241.3)
-     - 39.1 ps
-     - 196.9 ps
+     - 202.4 ps (194.6 to 212.4)
+     - 38.4 ps
+     - 164.0 ps
 
-The port registers of each bank are clocked 0.9 to 3.1 ps before the top's registers that face them at SS, and 5.3 to 7.4 ps after them at TT and 10.5 to 12.5 ps after them at FF. Sign-off gives the top a skew of 13.5 ps and a skew of 6.3 ps at the port registers, and the bank 22.7 ps and 10.2 ps. The own check ``liberty-true`` found the top's Liberty within 1.9 ps of flat timing at the scan ports and within 1.0 ps elsewhere, at SS and FF.
+The port registers of each bank are clocked 10.0 to 12.1 ps after the top's registers that face them at SS, 11.2 to 13.2 ps after them at TT and 12.0 to 14.0 ps after them at FF. Sign-off gives the top a skew of 24.0 ps and a skew of 16.1 ps at the port registers, and the bank 25.7 ps and 13.7 ps. The own check ``liberty-true`` found the top's Liberty within 4.5 ps of flat timing at the scan ports and within 0.9 ps elsewhere, at SS and FF.
 
 Supplies of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -887,16 +916,16 @@ The bump map follows 1.2's rule on the larger die. ``VDD`` and ``VSS`` bumps of 
      - drop
      - share
    * - bank ``VDD`` and ``VSS`` (one bank)
-     - 42.8 mW, of which 33.3 mW in its eleven SRAMs
-     - 0.343% and 0.389%
+     - 42.5 mW, of which 33.3 mW in its eleven SRAMs
+     - 0.395% and 0.405%
      - 0.5%
    * - top ``VDD`` and ``VSS``
-     - 187.8 mW with the four banks
-     - 0.986% and 1.250%
+     - 186.4 mW with the four banks
+     - 0.978% and 1.240%
      - 1.5%
    * - bank and top, summed
      -
-     - 1.64%
+     - 1.65%
      - 2%
    * - ``VDD_PLL`` and ``VSS_PLL``
      - 3.0 mW
@@ -906,7 +935,7 @@ The bump map follows 1.2's rule on the larger die. ``VDD`` and ``VSS`` bumps of 
 Constraints of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The standalone files of the 3.0 hand-off are written as for the other releases, from the 3.0 layouts and the port budgets of ``signoff/rob_bank_deep.toml`` and ``signoff/rob_top_deep.toml``, and each names the register and arrival that its port delays count from. ``make checks-3.0`` runs ``handoff-sdc`` on ``build/handoff_3.0`` against the 3.0 sign-off runs, and ``make checks-fails-3.0`` runs its two failing cases on the 3.0 files. On the signed-off layouts every figure came within 0.110 ps of sign-off's.
+The standalone files of the 3.0 hand-off are written as for the other releases, from the 3.0 layouts and the port budgets of ``signoff/rob_bank_deep.toml`` and ``signoff/rob_top_deep.toml``, and each names the register and arrival that its port delays count from. ``make checks-3.0`` runs ``handoff-sdc`` on ``build/handoff_3.0`` against the 3.0 sign-off runs, and ``make checks-fails-3.0`` runs its two failing cases on the 3.0 files. On the signed-off layouts every figure came within 0.152 ps of sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -919,76 +948,76 @@ The standalone files of the 3.0 hand-off are written as for the other releases, 
      - hold, sign-off
    * - ``rob_bank`` func
      - SS
-     - 111.295 ps
-     - 111.346 ps
-     - 41.611 ps
-     - 41.625 ps
+     - 102.056 ps
+     - 102.141 ps
+     - 25.773 ps
+     - 25.701 ps
    * - ``rob_bank`` func
      - TT
-     - 261.277 ps
-     - 261.237 ps
-     - 27.490 ps
-     - 27.481 ps
+     - 256.067 ps
+     - 256.143 ps
+     - 20.132 ps
+     - 20.021 ps
    * - ``rob_bank`` func
      - FF
-     - 333.359 ps
-     - 333.316 ps
-     - 14.189 ps
-     - 14.173 ps
+     - 329.205 ps
+     - 329.203 ps
+     - 14.351 ps
+     - 14.341 ps
    * - ``rob_bank`` shift
      - SS
-     - 4499.016 ps
-     - 4499.038 ps
-     - 41.611 ps
-     - 41.625 ps
+     - 4491.552 ps
+     - 4491.549 ps
+     - 25.773 ps
+     - 25.701 ps
    * - ``rob_bank`` shift
      - TT
-     - 4636.278 ps
-     - 4636.238 ps
-     - 27.490 ps
-     - 27.481 ps
+     - 4631.067 ps
+     - 4631.143 ps
+     - 20.132 ps
+     - 20.021 ps
    * - ``rob_bank`` shift
      - FF
-     - 4708.358 ps
-     - 4708.316 ps
-     - 14.189 ps
-     - 14.173 ps
+     - 4704.204 ps
+     - 4704.202 ps
+     - 14.351 ps
+     - 14.341 ps
    * - ``rob_top`` func
      - SS
-     - 83.708 ps
-     - 83.745 ps
-     - 52.454 ps
-     - 52.452 ps
+     - 47.074 ps
+     - 47.226 ps
+     - 48.406 ps
+     - 48.387 ps
    * - ``rob_top`` func
      - TT
-     - 238.602 ps
-     - 238.712 ps
-     - 28.996 ps
-     - 29.012 ps
+     - 205.094 ps
+     - 205.227 ps
+     - 27.319 ps
+     - 27.305 ps
    * - ``rob_top`` func
      - FF
-     - 315.108 ps
-     - 315.211 ps
-     - 13.444 ps
-     - 13.437 ps
+     - 293.116 ps
+     - 293.214 ps
+     - 13.205 ps
+     - 13.167 ps
    * - ``rob_top`` shift
      - SS
-     - 676.591 ps
-     - 676.529 ps
-     - 52.454 ps
-     - 52.452 ps
+     - 676.863 ps
+     - 676.855 ps
+     - 48.406 ps
+     - 48.387 ps
    * - ``rob_top`` shift
      - TT
-     - 774.538 ps
-     - 774.542 ps
-     - 28.996 ps
-     - 29.012 ps
+     - 773.489 ps
+     - 773.469 ps
+     - 27.319 ps
+     - 27.305 ps
    * - ``rob_top`` shift
      - FF
-     - 828.636 ps
-     - 828.696 ps
-     - 13.444 ps
-     - 13.437 ps
+     - 827.030 ps
+     - 827.042 ps
+     - 13.205 ps
+     - 13.167 ps
 
 Spares and metal fixes of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1002,12 +1031,12 @@ Release 1.4
 
 Release 1.4 is the full-size product with lower power at sustained load, and it replaces release 1.3 in place. Its function is that of release 1.3, with the window and path SRAMs written only where a word changes and SRAM reads skipped where one of the three operations ahead forwards the row. The plan derives it (section Release 1.4: power at sustained load). Port names, port budgets, clocks, modes, the reset and test sequences, the outlines, the places of the banks, SRAMs and PLL, the PLL keep-out, every signal pin and the bump map are those of release 1.3, so the connections, constraints and bumps around the block that serve 1.3 serve 1.4. The block is built again by the whole flow from synthesis on the 1.2 floorplans, so its cells, clock trees, wires and scan chains are new. Every view of 1.3 must therefore be replaced by the 1.4 view of the same name, and no view of 1.3 can be used with those of 1.4.
 
-The figures of release 1.4 come from its sign-off runs ``build/signoff/rob_bank_low_power`` and ``build/signoff/rob_top_low_power`` (their ``report.json``, recorded in commit 8cba698) on the layouts of commit 607d0fd, and from ``make handoff-views-low-power``, ``make checks-1.4`` and ``handoff-sdc`` on the same layouts where they are named. The figures of 1.3 at sustained load come from the runs ``build/signoff/rob_bank_duplicate_ack_sustained`` and ``build/signoff/rob_top_duplicate_ack_sustained`` on the frozen 1.3 layouts (run record Release 1.4: power at sustained load, section Baseline at sustained load).
+The figures of release 1.4 come from its sign-off runs ``build/signoff/rob_bank_low_power`` and ``build/signoff/rob_top_low_power`` (their ``report.json``, recorded in commit 6a50f0f) on the layouts of commit 7972f9e, and from ``make handoff-views-low-power``, ``make checks-1.4`` and ``handoff-sdc`` on the same layouts where they are named. The figures of 1.3 at sustained load come from the runs ``build/signoff/rob_bank_duplicate_ack_sustained`` and ``build/signoff/rob_top_duplicate_ack_sustained`` on the 1.3 layouts of commit 2a4efda (run record Release 1.4: power at sustained load, section Baseline at sustained load).
 
 Hand-off of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-1.4`` builds the 1.4 layouts where they are out of date and writes their views into ``build/handoff_1.4``, and ``make handoff-views-low-power`` writes them from the layouts in the build as they stand. ``make handoff`` writes release 1.4 last. The folder holds the views of the 1.3 hand-off under the same names. As in the 3.0 hand-off, it also holds each level's final DEF and a bump table. It has no tables of used spares or changed masks, because 1.4 is no metal revision. Its ``MANIFEST`` gives the release as ``1.4 (full-size product, power at sustained load)``, and it listed 44 files after ``make handoff-views-low-power`` on the signed-off layouts, against 43 in the 1.3 hand-off.
+``make handoff-1.4`` builds the 1.4 layouts where they are out of date and writes their views into ``build/handoff_1.4``, and ``make handoff-views-low-power`` writes them from the layouts in the build as they stand. ``make handoff`` writes release 1.4 last. The folder holds the views of the 1.3 hand-off under the same names. As in the 3.0 hand-off, it also holds each level's final DEF and a bump table. It has no tables of used spares or changed masks, because 1.4 is no metal revision. Its ``MANIFEST`` gives the release as ``1.4 (full-size product, power at sustained load)``, and it listed 44 files after ``make handoff-views-low-power`` on the signed-off layouts, against 41 in the 1.3 hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -1040,10 +1069,6 @@ Hand-off of release 1.4
      - ``rob_top.rst``
      - 1
      - added
-   * - ``metal``
-     -
-     - 0
-     - ``used_spares.rst`` and ``masks.rst`` left out
 
 The pin tables are written under the name and product of the 1.2 hand-off, as those of 1.3 are, and the recipe fails unless each equals its copy in doc/pins/full byte for byte. ``flow/handoff/pin_order.py`` then compares each edge with the 1.1 tables in doc/pins for order, layers and positions. On the signed-off layouts all five tables were equal to doc/pins/full, and all five edges kept the order, layers and positions of 520, 132, 83 and 155 top pins and 267 bank pins. The bump table gives the feed points of every row of bumps as the top's floorplan reported them, and the recipe writes it only where they are the ``[power]`` sources of ``signoff/rob_top_low_power.toml``.
 
@@ -1055,7 +1080,7 @@ Telling the revisions apart
 Power and drop at sustained load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The power of release 1.4 is measured over the workload's steady window (4,303 to 9,303 ns, 4,000 cycles at four records per cycle) in ``func`` at TT, with 2 mW charged to each SRAM on top of its Liberty power, and the static drops are judged at that power. The power that the design controls is ``power_mw`` less 14 mW in a bank and 67 mW at the top, which are the charges of the SRAMs, the banks' charges and the PLL's 3 mW. Release 1.3 is measured in the same way on its frozen layouts.
+The power of release 1.4 is measured over the workload's steady window (4,303 to 9,303 ns, 4,000 cycles at four records per cycle) in ``func`` at TT, with 2 mW charged to each SRAM on top of its Liberty power, and the static drops are judged at that power. The power that the design controls is ``power_mw`` less 14 mW in a bank and 67 mW at the top, which are the charges of the SRAMs, the banks' charges and the PLL's 3 mW. Release 1.3 is measured in the same way on its layouts of commit 2a4efda.
 
 .. list-table::
    :header-rows: 1
@@ -1067,43 +1092,43 @@ The power of release 1.4 is measured over the workload's steady window (4,303 to
      - 1.4 top
    * - ``power_mw``
      - 51.05 mW
-     - 33.81 mW
+     - 33.91 mW
      - 225.58 mW
-     - 156.59 mW
+     - 157.08 mW
    * - controlled
      - 37.05 mW
-     - 19.81 mW (53.5%)
+     - 19.91 mW (53.7%)
      - 158.58 mW
-     - 89.59 mW (56.5%)
+     - 90.08 mW (56.8%)
    * - controlled without the read skip's share
      -
-     - 28.46 mW (76.8%)
+     - 28.56 mW (77.1%)
      -
-     - 124.19 mW (78.3%)
+     - 124.68 mW (78.6%)
    * - drop on ``VDD``
      - 0.236%
-     - 0.257%
+     - 0.230%
      - 1.991%
-     - 0.732%
+     - 0.734%
    * - drop on ``VSS``
      - 0.309%
-     - 0.263%
+     - 0.220%
      - 1.875%
-     - 0.854%
+     - 0.856%
    * - top drop summed with the bank's worst
      -
      -
      - 2.30%
-     - 1.12%
+     - 1.09%
    * - drop on ``VDD_PLL`` and ``VSS_PLL``
      -
      -
      - 0.165% and 0.043%
      - 0.165% and 0.043%
 
-The limits are those of release 1.3: 0.5% in the bank, 1.5% on the top grid, 2% summed and 1.5% on the PLL rail. Release 1.4 meets every one at sustained load, and release 1.3 misses the top's 1.5% on both supplies and the summed 2% there, which stays an open item of 1.3. The 1.4 runs measure the steady window alone, so 1.4 has no figure over the whole workload run to set beside the released 1.3 figures of 27.82 and 128.00 mW.
+The limits are those of release 1.3: 0.5% in the bank, 1.5% on the top grid, 2% summed and 1.5% on the PLL rail. Release 1.4 meets every one at sustained load. On its layouts of commit 2a4efda, release 1.3 misses the top's 1.5% on both supplies and the summed 2% at sustained load. Its layouts of commit 7972f9e have not been run at sustained load, so this stays an open item of 1.3. The 1.4 runs measure the steady window alone, so 1.4 has no figure over the whole workload run to set beside the 1.3 sign-off figures of 27.78 and 127.87 mW.
 
-The read skip's share depends on the traffic. On the workload it takes 57% of the SRAM reads, but records spread over a bank's 128 rows skip no read, and the bank then draws about 8.65 mW more, a figure of the power bench and not of a sign-off run. With no read skipped, the block draws about 42.5 mW a bank and 191 mW at the top. At that power the top's grid read 1.12% on ``VDD`` and 1.09% on ``VSS`` at floorplan in OpenROAD's solver (``make ir-floorplan-top-low-power``), which no sign-off run has measured. A chip's supply should be planned for that power.
+The read skip's share depends on the traffic. On the workload it takes 57% of the SRAM reads, but records spread over a bank's 128 rows skip no read, and the bank then draws about 8.65 mW more, a figure of the power bench and not of a sign-off run. With no read skipped, the block draws about 42.6 mW a bank and 192 mW at the top, and a chip's supply should be planned for that power. At 42.5 mW a bank and 191.3 mW in all, the top's grid read 1.12% on ``VDD`` and 1.09% on ``VSS`` at floorplan in OpenROAD's solver (``make ir-floorplan-top-low-power``), which no sign-off run has measured.
 
 Grid and bumps of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1115,7 +1140,7 @@ The top's abstract LEF gives the M9 straps as the pins of ``VDD`` and ``VSS``, s
 Clocking of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock trees are new, so the neighbours' tree must be matched to the 1.4 delays below, which come from the own check ``clock`` of ``make checks-1.4``, flat with both final netlists and parasitics in ``func``. The 1.3 delays come from the same check of ``make checks-1.3``. A tree matched to 1.3 adds 12.3 to 22.2 ps more than 1.4 needs.
+The clock trees are new, so the neighbours' tree must be matched to the 1.4 delays below, which come from the own check ``clock`` of ``make checks-1.4``, flat with both final netlists and parasitics in ``func``. A tree matched to 1.3 (section Clocking of release 1.3) adds 5.2 to 9.4 ps less than 1.4 needs.
 
 .. list-table::
    :header-rows: 1
@@ -1124,26 +1149,22 @@ The clock trees are new, so the neighbours' tree must be matched to the 1.4 dela
      - ``CLKOUT`` to the top's 707 port registers, mean (range)
      - ``CLKOUT`` to ``core_clk_out``
      - to be added by the neighbours' tree
-     - the same in release 1.3
    * - SS
-     - 276.5 ps (269.4 to 283.0)
-     - 59.9 ps
-     - 216.6 ps
-     - 238.8 ps
+     - 323.2 ps (313.1 to 328.7)
+     - 59.8 ps
+     - 263.4 ps
    * - TT
-     - 207.5 ps (201.1 to 211.8)
-     - 45.4 ps
-     - 162.1 ps
-     - 178.0 ps
+     - 241.5 ps (234.1 to 245.4)
+     - 45.3 ps
+     - 196.2 ps
    * - FF
-     - 168.4 ps (161.9 to 173.6)
-     - 37.1 ps
-     - 131.3 ps
-     - 143.6 ps
+     - 194.9 ps (188.4 to 199.6)
+     - 37.0 ps
+     - 157.9 ps
 
-The port registers of each bank are clocked 11.0 to 12.9 ps after the top's registers that face them at SS, 8.6 to 10.5 ps after them at TT and 7.7 to 9.6 ps after them at FF, where 1.3 had -4.1 to +1.3 ps. Sign-off gives the top a skew of 15.5 ps and a skew of 7.7 ps at the port registers, and the bank 10.8 ps and 4.8 ps, against 16.9 and 8.1 ps at the 1.3 top and 14.4 and 6.3 ps in the 1.3 bank. The own check ``liberty-true`` found the top's Liberty within 2.6 ps of flat timing at the scan ports and within 1.4 ps elsewhere, at SS and FF, on files equal to those of the hand-off.
+The port registers of each bank are clocked 5.4 to 7.3 ps before the top's registers that face them at SS, 3.0 to 5.0 ps before them at TT and 1.9 to 3.8 ps before them at FF. Sign-off gives the top a skew of 16.8 ps and a skew of 8.5 ps at the port registers, and the bank 11.8 ps and 5.7 ps. The own check ``liberty-true`` found the top's Liberty within 3.2 ps of flat timing at the scan ports and within 0.9 ps elsewhere, at SS and FF, on files equal to those of the hand-off.
 
-The scan ports, chains and clock domains are those of 1.3. The bank's 16 chains hold 343 or 344 flops (342 or 343 in 1.3), the top's ten core chains 181 or 182 and its APB chain 207, as the layouts' chain reports give them. The chains are stitched again on the new placement, so test patterns must be generated from the 1.4 netlists.
+The scan ports, chains and clock domains are those of 1.3. The bank's 16 chains hold 343 or 344 flops, the top's ten core chains 181 or 182 and its APB chain 207, as the layouts' chain reports give them. The chains are stitched again on the new placement, so test patterns must be generated from the 1.4 netlists.
 
 Constraints of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1160,51 +1181,51 @@ The standalone files of the 1.4 hand-off are written as for the other releases, 
      - early arrival
    * - ``rob_bank``, ``core_clk``
      - SS
-     - ``u_acknowledge_buffer.entry_data[13][8]$_DFFE_PP_``
-     - 197.872 ps
-     - 163.260 ps
+     - ``u_read.previous_window[169]$_DFF_P_``
+     - 201.600 ps
+     - 171.438 ps
    * -
      - TT
-     - ``u_read.previous_context[32]$_DFF_P_``
-     - 143.007 ps
-     - 122.113 ps
+     - ``u_completion_buffer.out_data[19]$_DFFE_PP_``
+     - 148.063 ps
+     - 123.348 ps
    * -
      - FF
-     - ``u_completion_buffer.entry_data[3][32]$_DFFE_PP_``
-     - 115.803 ps
-     - 96.339 ps
+     - ``u_read.previous_window[148]$_DFF_P_``
+     - 115.927 ps
+     - 99.668 ps
    * - ``rob_top``, ``core_clk``
      - SS
-     - ``u_mailbox.argument1[6]$_DFFE_PP_``
-     - 276.971 ps
-     - 233.585 ps
+     - ``u_crossbar.g_bank[3].u_port.request_word[51]$_DFFE_PP_``
+     - 324.216 ps
+     - 275.061 ps
    * -
      - TT
-     - ``u_lane1.head_word[38]$_DFFE_PP_``
-     - 207.438 ps
-     - 176.766 ps
+     - ``u_lane0.head_word[60]$_DFFE_PP_``
+     - 241.790 ps
+     - 206.651 ps
    * -
      - FF
-     - ``u_crossbar.g_bank[2].u_port.after_last[2]$_SDFFE_PP0P_``
-     - 166.876 ps
-     - 145.256 ps
+     - ``u_crossbar.g_bank[2].u_port.request_word[64]$_DFFE_PP_``
+     - 196.125 ps
+     - 166.479 ps
    * - ``rob_top``, ``apb_clk``
      - SS
-     - ``u_apb_regs.command_path[1]$_SDFFE_PP0P_``
-     - 119.020 ps
-     - 102.872 ps
+     - ``u_reset_control.u_pll_registers_sync.stage2$_DFF_P_``
+     - 120.668 ps
+     - 104.373 ps
    * -
      - TT
-     - ``u_apb_regs.argument0[31]$_SDFFE_PP0P_``
-     - 85.255 ps
-     - 73.857 ps
+     - ``u_apb_regs.result[59]$_SDFFE_PP0P_``
+     - 86.354 ps
+     - 74.890 ps
    * -
      - FF
-     - ``u_apb_regs.argument0[22]$_SDFFE_PP0P_``
-     - 66.507 ps
-     - 57.774 ps
+     - ``u_apb_regs.argument1[8]$_SDFFE_PP0P_``
+     - 67.328 ps
+     - 58.475 ps
 
-The own check ``handoff-sdc`` timed ``build/handoff_1.4`` against the 1.4 sign-off runs, and every figure came within 0.253 ps of sign-off's. Its two failing cases, run on the 1.4 files, failed as expected.
+The own check ``handoff-sdc`` timed ``build/handoff_1.4`` against the 1.4 sign-off runs, and every figure came within 0.144 ps of sign-off's. Its two failing cases failed as expected on the 1.4 files of commit 607d0fd and were not run again on these.
 
 .. list-table::
    :header-rows: 1
@@ -1217,76 +1238,76 @@ The own check ``handoff-sdc`` timed ``build/handoff_1.4`` against the 1.4 sign-o
      - hold, sign-off
    * - ``rob_bank`` func
      - SS
-     - 99.199 ps
-     - 99.276 ps
-     - 36.476 ps
-     - 36.415 ps
+     - 108.735 ps
+     - 108.789 ps
+     - 34.852 ps
+     - 34.841 ps
    * - ``rob_bank`` func
      - TT
-     - 248.835 ps
-     - 248.948 ps
-     - 24.215 ps
-     - 24.211 ps
+     - 256.526 ps
+     - 256.652 ps
+     - 22.858 ps
+     - 22.819 ps
    * - ``rob_bank`` func
      - FF
-     - 318.804 ps
-     - 318.827 ps
-     - 14.584 ps
-     - 14.580 ps
+     - 333.732 ps
+     - 333.809 ps
+     - 14.649 ps
+     - 14.644 ps
    * - ``rob_bank`` shift
      - SS
-     - 4478.711 ps
-     - 4478.773 ps
-     - 36.476 ps
-     - 36.415 ps
+     - 4487.903 ps
+     - 4488.022 ps
+     - 34.852 ps
+     - 34.841 ps
    * - ``rob_bank`` shift
      - TT
-     - 4623.835 ps
-     - 4623.947 ps
-     - 24.215 ps
-     - 24.211 ps
+     - 4631.526 ps
+     - 4631.652 ps
+     - 22.858 ps
+     - 22.819 ps
    * - ``rob_bank`` shift
      - FF
-     - 4693.805 ps
-     - 4693.826 ps
-     - 14.584 ps
-     - 14.580 ps
+     - 4708.732 ps
+     - 4708.808 ps
+     - 14.649 ps
+     - 14.644 ps
    * - ``rob_top`` func
      - SS
-     - 91.484 ps
-     - 91.737 ps
-     - 45.790 ps
-     - 45.785 ps
+     - 101.014 ps
+     - 101.001 ps
+     - 39.808 ps
+     - 39.822 ps
    * - ``rob_top`` func
      - TT
-     - 250.328 ps
-     - 250.284 ps
-     - 26.448 ps
-     - 26.465 ps
+     - 263.237 ps
+     - 263.255 ps
+     - 24.808 ps
+     - 24.799 ps
    * - ``rob_top`` func
      - FF
-     - 332.008 ps
-     - 331.959 ps
-     - 13.285 ps
-     - 13.270 ps
+     - 342.437 ps
+     - 342.581 ps
+     - 13.626 ps
+     - 13.627 ps
    * - ``rob_top`` shift
      - SS
-     - 724.179 ps
-     - 724.064 ps
-     - 45.790 ps
-     - 45.785 ps
+     - 724.400 ps
+     - 724.397 ps
+     - 42.989 ps
+     - 43.001 ps
    * - ``rob_top`` shift
      - TT
-     - 805.266 ps
-     - 805.173 ps
-     - 26.448 ps
-     - 26.465 ps
+     - 804.594 ps
+     - 804.603 ps
+     - 26.347 ps
+     - 26.312 ps
    * - ``rob_top`` shift
      - FF
-     - 849.310 ps
-     - 849.253 ps
-     - 13.285 ps
-     - 13.270 ps
+     - 848.683 ps
+     - 848.649 ps
+     - 13.626 ps
+     - 13.627 ps
 
 Spares of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~

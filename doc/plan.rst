@@ -732,7 +732,7 @@ RTL freeze of release 3.0
 
 The 3.0 RTL is frozen at the sources of deep/rtl.patch as placed, routed and signed off in runs/deep.rst. Both levels signed off with their first layouts, the loop has +107.1 ps on the final bank, and both detailed routes ended with no violation, so the runs called for no further RTL change. The result select still draws some upper-half window registers east of the east window column, and moving the word select into the channel would relieve that column's pin edge, but the route closed without it and it was not made. Any later 3.0 RTL change needs a reason from a report, a review or a failing test.
 
-After the freeze the RTL stayed as it was. The clock tree of the bank changed: each SRAM's clock gates hang on a branch buffer of their own, and a branch longer than 120 um (``sram_branch_length``) gets its buffer at the midpoint between the tapped buffer and the gates, because the gates of window SRAMs 2 to 4 stood up to 213 um from the root buffer at the bank's south-east corner and saw 161.3 ps of clock slew at SS. Every clock pin of both levels is then at most 99.7 ps, under the 125 ps (a tenth of the period) set for 3.0. Three placement attempts on the congestion behind the east window column did not reach 2% of the die over 100%, so the placement stayed as frozen (runs/deep.rst, section Closure after the freeze).
+After the freeze the RTL stayed as it was. The clock tree of the bank changed: each SRAM's clock gates hang on a branch buffer of their own, and a branch longer than 120 um (``sram_branch_length``) gets its buffer at the midpoint between the tapped buffer and the gates, because the gates of window SRAMs 2 to 4 stood up to 213 um from the root buffer at the bank's south-east corner and saw 161.3 ps of clock slew at SS. Every clock pin of both levels is then at most 99.7 ps, under the 125 ps (a tenth of the period) set for 3.0. Three placement attempts on the congestion behind the east window column did not reach 2% of the die over 100%, so the placement stayed as frozen (runs/deep.rst, section Closure after the freeze). The sources took fixes/rtl.patch with the 1.3 sources later, and both levels were laid out again by the same flow (runs/respin.rst).
 
 .. list-table::
    :header-rows: 1
@@ -760,7 +760,7 @@ Measurement
 
 Sign-off's power of 1.4 is the workload run over its steady window, in ``func`` at TT, with 2 mW charged to each SRAM on top of its Liberty power. The charge is the project's margin over the requirements' basis of 2 mW per SRAM, kept for the drop. The 1.4 limits hold the window, corner, mode and charge, and no 1.4 configuration sets them. The controlled power is ``power_mw`` less the fixed charges: 14 mW in a bank (seven SRAMs) and 67 mW at the top (the banks' 56 mW, the queue SRAMs' 8 mW and the PLL's 3 mW).
 
-The baseline is the same measurement of the frozen 1.3 layouts: the bank first, then the top on that steady-window bank run, so that each bank counts with its sustained power (configurations ``rob_bank_duplicate_ack_sustained`` and ``rob_top_duplicate_ack_sustained``, run for power, drop and the GDS check that ties the bank's run to its layout). The 3.0 layouts are measured the same way. The record is runs/low_power.rst.
+The baseline is the same measurement of the 1.3 layouts of commit 2a4efda, the metal revision of 1.2: the bank first, then the top on that steady-window bank run, so that each bank counts with its sustained power (configurations ``rob_bank_duplicate_ack_sustained`` and ``rob_top_duplicate_ack_sustained``, run for power, drop and the GDS check that ties the bank's run to its layout). The 3.0 layouts are measured the same way. The record is runs/low_power.rst.
 
 .. list-table::
    :header-rows: 1
@@ -922,7 +922,7 @@ The first synthesis of the 1.4 bank gives 21,171 cells and 5,457 flops, against 
 RTL freeze of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1.4 RTL is frozen at the sources of low_power/rtl.patch as committed in 517a76b, placed, routed and signed off in runs/low_power.rst. Both levels signed off with their first layouts, the controlled power is 76.8% of 1.3's in the bank and 78.3% at the top without the read skip's share, every drop is within its limit at sustained load, and the four bank survivors of sign-off's mutant draw are caught by the power bench and the counters' deposit testbench, and the top's new survivor changes nothing at the ports, so the reports called for no further RTL change. Coverage is judged from this pass on. Any later 1.4 RTL change needs a reason from a report, a review or a failing test.
+The 1.4 RTL is frozen at the sources of low_power/rtl.patch as committed in 517a76b, placed, routed and signed off in runs/low_power.rst. Both levels signed off with their first layouts, the controlled power is 76.8% of 1.3's in the bank and 78.3% at the top without the read skip's share, every drop is within its limit at sustained load, and the four bank survivors of sign-off's mutant draw are caught by the power bench and the counters' deposit testbench, and the top's new survivor changes nothing at the ports, so the reports called for no further RTL change. Coverage is judged from this pass on. Any later 1.4 RTL change needs a reason from a report, a review or a failing test. The one since is fixes/rtl.patch, which 1.4 takes with the 1.3 sources, for two faults that a port bench shows (runs/respin.rst).
 
 .. list-table::
    :header-rows: 1

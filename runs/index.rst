@@ -523,5 +523,49 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - frozen DEFs and netlists equal the 3.0 release run (1,754 files)
      - low_power.rst
+   * - report-order and APB cut-off bench
+     - 840d77e
+     - top
+     - RTL of 1.3, 3.0, 1.4: 27 of 27; without fixes/rtl.patch 20 of 27 fail
+     -
+     -
+     -
+     -
+     -
+     -
+     - respin.rst
+   * - 1.3 by the whole flow
+     - 4aac905
+     - both
+     - GDS, top balanced +7.0 ps with 6 pads
+     -
+     -
+     -
+     -
+     - 0
+     - 9,466 and 62,477
+     - respin.rst
+   * - 1.4 and 3.0 tops, clock balance
+     - f768519
+     - top
+     - tree stage: swing between -14.3 and +11.2 ps with 12 pads; window 13 ps, +11.2 and -11.8 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - respin.rst
+   * - sign-off of 1.3, 3.0 and 1.4 with the report order
+     - 6a50f0f
+     - both
+     - six SIGNOFF PASS; 16 of 16 own checks each
+     - +83.5 bank, +47.2 top (worst, 1.3 bank and 3.0 top)
+     - 0
+     - +13.2 (3.0 top)
+     - route stage 95 gcell edges on M6 (3.0 bank), 0 to 2 elsewhere
+     - 0
+     - 9,466, 62,477, 14,348 and 87,975
+     - respin.rst
 
 runs/releases.rst gives every release with its commit, sign-off configurations and record. runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

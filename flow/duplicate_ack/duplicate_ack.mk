@@ -124,6 +124,6 @@ pin-tables-1.3:
 .PHONY: picture-duplicate-ack
 picture-duplicate-ack:
 	$(MAKE) --no-print-directory -o $(DUPLICATE_ACK_TOP)/6_final.odb picture-top TOP=$(DUPLICATE_ACK_TOP) \
-		ROB_BANK_DEF=$(DUPLICATE_ACK_BANK)/6_final.def PICTURE=runs/layout_duplicate_ack.png PICTURE_OPTIONS="-rd islands=1"
-	klayout -zz -rd def_file=$(DUPLICATE_ACK_BANK)/6_final.def -rd png_file=runs/bank_duplicate_ack.png \
+		ROB_BANK_DEF=$(DUPLICATE_ACK_BANK)/6_final.def PICTURE=runs/layout_1.3.png PICTURE_OPTIONS="-rd islands=1"
+	klayout -zz -rd def_file=$(DUPLICATE_ACK_BANK)/6_final.def -rd png_file=runs/bank_1.3.png \
 		-rd image_width=360 -r flow/spares/picture.py
