@@ -1126,7 +1126,7 @@ The power of release 1.4 is measured over the workload's steady window (4,303 to
      - 0.165% and 0.043%
      - 0.165% and 0.043%
 
-The limits are those of release 1.3: 0.5% in the bank, 1.5% on the top grid, 2% summed and 1.5% on the PLL rail. Release 1.4 meets every one at sustained load. On its layouts of commit 2a4efda, release 1.3 misses the top's 1.5% on both supplies and the summed 2% at sustained load. Its layouts of commit 7972f9e have not been run at sustained load, so this stays an open item of 1.3. The 1.4 runs measure the steady window alone, so 1.4 has no figure over the whole workload run to set beside the 1.3 sign-off figures of 27.78 and 127.87 mW.
+The limits are those of release 1.3: 0.5% in the bank, 1.5% on the top grid, 2% summed and 1.5% on the PLL rail. Release 1.4 meets every one at sustained load. Release 1.3 misses the top's 1.5% on both supplies and the summed 2% at sustained load, on its layouts of commit 2a4efda and again on those of commit 7972f9e (1.99% on ``VDD``, 1.87% on ``VSS``, 2.32% summed, run record Report order and APB cut-off), so this stays an open item of 1.3. The 1.4 runs measure the steady window alone, so 1.4 has no figure over the whole workload run to set beside the 1.3 sign-off figures of 27.78 and 127.87 mW.
 
 The read skip's share depends on the traffic. On the workload it takes 57% of the SRAM reads, but records spread over a bank's 128 rows skip no read, and the bank then draws about 8.65 mW more, a figure of the power bench and not of a sign-off run. With no read skipped, the block draws about 42.6 mW a bank and 192 mW at the top, and a chip's supply should be planned for that power. At 42.5 mW a bank and 191.3 mW in all, the top's grid read 1.12% on ``VDD`` and 1.09% on ``VSS`` at floorplan in OpenROAD's solver (``make ir-floorplan-top-low-power``), which no sign-off run has measured.
 

@@ -241,6 +241,50 @@ The flat hold figures include the shift mode at FF, where the scan paths have th
 
 The window cases of the 3.0 bench pass on the RTL (13 of 13 runs) and on the final bank netlist and the flat final top (``make deep-bench``, ``deep-bench-netlist``). ``make deep-counters-deposit`` and ``-netlist`` read 117 of 117 on the 3.0 RTL and final bank netlist and catch both counter mutants.
 
+Sustained load
+--------------
+
+The baseline configurations of release 1.4 were run again on the new 1.3 and 3.0 layouts (``--only power,ir,lvs`` for each bank, then ``--only power,ir`` for each top). Both tops still miss the top's 1.5% and the summed 2%, as before, and release 1.4 remains the answer at that load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3, commit 2a4efda
+     - 1.3, commit 7972f9e
+     - 3.0, commit 2a4efda
+     - 3.0, commit 7972f9e
+   * - bank power, mW
+     - 51.05
+     - 50.94
+     - 80.89
+     - 80.60
+   * - bank drop
+     - 0.309%
+     - 0.335%
+     - 0.485%
+     - 0.410%
+   * - top power, mW
+     - 225.58
+     - 225.27
+     - 345.13
+     - 343.93
+   * - top drop on VDD and VSS
+     - 1.99% and 1.88%
+     - 1.99% and 1.87%
+     - 1.86% and 2.36%
+     - 1.85% and 2.35%
+   * - summed
+     - 2.30%
+     - 2.32%
+     - 2.85%
+     - 2.76%
+
+::
+
+    fail drop/VDD: 1.9869 % (at most 1.5), 13.9 mV at u_bank3 (198.246, 64.257)
+    fail drop/VSS: 1.8714 % (at most 1.5), 13.1 mV at u_bank0 (57.414, 179.703)
+
 Fresh clone
 -----------
 
@@ -254,6 +298,6 @@ Open and not checked
 - ``ID`` is unchanged in all three products, so a driver cannot tell a layout with the change from one without it. The locked 1.3 bench expects 0x524F4203.
 - Releases 1.0, 1.1, 2.0, 2.1 and 1.2 take their APB writes as 1.3 did, so a cut-off write of ``PLL_CONTROL`` or ``PLL_CONFIG`` is taken there too. They are frozen and were not changed.
 - No release run of the three products has been made with the change.
-- The sustained-load figures of 1.3 and 3.0 in runs/low_power.rst are those of the layouts of commit 2a4efda. The new layouts of both have not been measured at that load.
+- At sustained load the new 1.3 and 3.0 tops still miss the drop limits, as the layouts of commit 2a4efda did (section Sustained load).
 - A metal-only change of 1.3 for these faults was not tried.
 - The 3.0 top's setup slack fell from +83.7 to +47.2 ps with the new layouts. The worst paths run from the banks' scan outputs to the top's ``scan_out`` ports in ``func`` at SS (``u_bank2`` to ``scan_out[57]`` +47.2 ps, ``u_bank0`` to ``scan_out[17]`` +55.4 ps). Their cause was not traced further, because the slack is positive at every corner.
