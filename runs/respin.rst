@@ -74,7 +74,7 @@ Layouts
 
 Release 1.3 was metal revision 0x03 of the routed 1.2 layouts. The change needs 11 registers, a mask on the pending read and a select at the output of the 128-row search, and a new term at the top. The metal stage's largest patch so far took two spares, and a patch of this size was not tried. Release 1.3 is now built like 1.4, by the whole flow from its sources with the 1.2 settings, outlines, floorplans, grid and bumps. The rules of the metal revision stay in flow/duplicate_ack/metal_revision.mk with its patches, outside the build, and run at commit 2a4efda. Releases 3.0 and 1.4 were laid out again by their own flows.
 
-Every level reached GDS with no router violation at the first attempt, except the 1.4 and 3.0 tops, which stopped in the clock-tree stage. The route stage's global route ended 95 gcell edges over the adjusted capacity on M6 in the 3.0 bank (108 on the earlier placement) and 0 to 2 at the other levels, all with free tracks, and detailed routing ended with no violation at every level. The tops stopped with::
+Every level reached GDS with no router violation at the first attempt, except the 1.4 and 3.0 tops, which stopped in the clock-tree stage. The route stage's global route ended 95 gcell edges over the adjusted capacity on M6 in the 3.0 bank (108 on the earlier placement) and 0 to 2 at the other levels, and detailed routing ended with no violation at every level. The tops stopped with::
 
     Error: clock.tcl, 195 registers still -14.3 ps off the bank registers after 12 pads
 
@@ -85,7 +85,7 @@ The first sign-off of the 1.3 top failed the crossings check: with the writes en
 Sign-off
 --------
 
-Each configuration was run with ``--record``, the bank before its top.
+Each configuration was run with ``--record``, the bank before its top. The first runs of the three tops failed the check ``rebuilt`` alone, because the working build had no PLL views yet, and passed every check after ``make views-pll``.
 
 .. list-table::
    :header-rows: 1
