@@ -2,7 +2,7 @@
 
 # the own checks of release 1.4
 # The merged 1.4 layouts are checked against the targets of release 1.2, whose outlines, floorplans and
-# pins they keep: the top's 1.4 limits, the 1.2 pin tables (which 1.3 keeps) and the 1.4 sources in the
+# pins they keep: the top's 1.4 limits, the 1.2 pin tables (which 1.3 keeps too) and the 1.4 sources in the
 # reset bench. The bank's outline was fixed at the 1.0 freeze, so the start utilization judges the 1.0
 # synthesis in the 1.2 core and prints the start of the 1.4 synthesis beside it, as for 1.2 and 1.3.
 # handoff-sdc times the 1.4 hand-off. The spare checks follow with the region rule and no used spares.

@@ -890,7 +890,7 @@ The drop limits (0.5% in the bank, 1.5% on the top's grid, 2% summed, 1.5% on th
 Timing
 ~~~~~~
 
-Every 1.3 timing target holds: setup at SS and hold at FF in both modes, the port budgets and clock-path slew at most 125 ps. The write enables and the read skip add logic ahead of the SRAM pins. Placed at SS with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, the 1.4 bank has +67.8 ps against +57.5 ps for the 1.2 bank that 1.3 keeps, and its worst path is the X loop's, from ``x_from_result`` to the event base. The new paths keep more than 120 ps (``make placed-paths-bank-low-power``).
+Every 1.3 timing target holds: setup at SS and hold at FF in both modes, the port budgets and clock-path slew at most 125 ps. The write enables and the read skip add logic ahead of the SRAM pins. Placed at SS with scan flops, clock gates, 5% OCV and 40 ps of uncertainty, the 1.4 bank has +67.8 ps against +57.5 ps for the 1.2 bank, whose placement the 1.3 layouts of commit 2a4efda had, and its worst path is the X loop's, from ``x_from_result`` to the event base. The new paths keep more than 120 ps (``make placed-paths-bank-low-power``).
 
 .. list-table::
    :header-rows: 1

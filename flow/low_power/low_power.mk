@@ -75,7 +75,7 @@ loop-slack-bank-low-power: final-bank-low-power
 	@grep "^loop:" $(LOW_POWER_BANK)/logs/6_final_loop.log
 
 # placed slack of the write enables, the read enable and the X loop, on the 1.4 bank and on the 1.2
-# bank whose placement release 1.3 keeps
+# bank, whose placement the 1.3 layouts of commit 2a4efda had
 .PHONY: placed-paths-bank-low-power
 placed-paths-bank-low-power: place-bank-low-power
 	@for level in $(LOW_POWER_BANK) $(FULL_BANK); do \
@@ -154,8 +154,8 @@ ir-floorplan-top-low-power:
 bump-sources-top-low-power:
 	@python3 flow/rob_top/bump_sources.py $(LOW_POWER_TOP)/reports/bumps.csv
 
-# power of the placed 1.4 bank and of the placed 1.2 bank that 1.3 keeps, each with the steady-window
-# activity of its release's sign-off run, at TT and without the charge that the limits add to each SRAM
+# power of the placed 1.4 bank and of the placed 1.2 bank, whose placement the 1.3 layouts of commit
+# 2a4efda had, each with the steady-window activity of its release's sign-off run, at TT and without the charge that the limits add to each SRAM
 .PHONY: placed-power-bank-low-power
 placed-power-bank-low-power: place-bank-low-power
 	@$(call need,build/signoff/rob_bank_low_power/activity/activity.tcl build/signoff/rob_bank_duplicate_ack_sustained/activity/activity.tcl)
