@@ -567,5 +567,16 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 9,466, 62,477, 14,348 and 87,975
      - respin.rst
+   * - make signoff with the report order
+     - 7972f9e
+     - all
+     - twenty SIGNOFF PASS from a fresh clone (last eleven side by side), rows equal to the committed ones, LOCK PASS
+     - +83.5 bank, +47.2 top (worst)
+     - 0
+     - +13.2
+     -
+     - 0
+     - DEFs and netlists of 1.3, 3.0 and 1.4 equal the working build
+     - respin.rst
 
 runs/releases.rst gives every release with its commit, sign-off configurations and record. runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

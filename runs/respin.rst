@@ -288,7 +288,7 @@ The baseline configurations of release 1.4 were run again on the new 1.3 and 3.0
 Fresh clone
 -----------
 
-``make signoff`` was started at 09:05 on a fresh clone of commit 7972f9e, beside the locked files, with an empty build folder and eight threads. It had signed off four of its twenty configurations when this record was written.
+``make signoff`` was started on a fresh clone of commit 7972f9e, beside the locked files, with an empty build folder and eight threads. It rebuilt every product and signed off the first nine configurations one at a time. To finish within the session, its sequence was then stopped, and the other eleven configurations were run with ``--record`` in five chains side by side, each chain in ``make signoff``'s order with its steps between runs (``make metal-trial``, ``make full-metal-trial``, ``make handoff-views-duplicate-ack``). All twenty configurations gave SIGNOFF PASS, and the rows they wrote equal the committed runs/signoff.csv (394 rows, none different): the fourteen frozen configurations reproduce their committed figures, and the six of 1.3, 3.0 and 1.4 those recorded at 6a50f0f in the working build. ``signoff lock`` passed in the clone. The DEFs and netlists of both levels of 1.3, 3.0 and 1.4 in the clone equal those of the working build (SHA-256); the GDS files differ in their time stamps. The proof, benches, comparisons and own checks that ``make signoff`` runs after the sign-off runs did not run in the clone. They ran in the working build as this record gives, and in CI.
 
 Open and not checked
 --------------------
