@@ -235,7 +235,7 @@ Events and merging
 
 Each bank holds its events in a completion merge buffer of 12 entries keyed by connection and an acknowledgment merge buffer of 24 entries keyed by connection and path. An event whose key already has an entry replaces that entry's word and keeps its place. An event with no entry takes a free entry, as the newest. Entries leave oldest first. A key has at most one entry, so the words of one key leave in the order in which they were made. A word replaced in the cycle in which its entry leaves goes out with the newer state, and an entry that leaves in a cycle does not count as free in that cycle.
 
-When an event finds neither an entry of its key nor a free entry, it is not lost: the bank sets a pending bit for the key (one bit for the completion of each connection, one for the acknowledgment of each path). From revision 0x03 a path duplicate sets the pending bit of its acknowledgment key in the same way, although it makes no event and takes no entry. While any pending bit is set, the bank inserts report operations into its pipeline, in every cycle in which it takes no record and at least once in every 16 cycles, lowering ``req_ready`` for that cycle if needed. A report operation picks a connection with a pending bit, reads its state like a record and makes a completion (if its completion is pending) and one acknowledgment from the current state, for the lowest pending path that it reads. A report that reads two or more pending paths is followed by a report of the same connection, which reads only the paths above the one answered, so it answers the next pending path above it, or none if their bits have been cleared since. After any other report, the round-robin search over connections starts at the row after the last report. Reports therefore take the pending acknowledgment keys in round-robin order, by connection and then by path. At most one report operation is in flight, and one enters no more than 15 cycles after the previous one while a bit is set. A bank that is offered a record in every cycle gives one cycle in 15 to report operations while a bit is set, and retires 14 records in 15 cycles. While a report operation is in R0, R1 or X, a record's event may not take the last free entry of a buffer. Any event that takes or replaces an entry clears the pending bit of its key. That includes a bit set by a path duplicate, because the event's word carries a state no older than the duplicate's. A report for a closed connection makes no word. Because a report decides what to make from pending bits read a few cycles earlier, it may repeat a word that is already queued, with the current state.
+When an event finds neither an entry of its key nor a free entry, it is not lost: the bank sets a pending bit for the key (one bit for the completion of each connection, one for the acknowledgment of each path). From revision 0x03 a path duplicate sets the pending bit of its acknowledgment key in the same way, although it makes no event and takes no entry. While any pending bit is set, the bank inserts report operations into its pipeline, in every cycle in which it takes no record and at least once in every 16 cycles, lowering ``req_ready`` for that cycle if needed. A report operation picks a connection with a pending bit, reads its state like a record and makes a completion (if its completion is pending) and one acknowledgment from the current state, for the lowest pending path that it reads. A report that reads two or more pending paths holds its connection for the next report while a path above the one it answered is still pending. That next report reads only the paths above the one answered, so it answers the next pending path above it, or none if an event cleared those bits after the report was chosen. When no connection is held, the round-robin search over connections starts at the row after the last report. Reports therefore take the pending acknowledgment keys in round-robin order, by connection and then by path. At most one report operation is in flight, and one enters no more than 15 cycles after the previous one while a bit is set. A bank that is offered a record in every cycle gives one cycle in 15 to report operations while a bit is set, and retires 14 records in 15 cycles. While a report operation is in R0, R1 or X, a record's event may not take the last free entry of a buffer. Any event that takes or replaces an entry clears the pending bit of its key. That includes a bit set by a path duplicate, because the event's word carries a state no older than the duplicate's. A report for a closed connection makes no word. Because a report decides what to make from pending bits read a few cycles earlier, it may repeat a word that is already queued, with the current state.
 
 So every completion and acknowledgment that the consumer receives carries the state of its connection at some moment, the words of one key arrive in the order of that state, and the last state of every key is always reported. Intermediate states may be merged away. A consumer must treat ``base`` and ``next_seq`` as cumulative. The word that answers a path duplicate is made in the same way, so it repeats the last state of its key or a newer one, never an older one.
 

@@ -654,7 +654,11 @@ In the bank, the set of the acknowledgment pending bits takes the registered pat
 Report order
 ~~~~~~~~~~~~
 
-A report answers the lowest pending path of the bits that it reads in R1. If only the rows took turns, a stream of duplicates on path 0 of a connection would set that bit again before each report of the row, and every report of the row would answer path 0 while a higher path of the row waited for the stream to end. The pending logic therefore keeps the row of the last report, the path that it answered and a flag that is set when the report read two or more pending paths. While the flag is set the next report takes the same row, and the acknowledgment bits that it reads are masked to the paths above the one answered. This is a round robin over the 512 acknowledgment keys by row and then by path, so each report ahead of a waiting key takes a different key, and a report that finds the masked bits cleared by events in the meantime answers none and passes the turn to the next row. The flag and the path are known in X, two cycles before the earliest next report can enter, so the candidate register takes the held row in time. The cost is 11 registers and a few gates beside the 128-row search, which is unchanged.
+A report answers the lowest pending path of the bits that it reads in R1. If only the rows took turns, a stream of duplicates on path 0 of a connection would set that bit again before each report of the row, and every report of the row would answer path 0 while a higher path of the row waited for the stream to end. The pending logic therefore keeps the row of the last report, the path that it answered and a flag that is set when the report read two or more pending paths. While the flag is set and a bit above the answered path of that row is pending, the candidate register takes that row, and the report that starts from it has its acknowledgment bits masked to the paths above the one answered. This is a round robin over the 512 acknowledgment keys by row and then by path, so each report ahead of a waiting key takes a different key.
+
+The hold depends on a pending bit, not on the flag alone. A path above the answered one can be cleared by its own event while no report enters, because the bank is busy and reports come only in forced slots. A row held on the flag alone would then take the next forced slot, answer nothing and keep another row's duplicate waiting for one more slot, 15 cycles past the bound. A held row is read in the cycle before the candidate register takes it, so a held report answers none only where an event clears those bits between that read and the report's own read in R1, as a report chosen by the row search can where events clear its row. A report taken from the round robin is never masked, even where it lands on the last report's row, so the flag travels with the candidate row into R0.
+
+The bits of the held row come from the read port of the pending bits, which serves the report in R1 and reads the held row in every other cycle, so the hold costs a select on the read address and no second 512-bit select. A report in R1 never meets a set flag, because a report clears the flag when it enters and sets it in X, and no report enters while another is in R1 or X. The flag and the path are known in X, two cycles before the earliest next report can enter, so the candidate register takes the held row in time. The cost is 13 registers and a few gates beside the 128-row search, which is unchanged.
 
 APB completion
 ~~~~~~~~~~~~~~
@@ -676,7 +680,7 @@ The bench patch gives the reference model the new rule and the bench the expecte
 
 ``make duplicate-ack-bench`` runs it on the 1.3 RTL and netlists, and ``make duplicate-ack-bench-1.2`` runs it on the 1.2 netlists, where it must fail. The message model of ``make model`` gets an acknowledgment network that can lose one word and a sender with a window of one. Its retransmission is a timeout, enabled only while nothing of its key is in flight (no record in the pipeline, no merge buffer entry or pending bit and no word queued), and the model counts retransmissions since the last acknowledgment that the sender took. The count must exceed its bound under the 1.2 rule and stay within it under the 1.3 rule.
 
-A second bench at the ports, checks/report_cutoff_tb.sv, judges every duplicate's word against the bound while duplicates of a lower path of the same connection arrive every 1, 2, 3 or 5 cycles, with several paths and two rows repeated, and cuts off writes of ``PLL_CONTROL``, ``PLL_CONFIG`` and ``MBX_COMMAND`` by ``apb_presetn`` at points across the access phase. ``make report-cutoff-bench`` runs it on the RTL of releases 1.3, 3.0 and 1.4, and ``make report-cutoff-bench-unfixed`` on their sources without fixes/rtl.patch, where it must fail in both groups.
+A second bench at the ports, checks/report_cutoff_tb.sv, judges every duplicate's word against the bound while duplicates of a lower path of the same connection arrive every 1, 2, 3 or 5 cycles, with several paths and two rows repeated, and cuts off writes of ``PLL_CONTROL``, ``PLL_CONFIG`` and ``MBX_COMMAND`` by ``apb_presetn`` at points across the access phase. ``make report-cutoff-bench`` runs it on the RTL of releases 1.3, 3.0 and 1.4, and ``make report-cutoff-bench-unfixed`` on their sources without fixes/rtl.patch, where it must fail in both groups. Its report cases include a row whose higher path is cleared by its own event while the bank is busy, and ``make report-cutoff-bench-unmended`` runs the bench on the three products with the row held on the flag alone and the next report masked whatever its row (tests/cases/report_hold_unmended.patch), where those cases must fail.
 
 The sign-off configurations ``rob_bank_duplicate_ack`` and ``rob_top_duplicate_ack`` take the locked 1.0 limits, whose die goals hold the 1.2 outlines. Both require equivalence with the patched RTL in build/duplicate_ack/src. The bank's configuration runs first, and the top's is built on the bank's 1.3 views, with ``levels`` on the bank's report.
 
