@@ -220,7 +220,7 @@ CI_STEPS := function-bank function-top ci-bank early-bank early-top-ci function-
 	low-power-mailbox-idle low-power-mailbox-idle-fails low-power-mailbox-idle-survivor \
 	equiv-bank-duplicate-ack check-floorplan-bank-duplicate-ack duplicate-ack-signoff-function-bank \
 	duplicate-ack-signoff-function-top report-cutoff-bench-1.3 report-cutoff-bench-3.0 report-cutoff-bench-1.4 \
-	report-cutoff-bench-unfixed report-cutoff-bench-uncut report-cutoff-bench-mutants
+	report-cutoff-bench-unfixed report-cutoff-bench-uncut report-cutoff-bench-mutants report-cutoff-bench-unmended
 
 # lanes of the test command
 # The steps of a lane run one after another, and up to CI_JOBS lanes run at once, in the order given,
@@ -247,7 +247,7 @@ CI_LANES := deep-signoff-mutants-top deep-signoff-mutants-bank function-top \
 	deep-directed-bench,deep-bench-1.3-fails,deep-bench-mutants,deep-bench-mutants-fails \
 	counters-proof,counters-proof-fails,counters-deposit-rtl,counters-deposit-fails,counters-deposit-mutants \
 	reset-bypass,reset-bypass-mutant,reset-bypass-3.0,reset-bypass-mutant-3.0 \
-	report-cutoff-bench-1.3,report-cutoff-bench-3.0,report-cutoff-bench-1.4,report-cutoff-bench-unfixed,report-cutoff-bench-uncut,report-cutoff-bench-mutants \
+	report-cutoff-bench-1.3,report-cutoff-bench-3.0,report-cutoff-bench-1.4,report-cutoff-bench-unfixed,report-cutoff-bench-uncut,report-cutoff-bench-mutants,report-cutoff-bench-unmended \
 	pin-order-compact,pin-order-compact-fails,checks-spares-good,checks-spares-fails,checks-fails-1.2
 
 # The source copies and cell models that many steps read are made once before the lanes, and the steps
@@ -405,7 +405,7 @@ signoff:
 		duplicate-ack-bench-1.2 duplicate-ack-bench-bound-fails duplicate-ack-bench-mutants \
 		duplicate-ack-bench-mutants-fails duplicate-ack-cost || status=1; \
 	$(MAKE) --no-print-directory report-cutoff-bench report-cutoff-bench-unfixed report-cutoff-bench-uncut \
-		report-cutoff-bench-mutants report-cutoff-bench-netlist || status=1; \
+		report-cutoff-bench-mutants report-cutoff-bench-unmended report-cutoff-bench-netlist || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(COMPACT_TOP) CONFIG=signoff/rob_top_compact.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(SPARES_TOP) CONFIG=signoff/rob_top_spares.toml || status=1; \
 	$(MAKE) --no-print-directory bump-sources-check TOP=$(FULL_TOP) CONFIG=signoff/rob_top_full.toml || status=1; \

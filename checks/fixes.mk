@@ -8,7 +8,7 @@
 REPORT_CUTOFF_BENCH := build/fixes_bench
 REPORT_CUTOFF_TIMEOUT ?= 300
 REPORT_CUTOFF_MODELS = $(PLL_MODEL) $(SRAM_MODEL)
-REPORT_CUTOFF_CASES := r1 r2 r3 r4 r5 r6 r7 r8 r9 r10 r11 c1 c2 c3 c4 c5 c6 c7 c8 c9 c10 c11 c12 c13 c14 c15 c16
+REPORT_CUTOFF_CASES := r1 r2 r3 r4 r5 r6 r7 r8 r9 r10 r11 r12 r13 r14 r15 r16 c1 c2 c3 c4 c5 c6 c7 c8 c9 c10 c11 c12 c13 c14 c15 c16
 
 # the sources of releases 1.3, 3.0 and 1.4 without fixes/rtl.patch
 UNFIXED := build/unfixed
@@ -109,6 +109,44 @@ report-cutoff-bench-uncut: $(CHECKS)/cells/kit_R.v duplicate-ack-source
 		test $$missing -eq 0 && echo "uncut_1.3: failed as expected, $$(grep -c '^FAIL case [0-9a-z]* (' $$out) cases failed: $$(sed -n 's/^FAIL case \([0-9a-z]*\) (.*/\1/p' $$out | paste -sd ',' - | sed 's/,/, /g')"; \
 	fi
 
+# the three products with the report order as it was before the hold was tied to a pending path above the one
+# answered: the row held whatever is left of it, and the next report masked whatever its row. The bench must fail
+# each with the finding of the .expect file.
+.PHONY: report-cutoff-bench-unmended report-cutoff-bench-unmended-1.3 report-cutoff-bench-unmended-3.0 \
+	report-cutoff-bench-unmended-1.4
+REPORT_HOLD_UNMENDED := tests/cases/report_hold_unmended
+
+# $(call report_cutoff_unmended,NAME,SOURCE_ROOT) runs the bench on a copy of SOURCE_ROOT with the unmended patch.
+report_cutoff_unmended = { root=$(REPORT_CUTOFF_BENCH)/$(1); out=$$root.out; expect=$(REPORT_HOLD_UNMENDED).expect; \
+	if ! [ -s $$expect ] || [ $$(grep -c '' $$expect) -ne 1 ]; then \
+		echo "$(1): $$expect holds no one-line finding"; false; \
+	elif ! { rm -rf $$root && mkdir -p $$root/src && cp -r $(2)/. $$root/src/; } \
+		|| ! patch -s -p1 -d $$root/src --no-backup-if-mismatch < $(REPORT_HOLD_UNMENDED).patch > $$out 2>&1; then \
+		echo "$(1): the patch does not apply (see $$out)"; false; \
+	elif diff -rq $(2)/rtl $$root/src/rtl > /dev/null; then \
+		echo "$(1): the patch changes no RTL file"; false; \
+	elif $(call report_cutoff_run,$(1),$(call report_cutoff_rtl,$$root/src)) > $$out 2>&1; then \
+		echo "$(1): the bench passed the unmended design (see $$out)"; false; \
+	elif ! grep -q '^CHECK FAILED: $(1), [0-9]* of [0-9]* cases failed' $$root/run.log; then \
+		echo "$(1): no summary from the bench (see $$out)"; false; \
+	elif ! grep '^FAIL case ' $$root/run.log | grep -qE -- "$$(cat $$expect)"; then \
+		echo "$(1): no FAIL line matches '$$(cat $$expect)' (see $$root/run.log)"; false; \
+	else \
+		echo "$(1): failed as expected, cases $$(sed -n 's/^FAIL case \([0-9a-z]*\) (.*/\1/p' $$root/run.log | paste -sd ',' - | sed 's/,/, /g')"; \
+		grep '^FAIL case ' $$root/run.log | grep -E -m 1 -- "$$(cat $$expect)"; \
+	fi; }
+
+report-cutoff-bench-unmended-1.3: $(CHECKS)/cells/kit_R.v duplicate-ack-source
+	@$(call report_cutoff_unmended,unmended_1.3,$(DUPLICATE_ACK_SRC))
+
+report-cutoff-bench-unmended-3.0: $(CHECKS)/cells/kit_R.v deep-source
+	@$(call report_cutoff_unmended,unmended_3.0,$(DEEP_SRC))
+
+report-cutoff-bench-unmended-1.4: $(CHECKS)/cells/kit_R.v low-power-source
+	@$(call report_cutoff_unmended,unmended_1.4,$(LOW_POWER_SRC))
+
+report-cutoff-bench-unmended: report-cutoff-bench-unmended-1.3 report-cutoff-bench-unmended-3.0 report-cutoff-bench-unmended-1.4
+
 # the synthesized and final netlists of both levels, each product on its own
 .PHONY: report-cutoff-bench-netlist report-cutoff-bench-synth-1.3 report-cutoff-bench-netlist-1.3 \
 	report-cutoff-bench-netlist-3.0 report-cutoff-bench-netlist-1.4
@@ -133,8 +171,8 @@ report-cutoff-bench-netlist: report-cutoff-bench-synth-1.3 report-cutoff-bench-n
 	report-cutoff-bench-netlist-1.4
 
 # mutants of the report order on the 1.3 sources: sign-off's survivor that inverts one match of the
-# answered path, the mask left off and the row not held, each of which the bench must fail with the
-# one-line finding of its .expect file
+# answered path, the mask left off, the row not held, the row held on the flag alone and the mask on a
+# report of any row, each of which the bench must fail with the one-line finding of its .expect file
 .PHONY: report-cutoff-bench-mutants
 REPORT_CUTOFF_MUTANT_CASES := tests/cases/report_cutoff_mutants
 

@@ -44,6 +44,11 @@ module report_cutoff_tb;
     localparam integer APB_WAIT_LIMIT = 32;
     localparam integer DOWN_CYCLES = 3;
     localparam integer SHOWN_FINDINGS = 12;
+    localparam integer FILLER_LEAD = 20;
+    localparam integer FILLER_DEPTH = 4;
+    localparam integer SLOT_LIMIT = 64;
+    localparam integer HOLD_GAP = 450;
+    localparam integer EARLY_LEAD = 6;
 
     reg          ref_clk;
     reg          apb_pclk;
@@ -148,6 +153,10 @@ module report_cutoff_tb;
     bit [127:0] lane_queue [4][$];
     integer     lane_from [4][$];
 
+    // last cycle at which each key's record was taken, and at which each lane was held with a record offered
+    integer key_taken [2048];
+    integer lane_held [4];
+
     // core monitor
     integer down_episodes;
     integer down_run;
@@ -166,6 +175,7 @@ module report_cutoff_tb;
     reg [31:0] arg1_written;
     string     level;
     string     group;
+    integer    window_size;
 
     reg [3:0]  seen_ing_valid;
     reg [3:0]  seen_ing_ready;
@@ -227,10 +237,12 @@ module report_cutoff_tb;
         end
         for (i = 0; i < 2048; i = i + 1) begin
             restart_key(i, 32'd0);
+            key_taken[i] = -1;
         end
         for (i = 0; i < 4; i = i + 1) begin
             lane_queue[i].delete();
             lane_from[i].delete();
+            lane_held[i] = -1;
         end
     endfunction
 
@@ -295,6 +307,7 @@ module report_cutoff_tb;
         segment = data[31:0];
         path_seq = data[63:32];
         key = 4 * connection + path;
+        key_taken[key] = cycle;
         if (!open_state[connection] || !mask_state[connection][path]) begin
             return;
         end
@@ -447,6 +460,8 @@ module report_cutoff_tb;
                 if (seen_ing_valid[lane] && seen_ing_ready[lane] === 1'b1 && lane_queue[lane].size() != 0) begin
                     take_record(lane_queue[lane].pop_front());
                     void'(lane_from[lane].pop_front());
+                end else if (seen_ing_valid[lane]) begin
+                    lane_held[lane] = cycle;
                 end
             end
             if (seen_ack_valid !== 1'b0 && seen_ack_valid !== 1'b1) begin
@@ -503,15 +518,20 @@ module report_cutoff_tb;
     end
 
     // records
-    function automatic void send(input integer lane, input integer from, input integer connection, input integer path,
-        input [31:0] segment, input [31:0] path_seq);
+    function automatic [127:0] record_of(input integer connection, input integer path, input [31:0] segment,
+        input [31:0] path_seq);
         reg [127:0] data;
         data[31:0] = segment;
         data[63:32] = path_seq;
         data[72:64] = connection;
         data[74:73] = path;
         data[127:75] = {path_seq[20:0], ~segment};
-        lane_queue[lane].push_back(data);
+        return data;
+    endfunction
+
+    function automatic void send(input integer lane, input integer from, input integer connection, input integer path,
+        input [31:0] segment, input [31:0] path_seq);
+        lane_queue[lane].push_back(record_of(connection, path, segment, path_seq));
         lane_from[lane].push_back(from);
     endfunction
 
@@ -844,6 +864,26 @@ module report_cutoff_tb;
         end
     endtask
 
+    // the bound for one answered path duplicate
+    function automatic void judge_duplicate(input integer index, input integer m, input string label, output integer latency,
+        output integer bound);
+        integer key;
+        integer margin;
+        key = duplicate_key[index];
+        latency = duplicate_answer[index] - duplicate_take[index];
+        bound = bound_of(m, duplicate_w[index]);
+        margin = bound - latency;
+        judged_total = judged_total + 1;
+        if (margin < least_margin) begin
+            least_margin = margin;
+            least_margin_case = label;
+        end
+        if (latency > bound) begin
+            fault($sformatf("the word of the path duplicate (%0d, %0d) taken at cycle %0d came %0d cycles after it, over 16*%0d+%0d+24 = %0d (m = %0d, w = %0d)",
+                key / 4, key % 4, duplicate_take[index], latency, m, duplicate_w[index], bound, m, duplicate_w[index]));
+        end
+    endfunction
+
     // reports under a stream of path duplicates
     // m counts every key of the bank that the case duplicates, and any rise of deferred, over the whole case. A word of
     // the key that leaves after the take answers the duplicate, even where it was made before.
@@ -949,19 +989,9 @@ module report_cutoff_tb;
                     key / 4, key % 4, duplicate_take[i], ANSWER_LIMIT, m, next_seq_state[key]));
                 continue;
             end
-            latency = duplicate_answer[i] - duplicate_take[i];
-            bound = bound_of(m, duplicate_w[i]);
+            judge_duplicate(i, m, label, latency, bound);
             margin = bound - latency;
             judged = judged + 1;
-            judged_total = judged_total + 1;
-            if (margin < least_margin) begin
-                least_margin = margin;
-                least_margin_case = label;
-            end
-            if (latency > bound) begin
-                fault($sformatf("the word of the path duplicate (%0d, %0d) taken at cycle %0d came %0d cycles after it, over 16*%0d+%0d+24 = %0d (m = %0d, w = %0d)",
-                    key / 4, key % 4, duplicate_take[i], latency, m, duplicate_w[i], bound, m, duplicate_w[i]));
-            end
             if (duplicate_single[i]) begin
                 singles_text = {singles_text, $sformatf("%0s(%0d, %0d) answered after %0d cycles, bound 16*%0d+%0d+24 = %0d",
                     singles_text == "" ? "" : "; ", key / 4, key % 4, latency, m, duplicate_w[i], bound)};
@@ -1037,6 +1067,233 @@ module report_cutoff_tb;
         single_keys = '{4 * connection + 3};
         stream_keys = '{4 * connection, 4 * other, 4 * other + 1, 4 * connection + 1};
         report_case("r11", "path 3 behind two rows with two repeated paths each", 2, 1, 600);
+
+        hold_cases();
+    endtask
+
+    // reports after a row held for a path whose pending bit was cleared
+    // Filler records of a third connection, above its window, keep the bank taking a record in every cycle, so reports
+    // enter only in forced slots, which show as single cycles with the lane held.
+    integer    filler_connection;
+    integer    busy_lane;
+    reg [31:0] filler_segment;
+
+    function automatic void add_fillers(input integer count, input integer from);
+        integer i;
+        for (i = 0; i < count; i = i + 1) begin
+            send(busy_lane, from, filler_connection, 0, filler_segment, 32'd0);
+            filler_segment = filler_segment + 1;
+        end
+    endfunction
+
+    function automatic void send_duplicate(input integer from, input integer connection, input integer path);
+        send(busy_lane, from, connection, path, base_state[connection] - 1, next_seq_state[4 * connection + path] - 1);
+    endfunction
+
+    task automatic busy_cycle();
+        @(posedge core_clk_out);
+        if (lane_queue[busy_lane].size() < FILLER_DEPTH) begin
+            add_fillers(FILLER_DEPTH - lane_queue[busy_lane].size(), cycle);
+        end
+    endtask
+
+    task automatic wait_taken(input integer key, input integer after, output integer taken);
+        integer waited;
+        waited = 0;
+        while (key_taken[key] <= after && waited < SLOT_LIMIT) begin
+            busy_cycle();
+            waited = waited + 1;
+        end
+        taken = key_taken[key];
+        if (taken <= after) begin
+            fault($sformatf("the record of (%0d, %0d) was not taken within %0d cycles", key / 4, key % 4, SLOT_LIMIT));
+        end
+    endtask
+
+    task automatic wait_slot(input integer after, output integer slot);
+        integer waited;
+        waited = 0;
+        while (lane_held[busy_lane] <= after && waited < SLOT_LIMIT) begin
+            busy_cycle();
+            waited = waited + 1;
+        end
+        slot = lane_held[busy_lane];
+        if (slot <= after) begin
+            fault($sformatf("lane %0d was never held for a report slot within %0d cycles of cycle %0d", busy_lane, SLOT_LIMIT,
+                after));
+        end
+    endtask
+
+    task automatic wait_words(input integer connection);
+        integer waited;
+        waited = 0;
+        while ((duplicates_open() || ack_owed[4 * connection] || ack_owed[4 * connection + 1] || ack_owed[4 * connection + 2]
+            || ack_owed[4 * connection + 3]) && waited < ANSWER_LIMIT) begin
+            busy_cycle();
+            waited = waited + 1;
+        end
+    endtask
+
+    // Without EARLY, the record that clears the second pending bit of c goes in right behind the first report slot, so
+    // that the report has read both bits. With EARLY, it is taken EARLY_LEAD cycles ahead of that slot, as measured on a
+    // single duplicate of d, one cycle ahead of the earliest place at which the unmended report order holds the row.
+    task automatic hold_case(input string label, input string name, input integer lane, input integer row, input integer c_path,
+        input integer d_path, input early);
+        integer    c;
+        integer    d;
+        integer    bank;
+        integer    path;
+        integer    i;
+        integer    key;
+        integer    queued;
+        integer    first;
+        integer    second;
+        integer    taken;
+        integer    slot;
+        integer    delay;
+        integer    cleared;
+        integer    latency;
+        integer    bound;
+        integer    m;
+        integer    c_first;
+        integer    d_first;
+        reg [63:0] deferred_before;
+        reg [63:0] deferred_after;
+        reg [63:0] duplicates_before;
+        reg [63:0] duplicates_after;
+        reg [31:0] base;
+        string     answers;
+        begin_case(label, name);
+        bank = row % 4;
+        c = 4 * row + bank;
+        d = 4 * (row + 1) + bank;
+        filler_connection = 4 * (row + 2) + bank;
+        busy_lane = lane;
+
+        // every path of c and d advances once
+        base = 32'h0000_6000 + 32'h100 * cases_run;
+        open_connection(c, base, 4'hF);
+        open_connection(d, base, 4'hF);
+        open_connection(filler_connection, base, 4'hF);
+        for (path = 0; path < 4; path = path + 1) begin
+            set_path(c, path, 32'h2000_0000 * (path + 1) + 32'h40 * cases_run + c);
+            set_path(d, path, 32'h2000_0000 * (path + 1) + 32'h40 * cases_run + d);
+        end
+        for (path = 0; path < 4; path = path + 1) begin
+            send(lane, cycle + 2 * (path + 1), c, path, base, next_seq_state[4 * c + path]);
+            send(lane, cycle + 2 * (path + 5), d, path, base, next_seq_state[4 * d + path]);
+        end
+        settle();
+        read_counter(bank, DEFERRED, deferred_before);
+        read_counter(bank, PATH_DUPLICATES, duplicates_before);
+        filler_segment = base_state[filler_connection] + window_size;
+        delay = -1;
+
+        // report slot of a single duplicate of d
+        if (early) begin
+            queued = cycle;
+            add_fillers(FILLER_LEAD, cycle + 2);
+            send_duplicate(cycle + 2, d, d_path);
+            add_fillers(FILLER_DEPTH, cycle + 2);
+            wait_taken(4 * d + d_path, queued, taken);
+            wait_slot(taken, slot);
+            delay = slot - taken;
+            wait_words(d);
+        end else begin
+            add_fillers(FILLER_LEAD, cycle + 2);
+        end
+
+        // duplicates of c and the record that advances (c, c_path)
+        c_first = duplicate_count;
+        queued = cycle;
+        send_duplicate(cycle + 2, c, 0);
+        send_duplicate(cycle + 2, c, c_path);
+        if (early) begin
+            if (delay < EARLY_LEAD + 2) begin
+                fault($sformatf("the report slot came %0d cycles after the duplicate of d, too early to place the clearing record",
+                    delay));
+            end
+            add_fillers(delay - EARLY_LEAD - 2, cycle + 2);
+            send(lane, cycle + 2, c, c_path, base_state[c] - 1, next_seq_state[4 * c + c_path]);
+        end
+        add_fillers(FILLER_DEPTH, cycle + 2);
+        wait_taken(4 * c + c_path, queued, second);
+        first = key_taken[4 * c];
+        if (early) begin
+            wait_taken(4 * c + c_path, second, cleared);
+            wait_slot(second, slot);
+            if (cleared >= slot) begin
+                fault($sformatf("the clearing record was taken at cycle %0d, not ahead of the report slot at %0d", cleared, slot));
+            end
+        end else begin
+            wait_slot(second, slot);
+
+            // the held record goes first, because a record on offer must stay until it is taken
+            lane_queue[lane].insert(1, record_of(c, c_path, base_state[c] - 1, next_seq_state[4 * c + c_path]));
+            lane_from[lane].insert(1, cycle);
+            wait_taken(4 * c + c_path, second, cleared);
+        end
+        wait_words(c);
+
+        // the duplicate of d, long after every word of c
+        repeat (HOLD_GAP) begin
+            busy_cycle();
+        end
+        d_first = duplicate_count;
+        queued = cycle;
+        send_duplicate(cycle, d, d_path);
+        wait_taken(4 * d + d_path, queued, taken);
+        wait_words(d);
+        while (lanes_busy() != 0) begin
+            @(posedge core_clk_out);
+        end
+        settle();
+        read_counter(bank, DEFERRED, deferred_after);
+        read_counter(bank, PATH_DUPLICATES, duplicates_after);
+        check_final(c);
+        check_final(d);
+        check_final(filler_connection);
+        for (path = 0; path < 4; path = path + 1) begin
+            expect_path(c, path);
+            expect_path(d, path);
+        end
+        if (duplicates_after - duplicates_before != duplicate_count) begin
+            fault($sformatf("path_duplicates of bank %0d rose by %0d, the case sent %0d", bank, duplicates_after - duplicates_before,
+                duplicate_count));
+        end
+        if (duplicate_count != (early ? 4 : 3)) begin
+            fault($sformatf("the bench's model took %0d of the case's %0d records as path duplicates", duplicate_count,
+                early ? 4 : 3));
+        end
+
+        // judgment, with m the keys duplicated in each phase
+        answers = "";
+        for (i = 0; i < duplicate_count; i = i + 1) begin
+            key = duplicate_key[i];
+            m = (i >= c_first && i < d_first ? 2 : 1) + int'(deferred_after - deferred_before);
+            if (duplicate_answer[i] < 0) begin
+                fault($sformatf("no word for the path duplicate (%0d, %0d) taken at cycle %0d within %0d cycles (m = %0d, next_seq %h)",
+                    key / 4, key % 4, duplicate_take[i], ANSWER_LIMIT, m, next_seq_state[key]));
+                answers = {answers, $sformatf("; (%0d, %0d) unanswered", key / 4, key % 4)};
+                continue;
+            end
+            judge_duplicate(i, m, label, latency, bound);
+            answers = {answers, $sformatf("; (%0d, %0d) answered after %0d cycles, bound 16*%0d+%0d+24 = %0d", key / 4, key % 4,
+                latency, m, duplicate_w[i], bound)};
+        end
+        if (deferred_after != deferred_before) begin
+            $display("note case %0s: deferred of bank %0d rose from %0d to %0d", label, bank, deferred_before, deferred_after);
+        end
+        end_case($sformatf("record of (%0d, %0d) taken %0d cycles after the first duplicate of c, report slot at %0d%0s%0s",
+            c, c_path, cleared - first, slot - first, early ? $sformatf(" (%0d after the duplicate of d)", delay) : "", answers));
+    endtask
+
+    task automatic hold_cases();
+        hold_case("r12", "path 1 of c cleared behind the report slot, then path 1 of d", 0, 61, 1, 1, 1'b0);
+        hold_case("r13", "path 1 of c cleared behind the report slot, then path 0 of d", 1, 66, 1, 0, 1'b0);
+        hold_case("r14", "path 2 of c cleared behind the report slot, then path 3 of d", 2, 71, 2, 3, 1'b0);
+        hold_case("r15", "path 3 of c cleared behind the report slot, then path 2 of d", 3, 76, 3, 2, 1'b0);
+        hold_case("r16", "path 1 of c cleared ahead of the report slot, then path 1 of d", 0, 81, 1, 1, 1'b1);
     endtask
 
     // APB writes cut off by apb_presetn
@@ -1330,6 +1587,7 @@ module report_cutoff_tb;
             $fatal(1, "no bring-up");
         end
         apb_read(ADDRESS_ID, id);
+        window_size = id[31:8] == 24'h524F44 ? 512 : 256;
         if (!((id[31:8] == 24'h524F42 && id[7:0] >= 8'h03) || (id[31:8] == 24'h524F44 && id[7:0] >= 8'h01))) begin
             $display("CHECK FAILED: %0s, ID reads %h, no revision that acknowledges path duplicates", level, id);
             $fatal(1, "wrong ID");

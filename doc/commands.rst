@@ -93,6 +93,8 @@ Releases 1.2 and 1.3
      - the same bench on the sources of the three products without fixes/rtl.patch (``make sources-unfixed``, in ``build/unfixed``), where it must fail with the word of case r1 held behind path 0 and the cut-off write of case c3 taken, and on 1.3 with ``apb_presetn`` held high, where the PLL and mailbox cases must fail
    * - ``make report-cutoff-bench-mutants``
      - the same bench on the report-order mutants of tests/cases/report_cutoff_mutants on the 1.3 sources, each of which must fail with the finding of its .expect file
+   * - ``make report-cutoff-bench-unmended``, ``-1.3``, ``-3.0``, ``-1.4``
+     - the same bench on each product's sources with tests/cases/report_hold_unmended.patch, which holds the row on the flag alone and masks the next report whatever its row, where it must fail with the finding of its .expect file
    * - ``make report-cutoff-bench-netlist``
      - the same bench on the synthesized 1.3 netlists and on the final netlists of 1.3, 3.0 and 1.4
 
