@@ -58,7 +58,7 @@ DUPLICATE_ACK_TOP_RTL = $(patsubst %,$(DUPLICATE_ACK_SRC)/%,$(TOP_RTL)) $(DUPLIC
 # $(call duplicate_ack_top_views,VIEWS,TOP) runs the top's rules on the 1.3 bank's views in VIEWS, in TOP.
 duplicate_ack_top_views = $(MAKE) --no-print-directory BANK=$(DUPLICATE_ACK_BANK) TOP=$(or $(2),$(DUPLICATE_ACK_TOP)) \
 	BANK_SYNTH_RTL="$(DUPLICATE_ACK_BANK_RTL)" BANK_EXTRA_SETTINGS="$(FULL_BANK_SETTINGS)" \
-	TOP_SYNTH_RTL="$(DUPLICATE_ACK_TOP_RTL)" TOP_EXTRA_SETTINGS="$(FULL_TOP_SETTINGS)" \
+	TOP_SYNTH_RTL="$(DUPLICATE_ACK_TOP_RTL)" TOP_EXTRA_SETTINGS="$(FULL_TOP_SETTINGS) flow/rob_top/duplicate_ack.tcl" \
 	ROB_BANK_LEF=$(1)/rob_bank.lef ROB_BANK_GDS=$(DUPLICATE_ACK_BANK)/6_final.gds \
 	ROB_BANK_LIB_SS=$(1)/rob_bank_ss.lib ROB_BANK_LIB_TT=$(1)/rob_bank_tt.lib ROB_BANK_LIB_FF=$(1)/rob_bank_ff.lib
 duplicate_ack_top = $(call duplicate_ack_top_views,$(DUPLICATE_ACK_BANK)/final)
