@@ -33,6 +33,13 @@ set sram_places {
     path1   2 3 MY
 }
 
+# power grid
+# Rows start at 12.10, 68.36 and 76.90 um and end at the east window column's halo (54.97 um) and at
+# the core's east edge (102.71 um). A strap over a halo has no rail under it, and a row end far from
+# a strap feeds its cells along the M1 and M2 rails alone, so the grid stands 2.2 um east of the
+# 1.2 bank's, where every row start and end lies within 2.5 um of a strap pair.
+set m5_strap_offset 2.5
+
 # X block fence
 # The context's write copy and the event registers end the X loop and drive wires over the SRAM
 # columns to the context SRAM and the port logic. They are held by the loop's logic, so that only

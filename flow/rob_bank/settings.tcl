@@ -56,5 +56,6 @@ set sync_first_stage *sync*stage1
 
 # power grid
 set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
 set m6_strap_pitch 2.7
 set sram_strap_pitch 1.6
