@@ -8,7 +8,7 @@
 REPORT_CUTOFF_BENCH := build/fixes_bench
 REPORT_CUTOFF_TIMEOUT ?= 300
 REPORT_CUTOFF_MODELS = $(PLL_MODEL) $(SRAM_MODEL)
-REPORT_CUTOFF_CASES := r1 r2 r3 r4 r5 r6 r7 r8 r9 r10 r11 r12 r13 r14 r15 r16 c1 c2 c3 c4 c5 c6 c7 c8 c9 c10 c11 c12 c13 c14 c15 c16
+REPORT_CUTOFF_CASES := r1 r2 r3 r4 r5 r6 r7 r8 r9 r10 r11 r12 r13 r14 r15 r16 r17 r18 c1 c2 c3 c4 c5 c6 c7 c8 c9 c10 c11 c12 c13 c14 c15 c16
 
 # the sources of releases 1.3, 3.0 and 1.4 without fixes/rtl.patch
 UNFIXED := build/unfixed
@@ -171,8 +171,9 @@ report-cutoff-bench-netlist: report-cutoff-bench-synth-1.3 report-cutoff-bench-n
 	report-cutoff-bench-netlist-1.4
 
 # mutants of the report order on the 1.3 sources: sign-off's survivor that inverts one match of the
-# answered path, the mask left off, the row not held, the row held on the flag alone and the mask on a
-# report of any row, each of which the bench must fail with the one-line finding of its .expect file
+# answered path, the mask left off, the row not held, the row held on the flag alone, the mask on a
+# report of any row, the flag set after every report and the hold taking the answered path 2 as above,
+# each of which the bench must fail with the one-line finding of its .expect file
 .PHONY: report-cutoff-bench-mutants
 REPORT_CUTOFF_MUTANT_CASES := tests/cases/report_cutoff_mutants
 

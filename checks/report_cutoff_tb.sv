@@ -149,6 +149,9 @@ module report_cutoff_tb;
     integer stream_keys [$];
     integer words_total;
 
+    // cycles at which each key's words left ack_data in the running case
+    integer ack_left [2048][$];
+
     // lanes, with the first cycle at which each record may be taken
     bit [127:0] lane_queue [4][$];
     integer     lane_from [4][$];
@@ -357,6 +360,7 @@ module report_cutoff_tb;
         key = 4 * connection + path;
         acks_seen = acks_seen + 1;
         words_total = words_total + 1;
+        ack_left[key].push_back(cycle);
         if (word[63:45] != 0) begin
             fault($sformatf("acknowledgment word %h has upper bits set", word));
         end
@@ -847,6 +851,7 @@ module report_cutoff_tb;
         duplicate_count = 0;
         for (i = 0; i < 2048; i = i + 1) begin
             case_key[i] = 1'b0;
+            ack_left[i].delete();
         end
         for (i = 0; i < 4; i = i + 1) begin
             case_keys[i] = 0;
@@ -1069,6 +1074,7 @@ module report_cutoff_tb;
         report_case("r11", "path 3 behind two rows with two repeated paths each", 2, 1, 600);
 
         hold_cases();
+        order_cases();
     endtask
 
     // reports after a row held for a path whose pending bit was cleared
@@ -1294,6 +1300,203 @@ module report_cutoff_tb;
         hold_case("r14", "path 2 of c cleared behind the report slot, then path 3 of d", 2, 71, 2, 3, 1'b0);
         hold_case("r15", "path 3 of c cleared behind the report slot, then path 2 of d", 3, 76, 3, 2, 1'b0);
         hold_case("r16", "path 1 of c cleared ahead of the report slot, then path 1 of d", 0, 81, 1, 1, 1'b1);
+    endtask
+
+    // reports after a report that leaves no row held
+    // cycle of the first word of KEY after cycle AFTER, or -1
+    function automatic integer word_after(input integer key, input integer after);
+        integer i;
+        for (i = 0; i < ack_left[key].size(); i = i + 1) begin
+            if (ack_left[key][i] > after) begin
+                return ack_left[key][i];
+            end
+        end
+        return -1;
+    endfunction
+
+    // keys of the case with a duplicate pending at some time between the take and the word of duplicate INDEX
+    function automatic integer keys_meeting(input integer index);
+        bit     keys [integer];
+        integer i;
+        for (i = 0; i < duplicate_count; i = i + 1) begin
+            if (duplicate_take[i] <= duplicate_answer[index]
+                && (duplicate_answer[i] < 0 || duplicate_answer[i] >= duplicate_take[index])) begin
+                keys[duplicate_key[i]] = 1'b1;
+            end
+        end
+        return keys.num();
+    endfunction
+
+    // With no row held, the round robin starts at the row after the last report, so the duplicate of d, in the row after c,
+    // is answered before the later duplicate of c. Without HELD, (c, 0) is pending alone, so the report in the first slot
+    // reads one path and holds nothing. With HELD, that report reads (c, 2) and (c, 3), answers path 2 and holds c for path
+    // 3, and the advance of (c, 3) right behind the slot clears that bit. Path 2 pending again is no path above the one
+    // answered, so no row is held then either. No report goes ahead of d's, and its word is bound as for m = 1, within
+    // 16 + w + 24 cycles of the take.
+    task automatic order_case(input string label, input string name, input integer lane, input integer row, input integer d_path,
+        input held);
+        integer    c;
+        integer    d;
+        integer    bank;
+        integer    path;
+        integer    i;
+        integer    key;
+        integer    c_key;
+        integer    d_key;
+        integer    d_index;
+        integer    queued;
+        integer    taken;
+        integer    first;
+        integer    slot;
+        integer    next_slot;
+        integer    cleared;
+        integer    c_take;
+        integer    d_take;
+        integer    c_word;
+        integer    d_word;
+        integer    latency;
+        integer    bound;
+        integer    m;
+        reg [63:0] deferred_before;
+        reg [63:0] deferred_after;
+        reg [63:0] duplicates_before;
+        reg [63:0] duplicates_after;
+        reg [31:0] base;
+        string     answers;
+        begin_case(label, name);
+        bank = row % 4;
+        c = 4 * row + bank;
+        d = 4 * (row + 1) + bank;
+        filler_connection = 4 * (row + 2) + bank;
+        busy_lane = lane;
+        c_key = 4 * c + (held ? 2 : 1);
+        d_key = 4 * d + d_path;
+
+        // every path of c and d advances once
+        base = 32'h0000_9000 + 32'h100 * cases_run;
+        open_connection(c, base, 4'hF);
+        open_connection(d, base, 4'hF);
+        open_connection(filler_connection, base, 4'hF);
+        for (path = 0; path < 4; path = path + 1) begin
+            set_path(c, path, 32'h2000_0000 * (path + 1) + 32'h40 * cases_run + c);
+            set_path(d, path, 32'h2000_0000 * (path + 1) + 32'h40 * cases_run + d);
+        end
+        for (path = 0; path < 4; path = path + 1) begin
+            send(lane, cycle + 2 * (path + 1), c, path, base, next_seq_state[4 * c + path]);
+            send(lane, cycle + 2 * (path + 5), d, path, base, next_seq_state[4 * d + path]);
+        end
+        settle();
+        read_counter(bank, DEFERRED, deferred_before);
+        read_counter(bank, PATH_DUPLICATES, duplicates_before);
+        filler_segment = base_state[filler_connection] + window_size;
+
+        // first report of c
+        add_fillers(FILLER_LEAD, cycle + 2);
+        queued = cycle;
+        if (held) begin
+            send_duplicate(cycle + 2, c, 2);
+            send_duplicate(cycle + 2, c, 3);
+        end else begin
+            send_duplicate(cycle + 2, c, 0);
+        end
+        add_fillers(FILLER_DEPTH, cycle + 2);
+        wait_taken(held ? 4 * c + 3 : 4 * c, queued, taken);
+        first = held ? key_taken[4 * c + 2] : taken;
+        wait_slot(taken, slot);
+
+        // advance of (c, 3) right behind the slot
+        cleared = -1;
+        if (held) begin
+            lane_queue[lane].insert(1, record_of(c, 3, base_state[c] - 1, next_seq_state[4 * c + 3]));
+            lane_from[lane].insert(1, cycle);
+            wait_taken(4 * c + 3, slot, cleared);
+        end
+        wait_words(c);
+
+        // The later duplicates follow the last word of c, so that no other word leaves ack_data while d's is owed (w = 0).
+        lane_queue[lane].insert(1, record_of(c, c_key % 4, base_state[c] - 1, next_seq_state[c_key] - 1));
+        lane_from[lane].insert(1, cycle);
+        lane_queue[lane].insert(2, record_of(d, d_path, base_state[d] - 1, next_seq_state[d_key] - 1));
+        lane_from[lane].insert(2, cycle);
+        wait_taken(d_key, slot, d_take);
+        c_take = key_taken[c_key];
+        wait_slot(slot, next_slot);
+        if (c_take <= slot || next_slot - d_take < EARLY_LEAD) begin
+            fault($sformatf("the duplicates of (%0d, %0d) and (%0d, %0d) were taken at cycles %0d and %0d, not between the report slots at %0d and %0d with %0d cycles to spare",
+                c, c_key % 4, d, d_path, c_take, d_take, slot, next_slot, EARLY_LEAD));
+        end
+        wait_words(c);
+        wait_words(d);
+        while (lanes_busy() != 0) begin
+            @(posedge core_clk_out);
+        end
+        settle();
+        read_counter(bank, DEFERRED, deferred_after);
+        read_counter(bank, PATH_DUPLICATES, duplicates_after);
+        check_final(c);
+        check_final(d);
+        check_final(filler_connection);
+        for (path = 0; path < 4; path = path + 1) begin
+            expect_path(c, path);
+            expect_path(d, path);
+        end
+        if (duplicates_after - duplicates_before != duplicate_count) begin
+            fault($sformatf("path_duplicates of bank %0d rose by %0d, the case sent %0d", bank, duplicates_after - duplicates_before,
+                duplicate_count));
+        end
+        if (duplicate_count != (held ? 4 : 3)) begin
+            fault($sformatf("the bench's model took %0d of the case's %0d records as path duplicates", duplicate_count,
+                held ? 4 : 3));
+        end
+
+        // report order
+        d_index = -1;
+        for (i = 0; i < duplicate_count; i = i + 1) begin
+            if (duplicate_key[i] == d_key && duplicate_take[i] == d_take) begin
+                d_index = i;
+            end
+        end
+        d_word = word_after(d_key, d_take);
+        c_word = word_after(c_key, c_take);
+        if (d_word >= 0 && c_word >= 0 && c_word < d_word) begin
+            fault($sformatf("the word of (%0d, %0d) left at cycle %0d, before the word of (%0d, %0d) at cycle %0d, against the round robin from the row after %0d",
+                c, c_key % 4, c_word, d, d_path, d_word, c));
+        end
+        if (held && d_index >= 0 && duplicate_answer[d_index] >= 0) begin
+            latency = duplicate_answer[d_index] - d_take;
+            bound = bound_of(1, duplicate_w[d_index]);
+            if (latency > bound) begin
+                fault($sformatf("the word of the path duplicate (%0d, %0d) taken at cycle %0d came %0d cycles after it, over 16+%0d+24 = %0d for the first report after it",
+                    d, d_path, d_take, latency, duplicate_w[d_index], bound));
+            end
+        end
+
+        // bound of every duplicate, with m the keys that meet it
+        answers = "";
+        for (i = 0; i < duplicate_count; i = i + 1) begin
+            key = duplicate_key[i];
+            if (duplicate_answer[i] < 0) begin
+                fault($sformatf("no word for the path duplicate (%0d, %0d) taken at cycle %0d within %0d cycles (next_seq %h)",
+                    key / 4, key % 4, duplicate_take[i], ANSWER_LIMIT, next_seq_state[key]));
+                answers = {answers, $sformatf("; (%0d, %0d) unanswered", key / 4, key % 4)};
+                continue;
+            end
+            m = keys_meeting(i) + int'(deferred_after - deferred_before);
+            judge_duplicate(i, m, label, latency, bound);
+            answers = {answers, $sformatf("; (%0d, %0d) answered after %0d cycles, bound 16*%0d+%0d+24 = %0d", key / 4, key % 4,
+                latency, m, duplicate_w[i], bound)};
+        end
+        if (deferred_after != deferred_before) begin
+            $display("note case %0s: deferred of bank %0d rose from %0d to %0d", label, bank, deferred_before, deferred_after);
+        end
+        end_case($sformatf("report slots at %0d and %0d after the first duplicate of c, %0s(%0d, %0d) and (%0d, %0d) taken at %0d and %0d, their words at %0d and %0d%0s",
+            slot - first, next_slot - first, held ? $sformatf("(%0d, 3) advanced at %0d, ", c, cleared - first) : "", c,
+            c_key % 4, d, d_path, c_take - first, d_take - first, c_word - first, d_word - first, answers));
+    endtask
+
+    task automatic order_cases();
+        order_case("r17", "path 0 of c alone, then path 1 of c and path 2 of d", 1, 86, 2, 1'b0);
+        order_case("r18", "paths 2 and 3 of c, path 3 cleared behind the slot, then path 2 of c and path 0 of d", 2, 91, 0, 1'b1);
     endtask
 
     // APB writes cut off by apb_presetn
