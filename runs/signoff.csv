@@ -63,18 +63,18 @@ rob_bank_deep,bench_records_per_cycle,4
 rob_bank_deep,bench_single_records_per_cycle,0.998
 rob_bank_deep,bench_steady_end_ns,9303
 rob_bank_deep,bench_steady_start_ns,4303
-rob_bank_deep,cell_area_um2,5846.87
+rob_bank_deep,cell_area_um2,5830.51
 rob_bank_deep,core_area_um2,12330.5
 rob_bank_deep,die_area_um2,14347.7
 rob_bank_deep,excepted_endpoints,0
 rob_bank_deep,exceptions,4
-rob_bank_deep,hold_slack_ns,0.014341
+rob_bank_deep,hold_slack_ns,0.013942
 rob_bank_deep,period_ns,1.25
-rob_bank_deep,power_mw,42.4529
-rob_bank_deep,setup_slack_ns,0.102141
-rob_bank_deep,synth_cells,31397
-rob_bank_deep,timed_endpoints,34048
-rob_bank_deep,wire_length_um,307584
+rob_bank_deep,power_mw,42.6967
+rob_bank_deep,setup_slack_ns,0.081935
+rob_bank_deep,synth_cells,31416
+rob_bank_deep,timed_endpoints,34008
+rob_bank_deep,wire_length_um,299198
 rob_bank_duplicate_ack,bench_cycles,17239
 rob_bank_duplicate_ack,bench_max_idle_latency_cycles,11
 rob_bank_duplicate_ack,bench_random_records_per_cycle,2.613
@@ -82,18 +82,18 @@ rob_bank_duplicate_ack,bench_records_per_cycle,4
 rob_bank_duplicate_ack,bench_single_records_per_cycle,0.998
 rob_bank_duplicate_ack,bench_steady_end_ns,9303
 rob_bank_duplicate_ack,bench_steady_start_ns,4303
-rob_bank_duplicate_ack,cell_area_um2,3944.46
+rob_bank_duplicate_ack,cell_area_um2,3945.86
 rob_bank_duplicate_ack,core_area_um2,7925.16
 rob_bank_duplicate_ack,die_area_um2,9466.09
 rob_bank_duplicate_ack,excepted_endpoints,0
 rob_bank_duplicate_ack,exceptions,4
-rob_bank_duplicate_ack,hold_slack_ns,0.014908
+rob_bank_duplicate_ack,hold_slack_ns,0.014665
 rob_bank_duplicate_ack,period_ns,1.25
-rob_bank_duplicate_ack,power_mw,27.7752
-rob_bank_duplicate_ack,setup_slack_ns,0.083513
-rob_bank_duplicate_ack,synth_cells,20865
-rob_bank_duplicate_ack,timed_endpoints,24116
-rob_bank_duplicate_ack,wire_length_um,184391
+rob_bank_duplicate_ack,power_mw,27.9219
+rob_bank_duplicate_ack,setup_slack_ns,0.104081
+rob_bank_duplicate_ack,synth_cells,20915
+rob_bank_duplicate_ack,timed_endpoints,24108
+rob_bank_duplicate_ack,wire_length_um,189045
 rob_bank_full,bench_cycles,17239
 rob_bank_full,bench_max_idle_latency_cycles,11
 rob_bank_full,bench_random_records_per_cycle,2.613
@@ -139,20 +139,20 @@ rob_bank_low_power,bench_records_per_cycle,4
 rob_bank_low_power,bench_single_records_per_cycle,0.998
 rob_bank_low_power,bench_steady_end_ns,9303
 rob_bank_low_power,bench_steady_start_ns,4303
-rob_bank_low_power,cell_area_um2,3974.42
-rob_bank_low_power,controlled_power_mw,19.9127
-rob_bank_low_power,controlled_power_without_skip_mw,28.5627
+rob_bank_low_power,cell_area_um2,3966.43
+rob_bank_low_power,controlled_power_mw,19.8621
+rob_bank_low_power,controlled_power_without_skip_mw,28.5121
 rob_bank_low_power,core_area_um2,7925.16
 rob_bank_low_power,die_area_um2,9466.09
 rob_bank_low_power,excepted_endpoints,0
 rob_bank_low_power,exceptions,4
-rob_bank_low_power,hold_slack_ns,0.014644
+rob_bank_low_power,hold_slack_ns,0.014145
 rob_bank_low_power,period_ns,1.25
-rob_bank_low_power,power_mw,33.9127
-rob_bank_low_power,setup_slack_ns,0.108789
-rob_bank_low_power,synth_cells,21063
-rob_bank_low_power,timed_endpoints,24104
-rob_bank_low_power,wire_length_um,188529
+rob_bank_low_power,power_mw,33.8621
+rob_bank_low_power,setup_slack_ns,0.100409
+rob_bank_low_power,synth_cells,21199
+rob_bank_low_power,timed_endpoints,24128
+rob_bank_low_power,wire_length_um,187631
 rob_bank_metal_trial,bench_cycles,17239
 rob_bank_metal_trial,bench_max_idle_latency_cycles,11
 rob_bank_metal_trial,bench_random_records_per_cycle,2.613
@@ -258,19 +258,19 @@ rob_top_deep,bench_records_per_cycle,4
 rob_top_deep,bench_single_records_per_cycle,0.998
 rob_top_deep,bench_steady_end_ns,9303
 rob_top_deep,bench_steady_start_ns,4303
-rob_top_deep,cell_area_um2,1777.07
+rob_top_deep,cell_area_um2,1797.39
 rob_top_deep,core_area_um2,86677
 rob_top_deep,die_area_um2,87974.6
 rob_top_deep,excepted_endpoints,689
 rob_top_deep,exceptions,14
-rob_top_deep,hold_slack_ns,0.013167
+rob_top_deep,hold_slack_ns,0.012786
 rob_top_deep,max_delays_ns,1.25
 rob_top_deep,period_ns,10
-rob_top_deep,power_mw,186.415
-rob_top_deep,setup_slack_ns,0.047226
-rob_top_deep,synth_cells,7176
+rob_top_deep,power_mw,187.37
+rob_top_deep,setup_slack_ns,0.075883
+rob_top_deep,synth_cells,7183
 rob_top_deep,timed_endpoints,10217
-rob_top_deep,wire_length_um,240079
+rob_top_deep,wire_length_um,241250
 rob_top_duplicate_ack,bench_cycles,17239
 rob_top_duplicate_ack,bench_max_idle_latency_cycles,11
 rob_top_duplicate_ack,bench_random_records_per_cycle,2.613
@@ -278,19 +278,19 @@ rob_top_duplicate_ack,bench_records_per_cycle,4
 rob_top_duplicate_ack,bench_single_records_per_cycle,0.998
 rob_top_duplicate_ack,bench_steady_end_ns,9303
 rob_top_duplicate_ack,bench_steady_start_ns,4303
-rob_top_duplicate_ack,cell_area_um2,1789.43
+rob_top_duplicate_ack,cell_area_um2,1760.11
 rob_top_duplicate_ack,core_area_um2,61389.4
 rob_top_duplicate_ack,die_area_um2,62477.2
 rob_top_duplicate_ack,excepted_endpoints,689
 rob_top_duplicate_ack,exceptions,14
-rob_top_duplicate_ack,hold_slack_ns,0.014813
+rob_top_duplicate_ack,hold_slack_ns,0.013417
 rob_top_duplicate_ack,max_delays_ns,1.25
 rob_top_duplicate_ack,period_ns,10
-rob_top_duplicate_ack,power_mw,127.875
-rob_top_duplicate_ack,setup_slack_ns,0.091267
-rob_top_duplicate_ack,synth_cells,7183
+rob_top_duplicate_ack,power_mw,128.405
+rob_top_duplicate_ack,setup_slack_ns,0.10882
+rob_top_duplicate_ack,synth_cells,7282
 rob_top_duplicate_ack,timed_endpoints,10117
-rob_top_duplicate_ack,wire_length_um,214009
+rob_top_duplicate_ack,wire_length_um,214887
 rob_top_full,bench_cycles,17239
 rob_top_full,bench_max_idle_latency_cycles,11
 rob_top_full,bench_random_records_per_cycle,2.613
@@ -338,21 +338,21 @@ rob_top_low_power,bench_records_per_cycle,4
 rob_top_low_power,bench_single_records_per_cycle,0.998
 rob_top_low_power,bench_steady_end_ns,9303
 rob_top_low_power,bench_steady_start_ns,4303
-rob_top_low_power,cell_area_um2,1784.99
-rob_top_low_power,controlled_power_mw,90.0764
-rob_top_low_power,controlled_power_without_skip_mw,124.676
+rob_top_low_power,cell_area_um2,1729.84
+rob_top_low_power,controlled_power_mw,89.8385
+rob_top_low_power,controlled_power_without_skip_mw,124.439
 rob_top_low_power,core_area_um2,61389.4
 rob_top_low_power,die_area_um2,62477.2
 rob_top_low_power,excepted_endpoints,689
 rob_top_low_power,exceptions,14
-rob_top_low_power,hold_slack_ns,0.013627
+rob_top_low_power,hold_slack_ns,0.013479
 rob_top_low_power,max_delays_ns,1.25
 rob_top_low_power,period_ns,10
-rob_top_low_power,power_mw,157.076
-rob_top_low_power,setup_slack_ns,0.101001
-rob_top_low_power,synth_cells,7273
+rob_top_low_power,power_mw,156.839
+rob_top_low_power,setup_slack_ns,0.073398
+rob_top_low_power,synth_cells,7269
 rob_top_low_power,timed_endpoints,10117
-rob_top_low_power,wire_length_um,214529
+rob_top_low_power,wire_length_um,212751
 rob_top_metal_trial,bench_cycles,17239
 rob_top_metal_trial,bench_max_idle_latency_cycles,11
 rob_top_metal_trial,bench_random_records_per_cycle,2.613
