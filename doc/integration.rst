@@ -675,7 +675,7 @@ A fix of release 1.2 takes the steps of a 2.1 fix on the routed 1.2 databases, w
 Release 1.3
 -----------
 
-Release 1.3 acknowledges path duplicates: a path duplicate sets the pending bit of its acknowledgment key, so a report operation acknowledges the path again with its current state (doc/interface.rst, sections Window and path state and Events and merging). The plan derives it (section Release 1.3: acknowledgment of path duplicates). It is built by the whole flow from its own sources with the settings of release 1.2, so its cells, placement, clock tree and every mask differ from 1.2's. Ports, pins and their order, outlines, port budgets, clocks, modes, the reset and test sequences, the grid and the bump map are those of release 1.2, so the connections, constraints and bumps that serve 1.2 serve 1.3, and ``make pin-tables-1.3`` finds every edge's table equal to 1.2's. The figures of release 1.3 come from its own sign-off runs, ``build/signoff/rob_bank_duplicate_ack`` and ``build/signoff/rob_top_duplicate_ack`` (their ``report.json``, recorded in commit 6a50f0f), on the layouts of commit 7972f9e, and from ``make checks-1.3`` on the same layouts where it is named.
+Release 1.3 acknowledges path duplicates: a path duplicate sets the pending bit of its acknowledgment key, so a report operation acknowledges the path again with its current state (doc/interface.rst, sections Window and path state and Events and merging). The plan derives it (section Release 1.3: acknowledgment of path duplicates). It is built by the whole flow from its own sources with the settings of release 1.2, so its cells, placement, clock tree and every mask differ from 1.2's. Ports, pins and their order, outlines, port budgets, clocks, modes, the reset and test sequences, the grid and the bump map are those of release 1.2, so the connections, constraints and bumps that serve 1.2 serve 1.3, and ``make pin-tables-1.3`` finds every edge's table equal to 1.2's. The figures of release 1.3 come from its own sign-off runs, ``build/signoff/rob_bank_duplicate_ack`` and ``build/signoff/rob_top_duplicate_ack`` (their ``report.json``, recorded in commit 4e0042b), on the layouts of commit 896db48, and from ``make checks-1.3`` on the same layouts where it is named.
 
 ``make handoff-1.3`` builds the 1.3 layouts where they are out of date and writes their views into ``build/handoff_1.3``, with the files and names of the other hand-offs and the island tables below. Its ``MANIFEST`` gives the release as ``1.3 (full-size product with spare islands, path duplicates acknowledged)``.
 
@@ -704,19 +704,19 @@ The clock trees are new, so the neighbours' tree must be matched to the 1.3 dela
      - ``CLKOUT`` to ``core_clk_out``
      - to be added by the neighbours' tree
    * - SS
-     - 313.2 ps (304.3 to 320.3)
-     - 59.2 ps
-     - 254.0 ps
+     - 321.7 ps (314.7 to 330.9)
+     - 59.3 ps
+     - 262.4 ps
    * - TT
-     - 234.0 ps (227.6 to 241.4)
-     - 44.7 ps
-     - 189.3 ps
+     - 239.9 ps (233.0 to 249.5)
+     - 44.8 ps
+     - 195.1 ps
    * - FF
-     - 189.1 ps (183.6 to 197.0)
-     - 36.4 ps
-     - 152.7 ps
+     - 193.5 ps (186.3 to 203.6)
+     - 36.5 ps
+     - 157.0 ps
 
-The port registers of each bank are clocked 6.7 to 8.2 ps before the top's registers that face them at SS, 4.3 to 5.8 ps before them at TT and 3.5 to 4.9 ps before them at FF. Sign-off gives the top a skew of 19.5 ps and a skew of 8.6 ps at the port registers, and the bank 18.0 ps and 9.1 ps. The own check ``liberty-true`` found the top's Liberty within 2.5 ps of flat timing at the scan ports and within 0.9 ps elsewhere, at SS and FF, on files equal to those of the hand-off.
+The port registers of each bank are clocked 6.8 to 9.5 ps before the top's registers that face them at SS, 3.0 to 5.5 ps before them at TT and 1.5 to 3.9 ps before them at FF. Sign-off gives the top a skew of 19.7 ps and a skew of 11.1 ps at the port registers, and the bank 16.9 ps and 9.9 ps. The own check ``liberty-true`` found the top's Liberty within 3.2 ps of flat timing at the scan ports and within 1.0 ps elsewhere, at SS and FF, on files equal to those of the hand-off.
 
 The scan ports and clock domains are those of 1.2. The bank's 16 chains hold 343 or 344 flops, the top's ten core chains 181 or 182 and its APB chain 207, as the layouts' chain reports give them. The chains are stitched again on the new placement, so test patterns must be generated from the 1.3 netlists.
 
@@ -738,7 +738,7 @@ Release 3.0
 
 Release 3.0 is the deep-window derivative, a second full-size product whose connections hold a window of W = 512 segments. A connection therefore takes records up to 511 segments ahead of its delivered head into its window, where releases 1.x take them up to 255 ahead, so its paths may differ twice as much in delay. The plan derives it (section Release 3.0: the deep-window derivative), and the interface document gives every change at the ports and registers (section Release 3.0: the deep window). The function is otherwise that of release 1.3, with 48-bit counters, path duplicates acknowledged, spare islands, the revision byte and the metal-only stage for later fixes. Port names, port budgets, clocks, modes and the reset and test sequences are those of release 1.3, and only the scan buses are wider. Release 3.0 is built by the whole flow from synthesis in outlines of its own, so its outlines, placements, pins, bumps and clock delays differ from those of 1.3, and its views do not stand in for those of any 1.x release.
 
-The figures of release 3.0 come from its sign-off runs ``build/signoff/rob_bank_deep`` and ``build/signoff/rob_top_deep`` (their ``report.json``, recorded in commit 6a50f0f) on the layouts of commit 7972f9e, which carry the bank's clock-tree fix, and from ``make handoff-views-deep`` and ``make checks-3.0`` on the same layouts where they are named.
+The figures of release 3.0 come from its sign-off runs ``build/signoff/rob_bank_deep`` and ``build/signoff/rob_top_deep`` (their ``report.json``, recorded in commit 4e0042b) on the layouts of commit 896db48, which carry the bank's clock-tree fix and its grid offset, and from ``make handoff-views-deep`` and ``make checks-3.0`` on the same layouts where they are named.
 
 ``make handoff-3.0`` builds the 3.0 layouts where they are out of date and writes their views into ``build/handoff_3.0``, and ``make handoff-views-deep`` writes them from the layouts in the build as they stand. ``make handoff`` writes release 3.0 last. The folder holds the files and names of the other hand-offs, the island tables of both levels, a bump table and each level's final DEF (``rob_top/rob_top.def``, ``rob_bank/rob_bank.def``), which the earlier hand-offs do not hold. No metal revision of 3.0 has been made, so it has no tables of used spares or changed masks. Its ``MANIFEST`` gives the release as ``3.0 (deep-window derivative)``, and it listed 44 files after ``make handoff-views-deep`` on the signed-off layouts. The pin tables are written under the name of ``make pin-tables-3.0``, and the recipe fails unless each equals its copy in doc/pins/deep byte for byte. The bump table ``bumps/rob_top.rst`` gives the feed points of every row of bumps as the top's floorplan reported them, and the recipe writes it only where they are the ``[power]`` sources of ``signoff/rob_top_deep.toml``.
 
@@ -864,7 +864,7 @@ Each of the 91 chains holds one clock domain. Bank n has 20 chains on the bank's
    * - 80 bank chains, 20 a bank
      - ``scan_in``, ``scan_out`` 0 to 79
      - ``core_clk`` (``ref_clk`` through the bypass in shift)
-     - 390 (6 of each bank) or 391 (14)
+     - 390 (4 of each bank) or 391 (16)
    * - 10 core chains of the top
      - 80 to 89
      - ``core_clk``
@@ -889,24 +889,24 @@ The neighbours' tree must be matched to the 3.0 delays below, which come from th
      - ``CLKOUT`` to ``core_clk_out``
      - to be added by the neighbours' tree
    * - SS
-     - 332.9 ps (324.1 to 345.1)
-     - 61.7 ps
-     - 271.2 ps
+     - 371.6 ps (365.8 to 376.9)
+     - 59.4 ps
+     - 312.2 ps
    * - TT
-     - 249.6 ps (242.1 to 260.5)
-     - 46.8 ps
-     - 202.8 ps
+     - 279.8 ps (274.7 to 283.5)
+     - 45.0 ps
+     - 234.8 ps
    * - FF
-     - 202.4 ps (194.6 to 212.4)
-     - 38.4 ps
-     - 164.0 ps
+     - 227.4 ps (222.6 to 230.8)
+     - 36.6 ps
+     - 190.8 ps
 
-The port registers of each bank are clocked 10.0 to 12.1 ps after the top's registers that face them at SS, 11.2 to 13.2 ps after them at TT and 12.0 to 14.0 ps after them at FF. Sign-off gives the top a skew of 24.0 ps and a skew of 16.1 ps at the port registers, and the bank 25.7 ps and 13.7 ps. The own check ``liberty-true`` found the top's Liberty within 4.5 ps of flat timing at the scan ports and within 0.9 ps elsewhere, at SS and FF.
+The port registers of each bank are clocked 8.5 to 10.3 ps after the top's registers that face them at SS, 11.1 to 12.6 ps after them at TT and 12.2 to 13.8 ps after them at FF. Sign-off gives the top a skew of 16.1 ps and a skew of 5.5 ps at the port registers, and the bank 19.1 ps and 8.7 ps. The own check ``liberty-true`` found the top's Liberty within 2.6 ps of flat timing at SS and FF, except the hold of ``apb_penable`` at SS, where the view gives 39.4 ps of slack and flat timing 45.0 ps. The view is 5.7 ps pessimistic there, over the check's 5 ps, so a chip that times the view sees 5.7 ps less hold margin at that port than the block has.
 
 Supplies of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The bump map follows 1.2's rule on the larger die. ``VDD`` and ``VSS`` bumps of 16 um stand on M9 at a 50 um pitch, with centres at x = 12.5 + 50k um for ``VDD`` and 37.5 + 50k um for ``VSS``, in six rows at y = 25 to 275 um. The first row leaves out the ``VDD`` bump at x = 162.5 um and the ``VSS`` bump at x = 137.5 um over the PLL keep-out, which leaves 35 ``VDD`` and 29 ``VSS`` bumps with 59 and 46 feed points on the straps under them. The hand-off's bump table and the ``[power]`` sources of ``signoff/rob_top_deep.toml`` list the feed points. ``VDD_PLL`` and ``VSS_PLL`` come from one bump each above the PLL, fed at (146.408, 11.992) and (143.408, 19.992). The grids, straps, limits and shares are those of release 1.3, and the drops were computed as for 1.x, with each SRAM charged 2 mW more than its Liberty gives and the PLL at its 3 mW.
+The bump map follows 1.2's rule on the larger die. ``VDD`` and ``VSS`` bumps of 16 um stand on M9 at a 50 um pitch, with centres at x = 12.5 + 50k um for ``VDD`` and 37.5 + 50k um for ``VSS``, in six rows at y = 25 to 275 um. The first row leaves out the ``VDD`` bump at x = 162.5 um and the ``VSS`` bump at x = 137.5 um over the PLL keep-out, which leaves 35 ``VDD`` and 29 ``VSS`` bumps with 59 and 46 feed points on the straps under them. The hand-off's bump table and the ``[power]`` sources of ``signoff/rob_top_deep.toml`` list the feed points. ``VDD_PLL`` and ``VSS_PLL`` come from one bump each above the PLL, fed at (146.408, 11.992) and (143.408, 19.992). The grids, straps, limits and shares are those of release 1.3, except that the bank's M5 straps stand at an offset of 2.5 um so that every row end lies within 2.5 um of a strap pair, and the drops were computed as for 1.x, with each SRAM charged 2 mW more than its Liberty gives and the PLL at its 3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -916,16 +916,16 @@ The bump map follows 1.2's rule on the larger die. ``VDD`` and ``VSS`` bumps of 
      - drop
      - share
    * - bank ``VDD`` and ``VSS`` (one bank)
-     - 42.5 mW, of which 33.3 mW in its eleven SRAMs
-     - 0.395% and 0.405%
+     - 42.7 mW, of which 33.3 mW in its eleven SRAMs
+     - 0.295% and 0.309%
      - 0.5%
    * - top ``VDD`` and ``VSS``
-     - 186.4 mW with the four banks
-     - 0.978% and 1.240%
+     - 187.4 mW with the four banks
+     - 0.984% and 1.247%
      - 1.5%
    * - bank and top, summed
      -
-     - 1.65%
+     - 1.56%
      - 2%
    * - ``VDD_PLL`` and ``VSS_PLL``
      - 3.0 mW
@@ -935,7 +935,7 @@ The bump map follows 1.2's rule on the larger die. ``VDD`` and ``VSS`` bumps of 
 Constraints of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The standalone files of the 3.0 hand-off are written as for the other releases, from the 3.0 layouts and the port budgets of ``signoff/rob_bank_deep.toml`` and ``signoff/rob_top_deep.toml``, and each names the register and arrival that its port delays count from. ``make checks-3.0`` runs ``handoff-sdc`` on ``build/handoff_3.0`` against the 3.0 sign-off runs, and ``make checks-fails-3.0`` runs its two failing cases on the 3.0 files. On the signed-off layouts every figure came within 0.152 ps of sign-off's.
+The standalone files of the 3.0 hand-off are written as for the other releases, from the 3.0 layouts and the port budgets of ``signoff/rob_bank_deep.toml`` and ``signoff/rob_top_deep.toml``, and each names the register and arrival that its port delays count from. ``make checks-3.0`` runs ``handoff-sdc`` on ``build/handoff_3.0`` against the 3.0 sign-off runs, and ``make checks-fails-3.0`` runs its two failing cases on the 3.0 files. On the signed-off layouts every figure came within 0.131 ps of sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -948,76 +948,76 @@ The standalone files of the 3.0 hand-off are written as for the other releases, 
      - hold, sign-off
    * - ``rob_bank`` func
      - SS
-     - 102.056 ps
-     - 102.141 ps
-     - 25.773 ps
-     - 25.701 ps
+     - 81.910 ps
+     - 81.935 ps
+     - 38.590 ps
+     - 38.603 ps
    * - ``rob_bank`` func
      - TT
-     - 256.067 ps
-     - 256.143 ps
-     - 20.132 ps
-     - 20.021 ps
+     - 234.658 ps
+     - 234.715 ps
+     - 25.351 ps
+     - 25.351 ps
    * - ``rob_bank`` func
      - FF
-     - 329.205 ps
-     - 329.203 ps
-     - 14.351 ps
-     - 14.341 ps
+     - 315.495 ps
+     - 315.527 ps
+     - 13.947 ps
+     - 13.942 ps
    * - ``rob_bank`` shift
      - SS
-     - 4491.552 ps
-     - 4491.549 ps
-     - 25.773 ps
-     - 25.701 ps
+     - 4456.910 ps
+     - 4456.934 ps
+     - 38.590 ps
+     - 38.603 ps
    * - ``rob_bank`` shift
      - TT
-     - 4631.067 ps
-     - 4631.143 ps
-     - 20.132 ps
-     - 20.021 ps
+     - 4609.659 ps
+     - 4609.715 ps
+     - 25.351 ps
+     - 25.351 ps
    * - ``rob_bank`` shift
      - FF
-     - 4704.204 ps
-     - 4704.202 ps
-     - 14.351 ps
-     - 14.341 ps
+     - 4690.497 ps
+     - 4690.527 ps
+     - 13.947 ps
+     - 13.942 ps
    * - ``rob_top`` func
      - SS
-     - 47.074 ps
-     - 47.226 ps
-     - 48.406 ps
-     - 48.387 ps
+     - 75.948 ps
+     - 75.883 ps
+     - 44.040 ps
+     - 43.985 ps
    * - ``rob_top`` func
      - TT
-     - 205.094 ps
-     - 205.227 ps
-     - 27.319 ps
-     - 27.305 ps
+     - 218.402 ps
+     - 218.533 ps
+     - 23.480 ps
+     - 23.515 ps
    * - ``rob_top`` func
      - FF
-     - 293.116 ps
-     - 293.214 ps
-     - 13.205 ps
-     - 13.167 ps
+     - 292.282 ps
+     - 292.373 ps
+     - 12.756 ps
+     - 12.786 ps
    * - ``rob_top`` shift
      - SS
-     - 676.863 ps
-     - 676.855 ps
-     - 48.406 ps
-     - 48.387 ps
+     - 705.630 ps
+     - 705.552 ps
+     - 44.040 ps
+     - 43.985 ps
    * - ``rob_top`` shift
      - TT
-     - 773.489 ps
-     - 773.469 ps
-     - 27.319 ps
-     - 27.305 ps
+     - 791.922 ps
+     - 791.886 ps
+     - 23.480 ps
+     - 23.515 ps
    * - ``rob_top`` shift
      - FF
-     - 827.030 ps
-     - 827.042 ps
-     - 13.205 ps
-     - 13.167 ps
+     - 840.076 ps
+     - 840.046 ps
+     - 12.756 ps
+     - 12.786 ps
 
 Spares and metal fixes of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1031,7 +1031,7 @@ Release 1.4
 
 Release 1.4 is the full-size product with lower power at sustained load, and it replaces release 1.3 in place. Its function is that of release 1.3, with the window and path SRAMs written only where a word changes and SRAM reads skipped where one of the three operations ahead forwards the row. The plan derives it (section Release 1.4: power at sustained load). Port names, port budgets, clocks, modes, the reset and test sequences, the outlines, the places of the banks, SRAMs and PLL, the PLL keep-out, every signal pin and the bump map are those of release 1.3, so the connections, constraints and bumps around the block that serve 1.3 serve 1.4. The block is built again by the whole flow from synthesis on the 1.2 floorplans, so its cells, clock trees, wires and scan chains are new. Every view of 1.3 must therefore be replaced by the 1.4 view of the same name, and no view of 1.3 can be used with those of 1.4.
 
-The figures of release 1.4 come from its sign-off runs ``build/signoff/rob_bank_low_power`` and ``build/signoff/rob_top_low_power`` (their ``report.json``, recorded in commit 6a50f0f) on the layouts of commit 7972f9e, and from ``make handoff-views-low-power``, ``make checks-1.4`` and ``handoff-sdc`` on the same layouts where they are named. The figures of 1.3 at sustained load come from the runs ``build/signoff/rob_bank_duplicate_ack_sustained`` and ``build/signoff/rob_top_duplicate_ack_sustained`` on the 1.3 layouts of commit 2a4efda (run record Release 1.4: power at sustained load, section Baseline at sustained load).
+The figures of release 1.4 come from its sign-off runs ``build/signoff/rob_bank_low_power`` and ``build/signoff/rob_top_low_power`` (their ``report.json``, recorded in commit 4e0042b) on the layouts of commit 896db48, and from ``make handoff-views-low-power``, ``make checks-1.4`` and ``handoff-sdc`` on the same layouts where they are named. The figures of 1.3 at sustained load come from the runs ``build/signoff/rob_bank_duplicate_ack_sustained`` and ``build/signoff/rob_top_duplicate_ack_sustained`` on the 1.3 layouts of commit 2a4efda (run record Release 1.4: power at sustained load, section Baseline at sustained load).
 
 Hand-off of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1092,41 +1092,41 @@ The power of release 1.4 is measured over the workload's steady window (4,303 to
      - 1.4 top
    * - ``power_mw``
      - 51.05 mW
-     - 33.91 mW
+     - 33.86 mW
      - 225.58 mW
-     - 157.08 mW
+     - 156.84 mW
    * - controlled
      - 37.05 mW
-     - 19.91 mW (53.7%)
+     - 19.86 mW (53.6%)
      - 158.58 mW
-     - 90.08 mW (56.8%)
+     - 89.84 mW (56.7%)
    * - controlled without the read skip's share
      -
-     - 28.56 mW (77.1%)
+     - 28.51 mW (77.0%)
      -
-     - 124.68 mW (78.6%)
+     - 124.44 mW (78.5%)
    * - drop on ``VDD``
      - 0.236%
-     - 0.230%
+     - 0.225%
      - 1.991%
-     - 0.734%
+     - 0.733%
    * - drop on ``VSS``
      - 0.309%
-     - 0.220%
+     - 0.260%
      - 1.875%
-     - 0.856%
+     - 0.855%
    * - top drop summed with the bank's worst
      -
      -
      - 2.30%
-     - 1.09%
+     - 1.12%
    * - drop on ``VDD_PLL`` and ``VSS_PLL``
      -
      -
      - 0.165% and 0.043%
      - 0.165% and 0.043%
 
-The limits are those of release 1.3: 0.5% in the bank, 1.5% on the top grid, 2% summed and 1.5% on the PLL rail. Release 1.4 meets every one at sustained load. Release 1.3 misses the top's 1.5% on both supplies and the summed 2% at sustained load, on its layouts of commit 2a4efda and again on those of commit 7972f9e (1.99% on ``VDD``, 1.87% on ``VSS``, 2.32% summed, run record Report order and APB cut-off), so this stays an open item of 1.3. The 1.4 runs measure the steady window alone, so 1.4 has no figure over the whole workload run to set beside the 1.3 sign-off figures of 27.78 and 127.87 mW.
+The limits are those of release 1.3: 0.5% in the bank, 1.5% on the top grid, 2% summed and 1.5% on the PLL rail. Release 1.4 meets every one at sustained load. Release 1.3 misses the top's 1.5% on both supplies and the summed 2% at sustained load, on its layouts of commit 2a4efda and again on those of commit 896db48 (1.99% on ``VDD``, 1.88% on ``VSS``, 2.30% summed, run record Report hold), so this stays an open item of 1.3. The 1.4 runs measure the steady window alone, so 1.4 has no figure over the whole workload run to set beside the 1.3 sign-off figures of 27.78 and 127.87 mW.
 
 The read skip's share depends on the traffic. On the workload it takes 57% of the SRAM reads, but records spread over a bank's 128 rows skip no read, and the bank then draws about 8.65 mW more, a figure of the power bench and not of a sign-off run. With no read skipped, the block draws about 42.6 mW a bank and 192 mW at the top, and a chip's supply should be planned for that power. At 42.5 mW a bank and 191.3 mW in all, the top's grid read 1.12% on ``VDD`` and 1.09% on ``VSS`` at floorplan in OpenROAD's solver (``make ir-floorplan-top-low-power``), which no sign-off run has measured.
 
@@ -1140,7 +1140,7 @@ The top's abstract LEF gives the M9 straps as the pins of ``VDD`` and ``VSS``, s
 Clocking of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock trees are new, so the neighbours' tree must be matched to the 1.4 delays below, which come from the own check ``clock`` of ``make checks-1.4``, flat with both final netlists and parasitics in ``func``. A tree matched to 1.3 (section Clocking of release 1.3) adds 5.2 to 9.4 ps less than 1.4 needs.
+The clock trees are new, so the neighbours' tree must be matched to the 1.4 delays below, which come from the own check ``clock`` of ``make checks-1.4``, flat with both final netlists and parasitics in ``func``. A tree matched to 1.3 (section Clocking of release 1.3) adds 14.9 to 24.8 ps more than 1.4 needs.
 
 .. list-table::
    :header-rows: 1
@@ -1150,21 +1150,21 @@ The clock trees are new, so the neighbours' tree must be matched to the 1.4 dela
      - ``CLKOUT`` to ``core_clk_out``
      - to be added by the neighbours' tree
    * - SS
-     - 323.2 ps (313.1 to 328.7)
-     - 59.8 ps
-     - 263.4 ps
+     - 299.5 ps (286.1 to 307.0)
+     - 61.9 ps
+     - 237.6 ps
    * - TT
-     - 241.5 ps (234.1 to 245.4)
-     - 45.3 ps
-     - 196.2 ps
+     - 223.5 ps (213.5 to 228.7)
+     - 47.1 ps
+     - 176.4 ps
    * - FF
-     - 194.9 ps (188.4 to 199.6)
-     - 37.0 ps
-     - 157.9 ps
+     - 180.7 ps (172.8 to 185.3)
+     - 38.6 ps
+     - 142.1 ps
 
-The port registers of each bank are clocked 5.4 to 7.3 ps before the top's registers that face them at SS, 3.0 to 5.0 ps before them at TT and 1.9 to 3.8 ps before them at FF. Sign-off gives the top a skew of 16.8 ps and a skew of 8.5 ps at the port registers, and the bank 11.8 ps and 5.7 ps. The own check ``liberty-true`` found the top's Liberty within 3.2 ps of flat timing at the scan ports and within 0.9 ps elsewhere, at SS and FF, on files equal to those of the hand-off.
+The port registers of each bank are clocked within 0.7 ps of the top's registers that face them at SS, 2.7 to 3.8 ps after them at TT and 4.3 to 5.3 ps after them at FF. Sign-off gives the top a skew of 20.0 ps and a skew of 10.3 ps at the port registers, and the bank 11.1 ps and 4.6 ps. The own check ``liberty-true`` found the top's Liberty within 4.1 ps of flat timing at the scan ports and within 0.9 ps elsewhere, at SS and FF, on files equal to those of the hand-off.
 
-The scan ports, chains and clock domains are those of 1.3. The bank's 16 chains hold 343 or 344 flops, the top's ten core chains 181 or 182 and its APB chain 207, as the layouts' chain reports give them. The chains are stitched again on the new placement, so test patterns must be generated from the 1.4 netlists.
+The scan ports, chains and clock domains are those of 1.3. The bank's 16 chains hold 344 flops each, the top's ten core chains 181 or 182 and its APB chain 207, as the layouts' chain reports give them. The chains are stitched again on the new placement, so test patterns must be generated from the 1.4 netlists.
 
 Constraints of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1181,51 +1181,51 @@ The standalone files of the 1.4 hand-off are written as for the other releases, 
      - early arrival
    * - ``rob_bank``, ``core_clk``
      - SS
-     - ``u_read.previous_window[169]$_DFF_P_``
-     - 201.600 ps
-     - 171.438 ps
+     - ``u_completion_buffer.head[1]$_SDFFE_PP0P_``
+     - 213.768 ps
+     - 177.992 ps
    * -
      - TT
-     - ``u_completion_buffer.out_data[19]$_DFFE_PP_``
-     - 148.063 ps
-     - 123.348 ps
+     - ``u_execute.copy_paths[39]$_SDFF_PP0_``
+     - 153.774 ps
+     - 131.966 ps
    * -
      - FF
-     - ``u_read.previous_window[148]$_DFF_P_``
-     - 115.927 ps
-     - 99.668 ps
+     - ``u_pending.acknowledge_pending[191]$_SDFFE_PP0P_``
+     - 122.040 ps
+     - 105.070 ps
    * - ``rob_top``, ``core_clk``
      - SS
-     - ``u_crossbar.g_bank[3].u_port.request_word[51]$_DFFE_PP_``
-     - 324.216 ps
-     - 275.061 ps
+     - ``u_lane2.head_word[62]$_DFFE_PP_``
+     - 298.410 ps
+     - 251.469 ps
    * -
      - TT
-     - ``u_lane0.head_word[60]$_DFFE_PP_``
-     - 241.790 ps
-     - 206.651 ps
+     - ``u_ack_queue0.spare_word[7]$_DFFE_PP_``
+     - 222.460 ps
+     - 188.453 ps
    * -
      - FF
-     - ``u_crossbar.g_bank[2].u_port.request_word[64]$_DFFE_PP_``
-     - 196.125 ps
-     - 166.479 ps
+     - ``u_ack_queue1.read_pointer[0]$_SDFFE_PP0P_``
+     - 178.550 ps
+     - 154.059 ps
    * - ``rob_top``, ``apb_clk``
      - SS
-     - ``u_reset_control.u_pll_registers_sync.stage2$_DFF_P_``
-     - 120.668 ps
-     - 104.373 ps
+     - ``u_apb_regs.argument1[18]$_SDFFE_PP0P_``
+     - 119.456 ps
+     - 103.072 ps
    * -
      - TT
-     - ``u_apb_regs.result[59]$_SDFFE_PP0P_``
-     - 86.354 ps
-     - 74.890 ps
+     - ``u_apb_regs.argument1[15]$_SDFFE_PP0P_``
+     - 86.738 ps
+     - 74.844 ps
    * -
      - FF
-     - ``u_apb_regs.argument1[8]$_SDFFE_PP0P_``
-     - 67.328 ps
-     - 58.475 ps
+     - ``u_apb_regs.result[2]$_SDFFE_PP0P_``
+     - 68.674 ps
+     - 59.434 ps
 
-The own check ``handoff-sdc`` timed ``build/handoff_1.4`` against the 1.4 sign-off runs, and every figure came within 0.144 ps of sign-off's. Its two failing cases failed as expected on the 1.4 files of commit 607d0fd and were not run again on these.
+The own check ``handoff-sdc`` timed ``build/handoff_1.4`` against the 1.4 sign-off runs, and every figure came within 0.094 ps of sign-off's. Its two failing cases failed as expected on the 1.4 files of commit 607d0fd and were not run again on these.
 
 .. list-table::
    :header-rows: 1
@@ -1238,76 +1238,76 @@ The own check ``handoff-sdc`` timed ``build/handoff_1.4`` against the 1.4 sign-o
      - hold, sign-off
    * - ``rob_bank`` func
      - SS
-     - 108.735 ps
-     - 108.789 ps
-     - 34.852 ps
-     - 34.841 ps
+     - 100.315 ps
+     - 100.409 ps
+     - 36.899 ps
+     - 36.931 ps
    * - ``rob_bank`` func
      - TT
-     - 256.526 ps
-     - 256.652 ps
-     - 22.858 ps
-     - 22.819 ps
+     - 259.038 ps
+     - 259.052 ps
+     - 25.042 ps
+     - 25.047 ps
    * - ``rob_bank`` func
      - FF
-     - 333.732 ps
-     - 333.809 ps
-     - 14.649 ps
-     - 14.644 ps
+     - 339.776 ps
+     - 339.798 ps
+     - 14.141 ps
+     - 14.145 ps
    * - ``rob_bank`` shift
      - SS
-     - 4487.903 ps
-     - 4488.022 ps
-     - 34.852 ps
-     - 34.841 ps
+     - 4480.302 ps
+     - 4480.351 ps
+     - 36.899 ps
+     - 36.931 ps
    * - ``rob_bank`` shift
      - TT
-     - 4631.526 ps
-     - 4631.652 ps
-     - 22.858 ps
-     - 22.819 ps
+     - 4634.038 ps
+     - 4634.052 ps
+     - 25.042 ps
+     - 25.047 ps
    * - ``rob_bank`` shift
      - FF
-     - 4708.732 ps
-     - 4708.808 ps
-     - 14.649 ps
-     - 14.644 ps
+     - 4714.776 ps
+     - 4714.798 ps
+     - 14.141 ps
+     - 14.145 ps
    * - ``rob_top`` func
      - SS
-     - 101.014 ps
-     - 101.001 ps
-     - 39.808 ps
-     - 39.822 ps
+     - 73.423 ps
+     - 73.398 ps
+     - 47.233 ps
+     - 47.249 ps
    * - ``rob_top`` func
      - TT
-     - 263.237 ps
-     - 263.255 ps
-     - 24.808 ps
-     - 24.799 ps
+     - 245.531 ps
+     - 245.616 ps
+     - 27.470 ps
+     - 27.458 ps
    * - ``rob_top`` func
      - FF
-     - 342.437 ps
-     - 342.581 ps
-     - 13.626 ps
-     - 13.627 ps
+     - 336.204 ps
+     - 336.144 ps
+     - 13.490 ps
+     - 13.479 ps
    * - ``rob_top`` shift
      - SS
-     - 724.400 ps
-     - 724.397 ps
-     - 42.989 ps
-     - 43.001 ps
+     - 687.029 ps
+     - 687.039 ps
+     - 47.233 ps
+     - 47.249 ps
    * - ``rob_top`` shift
      - TT
-     - 804.594 ps
-     - 804.603 ps
-     - 26.347 ps
-     - 26.312 ps
+     - 780.522 ps
+     - 780.555 ps
+     - 27.470 ps
+     - 27.458 ps
    * - ``rob_top`` shift
      - FF
-     - 848.683 ps
-     - 848.649 ps
-     - 13.626 ps
-     - 13.627 ps
+     - 832.635 ps
+     - 832.560 ps
+     - 13.490 ps
+     - 13.479 ps
 
 Spares of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~

@@ -736,7 +736,7 @@ RTL freeze of release 3.0
 
 The 3.0 RTL is frozen at the sources of deep/rtl.patch as placed, routed and signed off in runs/deep.rst. Both levels signed off with their first layouts, the loop has +107.1 ps on the final bank, and both detailed routes ended with no violation, so the runs called for no further RTL change. The result select still draws some upper-half window registers east of the east window column, and moving the word select into the channel would relieve that column's pin edge, but the route closed without it and it was not made. Any later 3.0 RTL change needs a reason from a report, a review or a failing test.
 
-After the freeze the RTL stayed as it was. The clock tree of the bank changed: each SRAM's clock gates hang on a branch buffer of their own, and a branch longer than 120 um (``sram_branch_length``) gets its buffer at the midpoint between the tapped buffer and the gates, because the gates of window SRAMs 2 to 4 stood up to 213 um from the root buffer at the bank's south-east corner and saw 161.3 ps of clock slew at SS. Every clock pin of both levels is then at most 99.7 ps, under the 125 ps (a tenth of the period) set for 3.0. Three placement attempts on the congestion behind the east window column did not reach 2% of the die over 100%, so the placement stayed as frozen (runs/deep.rst, section Closure after the freeze). The sources took fixes/rtl.patch with the 1.3 sources later, and both levels were laid out again by the same flow (runs/respin.rst).
+After the freeze the RTL stayed as it was. The clock tree of the bank changed: each SRAM's clock gates hang on a branch buffer of their own, and a branch longer than 120 um (``sram_branch_length``) gets its buffer at the midpoint between the tapped buffer and the gates, because the gates of window SRAMs 2 to 4 stood up to 213 um from the root buffer at the bank's south-east corner and saw 161.3 ps of clock slew at SS. Every clock pin of both levels is then at most 99.7 ps, under the 125 ps (a tenth of the period) set for 3.0. Three placement attempts on the congestion behind the east window column did not reach 2% of the die over 100%, so the placement stayed as frozen (runs/deep.rst, section Closure after the freeze). The sources took fixes/rtl.patch with the 1.3 sources later, and both levels were laid out again by the same flow (runs/respin.rst, runs/report_hold.rst). The bank's M5 straps then moved 2.2 um east (``m5_strap_offset`` of 2.5 um), because the channel's rows end at the east column's halo 4.8 um past the last strap with rails under it, and the east rows 3.9 um past theirs, and a clock buffer at such an end drew 0.566% of drop through the rails alone. With the offset every row start and end lies within 2.5 um of a strap pair, and the count of straps is unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -578,5 +578,60 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - DEFs and netlists of 1.3, 3.0 and 1.4 equal the working build
      - respin.rst
+   * - report bench, a held row's higher path cleared behind the forced slot
+     - 21ae177
+     - top
+     - RTL of 1.3, 3.0, 1.4: 32 of 32; with the row held on the flag alone r12 to r15 fail, 44 cycles against 40
+     -
+     -
+     -
+     -
+     -
+     -
+     - report_hold.rst
+   * - 1.3 top, clock balance
+     - ac33191
+     - top
+     - tree stage: -13.7 ps after 12 pads; window 13 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - report_hold.rst
+   * - 3.0 bank, drop at the row ends
+     - 896db48
+     - bank
+     - sign-off drop 0.566% at a row end; strap pairs at the row ends 6.8% over 100% at placement; grid offset 2.5 um 5.4%, drop 0.309%
+     - +65.2 (placed)
+     - 0
+     -
+     - 5.4% of the die over 100% at placement
+     -
+     - 14,348
+     - report_hold.rst
+   * - report bench, order cases and mutants
+     - 8ff5f86
+     - top
+     - 34 of 34 on the RTL and netlists of 1.3, 3.0 and 1.4; seven mutants fail
+     -
+     -
+     -
+     -
+     -
+     -
+     - report_hold.rst
+   * - sign-off of 1.3, 3.0 and 1.4 with the mended hold
+     - 4e0042b
+     - both
+     - six SIGNOFF PASS; 16 of 16 own checks for 1.3 and 1.4, 15 of 16 for 3.0 (liberty-true)
+     - +73.4 top (1.4), +81.9 bank (3.0)
+     - 0
+     - +12.8 (3.0 top)
+     - route stage 32 gcell edges on M6 (3.0 bank)
+     - 0
+     - 9,466, 62,477, 14,348 and 87,975
+     - report_hold.rst
 
 runs/releases.rst gives every release with its commit, sign-off configurations and record. runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.
