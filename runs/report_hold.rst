@@ -226,7 +226,7 @@ Own checks
 
     FAIL: hold of apb_penable: view slack 39.4 ps, flat 45.0 ps, -5.7 ps off at ss
 
-The top's Liberty view is 5.7 ps pessimistic at that port, against the check's 5 ps either way. In flat timing the worst hold path runs from ``apb_penable`` through an input buffer, the AND3 of the write enables and an inverter driving seven loads to ``u_apb_regs.argument0[9]``, 185.6 ps against a clock arrival of 123.3 ps, and the view's hold table gives 49.4 ps where flat timing has 55.0 ps. Why the view's characterization differs by that much at this port alone was not traced, and nothing was changed for it. The 3.0 layouts of 7972f9e passed the check within 4.5 ps. ``make pin-tables-1.3`` and ``pin-tables-3.0`` found every edge's table equal to the committed one, and the 1.4 hand-off compared its pin tables with doc/pins/full byte for byte.
+The top's Liberty view is 5.7 ps pessimistic at that port, against the check's 5 ps either way. In flat timing the worst hold path runs from ``apb_penable`` through an input buffer, the AND3 of the write enables and an inverter driving seven loads to ``u_apb_regs.argument0[9]``, 185.6 ps against a clock arrival of 123.3 ps, and the view's hold table gives 49.4 ps where flat timing has 55.0 ps. The session that writes the view times that path as flat timing does (the same cell delays, data at 185.6 ps and clock at 123.3 ps after the edge), and the view's table holds -49.4 ps at zero slew on both pins, where the path gives -55.0 ps, so the difference arises in the timing model's characterization of that arc. Why it differs by that much at this port alone was not traced, and nothing was changed for it. The 3.0 layouts of 7972f9e passed the check within 4.5 ps. ``make pin-tables-1.3`` and ``pin-tables-3.0`` found every edge's table equal to the committed one, and the 1.4 hand-off compared its pin tables with doc/pins/full byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -336,5 +336,6 @@ Open and not checked
 - A held report still answers nothing where an event clears the held row's higher bits between the cycle in which the row is chosen and the report's read in R1, as a report chosen by the row search can. No case aims at that window.
 - The bench finds the forced slots as cycles in which the lane is held, which the interface does not state as such, and it cannot see from the ports when a pending bit is set, so the rule of one report in every 16 cycles is not checked on its own.
 - ``ID`` is unchanged, so a driver cannot tell these layouts from the earlier ones.
+- ``make ci`` at commit 0699802 passed 75 of 75 steps in a clean clone with an empty HOME (846 s). Its first run there failed one step, sign-off's mutant check of the 1.0 top on the RTL, with ``the bench did not start: prlimit: failed to execute .../mutants/bench0/test=purge.sh: Text file busy``, an error of the sign-off command's own mutant runner and not of a mutant. The same step passed in the second run, and no cause in the project was found.
 - The 3.0 bank's congestion at placement is 5.4% of the die over 100%, against the 2% asked.
 - The own check ``liberty-true`` fails on the 3.0 top: its Liberty view is 5.7 ps pessimistic at the hold of ``apb_penable`` at SS, against 5 ps (section Own checks), so ``make checks-3.0`` fails, and ``make signoff`` would end with that failure. The cause was not traced.
