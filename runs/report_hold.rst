@@ -217,6 +217,8 @@ Each configuration was run with ``--record``, the bank before its top, at four o
      - 28 and 29
      - 26 and 29
 
+The 1.3 top's first run compared the island tables of the integration notes with the hand-off of the earlier layouts, because ``make handoff-views-duplicate-ack`` ran after it. The new top placed the tie pairs of the revision byte elsewhere, so the table was written again (commit fda82df), and the top was signed off once more after the hand-off: SIGNOFF PASS with rows equal to those of 4e0042b.
+
 The 1.4 drops and powers are at sustained load. The 1.4 controlled power is 19.86 mW in the bank (28.51 mW, 77.0% of 1.3's, without the read skip's share) and 89.84 mW at the top (124.44 mW, 78.5%). The 1.4 top's worst setup path runs from ``ing_valid[2]`` to a spare register of lane 2 (+73.4 ps), the 3.0 bank's from ``ack_ready`` to the count register of the acknowledgment buffer (+81.9 ps), and the 3.0 top's from ``scan_in[18]`` to the scan input of ``u_bank0`` (+75.9 ps), where the layouts of 7972f9e had +47.2 ps from the banks' scan outputs to the top's ``scan_out`` ports. The bank survivors are the two of the new logic, now caught by r17 and r18, and in 1.4 also the carry term of ``u_first_zero`` that the power bench catches (runs/low_power.rst).
 
 Own checks
@@ -328,10 +330,15 @@ The baseline configurations of release 1.4 were run again on the new 1.3 and 3.0
 
 Both tops still miss the top's 1.5% and the summed 2%, and release 1.4 remains the answer at that load. The 1.3 sum is 2.30% to two places, as on the layouts of 2a4efda, and 0.003 points above it at the third. The 3.0 sum fell to 2.72% with the bank's grid offset, from 2.76% on the layouts of 7972f9e.
 
+Fresh clone
+-----------
+
+A fresh clone of commit b31dd15 with an empty build folder, an empty environment and eight threads built the three products (``make gds-top-deep``, ``gds-top-duplicate-ack``, ``gds-top-low-power``). The DEFs and netlists of both levels of 1.3, 3.0 and 1.4 equal those of the working build (SHA-256). No sign-off ran in the clone.
+
 Open and not checked
 --------------------
 
-- No release run of the three products has been made with the mended hold, and ``make signoff`` was not run on a fresh clone of these commits.
+- No release run of the three products has been made with the mended hold, and ``make signoff`` was not run on a fresh clone of these commits (section Fresh clone).
 - The 1.3 top's summed drop at sustained load is 0.003 points above that of the layouts of commit 2a4efda (2.303% against 2.300%). The top's grid and bumps are 1.2's, and the bank's power at that load moves by about 0.2 mW between layouts.
 - A held report still answers nothing where an event clears the held row's higher bits between the cycle in which the row is chosen and the report's read in R1, as a report chosen by the row search can. No case aims at that window.
 - The bench finds the forced slots as cycles in which the lane is held, which the interface does not state as such, and it cannot see from the ports when a pending bit is set, so the rule of one report in every 16 cycles is not checked on its own.
