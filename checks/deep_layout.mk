@@ -1,5 +1,6 @@
 .PHONY: checks-3.0 checks-fails-3.0 pin-tables-3.0 deep-directed-bench-synth deep-directed-bench-netlist \
-	reset-bypass-3.0 reset-bypass-mutant-3.0 case-scan_shift_bank_split_bus case-liberty_scan_out_short
+	reset-bypass-3.0 reset-bypass-mutant-3.0 case-scan_shift_bank_split_bus case-liberty_scan_out_short \
+	case-liberty_inputs_together
 
 # pin tables of release 3.0
 # The tables are written from the final layouts by the hand-off's own generator and must equal the
@@ -61,9 +62,11 @@ deep-directed-bench-netlist: $(CELL_MODELS) deep-source
 # the 3.0 hand-off. The cases of the scan port count follow.
 DEEP_SCAN_PORT_CASES := scan_shift_bank_split_bus liberty_scan_out_short scan_shift_top_split_bus liberty_scan_in_missing
 
+DEEP_VIEW_CASES := liberty_inputs_together
+
 checks-fails-3.0: deep-source
 	@$(deep_checks) checks-fails \
-		CHECK_CASES="$(CHECK_CASES) $(CHECK_OUTLINE_CASES) $(DEEP_SCAN_PORT_CASES)"
+		CHECK_CASES="$(CHECK_CASES) $(CHECK_OUTLINE_CASES) $(DEEP_SCAN_PORT_CASES) $(DEEP_VIEW_CASES)"
 
 # The bank case copies the bank's final netlist with its scan_in bus split into single-bit ports, and its
 # chain list, into a bank folder of its own, and runs scan-shift-bank on that folder with logs of its own.
@@ -85,6 +88,21 @@ case-liberty_scan_out_short:
 	@awk -f tests/cases/liberty_scan_out_short/short.awk $(CHECK_HANDOFF)/rob_top/rob_top_ss.lib \
 		> $(CHECKS)/cases/liberty_scan_out_short.lib
 	@$(call liberty_true,ss,$(CHECKS)/cases/liberty_scan_out_short.lib,case_liberty_scan_out_short)
+
+# The view case writes the bank's views and the top's SS view into a hand-off folder of its own, with the
+# timer's defaults of the case's timer.tcl in place of the project's timer settings, so that the inputs of
+# a gate that carry one signal switch together in the view sessions. On the 3.0 layouts the hold arc from
+# apb_penable then lies 6 ps above flat timing at SS.
+INPUTS_TOGETHER_CASE = $(CHECKS)/cases/liberty_inputs_together
+
+case-liberty_inputs_together:
+	@mkdir -p $(CHECKS)/logs $(CHECKS)/cases
+	@rm -rf $(INPUTS_TOGETHER_CASE)
+	@$(CHECK_MAKE) $(INPUTS_TOGETHER_CASE)/rob_top/rob_top_ss.lib HANDOFF=$(INPUTS_TOGETHER_CASE) \
+		HANDOFF_TOP=$(CHECK_TOP) HANDOFF_BANK=$(CHECK_BANK) VIEW_TIMER_SETTINGS=tests/cases/liberty_inputs_together/timer.tcl \
+		> $(CHECKS)/logs/liberty_inputs_together_views.out 2>&1 \
+		|| { tail -5 $(CHECKS)/logs/liberty_inputs_together_views.out; echo "CHECK FAILED: the case's Liberty was not written"; false; }
+	@$(call liberty_true,ss,$(INPUTS_TOGETHER_CASE)/rob_top/rob_top_ss.lib,case_liberty_inputs_together)
 
 # core reset synchronizer bench on the 3.0 sources
 # The bench's 75-bit scan ports meet the 91-bit ports of the 3.0 top. It drives no scan, so the simulator

@@ -3,6 +3,13 @@ set corner $::env(CHECK_CORNER)
 set side $::env(CHECK_SIDE)
 set table $::env(CHECK_TABLE)
 
+# Sign-off's timer takes the inputs of a gate one by one, also where they carry one signal. Both sides
+# are timed with the timer's settings that make it do the same, which are kept with the tools.
+if {![info exists ::env(TIMER_SETTINGS)]} {
+    error "TIMER_SETTINGS names no file of settings for the timer"
+}
+source $::env(TIMER_SETTINGS)
+
 # A port whose slack in the view is more than 5 ps from flat timing fails. That is half the hold
 # uncertainty, so a view within it still leaves chip integration half of the margin that the top keeps.
 set tolerance 5.0

@@ -117,13 +117,32 @@ handoff-views-deep:
 	done; \
 	test -n "$$names" && test $$status -eq 0
 
+# timing views of both levels, one corner a session
+# Sign-off's timer takes the inputs of a gate one by one, also where they carry one signal, and the
+# view sessions read the timer's settings that make the router's timer do the same. The bank's views
+# that the top's layout reads are written by the bank's own flow with the router's default, which
+# times such inputs together; the hand-off writes the bank's views again from the same layout and
+# constraints with these settings, and the top's views and constraints read those.
+VIEW_TIMER_SETTINGS ?= $(TIMER_SETTINGS)
+HANDOFF_BANK_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/rob_bank/rob_bank_$(corner).lib)
+
+$(HANDOFF)/stamps/bank: FORCE
+	$(call stamp,$@,$(HANDOFF_BANK)/6_final.odb $(HANDOFF_BANK)/6_final.spef sdc/rob_bank.view.sdc sdc/rob_bank.sdc \
+		$(VIEW_TIMER_SETTINGS) flow/handoff/bank_view.tcl,$(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(MACRO_LIBS))
+
+$(HANDOFF)/rob_bank/rob_bank_%.lib: $(HANDOFF)/stamps/bank
+	@mkdir -p $(HANDOFF)/logs $(dir $@)
+	VIEW_CORNER=$* BANK_BUILD=$(HANDOFF_BANK) VIEW_OUT=$@.new VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) \
+		$(call layout,flow/handoff/bank_view.tcl,$(HANDOFF)/logs/rob_bank_view_$*.log)
+	mv $@.new $@
+
 # views that the top's layout sessions write
 # The stamp follows the contents of the final layout, the bank's and PLL's views and the scripts, and
 # leaves the layout's own targets alone.
-$(HANDOFF)/stamps/top: FORCE
+$(HANDOFF)/stamps/top: $(HANDOFF_BANK_LIBS) FORCE
 	$(call stamp,$@,$(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.def $(HANDOFF_TOP)/6_final.spef \
-		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/final/rob_bank_$(corner).lib views/pll/rob_pll_$(corner).lib) \
-		sdc/rob_top.view.sdc sdc/rob_top.func.sdc sdc/rob_top.common.sdc \
+		$(HANDOFF_BANK_LIBS) $(foreach corner,$(HANDOFF_CORNERS),views/pll/rob_pll_$(corner).lib) \
+		sdc/rob_top.view.sdc sdc/rob_top.func.sdc sdc/rob_top.common.sdc $(VIEW_TIMER_SETTINGS) \
 		$(addprefix flow/handoff/,top_abstract.tcl top_view.tcl abstract_lef.py liberty.py),$(SS_LIBS) $(TT_LIBS) $(FF_LIBS))
 
 $(HANDOFF)/rob_top/rob_top.lef: $(HANDOFF)/stamps/top
@@ -134,8 +153,8 @@ $(HANDOFF)/rob_top/rob_top.lef: $(HANDOFF)/stamps/top
 
 $(HANDOFF)/rob_top/rob_top_%.lib: $(HANDOFF)/stamps/top
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF)/logs $(dir $@)
-	VIEW_CORNER=$* TOP_BUILD=$(HANDOFF_TOP) BANK_BUILD=$(HANDOFF_BANK) VIEW_OUT=$(HANDOFF_WORK) \
-		$(call layout,flow/handoff/top_view.tcl,$(HANDOFF)/logs/rob_top_view_$*.log)
+	VIEW_CORNER=$* TOP_BUILD=$(HANDOFF_TOP) BANK_VIEW=$(HANDOFF)/rob_bank/rob_bank_$*.lib VIEW_OUT=$(HANDOFF_WORK) \
+		VIEW_TIMER_SETTINGS=$(VIEW_TIMER_SETTINGS) $(call layout,flow/handoff/top_view.tcl,$(HANDOFF)/logs/rob_top_view_$*.log)
 	python3 flow/handoff/liberty.py $(HANDOFF_WORK)/rob_top_$*.model.lib $(HANDOFF_WORK)/rob_top_$*.clock \
 		$(HANDOFF_TOP)/6_final.def sdc/rob_top.common.sdc $@
 
@@ -156,7 +175,7 @@ HANDOFF_LIBRARY = $(HANDOFF_WORK)/liberty
 HANDOFF_BUILD_rob_bank = $(HANDOFF_BANK)
 HANDOFF_BUILD_rob_top = $(HANDOFF_TOP)
 HANDOFF_LEFS_rob_top = views/pll/rob_pll.lef $(HANDOFF_BANK)/final/rob_bank.lef
-HANDOFF_VIEWS_rob_top = views/pll/rob_pll_$(1).lib $(HANDOFF_BANK)/final/rob_bank_$(1).lib
+HANDOFF_VIEWS_rob_top = views/pll/rob_pll_$(1).lib $(HANDOFF)/rob_bank/rob_bank_$(1).lib
 HANDOFF_SDC_rob_bank_func = sdc/rob_bank.sdc
 HANDOFF_SDC_rob_bank_shift = sdc/rob_bank.shift.sdc
 HANDOFF_SDC_rob_top_func = sdc/rob_top.func.sdc
@@ -192,6 +211,9 @@ $(HANDOFF)/stamps/constraints_%: FORCE
 	$(call stamp,$@,$(HANDOFF_SDC_$*_func) $(HANDOFF_SDC_$*_shift) $(wildcard sdc/rob_top.common.sdc) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_VIEWS_$*,$(corner))) flow/handoff/port_delays.tcl,\
 		$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner),)))
+
+# The top's constraints read the bank's views of the hand-off.
+$(HANDOFF)/stamps/constraints_rob_top: $(HANDOFF_BANK_LIBS)
 
 # $(call handoff_level,LEVEL)
 define handoff_level
@@ -244,8 +266,7 @@ handoff-views: $(HANDOFF)/rob_top/rob_top.lef handoff-liberty-top
 	rm -f $(HANDOFF)/rob_top/rob_top.func.sdc $(HANDOFF)/rob_top/rob_top.shift.sdc $(HANDOFF)/rob_top/rob_top.common.sdc \
 		$(HANDOFF)/rob_top/rob_top.view.sdc $(HANDOFF)/rob_bank/rob_bank.sdc
 	cp $(HANDOFF_BANK)/6_final.gds $(HANDOFF)/rob_bank/rob_bank.gds
-	cp $(HANDOFF_BANK)/final/rob_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/final/rob_bank_$(corner).lib) \
-		$(HANDOFF)/rob_bank/
+	cp $(HANDOFF_BANK)/final/rob_bank.lef $(HANDOFF)/rob_bank/
 	cp $(HANDOFF_BANK)/6_final.v $(HANDOFF)/rob_bank/rob_bank.v
 	cp $(HANDOFF_BANK)/6_final.logic.v $(HANDOFF)/rob_bank/rob_bank.logic.v
 	cp views/pll/rob_pll.lef $(foreach corner,$(HANDOFF_CORNERS),views/pll/rob_pll_$(corner).lib) views/pll/rob_pll_model.v \

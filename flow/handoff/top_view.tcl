@@ -1,13 +1,13 @@
 set corner $::env(VIEW_CORNER)
 set top $::env(TOP_BUILD)
-set bank $::env(BANK_BUILD)
+set bank_view $::env(BANK_VIEW)
 set out $::env(VIEW_OUT)
 
 # libraries of one corner
 # Each corner is written in a session of its own, because with several loaded every view takes the
-# clock-to-output of the slow one.
+# clock-to-output of the slow one. The bank comes in as the hand-off's view of the same corner.
 define_corners $corner
-foreach lib [list {*}$::env([string toupper $corner]_LIBS) {*}$::env(MACRO_LIBS) views/pll/rob_pll_$corner.lib $bank/final/rob_bank_$corner.lib] {
+foreach lib [list {*}$::env([string toupper $corner]_LIBS) {*}$::env(MACRO_LIBS) views/pll/rob_pll_$corner.lib $bank_view] {
     read_liberty $lib
 }
 
@@ -15,6 +15,10 @@ read_db $top/6_final.odb
 set clock_tree_built 1
 read_sdc sdc/rob_top.view.sdc
 read_spef $top/6_final.spef
+
+# The timer's settings make the inputs of a gate switch one by one, also where they carry one signal,
+# as sign-off's timer takes them (tools/README.rst).
+source $::env(VIEW_TIMER_SETTINGS)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
