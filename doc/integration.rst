@@ -44,7 +44,7 @@ Views
      - ``pins/rob_bank_east.rst``
      -
 
-Each Liberty file is written in a layout session of its own, from constraints without driving cells. The kit's extraction rules hold one model, so one SPEF serves every corner. The PLL has no GDS, and its LEF, Liberty and model were written by ``views/pll/rob_pll_views.tcl`` from its data sheet figures. They are estimates, which the PLL's own views replace.
+Each Liberty file is written in a layout session of its own, from constraints without driving cells, with the inputs of a gate taken one by one, as sign-off's timer takes them, also where they carry one signal. The bank's Liberty files are written so from the bank's final layout for the hand-off, and the top's are written with those. The bank's views that the top's layout and sign-off read were written with such inputs switching together, and hold the bank's setup, hold and minimum-period constraints up to 6.6 ps higher, never lower; they are not handed off. The kit's extraction rules hold one model, so one SPEF serves every corner. The PLL has no GDS, and its LEF, Liberty and model were written by ``views/pll/rob_pll_views.tcl`` from its data sheet figures. They are estimates, which the PLL's own views replace.
 
 The top's Liberty is timed against ``core_clk_out``. Its arcs were measured from the PLL output with the output slew that the PLL gives it and moved to ``core_clk_out`` by its arrival there, so ``core_clk`` must be created on the instance's ``core_clk_out`` pin, at a load near the 4 fF of the budgets. The view must be timed with the design-wide derates of 0.95 and 1.05, as the top times the bank's views, because its delay arcs are written without them. It leaves out the minimum period and pulse width of ``core_clk``, the clock tree latency and any arc from ``core_rst_n`` to the reset synchronizers. The own check ``liberty-true`` compared each port group's setup and hold slack at SS and FF with flat timing of both final netlists and found them within 3.9 ps (the scan ports) and within 0.8 ps elsewhere.
 
@@ -901,7 +901,7 @@ The neighbours' tree must be matched to the 3.0 delays below, which come from th
      - 36.6 ps
      - 190.8 ps
 
-The port registers of each bank are clocked 8.5 to 10.3 ps after the top's registers that face them at SS, 11.1 to 12.6 ps after them at TT and 12.2 to 13.8 ps after them at FF. Sign-off gives the top a skew of 16.1 ps and a skew of 5.5 ps at the port registers, and the bank 19.1 ps and 8.7 ps. The own check ``liberty-true`` found the top's Liberty within 2.6 ps of flat timing at SS and FF, except the hold of ``apb_penable`` at SS, where the view gives 39.4 ps of slack and flat timing 45.0 ps. The view is 5.7 ps pessimistic there, over the check's 5 ps, so a chip that times the view sees 5.7 ps less hold margin at that port than the block has.
+The port registers of each bank are clocked 8.5 to 10.3 ps after the top's registers that face them at SS, 11.1 to 12.6 ps after them at TT and 12.2 to 13.8 ps after them at FF. Sign-off gives the top a skew of 16.1 ps and a skew of 5.5 ps at the port registers, and the bank 19.1 ps and 8.7 ps. The own check ``liberty-true`` found the top's Liberty within 2.1 ps of flat timing at the scan ports and within 1.0 ps elsewhere, at SS and FF, on files equal to those of the hand-off.
 
 Supplies of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -633,5 +633,16 @@ Each row is a run that decided something; its record gives the paths, the cause 
      - 0
      - 9,466, 62,477, 14,348 and 87,975
      - report_hold.rst
+   * - timing views with the gate inputs one by one
+     - d89f58a
+     - both
+     - hand-off views of 1.3, 3.0 and 1.4; 16 of 16 own checks for each, liberty-true within 2.1 ps on 3.0 (5.7 ps before); checks-fails-3.0 24 of 24
+     -
+     -
+     -
+     -
+     -
+     -
+     - timing_views.rst
 
 runs/releases.rst gives every release with its commit, sign-off configurations and record. runs/signoff.csv holds the figures of the last sign-off runs. It is written by ``signoff run --record`` and compared by the check ``record``.

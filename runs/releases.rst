@@ -49,6 +49,6 @@ The repository holds seven released products, each rebuilt by ``make signoff`` f
 
 Each release record gives the release run, and those from 1.1 on also the product's targets against its measured figures. runs/deep.rst gives the runs of 3.0 before its release.
 
-From commit ab1885d, releases 1.3 and 3.0 take fixes/rtl.patch, which makes reports take the pending paths of a connection in turn and takes an APB write only where ``apb_pready`` is high, and their layouts were made again: 1.3 by the whole flow with the 1.2 settings instead of the metal revision, and 3.0 by its own flow. Both levels of each signed off (runs/respin.rst). From commit eedeef9 a row is held for the next report only while a path above the answered one is pending, and the three products were laid out and signed off again (runs/report_hold.rst). Neither 1.3 nor 3.0 has had a release run in this form. ``make signoff`` at a later commit rebuilds these layouts, and the released ones are rebuilt from the commits in the table.
+From commit ab1885d, releases 1.3 and 3.0 take fixes/rtl.patch, which makes reports take the pending paths of a connection in turn and takes an APB write only where ``apb_pready`` is high, and their layouts were made again: 1.3 by the whole flow with the 1.2 settings instead of the metal revision, and 3.0 by its own flow. Both levels of each signed off (runs/respin.rst). From commit eedeef9 a row is held for the next report only while a path above the answered one is pending, and the three products were laid out and signed off again (runs/report_hold.rst). From commit d89f58a the hand-offs of every product write the timing views of both levels with the gate inputs one by one, as sign-off's timer takes them, and no layout changed (runs/timing_views.rst). Neither 1.3 nor 3.0 has had a release run in this form. ``make signoff`` at a later commit rebuilds these layouts, and the released ones are rebuilt from the commits in the table.
 
 Release 1.4, power at sustained load (``rob_bank_low_power``, ``rob_top_low_power``, ``ID`` 0x524F4204), is being built as the replacement of 1.3 and is not released. Both levels signed off on their first layouts and the RTL is frozen (runs/low_power.rst); it takes fixes/rtl.patch with the 1.3 sources and was laid out again with it (runs/respin.rst, runs/report_hold.rst). The configurations ``rob_bank_duplicate_ack_sustained``, ``rob_top_duplicate_ack_sustained``, ``rob_bank_deep_sustained`` and ``rob_top_deep_sustained`` measure the 1.3 and 3.0 layouts of the build at sustained load and are no products; runs/low_power.rst gives them for the layouts of commit 2a4efda.

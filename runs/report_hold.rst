@@ -345,4 +345,4 @@ Open and not checked
 - ``ID`` is unchanged, so a driver cannot tell these layouts from the earlier ones.
 - ``make ci`` at commit 0699802 passed 75 of 75 steps in a clean clone with an empty HOME (846 s). Its first run there failed one step, sign-off's mutant check of the 1.0 top on the RTL, with ``the bench did not start: prlimit: failed to execute .../mutants/bench0/test=purge.sh: Text file busy``, an error of the sign-off command's own mutant runner and not of a mutant. The same step passed in the second run, and no cause in the project was found.
 - The 3.0 bank's congestion at placement is 5.4% of the die over 100%, against the 2% asked.
-- The own check ``liberty-true`` fails on the 3.0 top: its Liberty view is 5.7 ps pessimistic at the hold of ``apb_penable`` at SS, against 5 ps (section Own checks), so ``make checks-3.0`` fails, and ``make signoff`` would end with that failure. The cause was not traced.
+- The own check ``liberty-true`` failed on the 3.0 top (section Own checks). The cause was traced and mended in the views' sessions afterwards, with no change to these layouts (runs/timing_views.rst).
