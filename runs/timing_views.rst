@@ -145,7 +145,7 @@ The check's SS and FF views equal those of the three hand-offs byte for byte.
 Earlier products
 ----------------
 
-The hand-offs of releases 1.1, 2.0, 2.1 and 1.2 and the checks of the frozen layouts also read the new views. A clone of commit 2610588 with an empty build folder rebuilt the layouts of 1.0, 1.1, 2.0, 2.1, 1.2 and both metal trials at eight threads (``make final-bank``, ``gds-top``, ``eco-bank``, ``eco-top``, ``gds-top-compact``, ``gds-top-spares``, ``final-bank-metal``, ``gds-top-full``, ``final-bank-full-metal``, ``metal-trial``, ``full-metal-trial``), and ``make check-liberty-true`` ran on each with the scripts of 2610588 and of d89f58a. All ten passed both ways, and the worst group of each corner is the same both ways: at SS -3.9 ps for 1.0 and 1.1, -3.1 ps for 2.0, -2.7 ps for 2.1 and the 2.1 metal trial, -3.6 ps for 1.2 and its metal trial, all on scan setup, and within 0.9 ps elsewhere. With the clone moved to commit 76bf21c, ``make handoff-views-release``, ``handoff-views-compact``, ``handoff-views-spares`` and ``handoff-views-full`` wrote the hand-offs of 1.1, 2.0, 2.1 and 1.2 with the new bank and top views (39 to 44 files each, at two threads). The full ``make checks-*`` of these products were not run, since their sign-off runs are not in the build, and no rebuilt file was compared with the releases.
+The hand-offs of releases 1.1, 2.0, 2.1 and 1.2 and the checks of the frozen layouts also read the new views. A clone of commit 2610588 with an empty build folder rebuilt the layouts of 1.0, 1.1, 2.0, 2.1, 1.2 and both metal trials at eight threads (``make final-bank``, ``gds-top``, ``eco-bank``, ``eco-top``, ``gds-top-compact``, ``gds-top-spares``, ``final-bank-metal``, ``gds-top-full``, ``final-bank-full-metal``, ``metal-trial``, ``full-metal-trial``), and ``make check-liberty-true`` ran on each with the scripts of 2610588 and of d89f58a. All seven passed both ways, and the worst group of each corner is the same both ways: at SS -3.9 ps for 1.0 and 1.1, -3.1 ps for 2.0, -2.7 ps for 2.1 and the 2.1 metal trial, -3.6 ps for 1.2 and its metal trial, all on scan setup, and within 0.9 ps elsewhere. With the clone moved to commit 76bf21c, ``make handoff-views-release``, ``handoff-views-compact``, ``handoff-views-spares`` and ``handoff-views-full`` wrote the hand-offs of 1.1, 2.0, 2.1 and 1.2 with the new bank and top views (39 to 44 files each, at two threads). The full ``make checks-*`` of these products were not run, since their sign-off runs are not in the build, and no rebuilt file was compared with the releases.
 
 Open
 ----
