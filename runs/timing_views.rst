@@ -16,7 +16,7 @@ The worst hold path from ``apb_penable`` ends at ``u_apb_regs.argument0[9]``: da
 Cause
 -----
 
-Each run below is a session of the router's timer on the 3.0 top's final database and parasitics, reading the same libraries as the session that writes the view, then writing a timing model of its own. The value is the model's fall hold arc from ``apb_penable`` at zero slew, against the margin of the worst path in the same session.
+Each run below is a session of the router's timer on the 3.0 top's final database and parasitics, reading the same libraries as the session that writes the view, then writing a timing model of its own. The value is the model's fall hold arc from ``apb_penable`` at zero slew, against the margin of the worst path in the same session. These sessions, and the flat comparison below, ran from scripts written for the trace, which the repository does not keep; the change's own sessions and checks are in it.
 
 .. list-table::
    :header-rows: 1
